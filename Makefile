@@ -6,7 +6,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan scan grid place detail cts groute droute antenna fill final abstract \
+.PHONY: FORCE synth floorplan scan grid place detail cts groute droute antenna postroute fill final abstract \
         ci-flow signoff check-floorplan clean-level pictures
 
 # Threads for every tool run
@@ -50,13 +50,16 @@ synth: $(B)/1_synth.v
 # Warnings of an SDC name that matches nothing
 UNMATCHED := STA-036[0-9]|STA-047[01]
 
+# A level may replace a stage's script with flow/LEVEL/stage_NAME.tcl
+stage_script = $(firstword $(wildcard flow/$(LEVEL)/stage_$(1).tcl) flow/$(1).tcl)
+
 # One OpenROAD stage: name, input checkpoint, output checkpoint, more inputs
 define stage
 $(B)/stamps/$(1): $(2) $(4) FORCE
-	@flow/stamp.sh $$@ $(2) flow/$(1).tcl $(COMMON) $(4)
+	@flow/stamp.sh $$@ $(2) $(call stage_script,$(1)) $(COMMON) $(4)
 $(3): $(B)/stamps/$(1)
 	@mkdir -p $(B)/logs $(B)/reports
-	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(B)/logs/$(1).log > /dev/null
+	$(OPENROAD) $(call stage_script,$(1)) 2>&1 | tee $(B)/logs/$(1).log > /dev/null
 	@test -f $(3)
 	@! grep -E "$(UNMATCHED)" $(B)/logs/$(1).log || { echo "$(1): a constraint names nothing"; rm -f $(3); exit 1; }
 $(1): $(3)
@@ -71,7 +74,14 @@ $(eval $(call stage,cts,$(B)/6_detail.odb,$(B)/7_cts.odb))
 $(eval $(call stage,groute,$(B)/7_cts.odb,$(B)/8_groute.odb))
 $(eval $(call stage,droute,$(B)/8_groute.odb,$(B)/9_droute.odb))
 $(eval $(call stage,antenna,$(B)/9_droute.odb,$(B)/10_antenna.odb))
-$(eval $(call stage,fill,$(B)/10_antenna.odb,$(B)/11_fill.odb))
+# The block repairs against extracted parasitics after routing, then fills
+ifeq ($(LEVEL),$(TILE))
+FILL_FROM := $(B)/10_antenna.odb
+else
+$(eval $(call stage,postroute,$(B)/10_antenna.odb,$(B)/10_postroute.odb,flow/extract.tcl))
+FILL_FROM := $(B)/10_postroute.odb
+endif
+$(eval $(call stage,fill,$(FILL_FROM),$(B)/11_fill.odb))
 $(eval $(call stage,final,$(B)/11_fill.odb,$(B)/12_final.odb,flow/stream.py))
 
 # Abstract views: the LEF, then Liberty written in one session per corner

@@ -105,7 +105,7 @@ Block ports
      - in
      - 13
      -
-     - Chain inputs: 0 to 11 on ``clk_core``, 12 on ``clk_ring``
+     - Chain inputs: 0 to 11 on ``clk_core``, chain k entering tile k div 2 at its chain k mod 2 (in the RTL too); 12 on ``clk_ring``
    * - ``scan_out``
      - out
      - 13
@@ -419,7 +419,7 @@ directly, and ``rst_n``. Every output comes straight from a register.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2 each
-     - Tile chains, ``scan_out`` tied low in the RTL
+     - Tile chains, ``scan_out`` tied low in the tile's RTL; at the block, ``scan_in`` comes from the block's ports
 
 The broadcast (``bc_valid``, ``bc_first``, ``bc_last``, ``bc_sample``) is
 stalled: the tile's input register for it loads only in a cycle where

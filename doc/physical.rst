@@ -222,8 +222,7 @@ tiles' internal latency, and the banks' clock pins may be up to 0.5 ns early.
 Leaf clusters hold at most eight sinks, since the kit's fanout limit of 8 binds
 clocks too. ``clk_ring`` has a local tree in the south-east pocket.
 
-The flow does not build that trunk, nor does it clock the banks early. It
-builds both trees with OpenROAD's tree builder (root ``sg13g2_buf_16``,
+The flow does not build that trunk. It builds both trees with OpenROAD's tree builder (root ``sg13g2_buf_16``,
 branches of ``sg13g2_buf_2`` to ``sg13g2_buf_8``, clusters of 8 within 60 um,
 buffers every 100 um) and then sources the SDC again, so that port budgets
 count from the built tree. The tile's Liberty carries its clock tree's latency
@@ -231,6 +230,28 @@ as clock tree path arcs, which the tree builder takes as the insertion delay of
 each tile's clock pin, so the block's registers are balanced to the tiles'
 registers. Larger clock buffers were tried first: legalizing them moved logic
 cells by up to 300 um and cost 2 ns of setup in the tile.
+
+The banks are clocked early, from the register tree. The SRAMs take their
+inputs well after the clock edge: their Liberty gives a hold time of 0.7 to
+1.4 ns and a setup time below zero at the slow corner. Left to the tree
+builder, the SRAMs sat on the tiles' macro tree and were clocked after the
+registers that feed them, which took about 300 hold buffers at their inputs,
+placed in the central channel where the bank control is densest. The CTS
+stage therefore takes the seven SRAM clock pins off ``clk_core`` before the
+tree and, after it, joins each to the nearest register-tree buffer that ends
+the tree's level 2. On a trial tree from the same placement (slow corner,
+placement parasitics, read in a session of its own) level 2 arrived about
+0.5 ns before the registers' mean and level 3 about 0.15 ns before; the hold
+buffers of the CTS stage fell from 1,933 to 1,370. Within the CTS session the
+estimates read every arrival some 50% late, so the tap is chosen by tree level
+and not by arrival there.
+
+The same stage splits a leaf net whose sinks lie in two groups more than
+100 um apart, which happens where one gated branch of the bank control has
+registers on both sides of an SRAM row: in the first routed block such leaf
+buffers drove 300 um of wire and gave clock-pin slews up to 394 ps at the
+typical corner. The far group gets a buffer of its own, driven from the same
+net; the trial split 80 leaf nets.
 
 The paths of the final collector do not call for the planned trunk. After the
 tree builder, the block's registers see the clock between 3.75 and 4.65 ns
@@ -251,8 +272,9 @@ Scan
 
 Every flop becomes a scan flop (``sg13g2_sdfrbpq_1``) before the power grid,
 and the chains are stitched by location after global placement, each within one
-clock domain, in nearest-neighbour order from the chain's input port. No chain
-ends on a synchronizer's first stage.
+clock domain, in nearest-neighbour order from the chain's input port or, at
+the block, from the tile whose chain comes first. No chain ends on a
+synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +287,7 @@ ends on a synchronizer's first stage.
      - The west and the east half of the tile's flops (960 and 961)
    * - Block
      - 12 on ``clk_core``
-     - Chain k runs from ``scan_in[k]`` through a twelfth of the block's own core flops (taken from west to east), then through chain k mod 2 of tile k div 2, to ``scan_out[k]``
+     - Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile k div 2, as the RTL connects it, then through a twelfth of the block's own core flops (taken from west to east, ordered from the tile's edge), to ``scan_out[k]``
    * - Block
      - 1 on ``clk_ring``
      - Chain 12, the ring station's flops
@@ -307,13 +329,19 @@ first makes the tile's abstract views, from the stage named by
      - Port buffers, electrical repair, detailed placement, setup repair
    * - ``cts``
      - ``7_cts.odb``
-     - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup and hold repair
+     - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup and hold repair. At the block, before the tree: the SRAMs' clock pins are taken off ``clk_core`` and the ``scan_mode`` net, which case analysis keeps from repair, is buffered; after it: the SRAM clock pins join the register tree at the end of its level 2 (``sram_tap_level``), and leaf nets whose sinks lie in two groups over 100 um apart get a second buffer
    * - ``groute``
      - ``8_groute.odb``
      - Global routing, setup and hold repair against the routes' parasitics with the routes kept up to date, antenna diodes, and at the block hold repair once more after the diodes
-   * - ``droute``, ``antenna``, ``fill``
-     - ``9`` to ``11``
-     - Detailed routing, a second antenna repair where the routed nets need it, plain fill cells (no decap cells)
+   * - ``droute``, ``antenna``
+     - ``9``, ``10``
+     - Detailed routing, a second antenna repair where the routed nets need it
+   * - ``postroute`` (block)
+     - ``10_postroute.odb``
+     - Extraction in a session of its own (``flow/extract.tcl``), with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one as the sign-off's max-RC and min-RC corners are; slew, capacitance, setup (margin 0.05 ns) and hold (0.05 ns) repair against it; the changed nets routed again; up to two rounds of antenna repair
+   * - ``fill``
+     - ``11_fill.odb``
+     - Plain fill cells (no decap cells)
    * - ``final``
      - ``12_final.odb``
      - Netlist, DEF, SPEF by the kit's extraction rules, GDS through KLayout with the kit's layer map

@@ -236,7 +236,9 @@ module grazer_prach
   logic [TILES-1:0][1:0] tile_scan_in;
   logic [TILES-1:0][1:0] unused_tile_scan_out;
 
-  assign tile_scan_in = '0;
+  // Chain k (0 to 11) enters at tile k/2's chain k%2 and continues through a
+  // share of the block's own flops, which are stitched after synthesis
+  assign tile_scan_in = scan_in[11:0];
 
   prach_tile u_tile0 (
     .clk_core(clk_core),
@@ -428,10 +430,11 @@ module grazer_prach
     .seg_cycles(seg_cycles)
   );
 
-  // Chains are stitched after synthesis
-  logic [12:0] unused_scan_in;
+  // The block's flops join the chains after synthesis: chain 12 (clk_ring)
+  // holds only those, and every scan_out is driven once they are stitched
+  logic unused_scan_in;
 
-  assign unused_scan_in = scan_in;
+  assign unused_scan_in = scan_in[12];
   assign scan_out = '0;
 
 endmodule

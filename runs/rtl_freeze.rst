@@ -15,3 +15,22 @@ cells, 388,220 um2 in all) at 58% gives a core of 833.28 x 805.14 um (1,736
 sites by 213 rows, 57.9%) and a die of 837.12 x 812.70 um, aspect 1.03. The
 block follows from the tile's width, W = 4 (3 w + 2 c + 20) / 3 and
 H = 3 W / 4 with c = 34.56 um: 3,467.52 x 2,600.64 um.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``grazer_prach``: each tile's ``scan_in`` pins come from the block's
+       ``scan_in[11:0]`` ports in the RTL, where they were tied low; the
+       block's own flops follow the tile's chain when the chains are stitched
+     - The sign-off's ``equiv`` and ``rtl`` checks of the block (run stopped
+       on 25 December, and ``signoff run --only equiv`` again with signoff
+       1.6d) found the tiles' 12 ``scan_in`` pins driven by block flops in the
+       layout and low in the RTL, and ``[[inserted]] ports`` cannot name a
+       macro's pin. With the tile's chain first the pins carry the same
+       signal in both. No functional path changes: the tiles read
+       ``scan_in`` only with ``scan_en`` = 1.

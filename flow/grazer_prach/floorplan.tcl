@@ -79,9 +79,20 @@ create_blockage -soft -region [list $gap_x $channel_top [expr {$gap_x + $bank_ga
 
 # Pins: samples west, bins and the core clock east below the keep-out, ring
 # and test on the south edge of the south-east pocket
+# A south-edge pin must not fall under a TopMetal1 strap: the strap's via
+# stack down to the bottom row's Metal1 rail lands on the pin's layer there
+proc under_strap {position} {
+  set half_pitch [expr {$::top_strap_pitch / 2}]
+  set offset [expr {fmod($position - $::top_strap_offset, $half_pitch)}]
+  if {$offset < 0} { set offset [expr {$offset + $half_pitch}] }
+  return [expr {$offset > $half_pitch - 3.0 || $offset < $::top_strap_width + 3.0}]
+}
 proc place_pin_row {names layer edge start step} {
   set position $start
   foreach name $names {
+    if {$edge eq "south"} {
+      while {[under_strap $position]} { set position [expr {$position + $step}] }
+    }
     switch $edge {
       west { set location [list 0 $position] }
       east { set location [list $::die_width $position] }

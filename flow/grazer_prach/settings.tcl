@@ -32,6 +32,7 @@ set route_layers Metal2-Metal5
 set rail_strap_pitch 75.6
 set top_strap_width 2.2
 set top_strap_pitch 75.6
+set top_strap_offset 15.0
 set macro_strap_width 1.6
 set macro_strap_pitch 20.16
 
@@ -43,9 +44,20 @@ set scan_chains 13
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+# SRAM clock pins at the end of this level of the register tree: the
+# architecture allows the banks up to 0.5 ns early
+set sram_tap_level 2
+# A leaf net whose sinks lie in two groups this far apart (um) is split
+set cts_split_gap 100
 
 # Routing: Metal2 carries the cells' pins, so global routing leaves most of it free
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Hold again after the antenna diodes, with a margin for extraction
 set late_hold_margin 0.1
+
+# Post-route repair against extracted parasitics, with each corner's
+# capacitance scaled as the sign-off's slow (max RC) and fast (min RC) are
+set corner_cap_scale {slow 1.12 fast 0.88}
+set postroute_setup_margin 0.05
+set postroute_hold_margin 0.05

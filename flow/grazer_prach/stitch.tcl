@@ -33,12 +33,14 @@ foreach entry $chains share {0 1 2 3 4 5 6 7 8 9 10 11} {
   set first [expr {$share * $count / 12}]
   set last [expr {($share + 1) * $count / 12 - 1}]
   set group [lmap item [lrange $by_x $first $last] { lindex $item 0 }]
-  set links {}
-  foreach inst [order_by_distance $group [port_location "scan_in\[$chain\]"]] {
+  # The tile's chain comes first, as the RTL connects it to the port; the
+  # block's flops follow from the tile's edge
+  set side [expr {$chain % 2}]
+  set tile_inst [lindex $tiles [expr {$chain / 2}]]
+  set links [list [list $tile_inst "scan_in\[$side\]" "scan_out\[$side\]"]]
+  foreach inst [protect_end [order_by_distance $group [link_location $tile_inst]]] {
     lappend links [list $inst SCD Q]
   }
-  set side [expr {$chain % 2}]
-  lappend links [list [lindex $tiles [expr {$chain / 2}]] "scan_in\[$side\]" "scan_out\[$side\]"]
   incr stitched [expr {[stitch_chain $chain $links] - 1}]
   puts "stitch: chain $chain with [expr {[llength $links] - 1}] flops and a tile chain"
 }

@@ -78,7 +78,7 @@ $(eval $(call stage,antenna,$(B)/9_droute.odb,$(B)/10_antenna.odb))
 ifeq ($(LEVEL),$(TILE))
 FILL_FROM := $(B)/10_antenna.odb
 else
-$(eval $(call stage,postroute,$(B)/10_antenna.odb,$(B)/10_postroute.odb,flow/extract.tcl))
+$(eval $(call stage,postroute,$(B)/10_antenna.odb,$(B)/10_postroute.odb,flow/extract.tcl flow/postroute_round.tcl))
 FILL_FROM := $(B)/10_postroute.odb
 endif
 $(eval $(call stage,fill,$(FILL_FROM),$(B)/11_fill.odb))

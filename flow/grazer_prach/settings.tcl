@@ -61,3 +61,4 @@ set late_hold_margin 0.1
 set corner_cap_scale {slow 1.12 fast 0.88}
 set postroute_setup_margin 0.05
 set postroute_hold_margin 0.05
+set postroute_rounds 2

@@ -9,12 +9,15 @@ SHELL := /bin/bash
 .PHONY: FORCE synth floorplan scan grid place detail cts groute droute antenna postroute fill final abstract \
         ci-flow signoff check-floorplan clean-level pictures
 
-# Threads for every tool run
-THREADS ?= 4
 BUILD ?= build
 RTL_DIR ?= rtl
 LEVEL ?= prach_tile
 TILE := prach_tile
+# Threads for every tool run, pinned per level since results repeat exactly
+# only at a fixed count: the signed-off tile was built at 4, the block at 8
+TILE_THREADS ?= 4
+TOP_THREADS ?= 8
+THREADS ?= $(if $(filter $(TILE),$(LEVEL)),$(TILE_THREADS),$(TOP_THREADS))
 export THREADS BUILD RTL_DIR LEVEL
 
 B := $(BUILD)/$(LEVEL)
@@ -35,7 +38,7 @@ ifneq ($(LEVEL),$(TILE))
 LEVEL_VIEWS := $(TILE_VIEWS)
 COMMON += $(TILE_VIEWS)
 $(TILE_VIEWS): FORCE
-	$(MAKE) LEVEL=$(TILE) abstract
+	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) abstract
 endif
 
 # Synthesis
@@ -113,8 +116,8 @@ ci-flow:
 
 # Sign-off of both levels, the tile first
 signoff:
-	$(MAKE) LEVEL=$(TILE) final abstract check-floorplan CHECK_DB=12_final
-	$(MAKE) LEVEL=grazer_prach final check-floorplan CHECK_DB=12_final
+	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) final abstract check-floorplan CHECK_DB=12_final
+	$(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final check-floorplan CHECK_DB=12_final
 	signoff run signoff/$(TILE).toml
 	signoff run signoff/grazer_prach.toml
 
@@ -128,9 +131,9 @@ pictures:
 
 # Both levels by stage
 tile-%:
-	$(MAKE) LEVEL=$(TILE) $*
+	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) $*
 top-%:
-	$(MAKE) LEVEL=grazer_prach $*
+	$(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) $*
 
 clean-level:
 	rm -rf $(B)

@@ -59,14 +59,6 @@ if {[info exists ::flow_scan_free]} {
   set_multicycle_path 1 -hold -from [get_ports scan_en]
 }
 
-# The flow also repairs slew to 0.75 ns, well inside the cells' own limits:
-# otherwise the fanout buffers of the core reset stay single-drive cells on
-# 400 um wires, and the reset's recovery check at the far banks missed by up
-# to 1.4 ns after routing. Sign-off holds the kit's limits.
-if {[info exists ::flow_scan_free]} {
-  set_max_transition 0.75 [current_design]
-}
-
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]

@@ -251,10 +251,10 @@ moved to the middle of its sinks before the tree is legalized: the tree
 builder left some over an SRAM row, and legalizing those moved them up to
 300 um from their sinks (254 leaf buffers more than 50 um from the middle of
 their sinks in the first routed block, 2 after the move, the farthest 75 um).
-A sink of a branch net (a tile's clock pin beside a delay buffer, a register
-hung on a level-4 net) further than 100 um from its buffer gets a buffer of
-its own beside it; such sinks had 185 to 410 ps of slew at the typical corner
-in the second routed block, the tile clock pins the most.
+A trial that also gave every sink of a branch net further than 100 um from
+its buffer a buffer of its own (the SRAM clock pins among them) was clocked
+worse: hold after routing fell from 0.00 to -0.85 ns, and it was dropped.
+The remaining slow clock pins are sized for after routing.
 
 The same stage splits a leaf net whose sinks lie in two groups more than
 100 um apart, which happens where one gated branch of the bank control has
@@ -336,7 +336,7 @@ first makes the tile's abstract views, from the stage named by
      - Timing-driven global placement, scan stitching, a check that every endpoint is timed
    * - ``detail``
      - ``6_detail.odb``
-     - Port buffers, electrical repair, detailed placement, setup repair. At the block the flow's SDC limits slew to 0.75 ns, inside the cells' own limits, which sign-off holds: otherwise the core reset's fanout buffers stayed single-drive cells on 400 um wires and its recovery check at the far banks missed by up to 1.4 ns after routing
+     - Port buffers, electrical repair, detailed placement, setup repair
    * - ``cts``
      - ``7_cts.odb``
      - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup and hold repair. At the block, before the tree: the SRAMs' clock pins are taken off ``clk_core`` and the ``scan_mode`` net, which case analysis keeps from repair, is buffered; after it: the SRAM clock pins join the register tree at the end of its level 2 (``sram_tap_level``), and leaf nets whose sinks lie in two groups over 100 um apart get a second buffer
@@ -348,7 +348,7 @@ first makes the tile's abstract views, from the stage named by
      - Detailed routing, a second antenna repair where the routed nets need it
    * - ``postroute`` (block)
      - ``10_postroute.odb``
-     - Two rounds, each in sessions of its own: extraction (``flow/extract.tcl``) with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off's max-RC and min-RC corners are; then (``flow/postroute_round.tcl``) slew and capacitance repair to the kit's limits (first round only), setup repair by sizing alone (margin 0.05 ns), hold repair (0.05 ns), the changed nets routed again and up to two rounds of antenna repair. A net that a round creates has no extracted wires until the next round: a first trial that also buffered for setup went from -0.37 to -2.08 ns once its new nets were routed
+     - Two rounds, each in sessions of its own: extraction (``flow/extract.tcl``) with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off's max-RC and min-RC corners are; then (``flow/postroute_round.tcl``) the drivers of clock pins slower than 0.18 ns and data pins slower than 0.75 ns at the slow corner, and of outputs over their capacitance limit, sized up one drive strength; slew and capacitance repair to the kit's limits (first round only); setup repair by sizing alone (margin 0.05 ns); hold repair (0.05 ns); the changed nets routed again and up to two rounds of antenna repair. A net that a round creates has no extracted wires until the next round: a first trial that also buffered for setup went from -0.37 to -2.08 ns once its new nets were routed
    * - ``fill``
      - ``11_fill.odb``
      - Plain fill cells (no decap cells)

@@ -20,6 +20,64 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst ge
 set_max_fanout 1000 [current_design]
 set_max_transition 10.0 [current_design]
 
+# Sizing of the drivers of nets that break a limit, with no new net: clock
+# pins slower than postroute_clock_slew at the slow corner (sign-off holds
+# 150 ps at typical), data pins slower than postroute_data_slew, and outputs
+# loaded past the cells' capacitance limit. Each driver takes the next drive
+# strength of its own function, as long as one is left.
+proc next_size {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(.*_)([0-9]+)$} $name -> base drive]} { return "" }
+  set best ""
+  set best_drive 1000
+  foreach candidate [get_lib_cells */${base}*] {
+    set other [get_name $candidate]
+    if {![regexp {^(.*_)([0-9]+)$} $other -> other_base other_drive]} continue
+    if {$other_base ne $base || $other_drive <= $drive || $other_drive >= $best_drive} continue
+    if {$other in $::dont_use_cells} continue
+    set best $other
+    set best_drive $other_drive
+  }
+  return $best
+}
+proc report_violators {file args} {
+  report_check_types {*}$args -violators > $file
+  set pins {}
+  set in [open $file r]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  close $in
+  return $pins
+}
+proc upsize_drivers {pins} {
+  set done {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set inst_name [get_full_name $inst]
+      if {[dict exists $done $inst_name]} continue
+      dict set done $inst_name 1
+      set bigger [next_size [get_lib_cells -of_objects $inst]]
+      if {$bigger ne ""} { replace_cell $inst [get_lib_cells */$bigger] }
+    }
+  }
+  return [dict size $done]
+}
+set_max_transition -clock_path $postroute_clock_slew [all_clocks]
+set_max_transition -data_path $postroute_data_slew [all_clocks]
+set sized 0
+foreach check {-max_slew -max_capacitance} {
+  incr sized [upsize_drivers [report_violators $build/reports/postroute_${round}$check.rpt $check]]
+}
+puts "postroute round $round: $sized drivers sized up for slew and capacitance"
+set_max_transition -clock_path 10.0 [all_clocks]
+set_max_transition -data_path 10.0 [all_clocks]
+
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

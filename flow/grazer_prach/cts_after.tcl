@@ -129,50 +129,6 @@ foreach inst [$cts_block getInsts] {
 }
 puts "cts: $split leaf nets split"
 
-# Branch nets that also drive sinks (a tile's clock pin beside a delay
-# buffer, a register hung on a level-4 net): a sink further than
-# cts_split_gap from the buffer gets a buffer of its own beside it. In the
-# second routed block, tile clock pins 340 um from their buffer saw 410 ps of
-# slew and a register 410 um away 185 ps, at the typical corner.
-proc split_far_sinks {inst} {
-  set net [output_net $inst]
-  if {$net eq "NULL"} { return 0 }
-  set branch 0
-  set far {}
-  lassign [inst_center $inst] dx dy
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set load [$term getInst]
-    if {[is_clock_buffer $load]} { set branch 1; continue }
-    if {[[$load getMaster] getName] eq "sg13g2_antennanp"} continue
-    lassign [term_xy $term] x y
-    if {abs($x - $dx) + abs($y - $dy) > $::cts_split_gap * 1000} { lappend far [list $term $x $y] }
-  }
-  if {!$branch || ![llength $far]} { return 0 }
-  set count 0
-  foreach sink $far {
-    lassign $sink term x y
-    set name "[$inst getName]_far_[incr count]"
-    set buffer [odb::dbInst_create $::cts_block [$inst getMaster] $name]
-    set far_net [odb::dbNet_create $::cts_block "[$net getName]_far_$count"]
-    $far_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $far_net
-    $term disconnect
-    $term connect $far_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  return $count
-}
-
-set far 0
-foreach inst [$cts_block getInsts] {
-  if {![is_clock_buffer $inst]} continue
-  incr far [split_far_sinks $inst]
-}
-puts "cts: $far far sinks of branch nets given a buffer of their own"
-
 # Every leaf buffer goes to the middle of its sinks before the tree is
 # legalized. The tree builder leaves some where its topology put them, over an
 # SRAM row, and legalizing those moved them up to 300 um from their sinks: in

@@ -62,3 +62,5 @@ set corner_cap_scale {slow 1.12 fast 0.88}
 set postroute_setup_margin 0.05
 set postroute_hold_margin 0.05
 set postroute_rounds 2
+set postroute_clock_slew 0.18
+set postroute_data_slew 0.75

@@ -25,8 +25,7 @@ set_max_transition 10.0 [current_design]
 # 150 ps at typical), data pins slower than postroute_data_slew, and outputs
 # loaded past the cells' capacitance limit. Each driver takes the next drive
 # strength of its own function, as long as one is left.
-proc next_size {lib_cell} {
-  set name [get_name $lib_cell]
+proc next_size {name} {
   if {![regexp {^(.*_)([0-9]+)$} $name -> base drive]} { return "" }
   set best ""
   set best_drive 1000
@@ -62,21 +61,48 @@ proc upsize_drivers {pins} {
       set inst_name [get_full_name $inst]
       if {[dict exists $done $inst_name]} continue
       dict set done $inst_name 1
-      set bigger [next_size [get_lib_cells -of_objects $inst]]
-      if {$bigger ne ""} { replace_cell $inst [get_lib_cells */$bigger] }
+      set bigger [next_size [get_property $inst ref_name]]
+      if {$bigger ne ""} { replace_cell $inst [lindex [get_lib_cells */$bigger] 0] }
     }
   }
   return [dict size $done]
 }
-set_max_transition -clock_path $postroute_clock_slew [all_clocks]
+# Clock pins are read one by one: report_check_types leaves them out of a
+# clock-path limit here
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $postroute_clock_slew} { lappend slow_clock_pins [get_full_name $pin] }
+}
+set sized [upsize_drivers $slow_clock_pins]
+puts "postroute round $round: [llength $slow_clock_pins] clock pins over $postroute_clock_slew ns, $sized drivers"
 set_max_transition -data_path $postroute_data_slew [all_clocks]
-set sized 0
 foreach check {-max_slew -max_capacitance} {
   incr sized [upsize_drivers [report_violators $build/reports/postroute_${round}$check.rpt $check]]
 }
 puts "postroute round $round: $sized drivers sized up for slew and capacitance"
-set_max_transition -clock_path 10.0 [all_clocks]
 set_max_transition -data_path 10.0 [all_clocks]
+
+# A macro's output can't be sized: where one is loaded past its limit, a
+# buffer beside the pin takes the net over
+set buffered 0
+foreach name [report_violators $build/reports/postroute_${round}_macro_cap.rpt -max_capacitance] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || ![[[$term getInst] getMaster] isBlock]} continue
+  set net [$term getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "macro_out_buffer_[incr buffered]"]
+  set inner [odb::dbNet_create $block "macro_out_net_$buffered"]
+  $term disconnect
+  $term connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  lassign [$term getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "postroute round $round: $buffered macro outputs buffered"
 
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

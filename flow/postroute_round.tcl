@@ -76,6 +76,33 @@ foreach pin [all_registers -clock_pins] {
 }
 set sized [upsize_drivers $slow_clock_pins]
 puts "postroute round $round: [llength $slow_clock_pins] clock pins over $postroute_clock_slew ns, $sized drivers"
+
+# A clock pin still slow in a later round, its driver sized already, gets a
+# buffer of the driver's size beside it: the far register that the tree
+# builder hung on a branch net, 410 um from its buffer
+set beside 0
+if {$round > 1} {
+  foreach name $slow_clock_pins {
+    set term [sta::sta_to_db_pin [get_pins $name]]
+    set net [$term getNet]
+    set driver_master ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver_master [[$other getInst] getMaster] }
+    }
+    if {$driver_master eq ""} continue
+    set buffer [odb::dbInst_create $block $driver_master "clock_sink_buffer_${round}_[incr beside]"]
+    set own [odb::dbNet_create $block "clock_sink_net_${round}_$beside"]
+    $own setSigType CLOCK
+    $term disconnect
+    $term connect $own
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $own
+    lassign [$term getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "postroute round $round: $beside slow clock pins given a buffer beside them"
 set_max_transition -data_path $postroute_data_slew [all_clocks]
 foreach check {-max_slew -max_capacitance} {
   incr sized [upsize_drivers [report_violators $build/reports/postroute_${round}$check.rpt $check]]

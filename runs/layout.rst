@@ -241,3 +241,51 @@ The run table ``runs/runs.csv`` gives, for each run, the flow's own figures at
 the last stage it reached (the clock tree stage for the run that overflowed).
 The DRC count there is the detailed router's, and the area is the flow's design
 area, which at the block includes the six tiles and the six SRAMs.
+
+Block: SRAM clocks, clock-tree hooks and post-route repair
+-----------------------------------------------------------
+
+Runs of 26 December 2026, eight threads, each from the floorplan stage (the
+RTL change of the tiles' ``scan_in`` pins, see ``runs/rtl_freeze.rst``, moved
+the synthesized netlist). "Flow" figures are the flow's own after
+extraction, with the capacitance scaled by 1.12 (slow) and 0.88 (fast) as
+sign-off's corners are; the flow has no clock reconvergence credit, so its
+worst path is often a reset recovery check that sign-off passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (flow at commit)
+     - Change
+     - Result
+   * - block-sram-taps (``e4fdbb1``)
+     - SRAM clock pins on the register tree's level 2, leaf nets split across
+       SRAM rows, ``scan_mode`` buffered, south pins clear of the straps,
+       post-route repair in one round with buffering
+     - Hold buffers at the clock tree stage 1,304 (1,933 before). Post-route,
+       extracted: setup -1.374 ns, because the round's new nets had no
+       extracted wires when it judged them. 191 register clock pins over
+       150 ps at typical: leaf buffers 300 to 500 um from their sinks.
+   * - block-leaf-moves (``e4fdbb1`` and the leaf moves of ``dbc83ac``)
+     - Each leaf buffer moved to the middle of its sinks before legalizing;
+       post-route repair in two rounds, the second by sizing only
+     - Leaf buffers more than 50 um from their sinks' middle: 254 before, 2
+       after. Sign-off (``--only``): setup -0.769 ns at bank 0's
+       ``operand_data[21]``, hold +0.087 ns, IR drop 0.105%, 2 clock pins
+       over 150 ps, 6 outputs over their capacitance limit, no antenna
+       violation, no short.
+   * - block-far-sinks (``dbc83ac``)
+     - Also a buffer beside every far sink of a branch net, and a flow-only
+       slew limit of 0.75 ns
+     - Worse: after routing setup -1.656 ns and hold -0.849 ns; stopped in the
+       post-route stage and both changes dropped (``77a14f1``).
+   * - preview of sizing rounds on block-leaf-moves
+     - Its post-route database through two sizing rounds (drivers of slow
+       and overloaded nets up one drive strength, setup by sizing alone)
+     - Sign-off (``--only slack,clocks,electrical``): setup +0.071 ns, hold
+       +0.087 ns; 2 clock pins at 181 ps and one SRAM output at 71.5 fF left.
+   * - block-sizing (``77a14f1``)
+     - The sizing rounds in the flow; same database as block-leaf-moves up to
+       the antenna stage (global route read -0.034 / +0.076 ns in both)
+     - Flow after the post-route stage: setup +0.088 ns, hold +0.014 ns;
+       final (nominal extraction) setup +0.375 ns, hold +0.021 ns.

@@ -35,9 +35,10 @@ non-zero both when its check fails and when it cannot run (a missing file, a
 line it cannot parse, a missing report section, a tool error). Each was seen
 to fail on a doctored copy of its input, as given below.
 
-The figures quoted here are from the run of both levels of 25 December 2026
-(the tile's and the block's ``12_final`` of the flow's second full run), not
-from ``build/``, where the final stage of either level was not yet present.
+The figures quoted here are from ``make checks`` on the final layouts of
+26 December 2026: the tile of commit aabfae7 and the block of commit 6cad4ec,
+the layouts of both levels' full sign-off runs. The figures of the first
+layouts (25 December) are kept where they are compared.
 
 Flat timing
 -----------
@@ -64,31 +65,39 @@ fails if the flat setup or hold WNS is negative at either corner.
    * - Figure (ns)
      - Slow
      - Fast
+     - First layouts, slow / fast
    * - Setup WNS / TNS
-     - -4.145 / -185.907
-     - 2.299 / 0
+     - 0.427 / 0
+     - 2.805 / 0
+     - -4.145 / -185.907, 2.299 / 0
    * - Hold WNS
-     - -0.031
-     - -0.078
+     - 0.090
+     - 0.005
+     - -0.031, -0.078
    * - Worst stall path into a tile, setup / hold
-     - 1.598 / 2.253
-     - 5.508 / 0.846
+     - 1.995 / 2.495
+     - 5.696 / 0.892
+     - 1.598 / 2.253, 5.508 / 0.846
    * - Worst broadcast path into a tile, setup / hold
-     - 2.835 / 0.945
-     - 6.006 / 0.299
+     - 2.160 / 0.860
+     - 5.692 / 0.220
+     - 2.835 / 0.945, 6.006 / 0.299
    * - Block flops, latency min / max
-     - 3.303 / 4.964
-     - 1.483 / 2.500
+     - 2.948 / 4.726
+     - 1.362 / 2.392
+     - 3.303 / 4.964, 1.483 / 2.500
    * - Tile skew to the block, range over the six
-     - -0.371 to -0.084
-     - -0.173 to -0.033
+     - -0.402 to -0.095
+     - -0.176 to -0.007
+     - -0.371 to -0.084, -0.173 to -0.033
 
-The check fails at both corners today. The worst setup path lies inside the
-block (the result collector's bank write data) and the worst hold path ends at
-a bank's data input, so both are the block's own, with the same slack as the
-block's own final report. The tiles' registers are clocked up to 0.37 ns
-before the block's, against the 150 ps that the physical design allows.
-Synthesis has merged the feeder's stall copies into one register
+The check passes at both corners on the final layouts; on the first layouts
+it failed at both, on the block's own collector paths. The fast corner's hold
+WNS (+0.005 ns) is a path inside the block, the collector's ``head_pass[0]``
+to bank 2's ``entry_address[37]``, which the block's sign-off, with minimum RC
+at fast, reads at +0.066 ns or more. The tiles' registers are clocked up to
+0.40 ns before the block's, against the 150 ps that the physical design
+allows. Synthesis has merged the feeder's stall copies into one register
 (``stall``) and ``bc_valid``, ``bc_first`` and ``bc_last`` into one copy each,
 so the single stall register drives all six tiles.
 
@@ -134,7 +143,7 @@ shows as X or a mismatch.
      - no mismatch, no X
    * - ``grazer_prach``
      - 13
-     - 1,274 to 1,276 (chains 0 to 11), 260 (chain 12)
+     - 1,377 to 1,379 (chains 0 to 11, each through a tile's chain first), 260 (chain 12)
      - no mismatch, no X
 
 It failed on a copy of the tile's netlist in which one flop's SCE was tied

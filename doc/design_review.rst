@@ -90,8 +90,8 @@ verification plan, ``model`` is the reference model's own test.
    * - R2-4
      - The bin registers, balanced to the tiles' clock latency of about 3.5 ns, leave too little of the 4.2 ns output budget.
      - medium
-     - Open: the bin port registers are to be clocked from an early tap near the east edge, with a latency limit. The block's clock tree is still the stock tree builder's, which balances every register to the tiles.
-     - block timing at sign-off (``bin_*`` output slack against the 4.2 ns budget); listed as open until the tree is built
+     - Met without the early tap, which is not built: in the block's full sign-off of 26 December (commit 6cad4ec) the worst ``bin_*`` output has +2.24 ns of setup slack at the slow corner against the 4.2 ns budget, and ``bin_ready`` +0.99 ns; every register on a port path lies within 0.33 ns of the mean latency.
+     - block timing at sign-off (``bin_*`` output slack against the 4.2 ns budget, check ``clocks`` for port registers)
    * - R2-5
      - The stall reaches the far tile across about 1.3 mm, and no tile port has a delay budget, so each level can pass while flat timing fails.
      - medium

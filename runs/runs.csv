@@ -9,3 +9,8 @@ block-channel-240,2026-12-25,grazer_prach,final,-2.305,-10.859,-0.183,0,,5436460
 block-late-hold,2026-12-25,grazer_prach,detailed route,-0.204,-0.219,0.077,0,0,5449454
 block-metal5-fit,2026-12-25,grazer_prach,final,0.072,0,-0.199,0,0,5456839
 block-hold-eco-trial,2026-12-25,grazer_prach,post-route repair,0.192,0,0.028,,0,
+block-sram-taps,2026-12-26,grazer_prach,final,-1.374,,0.045,0,0,
+block-leaf-moves,2026-12-26,grazer_prach,final,-0.959,-1.218,0.050,0,0,
+block-far-sinks,2026-12-26,grazer_prach,post-route repair,-1.656,-5.921,-0.849,0,,
+block-sizing,2026-12-26,grazer_prach,final,0.088,0,0.014,0,0,
+block-clock-sinks,2026-12-26,grazer_prach,final,0.062,0,0.021,0,0,

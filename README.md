@@ -9,10 +9,10 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Status: the tile `prach_tile` is signed off (SIGNOFF PASS, 28 checks, run
-of commit aabfae7); the block `grazer_prach` is not.** The block's layout
-routes but does not yet close timing, IR drop or clock slew, and has one short.
-See "Open items" below.
+**Status: both levels are signed off, the tile `prach_tile` (SIGNOFF PASS,
+28 checks, run of commit aabfae7) and the block `grazer_prach` (full run of
+26 December 2026, commit 6cad4ec, see `runs/signoff_grazer_prach.rst` for its
+verdict).** The open items are listed at the end.
 
 ![Block layout: six tiles in two mirrored rows, the SRAM rows of the spine and the empty north-east keep-out](doc/images/grazer_prach.png)
 
@@ -30,7 +30,8 @@ are from `signoff run`. Runs were made on 25 December 2026.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.547 ns, hold +0.066 ns (sign-off, SIGNOFF PASS) | tile full sign-off, commit aabfae7, `runs/signoff_prach_tile.rst` |
-| `clk_core` 8.333 ns at slow, block | setup and hold met | flow: setup +0.072 ns, hold -0.199 ns; sign-off (max RC): setup -0.304 ns, hold -0.053 ns | block at the final RTL, commit 0a07f15 RTL, `runs/layout.rst` |
+| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.176 ns (slow, max RC), hold +0.066 ns (fast, min RC), sign-off | block full sign-off, commit 6cad4ec, `runs/signoff_grazer_prach.rst` |
+| Block clock | clock-pin slew at most 150 ps at typical | 101.1 ps; register latency 4.03 ns mean at slow, skew 1.01 ns; port registers within 0.33 ns of the mean | block full sign-off |
 | Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, signoff `--only bench` |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
 | Tile size | 19,000 cells planned (38,000 bar) | 27,528 logic cells (35,624 with ABC buffers); 32,646 placed | tile synthesis and sign-off |
@@ -39,33 +40,42 @@ are from `signoff run`. Runs were made on 25 December 2026.
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333) | `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
 | Static IR drop, tile | 1.5% per rail | 0.100% VDD, 0.098% VSS (sign-off) | tile full sign-off |
-| Static IR drop, block | 1.5% per rail | 6.8% VDD, 5.9% VSS (sign-off); grid pins corrected since, not rerun | block full sign-off, partial |
+| Static IR drop, block | 1.5% per rail | 0.105% (sign-off, fed over the 46 TopMetal1 strap pins of each rail) | block full sign-off |
+| Static IR drop, tile plus block | 3% per rail | see `make check-ir` below | `scripts/ir_total.py` |
 | Tile power | | 24.49 mW at typical on the workload | tile full sign-off |
 | Testbench coverage | 90% lines and branches | passes | signoff `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 3 survivors listed in the verification plan | signoff `--only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 3 survivors listed in the verification plan | block full sign-off |
 
 ## Flat timing of the stall and the broadcast
 
-From `scripts/flat_timing.tcl` on the first layouts (flow run `b2`, RTL of
-commit 020e60a, before the collector change), slow corner, both levels' final
-netlists and parasitics read flat. Slack in ns of the paths from the feeder's
-stall register and its broadcast registers into each tile's registers. Flat
-setup over the whole block was -4.145 ns and hold -0.031 ns, both in the
-collector, so the check fails; the stall and broadcast paths themselves pass.
+From `make check-flat` (`scripts/flat_timing.tcl`) on the final layouts of
+26 December (tile of commit aabfae7, block of commit 6cad4ec), both levels'
+final netlists and the flow's nominal SPEFs read flat, one corner a session.
+The check passes: setup WNS +0.427 ns at slow and +2.805 ns at fast, hold WNS
++0.090 ns at slow and +0.005 ns at fast. Slack in ns of the paths from the
+feeder's stall register and its broadcast registers into each tile's
+registers (setup at slow; hold the lower of slow and fast), and the tile's
+mean `clk_core` latency at its registers less the block's:
 
-| Tile | Stall setup | Stall hold | Broadcast setup | Broadcast hold | Tile clock skew to block |
-|---|---|---|---|---|---|
-| `u_tile0` | 1.598 | 3.464 | 3.273 | 1.092 | -0.371 |
-| `u_tile1` | 2.060 | 3.057 | 3.271 | 0.945 | -0.338 |
-| `u_tile2` | 3.040 | 2.253 | 3.440 | 1.050 | -0.084 |
-| `u_tile3` | 2.083 | 3.042 | 2.835 | 1.001 | -0.264 |
-| `u_tile4` | 2.158 | 2.971 | 2.853 | 1.105 | -0.252 |
-| `u_tile5` | 2.941 | 2.361 | 2.873 | 1.150 | -0.173 |
+| Tile | Stall setup | Stall hold | Broadcast setup | Broadcast hold | Skew to block, slow | Skew to block, fast |
+|---|---|---|---|---|---|---|
+| `u_tile0` | 1.995 | 1.162 | 3.505 | 0.428 | -0.402 | -0.176 |
+| `u_tile1` | 2.182 | 1.035 | 2.703 | 0.220 | -0.218 | -0.064 |
+| `u_tile2` | 2.872 | 0.892 | 2.738 | 0.489 | -0.095 | -0.007 |
+| `u_tile3` | 2.211 | 1.107 | 2.160 | 0.313 | -0.382 | -0.173 |
+| `u_tile4` | 2.229 | 1.089 | 2.193 | 0.286 | -0.367 | -0.159 |
+| `u_tile5` | 2.809 | 0.947 | 2.358 | 0.330 | -0.163 | -0.059 |
 
-The tiles' registers are clocked up to 0.37 ns before the block's, more than
-the 150 ps the physical design document allows. Synthesis merged the feeder's
-per-tile stall copies into one register, which drives all six tiles; it meets
-timing as one, but the plan's one copy per tile is not kept.
+The block's registers see the clock between 2.948 and 4.726 ns at slow (mean
+3.902) and the tiles' between 3.082 and 4.175 ns, so the tiles' registers are
+clocked up to 0.40 ns before the block's mean, more than the 150 ps the
+physical design document allows (an open item). The fast corner's hold WNS of
++0.005 ns, within 5 ps of failing, is on a path inside the block (the
+collector's `head_pass[0]` to bank 2's `entry_address[37]`); the flat run reads
+the flow's nominal SPEF at both corners, where the block's sign-off reads
+minimum RC at fast and reports +0.066 ns. Synthesis merged the feeder's per-tile
+stall copies into one register, which drives all six tiles; it meets timing as
+one, but the plan's one copy per tile is not kept.
 
 ## Documents
 

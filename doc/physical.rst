@@ -263,8 +263,12 @@ buffers drove 300 um of wire and gave clock-pin slews up to 394 ps at the
 typical corner. The far group gets a buffer of its own, driven from the same
 net; the trial split 80 leaf nets.
 
-The paths of the final collector do not call for the planned trunk. After the
-tree builder, the block's registers see the clock between 3.75 and 4.65 ns
+The paths of the final collector do not call for the planned trunk. In the
+signed-off block of 26 December the registers' mean clock latency is 4.03 ns
+at the slow corner, the spread 1.01 ns (the bank control's gated branches hang
+on the tiles' macro tree), every register on a port path lies within 0.33 ns
+of the mean, and the worst ``bin_*`` output has 2.24 ns of slack against its
+4.2 ns budget. On the first layouts, after the tree builder, the block's registers see the clock between 3.75 and 4.65 ns
 (slow corner, placement parasitics), the tiles' clock pins at 2.4 ns with about
 1.9 ns more inside the tiles, and every register on a port path of ``bin_*``,
 ``smp_*`` or ``ring_*`` lies within 0.3 ns of the mean. The delay buffers that

@@ -289,8 +289,8 @@ worst path is often a reset recovery check that sign-off passes.
        the antenna stage (global route read -0.034 / +0.076 ns in both)
      - Flow after the post-route stage: setup +0.088 ns, hold +0.014 ns;
        final (nominal extraction) setup +0.375 ns, hold +0.021 ns.
-   * - block-clock-sinks (``7026f53`` and the clock-sink buffers of
-       ``6cad4ec``), the signed-off layout
+   * - block-clock-sinks (``119f442``),
+       the layout of the block's full sign-off run
      - The sizing rounds also read clock pins one by one (report_check_types
        left them out of a clock-path limit), buffer an SRAM output over its
        capacitance limit, and give a clock pin still slow in the second round
@@ -302,7 +302,7 @@ worst path is often a reset recovery check that sign-off passes.
        ``runs/signoff_grazer_prach.rst``.
 
 The post-route, fill and final stages of block-clock-sinks were run in a
-scratch folder with the scripts of commit 7026f53 at eight threads, on a copy
+scratch folder with the scripts of commit 119f442 at eight threads, on a copy
 of block-sizing's ``10_antenna.odb``, and the results copied into ``build/``
 with their stage stamps rewritten; the stages are deterministic at a fixed
 thread count, as the equal global-route figures of block-leaf-moves and

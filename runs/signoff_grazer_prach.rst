@@ -1,6 +1,62 @@
 Sign-off of the block
 =====================
 
+Full run of 26 December 2026
+----------------------------
+
+``signoff run signoff/grazer_prach.toml -j 12 --record`` was started at 01:29
+UTC on 26 December 2026 on commit ``6cad4ec``, with the tile's SIGNOFF PASS
+of commit aabfae7 in ``build/signoff/prach_tile``. The layout is the block of
+run block-clock-sinks (``runs/layout.rst``): the same outline and floorplan,
+the SRAM clock pins on the register tree, the leaf-buffer moves of the CTS
+stage and the two post-route sizing rounds. The pending list was empty.
+
+At the time of writing (03:15 UTC) every check but ``drc`` had passed and
+the run had written no verdict: two of the kit's DRC decks on the flat
+3.5 x 2.6 mm layout were still running after 100 minutes; the seven decks
+that had finished (front end, back end, wells and four more) found no
+marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - lock, design, size, structure, crossings, bench, coverage, mutants, gatesim
+     - pass
+     - bench 13 of 13 items, its nine runs 41 s in all; ``bench_segment_cycles`` 4,550 (at most 4,600); three mutant survivors, as listed in the verification plan
+   * - equiv, rtl
+     - pass
+     - 6 of 6 items each; the tiles' ``scan_in`` pins now match the RTL (the two ``tool:`` rows of the earlier run are gone)
+   * - placement, grid, routing, antenna, macros, lvs
+     - pass
+     - no router violation, no open or short, no antenna violation; the tile and the SRAMs are black boxes in LVS (the tile passed in its own run)
+   * - corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+     - pass
+     - setup +0.176 ns (``func``, slow, max RC), hold +0.066 ns (fast, min RC); clock-pin slew 101.1 ps at typical; clock skew 1.01 ns; port registers within 0.33 ns of the mean
+   * - power, ir
+     - pass
+     - static drop 0.105% against 1.5%, fed over the 46 TopMetal1 strap pins of each rail; each tile counts with the 24.49 mW of its own run
+   * - drc
+     - running
+     - seven decks finished with no marker, two still running
+
+Lines of the run's output::
+
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      18 of 18 items passed
+    figures: setup_slack_ns=0.17648 hold_slack_ns=0.066158 clock_slew_ps=101.051
+
+Earlier run of 25 December 2026
+-------------------------------
+
+
 ``signoff run signoff/grazer_prach.toml -j 8 --record`` was started on 25
 December 2026 at 20:43, on commit ``d018bba`` with the flow, constraints and
 sign-off configuration of this closure in the working tree (they were
@@ -39,7 +95,7 @@ power. The failing checks, with their figures:
    * - ``sdc``
      - ``scan_in*`` and ``scan_out*`` had no functional-mode budget in the configuration
 
-The causes and the state of each are in the pending list. Two were mended in
+Each was listed in the pending list then; all were mended by the flow and RTL changes of 26 December (``runs/layout.rst``, ``runs/rtl_freeze.rst``), and the list is now empty. Two were mended in
 the configuration or the flow after the run started and need a new run to
 show: the functional scan budgets (an ``--only sdc`` run then passed), and the
 block's supply pins, now the TopMetal1 straps. The setup and hold misses,

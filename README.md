@@ -9,10 +9,12 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Status: both levels are signed off, the tile `prach_tile` (SIGNOFF PASS,
-28 checks, run of commit aabfae7) and the block `grazer_prach` (full run of
-26 December 2026, commit 6cad4ec, see `runs/signoff_grazer_prach.rst` for its
-verdict).** The open items are listed at the end.
+**Status: the tile `prach_tile` is signed off (SIGNOFF PASS, 28 checks, run of
+commit aabfae7). The block `grazer_prach`'s full run of 26 December 2026
+(commit 6cad4ec) passed every check that had finished when this was written,
+29 of them, timing, LVS and IR drop among them; the kit's DRC decks were
+still running, so the block has no verdict yet.** `runs/signoff_grazer_prach.rst`
+has the run; the open items are listed at the end.
 
 ![Block layout: six tiles in two mirrored rows, the SRAM rows of the spine and the empty north-east keep-out](doc/images/grazer_prach.png)
 
@@ -41,7 +43,7 @@ are from `signoff run`. Runs were made on 25 December 2026.
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
 | Static IR drop, tile | 1.5% per rail | 0.100% VDD, 0.098% VSS (sign-off) | tile full sign-off |
 | Static IR drop, block | 1.5% per rail | 0.105% (sign-off, fed over the 46 TopMetal1 strap pins of each rail) | block full sign-off |
-| Static IR drop, tile plus block | 3% per rail | see `make check-ir` below | `scripts/ir_total.py` |
+| Static IR drop, tile plus block | 3% per rail | not yet run on the final layouts: `make check-ir` reads the block's full report | `scripts/ir_total.py` |
 | Tile power | | 24.49 mW at typical on the workload | tile full sign-off |
 | Testbench coverage | 90% lines and branches | passes | signoff `--only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | passes, 3 survivors listed in the verification plan | block full sign-off |
@@ -112,9 +114,12 @@ The flow, one Tcl script per stage under `flow/`, with checkpoints under
     make tile-place            # the tile through global placement
     make top-final             # the block against the routed tile's views
     make signoff               # both levels from a clean checkout, then signoff
+    make checks                # the project's own checks on both final layouts
 
 `build/` may be a link to a cache folder; every stage is redone when the
-content of its inputs changes.
+content of its inputs changes. The thread count is pinned per level (the tile
+at 4, the block at 8, `TILE_THREADS` and `TOP_THREADS`), since the flow's
+results repeat exactly only at a fixed count.
 
 ## RTL freeze
 
@@ -125,36 +130,32 @@ finding or a failing test.
 
 ## Open items
 
-The pending list is `signoff/pending`; rows there are what the last full runs
-left failing, with their figures.
+The pending list is `signoff/pending`, empty: the tile's last full run passed,
+and the block's passed every check that had finished.
 
-- The tile passed its second full run (`runs/signoff_prach_tile.rst`); the
-  first had failed `gatesim` and `rtl` on faults of the bench and the design
-  file, since fixed.
-- The block's full run was started before those bench fixes and was stopped
-  in the DRC deck without a final verdict; the checks that had finished are in
-  `runs/signoff_grazer_prach.rst`, and every failing one has a row in
-  `signoff/pending`.
-- Block timing: sign-off reads setup -0.304 ns and hold -0.053 ns with its
-  max-RC extraction, and the flow's own hold is -0.199 ns at input ports. A
-  hold repair after routing was tried on a copy (setup +0.192 ns, hold +0.028
-  ns) and needs a round of antenna diodes before it can be a flow stage.
-- Block IR drop: 6.8% on VDD against 1.5%, because the grid's supply pins were
-  pdngen's Metal5 edge shapes. The grid script now makes the TopMetal1 straps
-  the pins; the block has not been rerun from the grid stage.
-- Block clock tree: the stock tree builder is used, not the plan's trunk
-  through the feeder gap; clock-pin slew at typical reaches 394 ps (limit
-  150 ps) on the collector's gated branches, and the bin port registers have
-  no early tap yet, so the 4.2 ns output budget is not protected (design
-  review R2-4).
-- Block electrical: the slew on the `scan_mode` net (2.7 ns) and one load of
-  316 fF; one antenna net at a ratio of 201.07 against 200.
-- Equivalence at the block: stitching rewires the tiles' `scan_in` pins, and
-  `[[inserted]]` accepts only top-level ports (a `tool:` row).
-- Flat timing across both levels fails on the first layouts (collector paths),
-  and has not been rerun on the final layouts.
+- The block's full run has no verdict yet: the kit's DRC decks were still
+  running after 100 minutes (the decks that had finished found no marker).
+
+- The plan's block clock trunk through the feeder gap is not built: the stock
+  tree builder makes the tree, and the CTS stage's hooks move the SRAM clock
+  pins onto the register tree's level 2, split leaf nets that straddle an SRAM
+  row and move leaf buffers to their sinks (`doc/physical.rst`, clock plan).
+  The bin port registers have no early tap either; the 4.2 ns output budget is
+  met without it (+2.24 ns, design review R2-4).
+- The tiles' registers are clocked up to 0.40 ns before the block's mean at
+  the slow corner (flat timing), more than the 150 ps that the physical design
+  document allows; every flat path still has positive slack, but the fast
+  corner's flat hold WNS is +0.005 ns.
+- The block's gated branches in the bank control hang on the tiles' macro
+  tree and are clocked up to 1 ns apart from the register tree (clock skew
+  1.01 ns in sign-off); hold buffers make up the difference.
 - Synthesis merges the feeder's per-tile stall copies into one register, which
-  meets timing (stall slack at least +1.6 ns flat) but is not the plan's one
+  meets timing (stall setup at least +1.995 ns flat) but is not the plan's one
   copy per tile.
-- The bench's nine runs take 37 to 47 s together on a loaded machine, against
-  the aim of 40 s.
+- The bench's nine runs take 40 to 45 s together, against the aim of 40 s
+  (sign-off notes that over 40 s makes gatesim and mutants slow).
+- The block's post-route repair leans on sizing: a net that a round creates
+  has no extracted wires until the next round, so the rounds do not buffer for
+  setup. Two rounds were enough here.
+- Mutants: three survivors at the top, listed with their reasons in the
+  verification plan.

@@ -126,7 +126,9 @@ results repeat exactly only at a fixed count.
 The RTL is frozen at commit 0a07f15, with the tile outline fixed from it
 (837.12 x 812.70 um) and the block's derived from that; `runs/rtl_freeze.rst`
 gives the derivation. Later RTL changes need a reason from a report, a review
-finding or a failing test.
+finding or a failing test; the one made since (commit e4fdbb1: the tiles'
+`scan_in` pins from the block's ports, for sign-off's `equiv` and `rtl`) is
+recorded there with its reason.
 
 ## Open items
 

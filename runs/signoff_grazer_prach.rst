@@ -11,11 +11,11 @@ run block-clock-sinks (``runs/layout.rst``): the same outline and floorplan,
 the SRAM clock pins on the register tree, the leaf-buffer moves of the CTS
 stage and the two post-route sizing rounds. The pending list was empty.
 
-At the time of writing (03:15 UTC) every check but ``drc`` had passed and
-the run had written no verdict: two of the kit's DRC decks on the flat
-3.5 x 2.6 mm layout were still running after 100 minutes; the seven decks
-that had finished (front end, back end, wells and four more) found no
-marker.
+Every check but ``drc`` passed, and the run had written no verdict by the
+end of the session: two of the kit's DRC decks (``extra0`` and ``extra4``,
+single-threaded on the flat 3.5 x 2.6 mm layout) were still running at
+05:07 UTC, three and a half hours after they started; the seven decks that
+had finished (front end, back end, wells and four more) found no marker.
 
 .. list-table::
    :header-rows: 1

@@ -136,7 +136,8 @@ The pending list is `signoff/pending`, empty: the tile's last full run passed,
 and the block's passed every check that had finished.
 
 - The block's full run has no verdict yet: the kit's DRC decks were still
-  running after 100 minutes (the decks that had finished found no marker).
+  running after three and a half hours (05:07 UTC), single-threaded on the
+  flat layout; the seven decks that had finished found no marker.
 
 - The plan's block clock trunk through the feeder gap is not built: the stock
   tree builder makes the tree, and the CTS stage's hooks move the SRAM clock

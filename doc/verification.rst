@@ -88,6 +88,18 @@ pair carries the leading antenna's sample n + d first and then the other
 antenna's sample n, which is the tighter reading of the interface's skew
 limits. Beats without a sample at either end stay idle.
 
+Beats normally keep a grid of 46.875 cycles. The interface gives this rate as
+an average, and with no back-pressure a beat may come earlier or later than
+its grid point. The reset_sweep run uses this in its preamble with antenna 1
+ahead by 16 samples. There, antenna 0's sample 64s + 63 lets the feeder start
+segment s, and antenna 1's sample 64s + 128 is the first to reuse the slot of
+antenna 1's segment s. On the grid that sample comes 66 cycles after the
+feeder frees the slot. The bench brings the 97 beats between the two forward
+by up to 66 cycles (about 46.2 cycles apart) and spaces the other 31 beats of
+the segment about 49 cycles apart, so every segment still takes 6,000 cycles
+and no beat changes its order. Antenna 1's sample then arrives in the release
+cycle itself for every segment from 2 to 15.
+
 .. list-table::
    :header-rows: 1
 
@@ -116,7 +128,7 @@ limits. Beats without a sample at either end stay idle.
      - ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, ``STATUS.discarded`` is kept
      - DR-7
    * - ``+test=reset_sweep +seed=6``
-     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one whole preamble with antenna 1 ahead by 16 samples
+     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one whole preamble with antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases
      - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, the table write waiting for the core is carried out, and the last preamble is not discarded and is exact
      - DR-8
    * - ``+test=table +seed=7``
@@ -202,6 +214,9 @@ that fault written in.
    * - Skewed preambles at the limits
      - ``core_reset``, ``reset_sweep``
      - A skew one sample beyond each limit (81 and 17), which discards the preamble as the interface says
+   * - Samples in the release cycle
+     - ``reset_sweep``
+     - ``!released`` stuck at 1 in ``slot_busy`` (``sample_writer.sv:78``), which discarded the preamble (1,678 bins missing, ``STATUS.discarded`` 1). With the squeeze one cycle larger (67) the real RTL discards the same way, so the run sits exactly on the release cycle
 
 Results
 -------
@@ -222,7 +237,9 @@ Line and branch coverage over all runs passes the 90% bar (``signoff run
 
 Mutants pass their bars. The latest draw, on the RTL after the collector's
 pipeline change (``make test`` on a clean clone, 25 December 2026, 19:50
-UTC), left three survivors, each listed here as a known weakness of the bench:
+UTC), left three survivors. The one in ``sample_writer.sv`` is caught since
+by the squeezed preamble of the reset_sweep run. The other two are listed here
+as known weaknesses of the bench:
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +250,6 @@ UTC), left three survivors, each listed here as a known weakness of the bench:
    * - ``collector_bank.sv:373``, ``out_hit || write_pending`` stuck at 1 in ``sram_enable``
      - The bank is enabled in cycles where nothing uses the access, so it reads a word that no register captures
      - No port sees an unused read. It is the kind of change that signoff sets aside for a RAM's idle pins, but its analysis did not finish on a design of this size
-   * - ``sample_writer.sv:78``, ``!released`` stuck at 1 in ``slot_busy``
-     - A sample that arrives in the very cycle in which the feeder releases its slot counts as an overrun
-     - The interface gives the skew limits in samples and not the cycle of a release at the port. At both limits the critical sample is stored 66 cycles after its slot's release (a scratch probe, not part of the bench), so no run within the interface reaches that cycle
    * - ``bin_output.sv:115``, ``request_load`` stuck at 1 for ``request_last``
      - The output's request registers reload every cycle
      - The collector grants every output request in the cycle it is made, so reloading gives the same values

@@ -249,10 +249,10 @@ as known weaknesses of the bench:
      - Why no run catches it
    * - ``collector_bank.sv:373``, ``out_hit || write_pending`` stuck at 1 in ``sram_enable``
      - The bank is enabled in cycles where nothing uses the access, so it reads a word that no register captures
-     - No port sees an unused read. It is the kind of change that signoff sets aside for a RAM's idle pins, but its analysis did not finish on a design of this size
+     - No port sees an unused read. A read's data reaches the capture register at the edge before the sum or the output path takes it, and an extra read lands in the capture register one edge after that use, so its value is never taken. Neither ``bin_ready`` nor ring traffic nor a reset changes the port's arbitration or the capture timing. It is the kind of change that signoff sets aside for a RAM's idle pins, but its analysis did not finish on a design of this size
    * - ``bin_output.sv:115``, ``request_load`` stuck at 1 for ``request_last``
      - The output's request registers reload every cycle
-     - The collector grants every output request in the cycle it is made, so reloading gives the same values
+     - The collector grants every output request in the cycle it is made (``out_grant`` is ``out_read``), so the return buffer takes ``request_last`` through its delay line from the cycle right after a load, when both versions hold the loaded value. Between loads the reloaded value is never sampled. ``bin_ready`` only delays the loads through the credits, ring accesses do not reach the output, and a core reset clears both versions alike, so no port stimulus tells them apart
 
 An earlier draw, before that change, also left a constant of the segment time
 counter and the ring station's drop condition; the exact ``SEG_MAX`` check and

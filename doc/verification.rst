@@ -21,7 +21,7 @@ Testbench
    * - ``tb/prach_ref_pkg.sv``
      - Reference model of the bins, written from the specification's Arithmetic section
    * - ``tb/ring_master.sv``
-     - Ring master: frames out, responses and forwarded frames back, response time
+     - Ring master: frames out, responses and forwarded frames back, response time, access streams
    * - ``tb/grazer_prach_assertions.sv``
      - Bin port and ring port rules, bound into ``grazer_prach``
    * - ``tb/prach_tile_assertions.sv``
@@ -35,7 +35,11 @@ are asserted and released at random points within a clock period.
 
 Every run starts the same way. Both resets are applied, ``ID`` is read, the
 twiddle table is loaded over the ring (``TABLE_ADDR`` = 0 and 256
-``TABLE_DATA`` writes) and ``CTRL.enable`` is set. The table holds C(i) and
+``TABLE_DATA`` writes) and ``CTRL.enable`` is set. The table writes, and the
+reads of a table readback, go out as a stream: each request is sent once the
+response to the one before has begun, because the station frees its receive
+buffer as the response starts. Each response is still checked in full. This
+takes about 16 ring cycles per access instead of 21. The table holds C(i) and
 S(i) as the interface gives them (floor plus the round-up mask, capped at
 8191). The vectors run loads the table of its case files instead, and the two
 are the same words.

@@ -116,7 +116,7 @@ cycle itself for every segment from 2 to 15.
      - Prints ``FIGURE segment_cycles N`` from ``SEG_MAX``. N must be at least 4,550 (4,480 reads and one stall per pass), at most the port time from the last antenna 0 sample to the first antenna 1 bin, and at least that time less 300 cycles of pipeline
      -
    * - ``+test=stalls +seed=2``
-     - Two preambles. The first has the sweep with a new length (1 to 16) in each segment, the second stalls fixed at positions 0 and 63 (pass boundaries), 1, 2, 61, 62, 31, 32 and others, lengths 1 to 16. ``bin_ready`` toggles every cycle, then random
+     - Two preambles. The first has the sweep with a new length (1 to 16) in each segment, the second stalls fixed at positions 0 and 63 (pass boundaries), 1, 2, 61, 62, 31, 32 and others, lengths 1 to 16. ``bin_ready`` toggles every cycle while the first preamble's bins leave, then random
      - All bins, all assertions
      - DR-2, DR-4, DR-6
    * - ``+test=ready +seed=3``

@@ -72,7 +72,6 @@
       "+test=ring_reset +seed=5",
       "+test=reset_sweep +seed=6",
       "+test=table +seed=7",
-      "+test=overrun +seed=8",
       "+test=vectors +seed=9"
     ]
   },

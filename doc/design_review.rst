@@ -86,7 +86,7 @@ verification plan, ``model`` is the reference model's own test.
      - After an overrun the plan does not say which samples are kept, and both choices send 839 plausible but wrong bins per antenna.
      - high
      - An overrun or a misplaced start discards the preamble for both antennas, sends none of its bins, and counts it. The next start flag begins a clean preamble.
-     - bench ``test=overrun``
+     - bench ``test=ready``
    * - R2-4
      - The bin registers, balanced to the tiles' clock latency of about 3.5 ns, leave too little of the 4.2 ns output budget.
      - medium

@@ -62,7 +62,7 @@ Checks in every run
   may be 20 cycles old) and must match the count of completed preambles and of
   discards since the last core reset and of dropped frames since the last ring
   reset.
-* A watchdog ends the run with ``BENCH FAIL`` after 320,000 ``clk_core``
+* A watchdog ends the run with ``BENCH FAIL`` after 400,000 ``clk_core``
   cycles.
 
 Reference model
@@ -120,8 +120,8 @@ cycle itself for every segment from 2 to 15.
      - All bins, all assertions
      - DR-2, DR-4, DR-6
    * - ``+test=ready +seed=3``
-     - ``bin_ready`` toggling every cycle, then held low from the first bin until the next preamble's segment 0 is complete plus 700 cycles, then random, then high
-     - The held-back preamble is not discarded and its bins are exact. With ``bin_ready`` high, each antenna's 839 bins leave in 839 consecutive cycles
+     - A misplaced start flag followed at once by a new preamble, ``bin_ready`` held low from its first bin until the next preamble runs out of slots, then toggling every cycle while those bins leave. The next preamble's bins are held low from the first until its successor's segment 0 is complete plus 700 cycles, then random, then high, and ``CTRL.enable`` is cleared during that last preamble
+     - The overrun preamble gives no bins and is counted, the held preambles' bins are exact, the held-back preamble is not discarded, and a later start flag is dropped. With ``bin_ready`` high, each antenna's 839 bins leave in 839 consecutive cycles
      - DR-3
    * - ``+test=core_reset +seed=4``
      - ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after one ``CTRL`` write, then again after two writes while antenna 1 bins are leaving. A start flag is on the port in the first cycle after the release, and at the third edge. The last preamble has antenna 0 ahead by 80 samples
@@ -138,10 +138,6 @@ cycle itself for every segment from 2 to 15.
    * - ``+test=table +seed=7``
      - Table with random data in the unused bits, register rules, frames for other stations, a frame dropped behind a waiting one, 16 pairs of a ``CTRL`` write and an ``ID`` read with 0 to 15 idle cycles between them, ring resets at three points of a ``TABLE_DATA`` write, full readback, then a table write between segments 7 and 8 of a preamble
      - Reads of unused bits and unlisted addresses give 0, read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact, and the preamble's bins use the old entry up to segment 7 and the new one from segment 8. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered
-     -
-   * - ``+test=overrun +seed=8``
-     - A misplaced start flag followed at once by a new preamble, ``bin_ready`` held low until the next preamble runs out of slots, then a preamble during which ``CTRL.enable`` is cleared
-     - The overrun preamble gives no bins and is counted, the held preamble's bins are exact, the next preamble is exact, and a later start flag is dropped
      -
    * - ``+test=vectors +seed=9``
      - The case files of the reference model (``tests/cases``): their table, their 2,048 sample words in file order, ``bin_ready`` high

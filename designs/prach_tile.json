@@ -56,7 +56,6 @@
       "+test=stalls +seed=2",
       "+test=ready +seed=3",
       "+test=core_reset +seed=4",
-      "+test=ring_reset +seed=5",
       "+test=reset_sweep +seed=6",
       "+test=table +seed=7",
       "+test=vectors +seed=9"

@@ -127,18 +127,14 @@ cycle itself for every segment from 2 to 15.
      - ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after one ``CTRL`` write, then again after two writes while antenna 1 bins are leaving. A start flag is on the port in the first cycle after the release, and at the third edge. The last preamble has antenna 0 ahead by 80 samples
      - No discard and no preamble from the start flags after the release, ``STATUS`` cleared, and the next preamble exact after each reset. The skewed preamble is not discarded and its bins are exact
      - DR-7
-   * - ``+test=ring_reset +seed=5``
-     - ``rst_ring_n`` alone for 8 ring cycles in mid-traffic, and again while the bins leave
-     - ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, ``STATUS.discarded`` is kept
-     - DR-7
    * - ``+test=reset_sweep +seed=6``
      - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one whole preamble with antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases
      - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, the table write waiting for the core is carried out, and the last preamble is not discarded and is exact
      - DR-8
    * - ``+test=table +seed=7``
-     - Table with random data in the unused bits, register rules, frames for other stations, a frame dropped behind a waiting one, 16 pairs of a ``CTRL`` write and an ``ID`` read with 0 to 15 idle cycles between them, ring resets at three points of a ``TABLE_DATA`` write, full readback, then a table write between segments 7 and 8 of a preamble
-     - Reads of unused bits and unlisted addresses give 0, read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact, and the preamble's bins use the old entry up to segment 7 and the new one from segment 8. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered
-     -
+     - Table with random data in the unused bits, register rules, frames for other stations, a frame dropped behind a waiting one, 16 pairs of a ``CTRL`` write and an ``ID`` read with 0 to 15 idle cycles between them, ring resets at three points of a ``TABLE_DATA`` write, full readback. Then a preamble with a stall sweep, ``rst_ring_n`` alone for 8 ring cycles in segment 4 to 6, a table write between segments 7 and 8, and ``rst_ring_n`` again while the bins leave
+     - Reads of unused bits and unlisted addresses give 0, read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
+     - DR-7
    * - ``+test=vectors +seed=9``
      - The case files of the reference model (``tests/cases``): their table, their 2,048 sample words in file order, ``bin_ready`` high
      - Every bin against the files, the bench model against the files, 839 consecutive cycles per antenna, and ``SEG_MAX`` exactly 4,480 since nothing stalls

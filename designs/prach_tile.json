@@ -55,8 +55,7 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
       "+test=ready +seed=3",
-      "+test=core_reset +seed=4",
-      "+test=reset_sweep +seed=6",
+      "+test=resets +seed=4",
       "+test=table +seed=7",
       "+test=vectors +seed=9"
     ]

@@ -94,7 +94,7 @@ limits. Beats without a sample at either end stay idle.
 
 Beats normally keep a grid of 46.875 cycles. The interface gives this rate as
 an average, and with no back-pressure a beat may come earlier or later than
-its grid point. The reset_sweep run uses this in its preamble with antenna 1
+its grid point. The resets run uses this in its preamble with antenna 1
 ahead by 16 samples. There, antenna 0's sample 64s + 63 lets the feeder start
 segment s, and antenna 1's sample 64s + 128 is the first to reuse the slot of
 antenna 1's segment s. On the grid that sample comes 66 cycles after the
@@ -123,14 +123,10 @@ cycle itself for every segment from 2 to 15.
      - A misplaced start flag followed at once by a new preamble, ``bin_ready`` held low from its first bin until the next preamble runs out of slots, then toggling every cycle while those bins leave. The next preamble's bins are held low from the first until its successor's segment 0 is complete plus 700 cycles, then random, then high, and ``CTRL.enable`` is cleared during that last preamble
      - The overrun preamble gives no bins and is counted, the held preambles' bins are exact, the held-back preamble is not discarded, and a later start flag is dropped. With ``bin_ready`` high, each antenna's 839 bins leave in 839 consecutive cycles
      - DR-3
-   * - ``+test=core_reset +seed=4``
-     - ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after one ``CTRL`` write, then again after two writes while antenna 1 bins are leaving. A start flag is on the port in the first cycle after the release, and at the third edge. The last preamble has antenna 0 ahead by 80 samples
-     - No discard and no preamble from the start flags after the release, ``STATUS`` cleared, and the next preamble exact after each reset. The skewed preamble is not discarded and its bins are exact
-     - DR-7
-   * - ``+test=reset_sweep +seed=6``
-     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one whole preamble with antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases
-     - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, the table write waiting for the core is carried out, and the last preamble is not discarded and is exact
-     - DR-8
+   * - ``+test=resets +seed=4``
+     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one ``CTRL`` write. Then ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after that one write, and again after a second write while antenna 1 bins are leaving, with a start flag on the port in the first cycle after each release and at the third edge. The preamble after the first of these has antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases, and the one after the second has antenna 0 ahead by 80 samples
+     - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, and the table write waiting for the core is carried out. No discard and no preamble come from the start flags after a release, ``STATUS`` is cleared, and the next preamble after each reset is exact. Neither skewed preamble is discarded
+     - DR-7, DR-8
    * - ``+test=table +seed=7``
      - Table with random data in the unused bits, register rules, frames for other stations, a frame dropped behind a waiting one, 16 pairs of a ``CTRL`` write and an ``ID`` read with 0 to 15 idle cycles between them, ring resets at three points of a ``TABLE_DATA`` write, full readback. Then a preamble with a stall sweep, ``rst_ring_n`` alone for 8 ring cycles in segment 4 to 6, a table write between segments 7 and 8, and ``rst_ring_n`` again while the bins leave
      - Reads of unused bits and unlisted addresses give 0, read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
@@ -208,10 +204,10 @@ that fault written in.
      - ``table``
      - The station's drop flag loaded on the frame's later bytes instead of its first, which took the tail of a dropped frame once the waiting one left (6 of the 16 pairs failed, and ``STATUS.ring_drops`` read 7 against 2)
    * - Skewed preambles at the limits
-     - ``core_reset``, ``reset_sweep``
+     - ``resets``
      - A skew one sample beyond each limit (81 and 17), which discards the preamble as the interface says
    * - Samples in the release cycle
-     - ``reset_sweep``
+     - ``resets``
      - ``!released`` stuck at 1 in ``slot_busy`` (``sample_writer.sv:78``), which discarded the preamble (1,678 bins missing, ``STATUS.discarded`` 1). With the squeeze one cycle larger (67) the real RTL discards the same way, so the run sits exactly on the release cycle
 
 Results
@@ -234,7 +230,7 @@ Line and branch coverage over all runs passes the 90% bar (``signoff run
 Mutants pass their bars. The latest draw, on the RTL after the collector's
 pipeline change (``make test`` on a clean clone, 25 December 2026, 19:50
 UTC), left three survivors. The one in ``sample_writer.sv`` is caught since
-by the squeezed preamble of the reset_sweep run. The other two are listed here
+by the squeezed preamble of the resets run. The other two are listed here
 as known weaknesses of the bench:
 
 .. list-table::

@@ -102,7 +102,12 @@ feeder frees the slot. The bench brings the 97 beats between the two forward
 by up to 66 cycles (about 46.2 cycles apart) and spaces the other 31 beats of
 the segment about 49 cycles apart, so every segment still takes 6,000 cycles
 and no beat changes its order. Antenna 1's sample then arrives in the release
-cycle itself for every segment from 2 to 15.
+cycle itself for every segment from 2 to 15. The 66 cycles were measured in
+the RTL (``RELEASE_MARGIN`` in the bench), since the interface does not give
+the release cycle at the port. If the feeder frees its slots later, the run
+fails with a discarded preamble. If it frees them earlier, the run still
+passes but no longer reaches the release cycle, so the figure must be
+measured again after any change to the feeder's timing.
 
 .. list-table::
    :header-rows: 1

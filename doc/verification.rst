@@ -218,25 +218,80 @@ that fault written in.
 Results
 -------
 
-The bench as committed passes every run under ``signoff run
-signoff/grazer_prach.toml --only lock,design,bench`` (13 of 13 items), and the
-same through the tile's configuration, which tests the six tiles where they
-stand. The nine runs simulate 1.79 million core cycles and took 43 to 46 s in
-all on a shared machine with a load average of 9 to 14, against 35 to 41 s
-measured earlier at a lower load. The overrun run, which simulates the same
-cycles as before, went from 5.1 to 6.1 s. The workload run
-prints ``FIGURE segment_cycles 4550``, against the limit of 4,600, and its
-port-side cross-check saw 4,600 cycles from the last antenna 0 sample to the
-first antenna 1 bin in both preambles.
+The figures below come from one run of ``signoff run
+signoff/grazer_prach.toml --only design,bench,coverage,mutants -j 4`` on
+commit f8dbea9, on a shared machine with a load average of 6 to 10. All four
+groups passed. The coverage runs went alongside the bench runs in that
+invocation.
 
-Line and branch coverage over all runs passes the 90% bar (``signoff run
---only coverage``).
+.. list-table::
+   :header-rows: 1
 
-Mutants pass their bars. The latest draw, on the RTL after the collector's
-pipeline change (``make test`` on a clean clone, 25 December 2026, 19:50
-UTC), left three survivors. The one in ``sample_writer.sv`` is caught since
-by the squeezed preamble of the resets run. The other two are listed here
-as known weaknesses of the bench:
+   * - Run
+     - Core cycles
+     - Time (s)
+   * - ``+test=workload +seed=1``
+     - 218,564
+     - 6.1
+   * - ``+test=stalls +seed=2``
+     - 218,316
+     - 6.0
+   * - ``+test=ready +seed=3``
+     - 333,963
+     - 7.1
+   * - ``+test=resets +seed=4``
+     - 291,462
+     - 6.6
+   * - ``+test=table +seed=7``
+     - 153,456
+     - 3.6
+   * - ``+test=vectors +seed=9``
+     - 121,961
+     - 3.2
+   * - All six
+     - 1,337,722
+     - 32.7
+
+The same runs took 31.2 s in a bench-only run at a load of 9 to 10. The nine
+runs they replace simulated 1.79 million core cycles and took 45.4 s at a
+load of 12 to 14 on the same machine. Nearly all of a run's time is spent in
+preambles at the real sample rate (about 96,000 cycles each) and in table
+loads (26,000 cycles each before the streams). The streams save about 6,000
+cycles per table load and readback. Folding the overrun run into the ready
+run, the ring reset run into the table run and the core reset and reset sweep
+runs into the resets run removes three table loads and three preambles that
+only carried a case, about 360,000 cycles in all. The table run's final
+readback is cut to the written entry and its two neighbours, since the bins
+already show the write. Every other case and check of the nine runs is kept. The workload run prints ``FIGURE segment_cycles 4550``, against the
+limit of 4,600, and its port-side cross-check saw 4,597 cycles from the last
+antenna 0 sample to the first antenna 1 bin in both preambles. Through the
+tile's configuration (``signoff/prach_tile.toml --only design,bench``) the
+same six runs pass, taking 29.4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Bar
+     - Result
+   * - Line coverage
+     - 90%
+     - 99.65% (1,141 of 1,145)
+   * - Branch coverage
+     - 90%
+     - 98.46% (449 of 456)
+   * - Mutants, all modules
+     - 26 of 30
+     - 29 of 30 caught, one more proved equivalent and replaced
+   * - Mutants, control logic
+     - 14 of 20
+     - 19 of 20 caught
+
+The lines and branches not reached are the same as with the nine runs. The
+RTL has not changed since the draw of 25 December, which left three
+survivors. ``sample_writer.sv:78`` is now caught by the squeezed preamble of
+the resets run, and the other two are listed here as known weaknesses of the
+bench:
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +306,7 @@ as known weaknesses of the bench:
      - The output's request registers reload every cycle
      - The collector grants every output request in the cycle it is made (``out_grant`` is ``out_read``), so the return buffer takes ``request_last`` through its delay line from the cycle right after a load, when both versions hold the loaded value. Between loads the reloaded value is never sampled. ``bin_ready`` only delays the loads through the credits, ring accesses do not reach the output, and a core reset clears both versions alike, so no port stimulus tells them apart
 
-An earlier draw, before that change, also left a constant of the segment time
+An earlier draw, before the collector's pipeline change, also left a constant of the segment time
 counter and the ring station's drop condition; the exact ``SEG_MAX`` check and
 the drop sweep were added for them and catch both.
 

@@ -46,7 +46,7 @@ are from `signoff run`. Runs were made on 25 December 2026.
 | Static IR drop, tile plus block | 3% per rail | not yet run on the final layouts: `make check-ir` reads the block's full report | `scripts/ir_total.py` |
 | Tile power | | 24.49 mW at typical on the workload | tile full sign-off |
 | Testbench coverage | 90% lines and branches | passes | signoff `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 3 survivors listed in the verification plan | block full sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; 2 survivors listed in the verification plan | signoff `--only mutants`, commit f8dbea9 |
 
 ## Flat timing of the stall and the broadcast
 
@@ -155,10 +155,11 @@ and the block's passed every check that had finished.
 - Synthesis merges the feeder's per-tile stall copies into one register, which
   meets timing (stall setup at least +1.995 ns flat) but is not the plan's one
   copy per tile.
-- The bench's nine runs take 40 to 45 s together, against the aim of 40 s
-  (sign-off notes that over 40 s makes gatesim and mutants slow).
+- The bench was merged into six runs after the block's full sign-off run, so
+  gatesim has not yet run them on the netlists. Together they take 31 to 33 s
+  at a load average of 6 to 10, against the aim of 40 s.
 - The block's post-route repair leans on sizing: a net that a round creates
   has no extracted wires until the next round, so the rounds do not buffer for
   setup. Two rounds were enough here.
-- Mutants: three survivors at the top, listed with their reasons in the
+- Mutants: two survivors at the top, listed with their reasons in the
   verification plan.

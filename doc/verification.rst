@@ -244,6 +244,66 @@ An earlier draw, before that change, also left a constant of the segment time
 counter and the ring station's drop condition; the exact ``SEG_MAX`` check and
 the drop sweep were added for them and catch both.
 
+Tile mutants
+^^^^^^^^^^^^
+
+The tile is signed off with its own configuration,
+``signoff/prach_tile.toml``, which runs this bench with ``dut.u_tile0`` as
+the design under test and draws its mutants inside that instance. The mutant
+flow flattens the mutated tile, so the lane assertions do not run in it. A
+mutant there is caught by the bins at the block's ports or by an assertion of
+``tb/prach_tile_assertions.sv`` that uses the tile's ports alone.
+
+The tile's draw leaves five survivors, all in ``prach_lane.sv``. None of them
+changes the tile's outputs for any input that the block drives, so neither a
+run of this bench nor a check on the tile's ports can catch them, and no check
+was added for them. Mutants 13, 23 and 105 do show at the tile's ports, for
+inputs that the interface allows but the block never produces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no run catches it
+   * - 13, ``prach_lane.sv:39``, ``seed_kind[1]`` stuck at 0 in lane 1's ``seed_odd_load``
+     - A quarter-turn step word for lane 1 also loads lane 1's odd seed shadow
+     - Lane 1 never receives a quarter-turn step. The block sends one only for r = 0, 128, 256 and 384, and lane 1 of tile t works on the odd r = 12p + 2t + 1. A quarter-turn step sent to lane 1 after its odd seed shows it
+   * - 23, ``prach_lane.sv:165``, the case match of ``2'd1`` inverted in lane 1's ``active_imag``
+     - Lane 1 takes a wrong imaginary part for a quarter-turn step
+     - Lane 1's ``seed_quarter`` is never set, for the reason above. Any quarter-turn step to lane 1 shows it
+   * - 92, ``prach_lane.sv:109``, lane 0's ``term_valid`` stuck at 1
+     - The sums load in every unstalled cycle, and add the held term again in cycles without a term
+     - Passes reach the tile without gaps (``a_pass_without_gaps``), so such cycles come only after a pass's last term. The result shadow loads at the edge that makes the first extra addition, so it still takes the pass's sums, and the next pass's first term reloads them. Only a gap inside a pass shows it
+   * - 97, ``prach_lane.sv:109``, lane 1's ``operand_valid`` never reset
+     - A valid bit can stay in the operand register through a reset
+     - The feeder clears its stall one cycle before the tile's ``rst_n`` falls, so the first edge of the reset loads the bit from the cleared input register. Even with the stall held high through the reset, the stale bit carries neither first nor last and only adds to sums that the next pass reloads. No input that the interface allows shows it
+   * - 105, ``prach_lane.sv:38``, ``seed_write`` stuck at 1 in lane 1's ``seed_even_load``
+     - Lane 1's even seed shadow loads in every cycle in which the tile's seed kind register holds 0, lane 0's even word included
+     - The seed generator sends each tile's words as even, odd and step for lane 0 and then for lane 1, and sends them all again after a core reset, so the last even word before every pass is lane 1's own. Lane 1's words sent before lane 0's show it
+
+Two scratch builds, neither part of the bench, back the table. Probes bound
+into the tiles and lanes saw, over all nine runs, no quarter-turn word for
+lane 1 of any tile, an unstalled edge in every tile reset, and no unstalled
+cycle without a term inside a pass at the sums. In lane 1 of every tile the
+even shadow as mutant 105 loads it equalled the real one at each first sample
+of a pass (2,240 per tile in the workload run). A bench of the tile alone,
+run on the flattened tile with each mutant switched on, gave wrong result
+words for 13, 23 and 105 with the inputs named in the table, and for 23 with
+every q. For 92 and 97 it gave the real tile's words in every legal sequence
+tried, including a reset in mid-pass with the stall held high. It needed a
+gap inside a pass to show 92, and a pass without ``bc_first`` after such a
+reset to show 97.
+
+This is a weakness of the tile's sign-off. The tile is tested only with the
+block's seed traffic, so a quarter-turn step in lane 1 and seed words in
+another order than the generator's, both of which the interface allows, are
+never exercised. A bench that drives the tile's ports directly would catch
+13, 23 and 105.
+
+Assertion points
+^^^^^^^^^^^^^^^^
+
 Two assertion points were changed after the first runs, and both are worth
 knowing before editing them:
 

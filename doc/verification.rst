@@ -254,11 +254,18 @@ flow flattens the mutated tile, so the lane assertions do not run in it. A
 mutant there is caught by the bins at the block's ports or by an assertion of
 ``tb/prach_tile_assertions.sv`` that uses the tile's ports alone.
 
-The tile's draw leaves five survivors, all in ``prach_lane.sv``. None of them
-changes the tile's outputs for any input that the block drives, so neither a
-run of this bench nor a check on the tile's ports can catch them, and no check
-was added for them. Mutants 13, 23 and 105 do show at the tile's ports, for
-inputs that the interface allows but the block never produces.
+``signoff run signoff/prach_tile.toml --only design,bench,coverage,mutants``
+on commit bb3828c passed all four checks. The nine runs took 45.5 s in all,
+against the aim of 40 s. Line and branch coverage of the tile were both 100%
+(199 lines and 47 branches). The mutants caught 28 of 30 over all modules,
+with one more proved equivalent, and 17 of 20 in control logic.
+
+The draw is the one of the tile's full sign-off and leaves the same five
+survivors, all in ``prach_lane.sv``. None of them changes the tile's outputs
+for any input that the block drives, so neither a run of this bench nor a
+check on the tile's ports can catch them, and no check was added for them.
+Mutants 13, 23 and 105 do show at the tile's ports, for inputs that the
+interface allows but the block never produces.
 
 .. list-table::
    :header-rows: 1

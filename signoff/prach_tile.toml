@@ -67,3 +67,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the tile has no reset bypass or test mux; in test mode the block's reset mux already drives rst_n from the port"
+
+# The tile at its own ports, with the seed orders and lane 1 quarter-turn
+# steps that the block never sends
+[[extra_bench]]
+top = "prach_tile_tb"
+files = ["tb/prach_ref_pkg.sv", "tb/prach_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

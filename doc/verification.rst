@@ -8,6 +8,10 @@ as a master on ``clk_ring``, and compares every bin that leaves the block with
 its own bit-exact reference model. Bound assertion modules check the port
 protocols, the stall rules at the tile ports and the five-cycle sample path.
 
+The tile has a second, much shorter testbench, ``prach_tile_tb``, which drives
+one tile at its own ports with seed sequences that the block never produces.
+It runs in the tile's sign-off alone.
+
 Testbench
 ---------
 
@@ -28,6 +32,8 @@ Testbench
      - Broadcast and stall rules, bound into ``prach_tile``
    * - ``tb/sample_path_assertions.sv``
      - Sample buffer read to the broadcast registers in two unstalled cycles, bound into ``feeder``
+   * - ``tb/prach_tile_tb.sv``
+     - Testbench of one tile at its own ports, with a model of the lane arithmetic
 
 ``clk_core`` runs at the period given by ``+period_ns`` and ``clk_ring`` at
 40 ns, a ratio of 4.8, with a ring clock phase drawn from the seed. Both resets
@@ -214,6 +220,61 @@ that fault written in.
    * - Samples in the release cycle
      - ``resets``
      - ``!released`` stuck at 1 in ``slot_busy`` (``sample_writer.sv:78``), which discarded the preamble (1,678 bins missing, ``STATUS.discarded`` 1). With the squeeze one cycle larger (67) the real RTL discards the same way, so the run sits exactly on the release cycle
+
+Tile testbench
+--------------
+
+``prach_tile_tb`` instantiates ``prach_tile`` as ``dut`` and drives its ports
+as the interface's Tile ports section allows. It is listed in
+``signoff/prach_tile.toml`` as an extra bench with two runs, ``+seed=1`` and
+``+seed=2``. Signoff counts an extra bench for coverage and mutants, but not in
+the bench check and not at a release. Each run sends 16 passes and takes about
+2,000 core cycles, a few milliseconds of simulation.
+
+Seed words are sent as follows:
+
+* Pass 0 takes the seed generator's order, even, odd and step for lane 0 and
+  then for lane 1.
+* Passes 1 to 4 send lane 1 a quarter-turn step after its odd seed, with q = 0,
+  1, 2 and 3 in turn. Passes 1 and 3 send lane 1's three words before lane 0's,
+  and passes 2 and 4 also give lane 0 a quarter-turn step.
+* Later passes shuffle the six words, put up to two stale words of random lane
+  and kind in front of them, and in one pass of four leave one shadow as it
+  was. Half of them draw the seeds from the full range instead of from T(e).
+* Each pass's seeds are sent while the pass before it runs, once its eighth
+  sample has been taken. Between words ``seed_lane``, ``seed_kind`` and
+  ``seed_data`` carry random values with ``seed_valid`` low, and the unused bits
+  of a quarter-turn step word are random.
+
+Seeds are drawn from T(e) of the nominal table or from -8191 .. 8191. The lane
+applies a quarter turn as a multiplication by 8192 with saturation, which is
+exact only down to -8191, so -8192 is never sent. T(e) never reaches it.
+
+The samples are random, with rail values (-2048 and 2047) in every fourth
+pass. From pass 1 on each pass has stall bursts of 1 to 4 cycles at a rate of
+0 to 40%, which also fall on the first and last samples, between passes and
+during result bursts. In a stall cycle all four broadcast inputs carry random
+values, since the tile's input register must not load them. Passes follow
+each other after 0 to 4 idle cycles. Pass 9 is cut by ``rst_n`` after 20 to 62
+samples, with one idle cycle before the reset as the feeder gives it, and
+every seed word is sent again after the release.
+
+The bench keeps each lane's shadows as the interface defines them, so each
+takes the last word of its kind and a reset clears the quarter-turn flag. From
+the shadows at the first sample it computes the pass by the specification's
+Arithmetic section, with the even and odd recursions (rnd_13 and saturation,
+or exact quarter turns), the four rnd_6 products per sample and 32-bit sums.
+The rounding, saturation and table functions come from ``prach_ref_pkg``. The
+checks are:
+
+* Every result word is compared in port order with the model, lane 0 and then
+  lane 1, each as the real and imaginary parts of +r and then of -r.
+* Every burst is exactly eight words on consecutive cycles. A word that no pass
+  expects fails, as does a missing one after 120 idle cycles at the end, so the
+  cut pass must send nothing.
+* A watchdog ends the run with ``BENCH FAIL`` after 40,000 cycles.
+* The broadcast and lane assertions are bound into the tile as in the block
+  bench.
 
 Results
 -------

@@ -375,24 +375,64 @@ Tile mutants
 ^^^^^^^^^^^^
 
 The tile is signed off with its own configuration,
-``signoff/prach_tile.toml``, which runs this bench with ``dut.u_tile0`` as
-the design under test and draws its mutants inside that instance. The mutant
-flow flattens the mutated tile, so the lane assertions do not run in it. A
-mutant there is caught by the bins at the block's ports or by an assertion of
-``tb/prach_tile_assertions.sv`` that uses the tile's ports alone.
+``signoff/prach_tile.toml``. It runs the block bench with ``dut.u_tile0`` as
+the design under test, draws its mutants inside that instance, and runs the
+tile testbench as an extra bench. The mutant flow flattens the mutated tile,
+so the lane assertions do not run in it. A mutant there is caught by the bins
+at the block's ports, by the result words of the tile testbench, or by an
+assertion of ``tb/prach_tile_assertions.sv`` that uses the tile's ports alone.
 
 ``signoff run signoff/prach_tile.toml --only design,bench,coverage,mutants``
-on commit bb3828c passed all four checks. The nine runs took 45.5 s in all,
-against the aim of 40 s. Line and branch coverage of the tile were both 100%
-(199 lines and 47 branches). The mutants caught 28 of 30 over all modules,
-with one more proved equivalent, and 17 of 20 in control logic.
+on commit e93bdd6 passed all four checks. The six block runs simulated for
+31.0 s in all. The bench check took 94 s because the coverage runs went
+alongside it, and 37 s in a run of the design and bench checks alone. Each
+tile testbench run takes under 0.01 s. Line and branch coverage of the tile
+were both 100% (199 lines and 47 branches), as with the block bench alone.
+The draw and its seed are those of the earlier runs on commit bb3828c.
 
-The draw is the one of the tile's full sign-off and leaves the same five
-survivors, all in ``prach_lane.sv``. None of them changes the tile's outputs
-for any input that the block drives, so neither a run of this bench nor a
-check on the tile's ports can catch them, and no check was added for them.
-Mutants 13, 23 and 105 do show at the tile's ports, for inputs that the
-interface allows but the block never produces.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants
+     - Bar
+     - Block bench alone
+     - With the tile testbench
+   * - All modules
+     - 26 of 30
+     - 28 of 30
+     - 30 of 30, one more proved equivalent
+   * - Control logic
+     - 14 of 20
+     - 17 of 20
+     - 18 of 20
+
+The tile testbench catches three of the five survivors of the block bench.
+Each is in lane 1, and each shows only for seed words that the block never
+sends. The flow recorded all three as caught in ``prach_tile_tb`` with
+``+seed=2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why the block bench misses it
+     - Tile testbench passes that show it
+   * - 13, ``prach_lane.sv:39``, ``seed_kind[1]`` stuck at 0 in lane 1's ``seed_odd_load``
+     - A quarter-turn step word for lane 1 also loads lane 1's odd seed shadow
+     - The block sends a quarter-turn step only for r = 0, 128, 256 and 384, and lane 1 of tile t works on the odd r = 12p + 2t + 1
+     - Passes 1 to 4, where the step follows lane 1's odd seed
+   * - 23, ``prach_lane.sv:165``, the case match of ``2'd1`` inverted in lane 1's ``active_imag``
+     - Lane 1 takes a wrong step for a quarter turn
+     - Lane 1's ``seed_quarter`` is never set, for the reason above
+     - Every pass with a lane 1 quarter-turn step, passes 1 to 4 among them
+   * - 105, ``prach_lane.sv:38``, ``seed_write`` stuck at 1 in lane 1's ``seed_even_load``
+     - Lane 1's even seed shadow loads in every cycle in which the tile's seed kind register holds 0, lane 0's even word included
+     - The seed generator sends lane 0's words and then lane 1's, also after a core reset, so the last even word before every pass is lane 1's own
+     - Passes 1 and 3, and every later pass whose last even word is lane 0's
+
+Two survivors remain. Neither changes the tile's outputs for any input that the
+interface allows, so no check at the tile's ports can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -400,40 +440,33 @@ interface allows but the block never produces.
    * - Mutant
      - What it changes
      - Why no run catches it
-   * - 13, ``prach_lane.sv:39``, ``seed_kind[1]`` stuck at 0 in lane 1's ``seed_odd_load``
-     - A quarter-turn step word for lane 1 also loads lane 1's odd seed shadow
-     - Lane 1 never receives a quarter-turn step. The block sends one only for r = 0, 128, 256 and 384, and lane 1 of tile t works on the odd r = 12p + 2t + 1. A quarter-turn step sent to lane 1 after its odd seed shows it
-   * - 23, ``prach_lane.sv:165``, the case match of ``2'd1`` inverted in lane 1's ``active_imag``
-     - Lane 1 takes a wrong imaginary part for a quarter-turn step
-     - Lane 1's ``seed_quarter`` is never set, for the reason above. Any quarter-turn step to lane 1 shows it
    * - 92, ``prach_lane.sv:109``, lane 0's ``term_valid`` stuck at 1
      - The sums load in every unstalled cycle, and add the held term again in cycles without a term
      - Passes reach the tile without gaps (``a_pass_without_gaps``), so such cycles come only after a pass's last term. The result shadow loads at the edge that makes the first extra addition, so it still takes the pass's sums, and the next pass's first term reloads them. Only a gap inside a pass shows it
    * - 97, ``prach_lane.sv:109``, lane 1's ``operand_valid`` never reset
      - A valid bit can stay in the operand register through a reset
      - The feeder clears its stall one cycle before the tile's ``rst_n`` falls, so the first edge of the reset loads the bit from the cleared input register. Even with the stall held high through the reset, the stale bit carries neither first nor last and only adds to sums that the next pass reloads. No input that the interface allows shows it
-   * - 105, ``prach_lane.sv:38``, ``seed_write`` stuck at 1 in lane 1's ``seed_even_load``
-     - Lane 1's even seed shadow loads in every cycle in which the tile's seed kind register holds 0, lane 0's even word included
-     - The seed generator sends each tile's words as even, odd and step for lane 0 and then for lane 1, and sends them all again after a core reset, so the last even word before every pass is lane 1's own. Lane 1's words sent before lane 0's show it
 
-Two scratch builds, neither part of the bench, back the table. Probes bound
-into the tiles and lanes saw, over all nine runs, no quarter-turn word for
-lane 1 of any tile, an unstalled edge in every tile reset, and no unstalled
-cycle without a term inside a pass at the sums. In lane 1 of every tile the
-even shadow as mutant 105 loads it equalled the real one at each first sample
-of a pass (2,240 per tile in the workload run). A bench of the tile alone,
-run on the flattened tile with each mutant switched on, gave wrong result
-words for 13, 23 and 105 with the inputs named in the table, and for 23 with
-every q. For 92 and 97 it gave the real tile's words in every legal sequence
-tried, including a reset in mid-pass with the stall held high. It needed a
-gap inside a pass to show 92, and a pass without ``bc_first`` after such a
-reset to show 97.
+Probes bound into the tiles and lanes of a scratch build saw, over the nine
+runs of the block bench before it was merged into six, no quarter-turn word
+for lane 1 of any tile, an unstalled edge in every tile reset, and no
+unstalled cycle without a term inside a pass at the sums. In lane 1 of every
+tile the even shadow as mutant 105 loads it equalled the real one at each
+first sample of a pass (2,240 per tile in the workload run). A scratch bench
+of the tile alone, run on the flattened tile, gave the real tile's words for
+92 and 97 in every legal sequence tried, including a reset in mid-pass with
+the stall held high. It needed a gap inside a pass to show 92, and a pass
+without ``bc_first`` after such a reset to show 97.
 
-This is a weakness of the tile's sign-off. The tile is tested only with the
-block's seed traffic, so a quarter-turn step in lane 1 and seed words in
-another order than the generator's, both of which the interface allows, are
-never exercised. A bench that drives the tile's ports directly would catch
-13, 23 and 105.
+The tile testbench was also run on scratch copies of the RTL with mutant 13,
+23 or 105 written into lane 1 alone. Both runs failed on each copy, and only
+lane 1's words were wrong. Mutant 13 showed in passes 1 to 4 and mutant 105
+in passes 1 and 3. The copy of 23 tests the case items in order, so q = 0
+still took its own item there and the mutant showed from pass 2 on.
+
+Signoff counts an extra bench only outside a release. At a release the draw
+is judged on the block bench alone, where 13, 23 and 105 survive again and
+the tile stays at 28 of 30 and 17 of 20, still above both bars.
 
 Assertion points
 ^^^^^^^^^^^^^^^^

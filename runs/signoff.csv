@@ -7,7 +7,7 @@ prach_tile,excepted_endpoints,0
 prach_tile,exceptions,2
 prach_tile,hold_slack_ns,0.065797
 prach_tile,period_ns,8.333
-prach_tile,power_mw,24.4877
+prach_tile,power_mw,25.1185
 prach_tile,setup_slack_ns,0.547346
 prach_tile,synth_cells,35624
 prach_tile,timed_endpoints,7952

@@ -209,8 +209,9 @@ sign-off's report of each level, ``$(BUILD)/signoff/LEVEL/report.json``, adds
 the two levels per net and fails if a sum exceeds 3% of the supply, or if
 either report, its ``ir`` check or a net's drop is missing.
 
-It cannot pass today. The tile's latest sign-off report has an ``ir`` check
-that stopped with an error (its bench did not build), and the block's report
-comes from a run that left ``ir`` out, so the script fails with both causes
-named. On hand-made reports in the same format it passed at 2.7% and failed at
-3.2%.
+On the two sign-off reports of commit 17548c7 it passes with 0.206% on VDD
+and 0.201% on VSS (tile 0.101% and 0.099%, block 0.105% and 0.102%). On 25
+December it failed with both causes named, since the tile's report then had
+an ``ir`` check that stopped with an error and the block's came from a run
+that left ``ir`` out. On hand-made reports in the same format it
+passed at 2.7% and failed at 3.2%.

@@ -73,3 +73,61 @@ block's ``levels`` check looks for it::
 
 The tile is signed off. The block is not: its own run is recorded in the
 block's sign-off record.
+
+Runs of 26 December: the RTL change and the new benches
+-------------------------------------------------------
+
+The tile's layout has not changed since commit aabfae7, but its sign-off reads
+the whole block's RTL and bench, because the tile is tested where it stands in
+the block. The RTL change of commit e4fdbb1 (the tiles' ``scan_in`` pins from
+the block's ports, ``rtl/grazer_prach.sv``) therefore made the PASS above
+stale: a release run of the block failed its ``levels`` check with
+``build/signoff/prach_tile/report.json says PASS, but changed since:
+rtl/grazer_prach.sv``. Three full runs of the tile followed, all on the same
+routed tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start (UTC)
+     - Commit
+     - Bench
+     - Verdict
+   * - 05:49
+     - 1d62698
+     - nine block runs
+     - SIGNOFF PASS, 27 checks, ``--record`` (figures as on 25 December)
+   * - 07:24
+     - 0c2517b
+     - six block runs
+     - SIGNOFF PASS, 27 checks, ``--record``: power 24.488 to 25.118 mW
+   * - 07:48
+     - 17548c7
+     - six block runs and the tile testbench
+     - SIGNOFF PASS, 28 checks, the record compared and met
+
+A run at 06:53 on commit 0c2517b without ``--record`` failed only its
+``record`` check (``power_mw: 25.118, recorded as 24.488``). The workload
+run's table load is shorter with the ring access streams, so a larger share
+of the run is preamble traffic and the mean power over the run rose by 2.6%.
+The figure is the workload run's average from reset to the end, as before,
+so the record was written again.
+
+The last run is the tile's sign-off. Its mutants caught 30 of 30 over all
+modules and 18 of 20 in control logic with the tile testbench, and 28 of 30
+and 17 of 20 on the block bench alone, which is what a release judges.
+Coverage is 100% of the tile's lines and branches. Gatesim ran the six block
+runs on both netlists (12 items). Lines of its output::
+
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          9 of 9 items passed
+    PASS  gatesim      12 of 12 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 92 (control): rtl/prach_lane.sv:109: gen_lane[0].u_lane.term_valid stuck at 1
+            note: survivor 97 (control): rtl/prach_lane.sv:109: gen_lane[1].u_lane.operand_valid is never reset
+    PASS  record       15 of 15 items passed
+    figures: bench_segment_cycles=4550 synth_cells=35624 power_mw=25.118
+      period_ns=8.333 setup_slack_ns=0.54735 hold_slack_ns=0.065797
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt,
+      levels, goals, faults

@@ -11,7 +11,7 @@ test-model:
 
 test-bench:
 	signoff run signoff/grazer_prach.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test_grazer_prach
-	signoff run signoff/prach_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test_prach_tile
+	signoff run signoff/prach_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test_prach_tile
 
 test-mutants:
 	signoff run signoff/grazer_prach.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test_grazer_prach_mutants

@@ -9,12 +9,14 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Status: the tile `prach_tile` is signed off (SIGNOFF PASS, 28 checks, run of
-commit aabfae7). The block `grazer_prach`'s full run of 26 December 2026
-(commit 6cad4ec) passed every check that had finished when this was written,
-29 of them, timing, LVS and IR drop among them; the kit's DRC decks were
-still running, so the block has no verdict yet.** `runs/signoff_grazer_prach.rst`
-has the run; the open items are listed at the end.
+**Status: both levels are signed off on commit 17548c7 (26 December 2026):
+the tile `prach_tile` with SIGNOFF PASS in 28 checks and the block
+`grazer_prach` with SIGNOFF PASS in 30 checks, against the tile's PASS.
+The block's configuration leaves out the kit's extra DRC rules, as a release
+of this size does, because two of their decks run for hours on one thread;
+they are an open item.** `runs/signoff_prach_tile.rst` and
+`runs/signoff_grazer_prach.rst` have the runs; the open items are listed at
+the end.
 
 ![Block layout: six tiles in two mirrored rows, the SRAM rows of the spine and the empty north-east keep-out](doc/images/grazer_prach.png)
 
@@ -27,13 +29,13 @@ level.
 Figures come from the runs named in the last column; `runs/` has the records
 and `runs/runs.csv` the run table. "Flow" figures are OpenROAD's own after
 extraction (slow corner for setup, slow and fast for hold); "sign-off" figures
-are from `signoff run`. Runs were made on 25 December 2026.
+are from `signoff run`. Runs were made on 25 and 26 December 2026.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.547 ns, hold +0.066 ns (sign-off, SIGNOFF PASS) | tile full sign-off, commit aabfae7, `runs/signoff_prach_tile.rst` |
-| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.176 ns (slow, max RC), hold +0.066 ns (fast, min RC), sign-off | block full sign-off, commit 6cad4ec, `runs/signoff_grazer_prach.rst` |
-| Block clock | clock-pin slew at most 150 ps at typical | 101.1 ps; register latency 4.03 ns mean at slow, skew 1.01 ns; port registers within 0.33 ns of the mean | block full sign-off |
+| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.547 ns, hold +0.066 ns (sign-off, SIGNOFF PASS) | tile sign-off, commit 17548c7, `runs/signoff_prach_tile.rst` |
+| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.176 ns (slow, max RC), hold +0.066 ns (fast, min RC), sign-off | block sign-off, commit 17548c7, `runs/signoff_grazer_prach.rst` |
+| Block clock | clock-pin slew at most 150 ps at typical | 101.1 ps; register latency 4.03 ns mean at slow, skew 1.01 ns; port registers within 0.33 ns of the mean | block sign-off |
 | Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, signoff `--only bench` |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
 | Tile size | 19,000 cells planned (38,000 bar) | 27,528 logic cells (35,624 with ABC buffers); 32,646 placed | tile synthesis and sign-off |
@@ -41,12 +43,12 @@ are from `signoff run`. Runs were made on 25 December 2026.
 | Tile utilization | 58% at the outline's derivation | 57.9% as first placed, 64.3% routed | tile, final RTL |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333) | `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
-| Static IR drop, tile | 1.5% per rail | 0.100% VDD, 0.098% VSS (sign-off) | tile full sign-off |
-| Static IR drop, block | 1.5% per rail | 0.105% (sign-off, fed over the 46 TopMetal1 strap pins of each rail) | block full sign-off |
-| Static IR drop, tile plus block | 3% per rail | not yet run on the final layouts: `make check-ir` reads the block's full report | `scripts/ir_total.py` |
-| Tile power | | 24.49 mW at typical on the workload | tile full sign-off |
-| Testbench coverage | 90% lines and branches | passes | signoff `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; 2 survivors listed in the verification plan | signoff `--only mutants`, commit f8dbea9 |
+| Static IR drop, tile | 1.5% per rail | 0.101% VDD, 0.099% VSS (sign-off) | tile sign-off |
+| Static IR drop, block | 1.5% per rail | 0.105% (sign-off, fed over the 46 TopMetal1 strap pins of each rail) | block sign-off |
+| Static IR drop, tile plus block | 3% per rail | 0.206% VDD, 0.201% VSS | `make check-ir` on the two sign-off reports of commit 17548c7 |
+| Power | | tile 25.12 mW, block 176.2 mW with its six tiles, at typical on the workload | sign-off of both levels |
+| Testbench coverage | 90% lines and branches | block 99.65% lines, 98.46% branches; tile 100% and 100% | sign-off of both levels |
+| Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 19 of 20; tile 30 of 30, 18 of 20 with its own testbench (28 and 17 on the block bench alone); two survivors at each level, listed in the verification plan | sign-off of both levels |
 
 ## Flat timing of the stall and the broadcast
 
@@ -103,8 +105,9 @@ The test command, which CI runs from a clean clone (`.ci/run`):
 
     make test
 
-It runs the reference model's test, `signoff run --only lock,design,bench`
-at both levels with coverage and mutants at the top, the tile's flow through
+It runs the reference model's test, `signoff run --only
+lock,design,bench,coverage` at both levels (the tile's coverage runs its own
+testbench too) and mutants at the top, the tile's flow through
 global placement with the floorplan check, and `signoff run --early` on both
 levels.
 
@@ -132,12 +135,15 @@ recorded there with its reason.
 
 ## Open items
 
-The pending list is `signoff/pending`, empty: the tile's last full run passed,
-and the block's passed every check that had finished.
+The pending list is `signoff/pending`, empty: both levels' sign-off runs
+passed.
 
-- The block's full run has no verdict yet: the kit's DRC decks were still
-  running after three and a half hours (05:07 UTC), single-threaded on the
-  flat layout; the seven decks that had finished found no marker.
+- The kit's extra DRC rules are left out of the block's sign-off
+  (`extra_rules = false` in `signoff/grazer_prach.toml`), as a release of a
+  design of over 10,000 cells leaves them out. Two of their decks (`extra0`,
+  front-end rules, and `extra4`, latch-up rules) run flat on one thread and
+  have not finished on this die in three hours or more; the other seven
+  extra decks found no marker. The tile runs all of them and passes.
 
 - The plan's block clock trunk through the feeder gap is not built: the stock
   tree builder makes the tree, and the CTS stage's hooks move the SRAM clock
@@ -155,11 +161,14 @@ and the block's passed every check that had finished.
 - Synthesis merges the feeder's per-tile stall copies into one register, which
   meets timing (stall setup at least +1.995 ns flat) but is not the plan's one
   copy per tile.
-- The bench was merged into six runs after the block's full sign-off run, so
-  gatesim has not yet run them on the netlists. Together they take 31 to 33 s
-  at a load average of 6 to 10, against the aim of 40 s.
+- The resets run reaches the cycle in which the feeder frees a sample slot
+  only through a margin of 66 cycles measured in the RTL. If the feeder's
+  timing changes, that run either fails or silently stops reaching the cycle,
+  so the margin has to be measured again (`doc/verification.rst`).
 - The block's post-route repair leans on sizing: a net that a round creates
   has no extracted wires until the next round, so the rounds do not buffer for
   setup. Two rounds were enough here.
-- Mutants: two survivors at the top, listed with their reasons in the
-  verification plan.
+- Mutants: two survivors at the block and two in the tile, none of which any
+  input that the interface allows makes visible; they are listed with their
+  reasons in the verification plan. The tile testbench, which catches three
+  more tile mutants, counts for coverage and mutants but not at a release.

@@ -49,6 +49,17 @@ Lines of its output::
       setup_slack_ns=0.17648 hold_slack_ns=0.066158
     SIGNOFF PASS grazer_prach: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+A release run of each level followed at 08:29 on the same commit
+(``--release``, into folders of their own, so that the reports above stay
+where ``levels`` looks for them). Both passed: the block with 31 checks, its
+``record`` now compared with the figures above (16 of 16), and the tile with
+28. A release leaves out the extra DRC rules at both levels, and judges the
+tile's mutants by the block bench alone (28 of 30 and 17 of 20, with 13, 23,
+92 and 97 as survivors)::
+
+    SIGNOFF PASS grazer_prach: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
 ``make check-ir`` on the two reports of 17548c7 passes: 0.206% on VDD and
 0.201% on VSS, tile and block drops added, against 3%.
 

@@ -131,3 +131,8 @@ runs on both netlists (12 items). Lines of its output::
       period_ns=8.333 setup_slack_ns=0.54735 hold_slack_ns=0.065797
     SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt,
       levels, goals, faults
+
+A release run (``--release``) on the same commit, at 08:29, also passed (28
+checks). It runs neither the kit's extra DRC rules nor the tile testbench,
+so its mutants are those of the block bench alone: 28 of 30 and 17 of 20,
+with 13, 23, 92 and 97 surviving.

@@ -30,6 +30,10 @@ sign-off does not know, so we check them with short scripts of our own under
      - ``ir_total.py``
      - Tile and block static drop added per rail, against 3%
 
+The constraints put no limit on clock-path slew (no ``set_max_transition
+-clock_path``), so there is no own clock-slew check. The clock-pin slew limit
+of 150 ps is judged by the sign-off's ``clocks`` check at both levels.
+
 ``make checks`` runs all five and names those that failed. Every script exits
 non-zero both when its check fails and when it cannot run (a missing file, a
 line it cannot parse, a missing report section, a tool error). Each was seen

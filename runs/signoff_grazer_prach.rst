@@ -72,11 +72,22 @@ two of them (``extra0``, the front-end rules from ``NW.a`` to ``EXTB.a``, and
 In the run of 01:29 they had not finished after three and a half hours when
 that run ended. A full run with the extra rules on the same GDS (``signoff run
 signoff/grazer_prach.toml -j 8 --record`` on commit 1d62698, started at 05:18)
-again finished its other seven decks with no marker, and at 08:30 its
-``extra0`` and ``extra4`` decks had been running for three hours. A release
-leaves the extra rules out for a design of over 10,000 cells, so the block's
-configuration now does the same, and the two decks stay an open item until a
-run lets them finish.
+again finished its other seven decks with no marker. Its ``extra0`` deck
+finished at 09:00, after three and a half hours, with no marker either
+(``drc/extra0.lyrdb`` of that run holds no item), while ``extra4`` was still
+running at 09:25, nearly four hours in. A release leaves the extra rules out
+for a design of over 10,000 cells, so the block's configuration now does the
+same, and the latch-up deck stays an open item until a run lets it finish.
+
+The sign-off's ``antenna`` check notes that it cannot check the tile's inputs
+at the block, since the tile's abstract LEF gives no gate area, and the flow
+places no antenna cell beside them. A probe ran the kit's antenna deck on the
+GDS that the sign-off checked, made stricter so that a protection diode
+counts only on the wire's own layer, in the way ``signoff help closing``
+gives (``klayout -b -r strict.drc`` on 6 threads, 22 minutes). It found no
+marker on any layer. The probe is not part of the repository and was not
+seen to fail on a bad input, so it stands as a measurement and not as a
+check.
 
 A release run (``--release``) on commit 1d62698, at 05:21, passed 29 checks
 and failed two that were not about the layout: ``levels``, since the tile's

@@ -142,8 +142,15 @@ passed.
   (`extra_rules = false` in `signoff/grazer_prach.toml`), as a release of a
   design of over 10,000 cells leaves them out. Two of their decks (`extra0`,
   front-end rules, and `extra4`, latch-up rules) run flat on one thread and
-  have not finished on this die in three hours or more; the other seven
-  extra decks found no marker. The tile runs all of them and passes.
+  are slow on this die: `extra0` finished after three and a half hours with
+  no marker, as did the other seven extra decks, while the latch-up deck
+  `extra4` had not finished after nearly four. The tile runs all of them and
+  passes.
+- The sign-off cannot check antennas on the tiles' inputs at the block (the
+  tile's abstract LEF has no gate area), and the flow places no antenna cell
+  beside them. A probe with a stricter copy of the kit's antenna deck found no
+  marker on the block's GDS (`runs/signoff_grazer_prach.rst`); it is a
+  measurement, not a check of the project.
 
 - The plan's block clock trunk through the feeder gap is not built: the stock
   tree builder makes the tree, and the CTS stage's hooks move the SRAM clock

@@ -11,10 +11,12 @@ the control ring.
 
 **Status: both levels are signed off on commit 17548c7 (26 December 2026):
 the tile `prach_tile` with SIGNOFF PASS in 28 checks and the block
-`grazer_prach` with SIGNOFF PASS in 30 checks, against the tile's PASS.
-The block's configuration leaves out the kit's extra DRC rules, as a release
-of this size does, because two of their decks run for hours on one thread;
-they are an open item.** `runs/signoff_prach_tile.rst` and
+`grazer_prach` with SIGNOFF PASS in 30 checks, against the tile's PASS;
+release runs of both levels pass too. The block's configuration leaves out
+the kit's extra DRC rules, as a release of this size does, because two of
+their decks run for hours on one thread. One of them finished on the block's
+GDS with no marker; the latch-up deck had not finished after nearly four
+hours and is an open item.** `runs/signoff_prach_tile.rst` and
 `runs/signoff_grazer_prach.rst` have the runs; the open items are listed at
 the end.
 

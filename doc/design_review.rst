@@ -81,7 +81,7 @@ verification plan, ``model`` is the reference model's own test.
      - A ring reset clears the payload of a table write that the core is still synchronizing, and the core writes 0 to entry 0. After a core reset, an unconditional take of the configuration can catch bits in the middle of a change.
      - high
      - Payload registers have no reset and are held until acknowledged. The core asks for its configuration through a handshake after every reset.
-     - bench ``test=resets`` (ring reset during a table write, table read back; core reset released in each phase of a transfer)
+     - bench ``test=table`` (ring reset during a table write, table read back) and ``test=resets`` (core reset released in each phase of a transfer)
    * - R2-3
      - After an overrun the plan does not say which samples are kept, and both choices send 839 plausible but wrong bins per antenna.
      - high

@@ -24,6 +24,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Equal registers kept apart, each bit a cell of its own
+if {[info exists synth_kept_registers]} {
+  set kept [concat $synth_kept_registers [lrepeat [expr {[llength $synth_kept_registers] - 1}] %u] {%ci1 t:*dff* %i}]
+  splitcells {*}$kept
+  setattr -set keep 1 {*}$kept
+}
+
 # Generic synthesis with Booth multipliers
 if {$synth_flatten} {
   synth -top $top -flatten -booth -run :fine

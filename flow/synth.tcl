@@ -72,6 +72,11 @@ foreach macro $macros {
   }
 }
 
+# The kept registers survive as flops of their own
+if {[info exists synth_kept_registers]} {
+  select -assert-count $synth_kept_flops t:sg13g2_*df* a:keep %i
+}
+
 tee -o $build/reports/synth_check.rpt check -mapped
 set lib_args {}
 foreach lib $slow_libs { lappend lib_args -liberty $lib }

@@ -14,6 +14,8 @@ set synth_flatten 1
 # The feeder's stall and broadcast control, one register per tile as the
 # specification has them; synthesis would merge the equal copies into one
 set synth_kept_registers {w:u_feeder.stall w:u_feeder.bc_stall w:u_feeder.bc_valid w:u_feeder.bc_first w:u_feeder.bc_last}
+# Six copies of each and the feeder's own stall
+set synth_kept_flops 25
 
 # Floorplan, from the tile's outline: three tiles and two channels wide, plus
 # a margin, and four thirds of that for the whole width

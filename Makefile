@@ -129,6 +129,68 @@ pictures:
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/grazer_prach/12_final.gds doc/images/grazer_prach.png \
 	  --width 1000 --layers "Metal2 Metal3 Metal4 Metal5"
 
+# Hand-off of both levels to the chip, one folder a level under
+# $(BUILD)/handoff, from the final databases. The tile's LEF and Liberty are
+# the flow's abstract views; the block's are written here the same way.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_STA := sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_SPEF := .spef .slow.spef .fast.spef
+.PHONY: handoff handoff-check handoff-$(TILE) handoff-grazer_prach
+
+handoff: handoff-$(TILE) handoff-grazer_prach
+
+handoff-grazer_prach: handoff-$(TILE)
+
+handoff-$(TILE) handoff-grazer_prach: handoff-%:
+	$(if $(filter $(TILE),$*),$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) abstract)
+	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
+	mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
+	cp $$(python3 scripts/handoff_manifest.py gds $*) $(HANDOFF_DIR)/$*/$*.gds
+	for suffix in $(HANDOFF_SPEF); do \
+	  test -f $(BUILD)/$*/$*$$suffix || { echo "handoff: $(BUILD)/$*/$*$$suffix is missing"; exit 1; }; \
+	  cp $(BUILD)/$*/$*$$suffix $(HANDOFF_DIR)/$*/; \
+	done
+	LEVEL=$* BUILD=$(BUILD) OUT=$(HANDOFF_DIR)/$* ABSTRACT=$(if $(filter $(TILE),$*),0,1) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_layout.tcl > $(HANDOFF_DIR)/logs/$*/layout.log 2>&1
+	$(if $(filter $(TILE),$*),cp $(BUILD)/$*/$*.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$*/$*_$(corner).lib) $(HANDOFF_DIR)/$*/)
+	$(if $(filter $(TILE),$*),,for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=$* CORNER=$$corner BUILD=$(BUILD) OUT=$(HANDOFF_DIR)/$* \
+	    $(HANDOFF_STA) scripts/handoff_liberty.tcl > $(HANDOFF_DIR)/logs/$*/liberty_$$corner.log 2>&1; \
+	done)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=$* MODE=$$mode CORNER=$$corner BUILD=$(BUILD) OUT=$(HANDOFF_DIR)/$* \
+	    $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log 2>&1; \
+	  grep "^arrival" $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log; \
+	done; done
+	python3 scripts/handoff_manifest.py write $* --build $(BUILD) --folder $(HANDOFF_DIR)/$*
+
+# Load test of both folders as the chip reads them: GDS and LEF in KLayout,
+# the rest in plain OpenSTA, each session's log under $(HANDOFF_DIR)/logs
+handoff-check:
+	for level in $(TILE) grazer_prach; do \
+	  log=$(HANDOFF_DIR)/logs/$$level; mkdir -p $$log; \
+	  python3 scripts/handoff_manifest.py verify $$level --folder $(HANDOFF_DIR)/$$level; \
+	  $(HANDOFF_PYTHON) scripts/handoff_check_layout.py $(HANDOFF_DIR)/$$level $$level > $$log/check_layout.log 2>&1 \
+	    || { cat $$log/check_layout.log; exit 1; }; \
+	  grep -E "^(gds|lef|pass|FAIL)" $$log/check_layout.log; \
+	  for step in liberty power; do \
+	    LEVEL=$$level STEP=$$step HANDOFF=$(HANDOFF_DIR) $(HANDOFF_STA) scripts/handoff_check.tcl \
+	      > $$log/check_$$step.log 2>&1 || { tail -20 $$log/check_$$step.log; exit 1; }; \
+	    grep -E "^(liberty|note|pass|FAIL)" $$log/check_$$step.log; \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	    LEVEL=$$level STEP=timing MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF_DIR) $(HANDOFF_STA) \
+	      scripts/handoff_check.tcl > $$log/check_$${mode}_$$corner.log 2>&1 \
+	      || { grep -E "^(FAIL|Error)" $$log/check_$${mode}_$$corner.log; exit 1; }; \
+	    grep -E "^(worst slack|tns|pass)" $$log/check_$${mode}_$$corner.log; \
+	  done; done; \
+	done
+
 # Both levels by stage
 tile-%:
 	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) $*

@@ -89,18 +89,22 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
+report_clock_latency -include_internal_latency -digits 3
 # Drivers and input ports that reach no load need no parasitics or budget
 proc loads {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL"} {
+    set net [$pin net]
+    set count -1
   } else {
-    error "no pin or port $name"
+    set net [sta::find_net $name]
+    set count 0
   }
-  if {$net in {"" NULL}} { return 0 }
-  return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+  if {$net eq "NULL"} { return 0 }
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} { $pins next; incr count }
+  $pins finish
+  return $count
 }
 
 proc report_lines {name command} {

@@ -1,0 +1,316 @@
+Grazer-PRACH integration
+========================
+
+The chip takes Grazer-PRACH as one hard macro, ``grazer_prach``, which holds
+its six ``prach_tile`` instances and six SRAMs. ``make handoff`` writes its
+views under ``build/handoff/grazer_prach/`` (and the tile's under
+``build/handoff/prach_tile/``): GDS with fill cells, LEF, Liberty at slow,
+typical and fast, the netlist plain and with power pins, SPEF at nominal, max
+RC and min RC, and a stand-alone SDC for each mode and corner. A ``MANIFEST``
+in each folder gives every file's maker and sha256. ``make handoff-check``
+loads them as the chip would, and its record is the run record of the
+hand-off.
+
+Unless a row says otherwise, figures come from the sign-off runs of both
+levels on commit 17548c7 (``build/signoff/LEVEL/report.json``) or from the
+hand-off run on those layouts. Figures marked † come from the clock trees and
+will change when the trees are rebuilt.
+
+Outline and pins
+----------------
+
+The die is 3,467.52 x 2,600.64 um, with its origin at the south-west corner.
+The north-east corner from x = 2,600.48 um and y = 1,733.76 um is a keep-out
+that holds no cells and no shapes on any metal or via layer, so the chip may
+route and place there. The
+LEF obstructs Metal1 to TopMetal1 over the rest of the die and leaves all of
+TopMetal2 to the chip. No pin is on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Place (um)
+   * - West
+     - Metal3
+     - ``smp_valid``, ``smp_data[25:0]``
+     - y = 1,194.06 to 1,314.18, every 4.62
+   * - East
+     - Metal3
+     - ``bin_data[63:0]``, ``bin_index[9:0]``, ``bin_antenna``, ``bin_ready``, ``bin_valid``, ``rst_core_n``, ``clk_core``
+     - y = 1,358.70 to 1,723.68, every 4.62 (``clk_core`` at 1,723.68, 10 um below the keep-out)
+   * - South
+     - Metal4
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``, ``scan_en``, ``scan_mode``, ``scan_in[12:0]``, ``scan_out[12:0]``
+     - x = 2,640.48 to 2,918.88, every 4.8, under the keep-out
+
+Every signal pin carries its antenna area in the LEF: 0.11 to 1.45 um2 of
+gate on the inputs (1.45 on both clock pins), 0.7086 um2 of diffusion on the
+outputs, and ``scan_mode`` has a diode of 2.0154 um2 as well. The areas are
+summed from the cells' LEFs by the hand-off script.
+
+The GDS reaches beyond the outline: NWell and pSD of the edge rows by 0.24 um
+west and east, and the TopMetal1 straps by 0.63 um south and 0.22 um north.
+The chip should keep its own cells and wells that far off.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are TopMetal1 straps, 2.2 um wide, running north-south
+over the whole height, alternating every 37.8 um from ``VSS`` at x = 15.0 um
+and ``VDD`` at x = 52.8 um, 46 of each. Under the keep-out they stop at
+y = 1,732.12 um. The chip's grid should come down on them from TopMetal2 with
+TopVia2, on every strap. The LEF also lists short ``VDD`` and ``VSS`` shapes on
+Metal1 and Metal5 at the east and west edges, which are the ends of the
+block's own rails and straps and need no connection.
+
+Sign-off feeds each level's grid with ideal supplies at its own pins, at the
+typical corner on the workload, so the drops add up level by level and the
+chip's own drop to the TopMetal1 straps comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fed at
+     - VDD drop
+     - VSS drop
+   * - Tile, inside (sign-off of the tile)
+     - 321 Metal5 pin shapes per rail
+     - 0.101% (1.21 mV)
+     - 0.099% (1.18 mV)
+   * - Block, straps to the tiles' pins (sign-off of the block)
+     - 46 TopMetal1 straps per rail
+     - 0.105% (1.26 mV)
+     - 0.102% (1.22 mV)
+   * - Both, ``make check-ir`` on the two reports
+     -
+     - 0.206%
+     - 0.201%
+
+The specification allows 3% per rail for the two levels together. The power
+behind these figures is 176.2 mW at typical on the workload (about 147 mA at
+1.20 V), each tile counted with the 25.12 mW of its own run.
+
+Clocks
+------
+
+``clk_core`` enters on the east edge and ``clk_ring`` on the south edge
+(table above). Each drives its own tree inside the block. The insertion delay
+is given two ways: as the mean arrival at the registers, from which the port
+budgets count, and as the clock-tree arcs of the block's Liberty, which a
+chip-level tree builder balances against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ns
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core`` mean arrival at the registers †
+     - 4.027
+     - 2.583
+     - 1.773
+   * - ``clk_core`` Liberty arc, min to max, rising †
+     - 2.954 to 4.436
+     - 1.895 to 2.958
+     - 1.322 to 2.109
+   * - ``clk_core`` registers and macro clock pins, with 5% derates †
+     - 3.030 to 4.905
+     - not run
+     - 1.320 to 2.287
+   * - ``clk_core`` port registers, furthest from the mean †
+     - 0.328
+     - 0.235
+     - 0.186
+   * - ``clk_ring`` mean arrival at the registers †
+     - 1.846
+     - 1.197
+     - 0.826
+   * - ``clk_ring`` Liberty arc, min to max, rising †
+     - 1.433 to 1.634
+     - 0.958 to 1.114
+     - 0.685 to 0.798
+   * - ``clk_ring`` registers, with 5% derates †
+     - 1.670 to 2.058
+     - not run
+     - 0.732 to 0.929
+   * - ``clk_ring`` port registers, furthest from the mean †
+     - 0.074
+     - 0.062
+     - 0.045
+
+The mean arrivals and the port-register offsets are the sign-off's, the arcs
+are read from the hand-off Liberty, and the ranges come from
+``report_clock_latency`` in the hand-off load test, with the tiles' internal
+latency and the SRAMs' clock pins included. Sign-off reads a clock skew of
+1.01 ns at the block † and a clock-pin slew of 101.1 ps at typical (limit
+150 ps). The wide ``clk_core`` range comes from the bank control's gated
+branches and the SRAM taps, not from the port registers.
+
+The two clocks are asynchronous, and the block crosses between them only
+through its own synchronizers. The chip needs no timing between them.
+
+Port budgets
+------------
+
+These are the budgets that the block was built and signed off against, so
+each neighbour must meet them. Times count from the clock's arrival at the
+block's own registers, not from the clock pin. The hand-off SDC writes that
+arrival as a figure for each corner (for example 4.264 ns late and 3.778 ns
+early for ``clk_core`` at slow †), and a chip-level run with the block's
+Liberty, whose clock arcs hold the insertion delay, times the same paths
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, max / min (ns)
+     - Neighbour
+   * - ``smp_valid``, ``smp_data``
+     - ``clk_core``
+     - input 3.3 / 0.0
+     - Decimator, at the west edge
+   * - ``bin_ready``
+     - ``clk_core``
+     - input 4.2 / 0.0
+     - Framer, across the spine
+   * - ``bin_valid``, ``bin_data``, ``bin_index``, ``bin_antenna``
+     - ``clk_core``
+     - output 4.2 / 0.0, 20 fF
+     - Framer
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``clk_ring``
+     - input 18.0 / 0.0
+     - Previous ring station
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``clk_ring``
+     - output 18.0 / 0.0
+     - Next ring station
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - ``clk_core``
+     - 3.3 / 0.0 in ``func``, 16.0 / 0.0 in ``shift``
+     - Tester
+   * - ``scan_in[12]``, ``scan_out[12]``
+     - ``clk_ring``
+     - 16.0 / 0.0
+     - Tester
+   * - ``scan_en``
+     - ``clk_core``
+     - input 16.0 / 0.0 in ``shift``, held at 0 in ``func``
+     - Tester
+   * - ``rst_core_n``, ``rst_ring_n``
+     - own clock
+     - at most 4.0 ns from the port in ``func``, 30 ns in ``shift``, no hold check
+     - Reset controller
+
+Every input is timed with an ``sg13g2_buf_4`` as driver, and every output
+other than the bins drives 10 fF.
+
+Resets and bring-up
+-------------------
+
+Both resets are active low, asserted and released asynchronously, and each is
+taken through two flip-flops of its own clock, so both clocks must run while
+a reset is asserted. The resets need no order. Inputs are ignored until the
+third edge of their clock after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - Every ``clk_core`` register, the tiles one cycle after the block. Preambles in progress and bins not yet taken are lost. The twiddle table keeps its contents, and the core asks the ring for ``CTRL`` and ``STALL_TEST`` again within 20 ``clk_ring`` cycles of the release
+   * - ``rst_ring_n``
+     - 8 ``clk_ring`` cycles
+     - The ring station and its frame buffers. After the release the station sends its reset configuration to the core, so ``CTRL.enable`` becomes 0 and a preamble in progress still finishes. The table keeps its contents
+
+The twiddle table is an SRAM that neither reset initializes, so after power-up
+the ring must load it before the block is enabled:
+
+#. Start both clocks, assert both resets for at least 8 cycles of their
+   clocks, and release them.
+#. Write ``TABLE_ADDR`` (0x03) with 0, then write ``TABLE_DATA`` (0x04) 256
+   times with entries 0 to 255, as the Grazer-PRACH interface document gives
+   them (section Registers). The address goes up by one after each access. Wait for
+   each response before the next frame. Each access takes at most 40
+   ``clk_ring`` cycles from the last request byte to the first response byte,
+   so the whole load takes at most about 13,400 ``clk_ring`` cycles (0.54 ms at
+   25 MHz).
+#. Write ``CTRL`` (0x01) with 1. Start flags then begin preambles.
+
+A ring reset clears ``CTRL.enable``, so ``CTRL`` must be written again after
+one. A core reset leaves the table and ``CTRL`` in the ring, and the core
+takes them back by itself.
+
+Scan
+----
+
+Every flip-flop is a rising-edge scan flop (``sg13g2_sdfrbpq_1``). In test
+mode (``scan_mode`` at 1) both resets come straight from their ports, and the
+tester holds them released while shifting. ``scan_en`` at 1 shifts, and both
+clocks run at 25 MHz (40 ns) during shift. In functional mode ``scan_mode`` and
+``scan_en`` must be held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+     - Length (flops)
+   * - 0 to 11
+     - ``clk_core``
+     - ``scan_in[k]``, then chain k mod 2 of tile k div 2 (960 or 961 flops), then 417 or 418 of the block's own flops, to ``scan_out[k]``
+     - 1,377 to 1,379
+   * - 12
+     - ``clk_ring``
+     - ``scan_in[12]``, the ring station, ``scan_out[12]``
+     - 260
+
+The lengths are those of the stitching in both levels' place stage, and
+``make check-scan`` shifts a pattern through every chain of the final netlists
+(project checks document, section Scan shift).
+
+Estimates in the views
+----------------------
+
+* The block's Liberty and its sign-off timing see each tile through the
+  tile's Liberty, an abstract written by ``write_timing_model``. The tiles'
+  paths are timed flat only by ``make check-flat``, last run on the layouts of
+  26 December, where the tiles' registers are clocked up to 0.40 ns before
+  the block's mean at slow, against 150 ps in the physical design document.
+* The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+* Power and IR drop are static and at the typical corner only, with each tile
+  counted at the power of its own run and the SRAMs at their typical Liberty
+  figures. Glitches are left out.
+* The hand-off Liberty and the flow read the kit's cell Liberty (revision
+  0.1.4), while the sign-off reads an earlier copy (revision 0.1.3). On the
+  kit's Liberty the block's worst setup at slow is +0.062 ns and its worst hold
+  at fast +0.021 ns, against the sign-off's +0.176 and +0.066 ns.
+* The Liberty files have no ``pg_pin`` groups. The tile's lists ``VDD`` and
+  ``VSS`` as signal inputs.
+
+Left unchecked
+--------------
+
+* The kit's extra DRC rules are left out of the block's sign-off, as a release
+  of this size does. The front-end deck (``extra0``) finished on the block's GDS
+  with no marker, and the latch-up deck (``extra4``) never finished. The tile
+  runs and passes all of them.
+* Density was not checked at either level, and neither GDS holds metal fill.
+* The tiles' inputs have no antenna check at the block, since the tile's
+  abstract had no gate areas at sign-off. A stricter copy of the kit's antenna
+  deck found no marker on the block's GDS.
+* Four mutants survive, and the verification plan gives the reason for each:
+  at the block ``collector_bank.sv:373`` and ``bin_output.sv:115``, in the
+  tile 92 and 97 (both ``prach_lane.sv:109``). None of them shows for any input
+  that the interface allows.

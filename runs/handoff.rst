@@ -1,0 +1,188 @@
+Hand-off views of the signed-off layouts
+========================================
+
+``make handoff`` writes one folder a level under ``build/handoff/`` from the
+final databases, and ``make handoff-check`` loads both folders as the chip's
+top-level owner would. The runs below were made on 26 December 2026 on the
+layouts of commit 17548c7, the ones that both levels' sign-off passed on
+(``runs/signoff_prach_tile.rst``, ``runs/signoff_grazer_prach.rst``), with
+the scripts of commits d5fb595 (``make handoff``) and bc349de (``make
+handoff-check``). The manifests confirm that both GDS files are the ones
+that the sign-off reports of 17548c7 list as read. A later release commit,
+with the tile's antenna areas and the final stage's corner SPEFs in place,
+reruns both targets, and its record replaces the figures here.
+
+Each folder holds the GDS with its fill cells (a copy of the ``files.gds``
+that the level's sign-off configuration reads), the LEF, Liberty at slow,
+typical and fast, the netlist plain and with power pins, SPEF at nominal, max
+RC and min RC, an SDC for ``func`` and ``shift`` at each corner, and a
+``MANIFEST`` with each file's maker, view and sha256. The SDC stands alone:
+the clock reference of every port budget is written as the arrival, late for
+``-max`` and early for ``-min``, at the register that sign-off's helper picks
+as nearest the mean, measured on the final layout at that corner.
+
+Stand-ins
+---------
+
+Two inputs that other changes will bring were not there yet, and the run was
+made with stand-ins in the build folder alone:
+
+* The tile's abstract from ``make LEVEL=prach_tile abstract`` has no antenna
+  areas on its pins, so ``make handoff`` failed on it first, as it should::
+
+      FAIL prach_tile: build/handoff/prach_tile/prach_tile.lef: 102 pins without antenna areas,
+        first bc_first (INPUT) has no ANTENNAGATEAREA; ...
+
+  For the rest of the run, the tile's LEF was replaced by one that
+  ``scripts/handoff_layout.tcl`` writes from the tile's final database. It is
+  the flow's abstract line for line with 102 antenna lines added (0.1092 to
+  0.1807 um2 of gate on each input, 2.9016 on ``clk_core``, 0 on the unread
+  ``scan_mode``, and 0.7086 um2 of diffusion on each output). The flow's LEF
+  was put back afterwards.
+* The final stage does not yet write ``$top.slow.spef`` and ``$top.fast.spef``.
+  Copies of the sign-off's own max-RC and min-RC extractions
+  (``build/signoff/LEVEL/parasitics/``, capacitance scaled by 1.12 and 0.88)
+  stood in under those names. The nominal SPEF is the flow's.
+
+Results
+-------
+
+``make handoff`` took 3 min 20 s on 2 threads and ``make handoff-check``
+1 min 17 s. Every step passed.
+Lines of the block's part of the load test::
+
+    pass grazer_prach: 16 files as in the manifest
+    pass grazer_prach: GDS and LEF agree
+    pass grazer_prach liberty: three corners, 154 signal pins as in the LEF
+    pass grazer_prach power netlist: 29321 instances, 156 ports
+    worst slack max 0.062
+    worst slack min 0.088
+    pass grazer_prach func slow: every loaded net annotated, every endpoint constrained
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load step
+     - ``prach_tile``
+     - ``grazer_prach``
+   * - GDS in KLayout
+     - 57 cells, one top cell, 23 layers, box 0,0 to 837.12,812.70 um
+     - 564 cells, one top cell, 36 layers, box -0.24,-0.63 to 3,467.76,2,600.86 um
+   * - LEF pins against GDS labels
+     - 102 on Metal4, 2 on Metal5, all matched
+     - 106 on Metal3, 48 on Metal4, supplies on Metal1, Metal5 and TopMetal1, all matched
+   * - GDS shapes where the LEF has neither obstruction nor pin
+     - none; a strip of 2,499 um2 along the south edge is free on Metal1 to Metal5, and TopMetal1 and TopMetal2 are free
+     - none (the keep-out on Metal1 to TopMetal1, TopMetal2 over the whole die)
+   * - Liberty, three corners
+     - 102 signal pins as in the LEF; ``VDD`` and ``VSS`` written as signal pins
+     - 154 signal pins as in the LEF
+   * - Netlist with power pins
+     - links, 32,646 instances
+     - links, 29,321 instances
+   * - Unannotated nets with a load, ``check_setup``
+     - none, clean in both modes at slow and fast
+     - none, clean in both modes at slow and fast
+
+Worst slack in plain OpenSTA, in ns, against the sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+     - Sign-off setup slow / hold fast
+   * - ``prach_tile``, ``func``
+     - +0.219
+     - +0.233
+     - +2.447
+     - +0.038
+     - +0.547 / +0.066
+   * - ``prach_tile``, ``shift``
+     - +22.025
+     - +0.233
+     - +23.123
+     - +0.038
+     - +22.439 / +0.066
+   * - ``grazer_prach``, ``func``
+     - +0.062
+     - +0.088
+     - +2.781
+     - +0.021
+     - +0.176 / +0.066
+   * - ``grazer_prach``, ``shift``
+     - +7.272
+     - +0.088
+     - +7.919
+     - +0.021
+     - +7.285 / +0.066
+
+The difference is the cells' Liberty, not the views. The load test reads the
+kit's cell Liberty in ``$PDK_ROOT`` (revision 0.1.4, 4 November 2025), which
+the flow also reads. Sign-off reads the copy in OpenROAD-flow-scripts'
+platform folder (revision 0.1.3, 13 June 2025). With that copy in place of
+the kit's, the same hand-off files gave the sign-off's figures within 1 ps
+at slow (block setup +0.176, hold +0.154; tile +0.547 and +0.273) and on
+hold at fast (+0.066 at both levels). On the kit's Liberty the block's worst
+paths are those of the flow's own last run (block-clock-sinks in
+``runs/runs.csv``): setup +0.062 ns from ``u_tile2`` to bank 3's
+``entry_full[0]`` at slow, and hold +0.021 ns from the collector's
+``head_pass[0]`` to bank 2's ``entry_address[37]`` at fast. Which revision
+sign-off should read is a question for the sign-off command, not the design.
+
+The mean ``clk_core`` arrival that the SDC generator measured is within 6 ps
+of the sign-off's ``clock_arrival`` figures: 4.021 ns at slow at the block
+(sign-off 4.027), 1.862 ns in the tile (1.863). The latencies in the load
+test, from ``report_clock_latency -include_internal_latency`` with the 5%
+derates, macros' clock pins and the tiles' own latency included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, ns
+     - Fast, ns
+   * - ``clk_core`` at the block
+     - 3.030 to 4.905
+     - 1.320 to 2.287
+   * - ``clk_ring`` at the block
+     - 1.670 to 2.058
+     - 0.732 to 0.929
+   * - ``clk_core`` in the tile
+     - 1.533 to 2.122
+     - 0.642 to 0.905
+
+Failures seen on bad input
+--------------------------
+
+Each was made on a scratch copy of a folder, outside ``build/``:
+
+* the tile's LEF without antenna areas: ``make handoff`` stopped (above);
+* both budgets of ``res_*`` taken out of ``prach_tile_func_slow.sdc``:
+  ``check_setup`` listed 33 unconstrained endpoints and the check failed. With
+  only the ``-max`` line taken out it passed, since OpenSTA counts an endpoint
+  with a ``-min`` budget as constrained;
+* ``bc_last`` renamed in the LEF: the KLayout step failed on a LEF pin without
+  a label and a label without a LEF pin;
+* a file missing, or changed after the manifest was written: the manifest step
+  failed;
+* the parasitics of one loaded net (``net1878``, behind ``rst_n``) taken out of
+  the slow SPEF: the check failed on ``input1878/X``.
+
+Not checked
+-----------
+
+* The Liberty files have no ``pg_pin`` groups. The tile's, written by OpenROAD
+  from its database, carry ``VDD`` and ``VSS`` as plain input pins; the
+  block's, written by OpenSTA from the netlist, carry none.
+* The block's GDS reaches 0.24 um beyond the west and east edges on NWell and
+  pSD, and TopMetal1 reaches 0.63 um below and 0.22 um above the outline. The
+  LEF's obstructions cover the vertical overhang, not the NWell one.
+* The block's GDS has no metal fill, and neither level's sign-off checked
+  density.
+* The hand-off does not time the tiles' paths inside the block flat. That is
+  ``make check-flat``, whose last record is on the layouts of 26 December
+  (README, flat timing).

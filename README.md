@@ -92,6 +92,7 @@ one, but the plan's one copy per tile is not kept.
 | `doc/physical.rst` | Floorplan, pins, grid, clock plan and partition budgets, with derivations |
 | `doc/design_review.rst` | Review findings and the test or run covering each |
 | `doc/verification.rst` | Testbench runs and assertions |
+| `doc/integration.rst` | The block as the chip takes it: pins, supplies, clocks, budgets, resets, scan, estimates |
 | `doc/model.rst` | The bit-exact reference model and its accuracy figures |
 | `runs/` | Run table and records of the runs that decided something |
 
@@ -120,6 +121,8 @@ The flow, one Tcl script per stage under `flow/`, with checkpoints under
     make top-final             # the block against the routed tile's views
     make signoff               # both levels from a clean checkout, then signoff
     make checks                # the project's own checks on both final layouts
+    make handoff               # views of both levels for the chip, under build/handoff/
+    make handoff-check         # load test of those views in KLayout and OpenSTA
 
 `build/` may be a link to a cache folder; every stage is redone when the
 content of its inputs changes. The thread count is pinned per level (the tile

@@ -169,6 +169,8 @@ Each was made on a scratch copy of a folder, outside ``build/``:
   a label and a label without a LEF pin;
 * a file missing, or changed after the manifest was written: the manifest step
   failed;
+* ``source /opt/signoff/sdc.tcl`` put back into an SDC: the manifest step
+  failed on an SDC that does not stand alone;
 * the parasitics of one loaded net (``net1878``, behind ``rst_n``) taken out of
   the slow SPEF: the check failed on ``input1878/X``.
 

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import re
 import subprocess
 import sys
 import tomllib
@@ -79,6 +80,16 @@ def lef_antenna_faults(path):
     return faults
 
 
+# An SDC stands alone: nothing sourced, no helper of the sign-off or the flow
+def sdc_faults(folder):
+    faults = []
+    for path in sorted(folder.glob("*.sdc")):
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if re.search(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_tree_built|flow_scan_free", line):
+                faults.append(f"{path.name}:{number}: {line.strip()}")
+    return faults
+
+
 def commit():
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
@@ -94,6 +105,10 @@ def write(level, build, folder):
     faults = lef_antenna_faults(folder / f"{level}.lef")
     if faults:
         raise Missing(f"{folder / f'{level}.lef'}: {len(faults)} pins without antenna areas, first {'; '.join(faults[:5])}")
+
+    faults = sdc_faults(folder)
+    if faults:
+        raise Missing(f"{folder}: SDC that does not stand alone: {'; '.join(faults[:5])}")
 
     hashes = {name: sha256(folder / name) for name, _, _ in files}
     lines = [f"# {level} hand-off, written by scripts/handoff_manifest.py from {build}/{level} at commit {commit()}"]
@@ -131,9 +146,10 @@ def verify(level, folder):
             faults.append(f"{name} is missing")
         elif sha256(path) != digest:
             faults.append(f"{name} differs from its manifest entry")
+    faults += [f"{fault} does not stand alone" for fault in sdc_faults(folder)]
     if faults:
         raise Missing(f"{folder}: {'; '.join(faults)}")
-    print(f"pass {level}: {len(rows)} files as in the manifest")
+    print(f"pass {level}: {len(rows)} files as in the manifest, every SDC standing alone")
 
 
 def main():

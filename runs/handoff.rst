@@ -7,7 +7,8 @@ top-level owner would. The runs below were made on 26 December 2026 on the
 layouts of commit 17548c7, the ones that both levels' sign-off passed on
 (``runs/signoff_prach_tile.rst``, ``runs/signoff_grazer_prach.rst``), with
 the scripts of commits d5fb595 (``make handoff``) and bc349de (``make
-handoff-check``). The manifests confirm that both GDS files are the ones
+handoff-check``). The stand-alone test of the SDC files, added in dfedcb1,
+passed on both folders afterwards. The manifests confirm that both GDS files are the ones
 that the sign-off reports of 17548c7 list as read. A later release commit,
 with the tile's antenna areas and the final stage's corner SPEFs in place,
 reruns both targets, and its record replaces the figures here.
@@ -161,6 +162,8 @@ Failures seen on bad input
 Each was made on a scratch copy of a folder, outside ``build/``:
 
 * the tile's LEF without antenna areas: ``make handoff`` stopped (above);
+* the max-RC and min-RC SPEFs absent from the build folder: ``make handoff``
+  stopped on ``build/prach_tile/prach_tile.slow.spef is missing``;
 * both budgets of ``res_*`` taken out of ``prach_tile_func_slow.sdc``:
   ``check_setup`` listed 33 unconstrained endpoints and the check failed. With
   only the ``-max`` line taken out it passed, since OpenSTA counts an endpoint

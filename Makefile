@@ -156,15 +156,18 @@ handoff-$(TILE) handoff-grazer_prach: handoff-%:
 	  cp $(BUILD)/$*/$*$$suffix $(HANDOFF_DIR)/$*/; \
 	done
 	LEVEL=$* BUILD=$(BUILD) OUT=$(HANDOFF_DIR)/$* ABSTRACT=$(if $(filter $(TILE),$*),0,1) \
-	  $(HANDOFF_OPENROAD) scripts/handoff_layout.tcl > $(HANDOFF_DIR)/logs/$*/layout.log 2>&1
+	  $(HANDOFF_OPENROAD) scripts/handoff_layout.tcl > $(HANDOFF_DIR)/logs/$*/layout.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/logs/$*/layout.log; exit 1; }
 	$(if $(filter $(TILE),$*),cp $(BUILD)/$*/$*.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$*/$*_$(corner).lib) $(HANDOFF_DIR)/$*/)
 	$(if $(filter $(TILE),$*),,for corner in $(HANDOFF_CORNERS); do \
 	  LEVEL=$* CORNER=$$corner BUILD=$(BUILD) OUT=$(HANDOFF_DIR)/$* \
-	    $(HANDOFF_STA) scripts/handoff_liberty.tcl > $(HANDOFF_DIR)/logs/$*/liberty_$$corner.log 2>&1; \
+	    $(HANDOFF_STA) scripts/handoff_liberty.tcl > $(HANDOFF_DIR)/logs/$*/liberty_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_DIR)/logs/$*/liberty_$$corner.log; exit 1; }; \
 	done)
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  LEVEL=$* MODE=$$mode CORNER=$$corner BUILD=$(BUILD) OUT=$(HANDOFF_DIR)/$* \
-	    $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log 2>&1; \
+	    $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log; exit 1; }; \
 	  grep "^arrival" $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log; \
 	done; done
 	python3 scripts/handoff_manifest.py write $* --build $(BUILD) --folder $(HANDOFF_DIR)/$*

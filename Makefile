@@ -81,11 +81,11 @@ $(eval $(call stage,antenna,$(B)/9_droute.odb,$(B)/10_antenna.odb))
 ifeq ($(LEVEL),$(TILE))
 FILL_FROM := $(B)/10_antenna.odb
 else
-$(eval $(call stage,postroute,$(B)/10_antenna.odb,$(B)/10_postroute.odb,flow/extract.tcl flow/postroute_round.tcl))
+$(eval $(call stage,postroute,$(B)/10_antenna.odb,$(B)/10_postroute.odb,flow/extract.tcl flow/spef_corners.tcl flow/postroute_round.tcl))
 FILL_FROM := $(B)/10_postroute.odb
 endif
 $(eval $(call stage,fill,$(FILL_FROM),$(B)/11_fill.odb))
-$(eval $(call stage,final,$(B)/11_fill.odb,$(B)/12_final.odb,flow/stream.py))
+$(eval $(call stage,final,$(B)/11_fill.odb,$(B)/12_final.odb,flow/stream.py flow/spef_corners.tcl))
 
 # Abstract views: the LEF, then Liberty written in one session per corner
 VIEWS := $(B)/$(LEVEL).lef $(foreach corner,slow typ fast,$(B)/$(LEVEL)_$(corner).lib)

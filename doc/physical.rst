@@ -358,10 +358,29 @@ first makes the tile's abstract views, from the stage named by
      - Plain fill cells (no decap cells)
    * - ``final``
      - ``12_final.odb``
-     - Netlist, DEF, SPEF by the kit's extraction rules, GDS through KLayout with the kit's layer map
+     - Netlist, DEF, SPEF by the kit's extraction rules at nominal, maximum and minimum RC, GDS through KLayout with the kit's layer map
    * - ``abstract``
      - ``LEVEL.lef``, ``LEVEL_CORNER.lib``
      - LEF, and Liberty written in one session per corner from the SDC without a driving cell
+
+Parasitics
+^^^^^^^^^^
+
+The final stage extracts each level once, with OpenRCX and the kit's rules,
+and writes three SPEF files beside the database: ``LEVEL.spef`` at nominal RC,
+``LEVEL.slow.spef`` for the slow corner (maximum RC, every capacitance times
+1.12) and ``LEVEL.fast.spef`` for the fast corner (minimum RC, times 0.88).
+The copies differ from the nominal file only in the ``*C_UNIT`` line. The
+block's post-route rounds make their corner copies with the same code.
+
+Sign-off extracts the final database in the same way and scales it by the
+same factors, so the flow's corner files stand for sign-off's own. On the
+layouts of commit 17548c7 we compared them with sign-off's parasitics of both
+levels at each corner, and they agree line for line apart from the date. For
+example, the stall net into ``u_tile0`` (``net15280``, from ``max_cap15293``)
+has a total capacitance of 107.43 fF in the flow's max-RC file and in
+sign-off's slow-corner file (95.92 fF at nominal), a ratio of 1.000, and the
+tile's ``bc_stall`` port net has 1.263 fF in both.
 
 The checks in ``scripts/`` hold the placed databases to the targets above:
 ``check_floorplan.tcl`` checks utilization, the keep-out, channel widths, the

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/spef_corners.tcl
 set ::clock_tree_built 1
 open_checkpoint 11_fill
 
@@ -11,6 +12,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/12_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $build/$top.spef
+write_corner_spefs $build/$top
 read_spef $build/$top.spef
 report_stage final
 

@@ -56,9 +56,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Hold again after the antenna diodes, with a margin for extraction
 set late_hold_margin 0.1
 
-# Post-route repair against extracted parasitics, with each corner's
-# capacitance scaled as the sign-off's slow (max RC) and fast (min RC) are
-set corner_cap_scale {slow 1.12 fast 0.88}
+# Post-route repair against extracted parasitics, scaled for each corner
 set postroute_setup_margin 0.05
 set postroute_hold_margin 0.05
 set postroute_rounds 2

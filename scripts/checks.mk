@@ -1,23 +1,34 @@
 # Project checks beside sign-off, on the final stage of both levels under $(BUILD)
 #   make checks              all of them, each run even when another fails
 #   make check-scan BUILD=/path/to/build
+#   make check-flat FLAT_HOLD_MARGIN=0.05
 
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 2
 PYTHON_EXE ?= python3
 FLAT_CORNERS ?= slow fast
-CHECKS := flat scan xprop gds ir
+FLAT_SETUP_MARGIN ?= 0
+FLAT_HOLD_MARGIN ?= 0
+FLOORPLAN_LEVELS := prach_tile grazer_prach
+CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS))
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
-# One sta session per corner; both corners run even if the first fails
+# One sta session per corner; both corners run even if the first fails. The
+# rows of both corners are gathered in flat_timing.csv.
 check-flat:
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; for corner in $(FLAT_CORNERS); do \
-	  BUILD=$(BUILD) CORNER=$$corner sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
+	  rm -f $(CHECK_DIR)/flat_$$corner.csv; \
+	  BUILD=$(BUILD) CORNER=$$corner SETUP_MARGIN=$(FLAT_SETUP_MARGIN) HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
+	    sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
 	    > $(CHECK_DIR)/flat_$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	  sed -n '/^flat timing/,/^Startpoint/p' $(CHECK_DIR)/flat_$$corner.log | grep -v "^Startpoint" || true; \
 	  grep -E "^(pass |FAIL |Error)" $(CHECK_DIR)/flat_$$corner.log || true; \
-	done; test -z "$$failed"
+	  grep -qE "^(pass|FAIL) flat" $(CHECK_DIR)/flat_$$corner.log || echo "FAIL flat $$corner: no verdict"; \
+	done; \
+	csvs=$$(for corner in $(FLAT_CORNERS); do ls $(CHECK_DIR)/flat_$$corner.csv 2>/dev/null || true; done); \
+	if [ -n "$$csvs" ]; then awk 'FNR > 1 || NR == 1' $$csvs > $(CHECK_DIR)/flat_timing.csv; fi; \
+	test -z "$$failed"
 
 check-scan:
 	@mkdir -p $(CHECK_DIR)
@@ -34,6 +45,10 @@ check-gds:
 check-ir:
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/ir_total.py --build $(BUILD) 2>&1 | tee $(CHECK_DIR)/ir_total.log
+
+# Floorplan targets held to the final layout of each level
+$(addprefix check-floorplan-,$(FLOORPLAN_LEVELS)): check-floorplan-%:
+	@$(MAKE) --no-print-directory LEVEL=$* check-floorplan CHECK_DB=12_final
 
 checks:
 	@failed=""; for check in $(CHECKS); do \

@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan grid place detail cts groute droute antenna postroute fill final abstract \
-        ci-flow signoff check-floorplan clean-level pictures
+        ci-flow signoff signoff-release check-floorplan clean-level pictures
 
 BUILD ?= build
 RTL_DIR ?= rtl
@@ -114,12 +114,31 @@ ci-flow:
 	signoff run signoff/$(TILE).toml --early $(BUILD)/$(TILE)/5_place.odb
 	signoff run signoff/grazer_prach.toml --early $(BUILD)/grazer_prach/1_synth.v
 
-# Sign-off of both levels, the tile first
+# Sign-off of both levels, the tile first, then the project's checks. Every
+# step runs even when an earlier one fails, and all failures are named at the
+# end: a sign-off run passes only if its last line is SIGNOFF PASS.
+SIGNOFF_LEVELS := $(TILE) grazer_prach
+signoff_run = signoff run signoff/$(1).toml $(2) 2>&1 | tee $(BUILD)/$(1)/logs/signoff$(3).log; \
+  tail -n 1 $(BUILD)/$(1)/logs/signoff$(3).log | grep -qx "SIGNOFF PASS"
+
 signoff:
-	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) final abstract check-floorplan CHECK_DB=12_final
-	$(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final check-floorplan CHECK_DB=12_final
-	signoff run signoff/$(TILE).toml
-	signoff run signoff/grazer_prach.toml
+	@failed=""; \
+	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) final abstract || failed="$$failed $(TILE)-flow"; \
+	$(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final || failed="$$failed grazer_prach-flow"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  mkdir -p $(BUILD)/$$level/logs; \
+	  { $(call signoff_run,$$level); } || failed="$$failed $$level-signoff"; \
+	done; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; echo "pass signoff"
+
+# The release bars at both levels, on the layouts as they stand
+signoff-release:
+	@failed=""; for level in $(SIGNOFF_LEVELS); do \
+	  mkdir -p $(BUILD)/$$level/logs; \
+	  { $(call signoff_run,$$level,--release,_release); } || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff-release:$$failed"; exit 1; fi; echo "pass signoff-release"
 
 # Layout pictures of both levels, routing layers only
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -118,8 +118,18 @@ The flow, one Tcl script per stage under `flow/`, with checkpoints under
 
     make tile-place            # the tile through global placement
     make top-final             # the block against the routed tile's views
-    make signoff               # both levels from a clean checkout, then signoff
+    make signoff               # both levels to the final stage, signoff, then the checks
     make checks                # the project's own checks on both final layouts
+    make signoff-release       # signoff run --release at both levels
+
+`make signoff` fails unless both sign-off runs end in SIGNOFF PASS and every
+check passes. Each step runs even when an earlier one has failed, and the
+failed steps are named at the end. `make checks` runs flat timing, scan
+shift, the four-state simulation, the GDS layers, the combined IR drop and the
+floorplan check of both final layouts. The combined drop reads sign-off's
+reports (`build/signoff/LEVEL/report.json`), so it needs a sign-off run of
+both levels first. The release target is kept apart from `make signoff` and
+judges the layouts as they stand.
 
 `build/` may be a link to a cache folder; every stage is redone when the
 content of its inputs changes. The thread count is pinned per level (the tile

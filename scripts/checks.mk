@@ -19,7 +19,7 @@ check-flat:
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; for corner in $(FLAT_CORNERS); do \
 	  rm -f $(CHECK_DIR)/flat_$$corner.csv; \
-	  BUILD=$(BUILD) CORNER=$$corner SETUP_MARGIN=$(FLAT_SETUP_MARGIN) HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
+	  BUILD=$(BUILD) CORNER=$$corner CSV=$(CHECK_DIR)/flat_$$corner.csv SETUP_MARGIN=$(FLAT_SETUP_MARGIN) HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
 	    sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
 	    > $(CHECK_DIR)/flat_$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	  sed -n '/^flat timing/,/^Startpoint/p' $(CHECK_DIR)/flat_$$corner.log | grep -v "^Startpoint" || true; \

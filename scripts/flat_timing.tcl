@@ -51,8 +51,10 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]} { error "flat: no p
 set unannotated {}
 set missing [dict create block 0]
 foreach inst $tiles { dict set missing $inst 0 }
+# A driver is listed with one space of indent; under a partly annotated
+# driver its unannotated loads follow with two, and are not counted.
 foreach line [split $annotation "\n"] {
-  if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+  if {![regexp {^ (\S+)\s*$} $line -> name]} continue
   set group [expr {[regexp {^(u_tile\d)/} $name -> inst] ? $inst : "block"}]
   dict incr missing $group
   set pin [sta::find_pin $name]
@@ -78,10 +80,15 @@ foreach group [concat block $tiles] {
   set annotated [expr {$drivers - [dict get $missing $group]}]
   set ratio [expr {$drivers ? double($annotated) / $drivers : 0.0}]
   lappend coverage [list $group $annotated $drivers $ratio]
-  if {$ratio < $min_coverage} {
-    error "flat: $group has parasitics on $annotated of $drivers drivers ([format %.1f [expr {100 * $ratio}]]%)"
-  }
 }
+set sparse {}
+foreach entry $coverage {
+  lassign $entry group annotated drivers ratio
+  set line "$group $annotated of $drivers ([format %.1f [expr {100 * $ratio}]]%)"
+  puts "parasitics: $line"
+  if {$ratio < $min_coverage} { lappend sparse $line }
+}
+if {[llength $sparse]} { error "flat: parasitics on too few drivers: [join $sparse {, }]" }
 if {[llength $unannotated]} {
   error "flat: [llength $unannotated] connected drivers without parasitics, e.g. [lrange $unannotated 0 4]"
 }
@@ -127,12 +134,15 @@ proc launching {pins} {
 # in the tile's single input register, which both lanes read (synthesis names
 # it after lane 0's ports), so it is taken whole for each lane. The stall
 # reaches each lane's clock gates and that register's gates, which count for
-# both lanes.
+# both lanes. Antenna diodes end fanout too, and are skipped as cells
+# without an output.
 proc tile_endpoints {inst pins {lane ""}} {
   set found {}
   foreach pin [get_fanout -from $pins -flat -endpoints_only] {
     set name [get_full_name $pin]
     if {![string match $inst/* $name]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} continue
     if {$lane ne "" && [regexp {gen_lane\\?\[(\d+)\\?\]} $name -> owner] && $owner != $lane} continue
     lappend found $pin
   }
@@ -255,7 +265,8 @@ puts "\nclk_core latency (ns) at the flops; offset is the tile's mean less the b
 puts [format "%-8s %6s %8s %8s %8s %8s" group flops min max mean offset]
 dict for {group measured} $latencies {
   lassign $measured low high mean count
-  set offset [expr {$group eq "block" ? "" : [ns [dict get $offsets $group]]}]
+  set offset ""
+  if {$group ne "block"} { set offset [ns [dict get $offsets $group]] }
   puts [format "%-8s %6d %8s %8s %8s %8s" $group $count [ns $low] [ns $high] [ns $mean] $offset]
 }
 puts ""

@@ -29,19 +29,24 @@ sign-off does not know, so we check them with short scripts of our own under
    * - ``check-ir``
      - ``ir_total.py``
      - Tile and block static drop added per rail, against 3%
+   * - ``check-floorplan-LEVEL``
+     - ``check_floorplan.tcl``
+     - The floorplan targets of the physical design, on each level's final database
 
 The constraints put no limit on clock-path slew (no ``set_max_transition
 -clock_path``), so there is no own clock-slew check. The clock-pin slew limit
 of 150 ps is judged by the sign-off's ``clocks`` check at both levels.
 
-``make checks`` runs all five and names those that failed. Every script exits
-non-zero both when its check fails and when it cannot run (a missing file, a
-line it cannot parse, a missing report section, a tool error). Each was seen
-to fail on a doctored copy of its input, as given below.
+``make checks`` runs all seven (the floorplan check once per level) and names
+those that failed. Every script exits non-zero both when its check fails and
+when it cannot run (a missing file, a line it cannot parse, a missing report
+section, a tool error). Each was seen to fail on a doctored copy of its input,
+as given below.
 
 The figures quoted here are from ``make checks`` on the final layouts of
 26 December 2026: the tile of commit aabfae7 and the block of commit 6cad4ec,
-the layouts of both levels' full sign-off runs. The figures of the first
+the layouts of both levels' full sign-off runs, except for flat timing, whose
+figures are from the layouts of commit 17548c7. The figures of the first
 layouts (25 December) are kept where they are compared.
 
 Flat timing
@@ -49,67 +54,56 @@ Flat timing
 
 ``flat_timing.tcl`` runs in OpenSTA, one session per corner
 (``CORNER=slow`` or ``fast``). It reads the tile's final netlist once, links
-the block so that ``u_tile0`` to ``u_tile5`` are instances of it, and reads the
-block's SPEF and the tile's SPEF once per instance with ``-path``. Then it
-reads the block's functional SDC with the clock tree taken as built, propagates
-the clocks and sets 5% early and late derates. A leaf cell without a Liberty
-view, or a driver without parasitics that has a load, stops the run.
+the block so that ``u_tile0`` to ``u_tile5`` are instances of it, and reads
+parasitics at the corner's own RC: the max-RC SPEF of the final stage at slow
+(``LEVEL.slow.spef``) and the min-RC one at fast (``LEVEL.fast.spef``), the
+block's once and the tile's once per instance with ``-path``. Then it reads the
+block's functional SDC with the clock tree taken as built, propagates the
+clocks and sets 5% early and late derates.
 
-It prints setup WNS and TNS and hold WNS over the flat design, the worst setup
-and hold slack of the paths into each tile from the feeder's stall register and
-from the broadcast registers (found as the registers in the fan-in of the
-tile's ``bc_stall`` and ``bc_*`` pins), and the ``clk_core`` latency at the
-block's flops and at each tile's flops. Skew is a tile's mean latency less the
-block's. Each figure is also printed as ``flat CORNER_NAME VALUE``. The check
-fails if the flat setup or hold WNS is negative at either corner.
+The parasitics are counted before any timing. For the block and for each tile
+instance, the drivers that have parasitics are set against all drivers, and
+the run stops below 99%, so that a SPEF read under the wrong path or of another
+design cannot pass. A connected driver without parasitics, a leaf cell
+without a Liberty view, a missing netlist or SPEF also stop the run.
 
-.. list-table::
-   :header-rows: 1
+The check then reports the paths from the feeder into each tile, per lane:
 
-   * - Figure (ns)
-     - Slow
-     - Fast
-     - First layouts, slow / fast
-   * - Setup WNS / TNS
-     - 0.427 / 0
-     - 2.805 / 0
-     - -4.145 / -185.907, 2.299 / 0
-   * - Hold WNS
-     - 0.090
-     - 0.005
-     - -0.031, -0.078
-   * - Worst stall path into a tile, setup / hold
-     - 1.995 / 2.495
-     - 5.696 / 0.892
-     - 1.598 / 2.253, 5.508 / 0.846
-   * - Worst broadcast path into a tile, setup / hold
-     - 2.160 / 0.860
-     - 5.692 / 0.220
-     - 2.835 / 0.945, 6.006 / 0.299
-   * - Block flops, latency min / max
-     - 2.948 / 4.726
-     - 1.362 / 2.392
-     - 3.303 / 4.964, 1.483 / 2.500
-   * - Tile skew to the block, range over the six
-     - -0.402 to -0.095
-     - -0.176 to -0.007
-     - -0.371 to -0.084, -0.173 to -0.033
+* the stall, from the feeder's ``stall`` register through the tile's
+  ``bc_stall`` pin to the lane's clock gates and ``result_load`` register, and
+  to the clock gates of the tile's input register, which serve both lanes;
+* the broadcast, from the feeder's ``bc_valid``, ``bc_first``, ``bc_last``
+  and ``bc_sample`` registers through the tile's ``bc_*`` pins into the tile's
+  input register and its two clock gates.
 
-The check passes at both corners on the final layouts; on the first layouts
-it failed at both, on the block's own collector paths. The fast corner's hold
-WNS (+0.005 ns) is a path inside the block, the collector's ``head_pass[0]``
-to bank 2's ``entry_address[37]``, which the block's sign-off, with minimum RC
-at fast, reads at +0.066 ns or more. The tiles' registers are clocked up to
-0.40 ns before the block's, against the 150 ps that the physical design
-allows. Synthesis has merged the feeder's stall copies into one register
-(``stall``) and ``bc_valid``, ``bc_first`` and ``bc_last`` into one copy each,
-so the single stall register drives all six tiles.
+The tile has a single broadcast input register that both lanes read
+(synthesis names it after lane 0's ports), so the broadcast figures of the two
+lanes of a tile are the same paths. The launching registers are found as the
+registers in the fan-in of the pins. Each row also gives the tile's latency
+offset: the mean ``clk_core`` latency at the tile's registers less the mean at
+the block's own registers, at that corner. The check fails on a row without a
+setup or a hold path, on any of these slacks below the margin, and on a
+negative setup or hold WNS anywhere in the flat design. The margins are 0 by
+default (``FLAT_SETUP_MARGIN`` and ``FLAT_HOLD_MARGIN``).
 
-The limits: the SPEFs are those that the flow extracts, at nominal RC, for
-both corners, where sign-off extracts maximum and minimum RC. A net that
-crosses a tile's edge gets its wire outside from the block's SPEF and inside
-from the tile's. It failed on a missing tile SPEF and, with a flop of the
-tile's netlist renamed to an unknown cell, on a cell without a Liberty view.
+Besides the log of each corner (``flat_CORNER.log``), the rows of both corners
+go to ``$(BUILD)/checks/flat_timing.csv``, and ``flat_table.py`` turns that
+file into a table for the documents. The rows on the layouts of commit
+17548c7 are in the flat timing run record.
+
+On those layouts the check fails at the slow corner. Six endpoints in the
+collector's bank 2 and 3 control miss setup by up to 0.079 ns (TNS
+-0.325 ns), all from ``u_tile2``'s ``res_valid``. The block's sign-off
+reads that endpoint at +0.197 ns, because it sees the tile through its Liberty
+view, and the view is written from the tile's nominal SPEF at every corner.
+Every stall and broadcast path has slack at both corners, the least being
+1.671 ns of setup at slow and 0.213 ns of hold at fast.
+
+It failed on a missing tile SPEF, on the fast corner with a hold margin of
+0.25 ns (the broadcast into ``u_tile1`` at 0.213 ns), and on the block's SPEF
+read as the tile's (0.1% of each tile's drivers annotated). The earlier
+version of the check, with the nominal SPEF at both corners, passed on the
+layouts of commits aabfae7 and 6cad4ec with 0.427 ns of setup WNS at slow.
 
 Scan shift
 ----------

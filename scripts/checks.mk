@@ -17,6 +17,7 @@ CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS))
 # rows of both corners are gathered in flat_timing.csv.
 check-flat:
 	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/flat_timing.csv
 	@failed=""; for corner in $(FLAT_CORNERS); do \
 	  rm -f $(CHECK_DIR)/flat_$$corner.csv; \
 	  BUILD=$(BUILD) CORNER=$$corner CSV=$(CHECK_DIR)/flat_$$corner.csv SETUP_MARGIN=$(FLAT_SETUP_MARGIN) HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \

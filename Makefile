@@ -130,6 +130,7 @@ signoff:
 	  { $(call signoff_run,$$level); } || failed="$$failed $$level-signoff"; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory handoff handoff-check || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; echo "pass signoff"
 
 # The release bars at both levels, on the layouts as they stand

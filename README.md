@@ -131,9 +131,9 @@ failed steps are named at the end. `make checks` runs flat timing, scan
 shift, the four-state simulation, the GDS layers, the combined IR drop and the
 floorplan check of both final layouts. The combined drop reads sign-off's
 reports (`build/signoff/LEVEL/report.json`), so it needs a sign-off run of
-both levels first. The release target is kept apart from `make signoff` and
-judges the layouts as they stand.
->>>>>>> flat
+both levels first. After the checks, `make signoff` builds the hand-off views
+and loads them (`make handoff handoff-check`). The release target is kept
+apart from `make signoff` and judges the layouts as they stand.
 
 `build/` may be a link to a cache folder; every stage is redone when the
 content of its inputs changes. The thread count is pinned per level (the tile

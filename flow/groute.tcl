@@ -2,6 +2,8 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_checkpoint 7_cts
 
+if {[file exists flow/$level/groute_before.tcl]} { source flow/$level/groute_before.tcl }
+
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

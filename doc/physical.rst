@@ -56,6 +56,61 @@ the zone: the placer puts each lane's copy of the broadcast register beside the
 lane (about 550 um from the pins), which the input budget below allows for
 with 7 ns to spare.
 
+Antennas at the pins
+^^^^^^^^^^^^^^^^^^^^
+
+The block routes its wires up to the tile's pins without seeing the gates
+behind them, so every input port gets an antenna diode (``sg13g2_antennanp``)
+of its own inside the tile. The diodes are placed beside their pins just before
+global routing (``flow/prach_tile/groute_before.tcl``) and legalized, which
+puts them within about 25 um of the pin, in the top six rows. From then on the
+port nets are marked dont_touch. Without that, hold repair would buffer the
+input ports and leave each diode behind its buffer, on a net that no longer
+reaches the pin.
+
+The abstract LEF then states, for every signal pin, the gate area that the
+pin's net reaches inside the tile and the diffusion on it, both summed from
+the kit's cell LEF and given on the pin's layer (Metal4). For example, a data
+input reads
+
+.. code-block:: text
+
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 LAYER Metal4 ;
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Gate area (um2)
+     - Diffusion (um2)
+   * - Data, control and test inputs (64)
+     - 0.1807, the input buffer (``sg13g2_buf_1``)
+     - 2.0154, the diode
+   * - ``scan_in[0]``
+     - 0.1092, a hold buffer (``sg13g2_dlygate4sd3_1``) that the clock tree stage put ahead of the input buffer
+     - 2.0154
+   * - ``clk_core``
+     - 2.9016, two ``sg13g2_buf_16`` of the tree's root
+     - 2.0154
+   * - ``scan_mode``
+     - none, since the tile reads it nowhere
+     - 2.0154
+   * - Outputs (35)
+     - none
+     - 0.7086, the output buffer (``sg13g2_buf_1``)
+
+With 2.0 um2 of diffusion on a net, the technology LEF lets the cumulative
+metal-to-gate ratio rise from 200 to about 40,000. The block's antenna check
+now judges its wires into the tile, and six of them (ratios up to 586 on
+Metal4) would fail it without the diodes.
+
+The abstract step stops if any signal pin has neither a diode nor a driver,
+or if a cell on a port net has no antenna area in the kit's LEF. An abstract
+from a stage before global routing (``ABSTRACT_FROM``) therefore cannot be
+written.
+
 Layers and grid
 ^^^^^^^^^^^^^^^
 
@@ -346,7 +401,7 @@ first makes the tile's abstract views, from the stage named by
      - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup and hold repair. At the block, before the tree: the SRAMs' clock pins are taken off ``clk_core`` and the ``scan_mode`` net, which case analysis keeps from repair, is buffered; after it: the SRAM clock pins join the register tree at the end of its level 2 (``sram_tap_level``), and leaf nets whose sinks lie in two groups over 100 um apart get a second buffer
    * - ``groute``
      - ``8_groute.odb``
-     - Global routing, setup and hold repair against the routes' parasitics with the routes kept up to date, antenna diodes, and at the block hold repair once more after the diodes
+     - At the tile, first a diode on every input port; then global routing, setup and hold repair against the routes' parasitics with the routes kept up to date, antenna diodes, and at the block hold repair once more after the diodes
    * - ``droute``, ``antenna``
      - ``9``, ``10``
      - Detailed routing, a second antenna repair where the routed nets need it
@@ -361,7 +416,7 @@ first makes the tile's abstract views, from the stage named by
      - Netlist, DEF, SPEF by the kit's extraction rules, GDS through KLayout with the kit's layer map
    * - ``abstract``
      - ``LEVEL.lef``, ``LEVEL_CORNER.lib``
-     - LEF, and Liberty written in one session per corner from the SDC without a driving cell
+     - LEF with each signal pin's antenna areas, and Liberty written in one session per corner from the SDC without a driving cell
 
 The checks in ``scripts/`` hold the placed databases to the targets above:
 ``check_floorplan.tcl`` checks utilization, the keep-out, channel widths, the

@@ -22,7 +22,11 @@ every stage from the floorplan on ran again. The global-route stage placed 67
 port diodes, and legalizing them moved no cell more than 20.3 um. Routing
 then needed 43 repair diodes at global route and 8 after detailed routing
 (118 diodes in all, against 48 before), and ended with no router violation and
-no antenna violation. The LEF step annotated all 102 signal pins.
+no antenna violation. The LEF step annotated all 102 signal pins. Run
+beforehand on a copy of the previous routed tile, which has no port diodes,
+it stopped as it should::
+
+    Error: abstract.tcl, 97 abstract: port bc_first has no diode or driver
 
 .. list-table::
    :header-rows: 1

@@ -35,5 +35,19 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
+# Clock gates cloned per group of registers, one gate for each group
+set cts_gate_master sg13g2_slgcp_1
+set cts_gate_cluster_size 8
+set cts_gate_buffer sg13g2_buf_8
+set cts_enable_buffer sg13g2_buf_4
+
+# Early branches padded, one buffer a round, until the registers' arrivals at
+# the slow corner spread over at most cts_spread_target
+set cts_spread_target 0.3
+set cts_pad_buffer sg13g2_buf_2
+set cts_pad_delay 0.12
+set cts_pad_margin 0.05
+set cts_pad_rounds 4
+
 # Routing: Metal2 carries the cells' pins, so global routing leaves most of it free
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}

@@ -38,12 +38,14 @@ proc place_at_middle {inst group} {
   $inst setPlacementStatus PLACED
 }
 
-# A buffer of its own for some loads of a net, placed at their middle
+# A buffer of its own for some loads of a net, placed at their middle. Its
+# output net takes another name, since Verilog gives nets and instances one
+# namespace: with the same name, sign-off found no parasitics on the net.
 proc add_buffer {master terms name} {
   set block [ord::get_db_block]
   set input_net [[lindex $terms 0] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType [$input_net getSigType]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm X] connect $net

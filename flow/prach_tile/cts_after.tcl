@@ -38,10 +38,10 @@ if {[llength $extra]} { remove_buffers {*}$extra }
 puts "cts: [llength $extra] buffers and [llength $dummies] dummy loads taken out below the clock gates"
 estimate_parasitics -placement
 
-# Early branches are padded until the registers' arrivals at
-# the slow corner spread over at most cts_spread_target. The arrivals are
-# measured in a session of their own, on a checkpoint of the legalized tree,
-# because within this one the estimates read some arrivals late.
+# Early branches are padded until the registers' arrivals at the slow corner
+# spread over at most cts_spread_target. The arrivals are measured in a
+# session of their own, on a checkpoint of the legalized tree, because within
+# this one the estimates read some arrivals late.
 
 proc measure_arrivals {round} {
   detailed_placement

@@ -1,8 +1,6 @@
-# Clock gates cloned per register cluster. Each gate's registers are split
-# into groups of at most cts_gate_cluster_size by location, and every group
-# gets its own copy of the gate (same enable and test enable), placed at its
-# middle. The gates then sit at the leaves of the clk_core tree, just ahead of
-# their registers, and the enable paths keep nearly the whole cycle.
+# Before the tree: every clock gate is copied for each group of up to
+# cts_gate_cluster_size of its registers, so that the gates sit at the leaves
+# of the clk_core tree just ahead of their registers.
 
 set cts_block [ord::get_db_block]
 

@@ -99,6 +99,110 @@ registers and include that skew. The same figures stand in both modes.
      - 40% of the period each way
      - 3.3 ns in ``func``, where the flow times shift paths at the mission clock, and 16 ns in ``shift``.
 
+Clock plan
+^^^^^^^^^^
+
+The tile has one clock, ``clk_core``, and 26 clock gates (``sg13g2_slgcp_1``),
+eleven in each lane and four for the tile's own registers. All but three of
+the 1,921 registers sit behind a gate. The tree builder runs with the block's
+settings (clusters of 8 within 60 um, buffers every 100 um), and two hooks of
+the CTS stage shape the tree around the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Derivation
+   * - Register arrival spread
+     - at most 0.3 ns at the slow corner
+     - Sign-off's clock check wants the registers on port paths within 2% of the period or 300 ps of the mean arrival, from which the port budgets count. With a spread of 0.3 ns every register lies within 0.3 ns of the mean, wherever the mean falls. At the fast corner, where hold is judged, the spread is about half the slow one's.
+   * - Clock-pin slew
+     - at most 150 ps at the typical corner
+     - Sign-off's limit for clock pins
+   * - Fanout on clock nets
+     - at most 8
+     - The kit's fanout limit, which binds clock nets too
+   * - Gate ahead of its registers
+     - a gate and one buffer, about 0.3 ns
+     - A gate near the root sees the clock earlier than its registers by the whole depth of its branch, and its enable loses that much of the cycle
+
+Left to itself, the tree builder takes the gates as sinks of ``clk_core``
+near the root and builds a tree of up to seven levels below each. On the
+tile built that way the gates saw the clock about 1.1 ns before their registers,
+the registers' arrivals spread over 0.34 ns at the slow corner, and the
+clock-pin slew reached 149 ps at the typical corner (CTS stage, placement
+parasitics, read in a session of its own).
+
+Before the tree, each gate's registers are split by location into groups of
+at most eight (halving along the wider side of the group's box, with cuts on
+multiples of eight), and every group gets its own copy of the gate at its
+middle, with the gate's clock, enable and test-enable nets. The 26 gates
+become 247. Each enable then reaches its copies through a small tree of
+``sg13g2_buf_4``, one buffer for every group of up to eight copies. Without
+it, the electrical repair drove the copies through chains of
+``sg13g2_buf_1`` of up to 1 ns a stage at the slow corner, and the worst
+enable path fell from 3.36 to 1.14 ns of slack.
+
+After the tree, the builder has given every copy a buffer with two leaves
+below it. The leaves are taken out and the buffer becomes ``sg13g2_buf_8``.
+The buffer stays, because a gate that drives its eight registers alone gives
+them slews up to 0.43 ns at the typical corner. The registers' arrivals are
+then measured at the slow corner in a session of its own
+(``scripts/clock_arrivals.tcl``), and early branches are padded with
+``sg13g2_buf_2``: a leaf net whose loads are all early gets the buffer ahead
+of its driver, a mixed net ahead of its early registers only. The tile met
+its target at the first measurement, so no buffer was added. A trial with a
+target of 0.12 ns padded 231 branches and reached 0.123 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, CTS stage unless named
+     - Stock tree
+     - Designed tree
+   * - Register arrival, min / mean / max
+     - 1.629 / 1.842 / 1.969 ns
+     - 1.592 / 1.630 / 1.773 ns
+   * - Spread at slow / typical / fast
+     - 0.339 / 0.217 / 0.152 ns
+     - 0.182 / 0.096 / 0.063 ns
+   * - Clock-pin slew at typical
+     - 149 ps
+     - 72 ps
+   * - Clock buffers / clock gates
+     - 670 / 26
+     - 431 / 247
+   * - Hold buffers added by the stage
+     - 5
+     - 3
+   * - Worst enable slack
+     - 3.36 ns
+     - 2.94 ns
+   * - Clock power (``report_power``, default activity)
+     - 3.20 mW
+     - 4.25 mW
+   * - Routed tile, sign-off setup / hold slack
+     - +0.547 / +0.066 ns
+     - +0.472 / +0.052 ns
+   * - Routed tile, sign-off clock-pin slew at typical
+     - 104.9 ps
+     - 63.5 ps
+
+The gates now see the clock about 0.25 ns before their registers, but each
+enable is spread over up to 39 copies across a lane, and that distribution
+costs more than the later clock gains: the worst enable path (from
+``bc_stall`` to a lane's operand gates) has 0.42 ns less slack than the worst
+one before. The clock power that ``report_power`` gives rises with the 221
+extra gates. Its default activity does not model gating, so the figure says
+nothing of the power saved by gating smaller groups. Setup and hold slack are
+a little lower than with the stock tree at every stage after the tree, and
+positive throughout.
+
+The tile's mean clock latency falls by about 0.2 ns at the slow corner (1.65 ns
+at sign-off). The block balances its registers to the latency in the tile's
+Liberty views, so it must be built again against the new views.
+
 Block
 -----
 
@@ -277,9 +381,7 @@ both ends carry them. Hold buffers on setup-critical paths do come from the
 tree, but from the skew between gated branches in the bank control (the row
 gates against the operand gate), not from the trunk.
 
-Inside the tile the clock gates sit near the root of the tree, about 1.3 ns
-before the registers they feed, so enable logic launched by those registers
-has that much less than a cycle to reach the gates.
+The tile's own tree is described under Tile, Clock plan.
 
 Scan
 ----
@@ -343,7 +445,7 @@ first makes the tile's abstract views, from the stage named by
      - Port buffers, electrical repair, detailed placement, setup repair
    * - ``cts``
      - ``7_cts.odb``
-     - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup and hold repair. At the block, before the tree: the SRAMs' clock pins are taken off ``clk_core`` and the ``scan_mode`` net, which case analysis keeps from repair, is buffered; after it: the SRAM clock pins join the register tree at the end of its level 2 (``sram_tap_level``), and leaf nets whose sinks lie in two groups over 100 um apart get a second buffer
+     - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup and hold repair. At the block, before the tree: the SRAMs' clock pins are taken off ``clk_core`` and the ``scan_mode`` net, which case analysis keeps from repair, is buffered; after it: the SRAM clock pins join the register tree at the end of its level 2 (``sram_tap_level``), and leaf nets whose sinks lie in two groups over 100 um apart get a second buffer. At the tile, before the tree: each clock gate is copied for every group of up to eight of its registers and its enable is buffered to the copies; after it: one buffer is kept below each gate, and early branches are padded until the registers' arrivals spread over at most ``cts_spread_target``
    * - ``groute``
      - ``8_groute.odb``
      - Global routing, setup and hold repair against the routes' parasitics with the routes kept up to date, antenna diodes, and at the block hold repair once more after the diodes

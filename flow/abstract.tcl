@@ -86,7 +86,8 @@ if {$corner eq "layout"} {
   read_constraints
   set_wire_parasitics
   if {$source eq "12_final"} {
-    read_spef $build/$top.spef
+    # Each view from its corner's extraction, as sign-off and the flat check read them
+    read_spef [dict get [list slow $build/$top.slow.spef typ $build/$top.spef fast $build/$top.fast.spef] $corner]
   } elseif {$step >= 8} {
     estimate_parasitics -global_routing
   } else {

@@ -184,8 +184,8 @@ label, on any datatype of the layer, through the whole cell hierarchy:
   keep-out.
 
 The keep-out comes from the block's floorplan settings and the tile's LEF by
-the outline rule of the physical design (x >= 2,371.52 um and
-y >= 1,579.50 um on the current tile), and the block's layout must fit the
+the outline rule of the physical design (x >= 2,600.48 um and
+y >= 1,733.76 um on the current tile), and the block's layout must fit the
 die that the same rule gives, within 1 um. The script also measures the
 TopMetal2 spacing rule for lines wider than 5 um: 5 um between two such lines
 that run side by side over more than 50 um. With no TopMetal2 drawn the rule

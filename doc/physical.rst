@@ -49,12 +49,12 @@ Ports
 
 Every port sits on the north edge on Metal4, one every 2.4 um (five tracks), in
 a zone of 245 um at the middle of the edge. ``clk_core`` is at the middle of
-the zone, at x = 380.64 um. The order, from west to east, is the stall, the
+the zone, at x = 418.56 um. The order, from west to east, is the stall, the
 broadcast, the seed bus, ``clk_core``, the rest of the seed bus, the reset,
 the test ports and the results. No region holds the input registers behind
-the zone: the placer puts each lane's copy of the broadcast register beside the
-lane (about 550 um from the pins), which the input budget below allows for
-with 7 ns to spare.
+the zone: the placer puts the tile's broadcast input register, which both
+lanes read, among the lanes' logic, away from the pins, which the input budget
+below allows for.
 
 Antennas at the pins
 ^^^^^^^^^^^^^^^^^^^^
@@ -344,7 +344,7 @@ Pins
      - Centred on the central channel
    * - ``clk_core``, ``rst_core_n``
      - East, Metal3
-     - Just below the keep-out (y = 1,569)
+     - Just below the keep-out (y = 1,723.68)
    * - ``bin_*``
      - East, Metal3
      - Below the core clock, one every 4.62 um

@@ -43,12 +43,20 @@ set scan_chains 13
 # Clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
-# SRAM clock pins at the end of this level of the register tree: the
-# architecture allows the banks up to 0.5 ns early
-set sram_tap_level 2
-# A leaf net whose sinks lie in two groups this far apart (um) is split
-set cts_split_gap 100
+set cts_buffer_distance 200
+# Own trunk and tile chains: one buffer every this many um
+set clock_trunk_step 500
+# The SRAMs clock their inputs late (hold 0.7 to 1.4 ns), so their clock pins
+# lead the registers by this much (ns, slow corner); the plan allows 0.5
+set sram_clock_lead 0.3
+# Padding on the clock: the cell and its delay at the slow corner (ns)
+set clock_pad_cell sg13g2_buf_2
+set clock_pad_delay 0.12
+# Rounds of measurement, the last only reports, with these parasitics
+set clock_balance_rounds 4
+set clock_balance_parasitics global_routing
+# The free registers are split by x into this many trees
+set clock_register_regions 4
 
 # Routing: Metal2 carries the cells' pins, so global routing leaves most of it free
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -47,8 +47,9 @@ set cts_buffer_distance 200
 # Own trunk and tile chains: one buffer every this many um
 set clock_trunk_step 500
 # The SRAMs clock their inputs late (hold 0.7 to 1.4 ns), so their clock pins
-# lead the registers by this much (ns, slow corner); the plan allows 0.5
-set sram_clock_lead 0.3
+# lead the registers by this much (ns, slow corner). The plan allows 0.5, and
+# a lead of 0.45 came out at 0.50 after global routing.
+set sram_clock_lead 0.4
 # Padding on the clock: the cell and its delay at the slow corner (ns)
 set clock_pad_cell sg13g2_buf_2
 set clock_pad_delay 0.12

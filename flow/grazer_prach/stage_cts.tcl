@@ -149,7 +149,8 @@ puts "cts: $tile_stages buffers from each band to each tile"
 # cross an SRAM row. Clock gates and registers get separate roots, since the
 # gated registers come a gate and a tree later. The SRAM clock pins, which
 # must lead the registers, share the channel's gate root. The channel's free
-# registers are split along it into stretches.
+# registers are split along it into stretches, whose roots move onto the
+# gates' tree once it is built.
 proc add_root {name terms driver} {
   if {![llength $terms]} { return {} }
   set location [dict get $::clock_nodes $driver]
@@ -193,9 +194,12 @@ set channel_gates [add_root clk_core_channel_gates [concat $placed(channel,gate)
 lappend gate_roots $channel_gates
 set registers [lsort -integer -index 1 [lmap term $placed(channel,register) { list $term [lindex [term_xy $term] 0] }]]
 set size [expr {int(ceil(double([llength $registers]) / $clock_register_regions))}]
+set channel_roots {}
 for {set region 0} {$region < $clock_register_regions} {incr region} {
   set terms [lmap entry [lrange $registers [expr {$region * $size}] [expr {($region + 1) * $size - 1}]] { lindex $entry 0 }]
-  lappend register_roots [add_root clk_core_channel_registers_$region $terms $gap_net]
+  set root [add_root clk_core_channel_registers_$region $terms $gap_net]
+  lappend register_roots $root
+  lappend channel_roots $root
 }
 puts "cts: [llength $gate_roots] roots for clock gates, [llength $register_roots] for free registers"
 
@@ -260,6 +264,31 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 \
 foreach entry $split_buffers {
   lassign $entry buffer x y
   $buffer setLocation $x $y
+}
+
+# The channel's free registers hang on the last level of the gates' tree, on
+# the buffer with room nearest to each stretch's root. Their trees then share
+# the gates' tree, and need only the gate's and its tree's delay as pads:
+# hung on the gap they needed 2 ns of pads each, which the 5% derates count
+# against every hold check between them and their gated neighbours.
+foreach root $channel_roots {
+  set best {}
+  set best_distance 1e18
+  lassign [$root getLocation] rx ry
+  foreach net [clock_nets [output_net $channel_gates] ] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_repeater [[$driver getInst] getMaster]]} continue
+    set loads [lmap term [$net getITerms] { if {[$term isInputSignal]} { clock_sink_kind $term } else continue }]
+    if {[lsearch $loads gate] < 0 || [llength $loads] >= $cts_cluster_size} continue
+    lassign [[$driver getInst] getLocation] bx by
+    set distance [expr {abs($bx - $rx) + abs($by - $ry)}]
+    if {$distance < $best_distance} { set best $net; set best_distance $distance }
+  }
+  if {$best eq ""} { error "cts: no buffer of the gates' tree has room for [$root getName]" }
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect $best
+  puts [format "cts: %s on %s, %.0f um away" [$root getName] [[[$best getFirstOutput] getInst] getName] [expr {$best_distance / $dbu}]]
 }
 
 # Every leaf buffer goes to the middle of its sinks before the tree is
@@ -370,9 +399,6 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 
   # Block groups up to the target at the slow corner, the part that every
   # gate on a root needs ahead of that root
-  foreach root $register_roots value $region_means {
-    pad_pin [$root findITerm A] [expr {$target - $value}] [$root getName]
-  }
   foreach term $sinks(gate) {
     set need([term_name $term]) [tcl::mathfunc::min {*}[lmap group $groups([term_name $term]) {
       expr {$target - $group_mean([lindex $group 0])}
@@ -386,19 +412,25 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set common [tcl::mathfunc::min {*}[lmap term $gates { set need([term_name $term]) }]]
     set common [expr {[pad_pin [$root findITerm A] $common [$root getName]] * $clock_pad_delay}]
     foreach term $gates {
-      set ahead [expr {$common + [pad_pin $term [expr {$need([term_name $term]) - $common}] clk_core_gate] * $clock_pad_delay}]
+      set gate_ahead [expr {$common + [pad_pin $term [expr {$need([term_name $term]) - $common}] clk_core_gate] * $clock_pad_delay}]
       set gate_groups $groups([term_name $term])
       if {[llength $gate_groups] < 2} continue
       foreach group $gate_groups {
         set input [lindex $group 0]
-        pad_pin $input [expr {$target - $group_mean($input) - $ahead}] [[$input getInst] getName]
+        pad_pin $input [expr {$target - $group_mean($input) - $gate_ahead}] [[$input getInst] getName]
       }
     }
+    set root_ahead($root) $common
     if {$root eq $channel_gates} {
       foreach term $sinks(sram) {
         pad_pin $term [expr {$target - $sram_clock_lead - $arrival(slow,[term_name $term]) - $common}] clk_core_sram
       }
     }
+  }
+
+  foreach root $register_roots value $region_means {
+    set ahead_root [expr {$root in $channel_roots ? $root_ahead($channel_gates) : 0}]
+    pad_pin [$root findITerm A] [expr {$target - $value - $ahead_root}] [$root getName]
   }
 
   # Tiles: to the target at first, then to the pad count that keeps their

@@ -90,7 +90,7 @@ verification plan, ``model`` is the reference model's own test.
    * - R2-4
      - The bin registers, balanced to the tiles' clock latency of about 3.5 ns, leave too little of the 4.2 ns output budget.
      - medium
-     - Met without the early tap, which is not built: in the block's full sign-off of 26 December (commit 6cad4ec) the worst ``bin_*`` output has +2.24 ns of setup slack at the slow corner against the 4.2 ns budget, and ``bin_ready`` +0.99 ns; every register on a port path lies within 0.33 ns of the mean latency.
+     - Met without an early tap, which is not built. With the clock tree of the physical design document (section Clock plan) every register on a ``bin_*`` path lies within 0.05 ns of the block's mean latency at global route, at both corners, and the worst ``bin_*`` output keeps +1.86 ns of setup slack there at the slow corner against the 4.2 ns budget (Block clock tree run record). In the block's full sign-off of 26 December (commit 6cad4ec), on the earlier tree, the output had +2.24 ns, ``bin_ready`` +0.99 ns, and the port registers lay within 0.33 ns of the mean.
      - block timing at sign-off (``bin_*`` output slack against the 4.2 ns budget, check ``clocks`` for port registers)
    * - R2-5
      - The stall reaches the far tile across about 1.3 mm, and no tile port has a delay budget, so each level can pass while flat timing fails.

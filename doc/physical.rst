@@ -214,68 +214,121 @@ drop of 6.8% on VDD.
 Clock plan
 ^^^^^^^^^^
 
-``clk_core`` enters on the east edge just below the keep-out. The intended
-trunk runs west along the central channel to the feeder gap, where it splits
-north and south and runs along both logic bands to the six tile clock pins at
-the middle of their port zones. The block's registers are balanced to the
-tiles' internal latency, and the banks' clock pins may be up to 0.5 ns early.
-Leaf clusters hold at most eight sinks, since the kit's fanout limit of 8 binds
-clocks too. ``clk_ring`` has a local tree in the south-east pocket.
+``clk_core`` enters on the east edge just below the keep-out. A trunk of our
+own carries it along the central channel to the feeder gap, where it splits
+into the two logic bands and runs along each band to the three tiles' clock
+pins at the middle of their port zones. The block's own registers hang on
+the same structure: those in a band on that band's node, those in the
+central channel on the gap. The CTS stage (``flow/grazer_prach/stage_cts.tcl``)
+finds every object by query (the port, the macros' rows and the gap between
+them, the clock sinks by master and pin) and builds the structure below.
 
-The flow does not build that trunk. It builds both trees with OpenROAD's tree builder (root ``sg13g2_buf_16``,
-branches of ``sg13g2_buf_2`` to ``sg13g2_buf_8``, clusters of 8 within 60 um,
-buffers every 100 um) and then sources the SDC again, so that port budgets
-count from the built tree. The tile's Liberty carries its clock tree's latency
-as clock tree path arcs, which the tree builder takes as the insertion delay of
-each tile's clock pin, so the block's registers are balanced to the tiles'
-registers. Larger clock buffers were tried first: legalizing them moved logic
-cells by up to 300 um and cost 2 ns of setup in the tile.
+.. list-table::
+   :header-rows: 1
 
-The banks are clocked early, from the register tree. The SRAMs take their
-inputs well after the clock edge: their Liberty gives a hold time of 0.7 to
-1.4 ns and a setup time below zero at the slow corner. Left to the tree
-builder, the SRAMs sat on the tiles' macro tree and were clocked after the
-registers that feed them, which took about 300 hold buffers at their inputs,
-placed in the central channel where the bank control is densest. The CTS
-stage therefore takes the seven SRAM clock pins off ``clk_core`` before the
-tree and, after it, joins each to the nearest register-tree buffer that ends
-the tree's level 2. On a trial tree from the same placement (slow corner,
-placement parasitics, read in a session of its own) level 2 arrived about
-0.5 ns before the registers' mean and level 3 about 0.15 ns before; the hold
-buffers of the CTS stage fell from 1,933 to 1,370. Within the CTS session the
-estimates read every arrival some 50% late, so the tap is chosen by tree level
-and not by arrival there.
+   * - Part
+     - Cells
+     - Place
+   * - Trunk
+     - 8 ``sg13g2_buf_16``, about 430 um apart
+     - From 20 um inside the pin south to the middle of the central channel (y = 1,254 um), then west to the feeder gap (x = 909 um)
+   * - Spines
+     - 1 ``sg13g2_buf_16`` each
+     - From the gap to the middle of each logic band (y = 877 and 1,676 um)
+   * - Tile chains
+     - 3 ``sg13g2_buf_16`` for every tile
+     - Along the band to above the tile's clock pin, then to the pin. Every chain has as many stages as the longest (to tiles 2 and 5, 1.3 mm), so that the six taps match
+   * - Band roots
+     - 1 ``sg13g2_buf_16`` for the gates and 1 for the free registers, in each band
+     - On the band's node: the feeder's broadcast gates, the seed buses' gates and a handful of registers
+   * - Channel gate root
+     - 1 ``sg13g2_buf_16``
+     - On the gap: the other 55 clock gates and the seven SRAM clock pins
+   * - Channel register roots
+     - 4 ``sg13g2_buf_16``
+     - The channel's 730 free registers in four stretches of equal count from west to east, each hung on the nearest last-level buffer of the gates' tree that has room
+   * - Split buffers
+     - 2 ``sg13g2_buf_8`` beside the gate
+     - The 16 bank-control gates whose registers lie on both sides of an SRAM row (rows, operands): one buffer for each side
 
-Two more hooks of the CTS stage keep clock wires short. Each leaf buffer is
-moved to the middle of its sinks before the tree is legalized: the tree
-builder left some over an SRAM row, and legalizing those moved them up to
-300 um from their sinks (254 leaf buffers more than 50 um from the middle of
-their sinks in the first routed block, 2 after the move, the farthest 75 um).
-A trial that also gave every sink of a branch net further than 100 um from
-its buffer a buffer of its own (the SRAM clock pins among them) was clocked
-worse: hold after routing fell from 0.00 to -0.85 ns, and it was dropped.
-The remaining slow clock pins are sized for after routing.
+OpenROAD's tree builder makes the trees below the roots, the gates and the
+split buffers, with the nets listed (``-clk_nets``): clusters of at most
+eight sinks within 60 um, since the kit's fanout limit of 8 binds clocks too,
+and a buffer every 200 um. The trunk, spines and chains are left out of the
+list, or the tree builder buffers them again, and every gated net is listed,
+or it gets no tree. ``clk_ring`` and its five gates get their trees in the
+same call, in the south-east pocket. The tree builder moves the driver of
+each listed net to the middle of its sinks, so the split buffers are put back
+beside their gates afterwards, and every leaf buffer goes to the middle of
+its sinks before legalizing.
 
-The same stage splits a leaf net whose sinks lie in two groups more than
-100 um apart, which happens where one gated branch of the bank control has
-registers on both sides of an SRAM row: in the first routed block such leaf
-buffers drove 300 um of wire and gave clock-pin slews up to 394 ps at the
-typical corner. The far group gets a buffer of its own, driven from the same
-net; the trial split 80 leaf nets.
+The split is what lets these branches be balanced. A gated tree over both
+sides of an SRAM row is balanced on straight distances, and global routing
+then takes its wires round the row: on such trees the registers of one gate
+spread by up to 0.75 ns at global route, against 0.1 ns for a tree on one
+side. With a buffer for each side, the far side's delay is measured and the
+near side is padded to it.
 
-The paths of the final collector do not call for the planned trunk. In the
-signed-off block of 26 December the registers' mean clock latency is 4.03 ns
-at the slow corner, the spread 1.01 ns (the bank control's gated branches hang
-on the tiles' macro tree), every register on a port path lies within 0.33 ns
-of the mean, and the worst ``bin_*`` output has 2.24 ns of slack against its
-4.2 ns budget. On the first layouts, after the tree builder, the block's registers see the clock between 3.75 and 4.65 ns
-(slow corner, placement parasitics), the tiles' clock pins at 2.4 ns with about
-1.9 ns more inside the tiles, and every register on a port path of ``bin_*``,
-``smp_*`` or ``ring_*`` lies within 0.3 ns of the mean. The delay buffers that
-balance the block to the tiles cost no setup on block-to-block paths, since
-both ends carry them. Hold buffers on setup-critical paths do come from the
-tree, but from the skew between gated branches in the bank control (the row
-gates against the operand gate), not from the trunk.
+The free registers of the channel hang on the gates' tree rather than on the
+gap because they are scan neighbours of the gated registers. Hung on the gap,
+each stretch needed about 2 ns of pads to wait for the gated registers'
+gate and tree, and that delay lies on the part of the clock path that a
+register does not share with its gated neighbour, where the 5% derates count
+it against every hold check between the two. On the gates' tree the pads
+fell to about 0.7 ns, and the hold buffers at global route from 3,064 to
+2,388 (Block clock tree run record, section Trials).
+
+Balancing
+"""""""""
+
+The groups are balanced by pads, ``sg13g2_buf_2`` of about 0.12 ns each at the
+slow corner, inserted ahead of a root, a gate, a split buffer, an SRAM clock
+pin or a tile chain's last buffer. The stage measures the arrivals four times,
+each time in two sessions of their own (slow and fast corner) with the
+parasitics of a global route: within the stage's own session the estimates
+read some arrivals about 50% late, and placement estimates do not see the
+detours round the SRAM rows. The first measurement sets the target, the
+latest group mean at the slow corner among the tiles' registers, the
+registers behind each gate or split buffer, and each stretch of free
+registers. The next two pad every group up to it, rounding down in the first
+since a pad cannot be taken back, and the last only reports.
+
+A tile's registers arrive at its clock pin's arrival plus the tile's own
+latency, which the stage reads at each run from the clock tree path arcs on
+the tile's clock pin in its Liberty views (1.387 to 1.783 ns at the slow
+corner today, of which the mean is used). A new tile tree is therefore
+balanced without a change to the scripts. The tile's tree scales less from
+slow to fast (mean 1.585 to 0.709 ns, a ratio of 0.45) than the block's
+buffers and wires (about 0.48), so after the first round each tile gets the
+pad count that keeps its registers nearest the block's mean at both corners.
+
+Targets
+"""""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Reason
+   * - Tiles' register mean against the block's register mean
+     - within 0.15 ns, slow and fast
+     - The tile's port budgets (Budgets, above) allow 0.15 ns of skew between a block flop and the tile's registers, and the minimum input delay of 0.0 ns is the fast corner's 0.15 ns clock-to-output less that skew. A larger skew lets each level pass its own sign-off while flat timing fails
+   * - Spread of the block's registers
+     - at most 0.3 ns
+     - Latencies at the fast corner are about half those at the slow one (2.0 against 4.3 ns), so 0.3 ns at slow keeps the skew at fast within a flop's own clock-to-output there (0.15 ns). Short paths between neighbours, scan shift above all, then need hold buffers for the margins and derates, not for the tree. At slow it is under 4% of the period
+   * - SRAM clock pins
+     - 0.4 ns before the registers' mean at slow, at most 0.5 ns
+     - The SRAMs latch their inputs well after their clock edge: their Liberty gives a hold time of 0.7 to 1.4 ns and a setup time below zero at the slow corner. An early clock adds its lead to the hold slack of every path into the SRAM and to the setup slack of its read path, which binds, and takes it from the setup slack of the input paths, which have several ns to spare. The plan allows 0.5 ns, and a lead of 0.45 ns set at the CTS stage came out at 0.50 ns after global routing
+   * - ``bin_*`` port registers
+     - no early tap
+     - Every register on a ``bin_*`` path lies within 0.04 ns of the mean at global route, and the worst ``bin_*`` output keeps 1.9 ns of slack against its 4.2 ns budget (design review, case R2-4)
+
+The figures of the built tree, before and after, are in the block's clock
+tree run record. At global route (slow corner) the registers' mean latency is
+4.26 ns with a spread of 0.25 ns (0.20 ns at fast), the tiles' registers lie
+within 0.08 ns of that mean at both corners, and the SRAM clock pins lead it
+by 0.38 to 0.50 ns.
 
 Inside the tile the clock gates sit near the root of the tree, about 1.3 ns
 before the registers they feed, so enable logic launched by those registers
@@ -343,7 +396,7 @@ first makes the tile's abstract views, from the stage named by
      - Port buffers, electrical repair, detailed placement, setup repair
    * - ``cts``
      - ``7_cts.odb``
-     - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup and hold repair. At the block, before the tree: the SRAMs' clock pins are taken off ``clk_core`` and the ``scan_mode`` net, which case analysis keeps from repair, is buffered; after it: the SRAM clock pins join the register tree at the end of its level 2 (``sram_tap_level``), and leaf nets whose sinks lie in two groups over 100 um apart get a second buffer
+     - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup and hold repair. The block replaces the stage's script with its own (Clock plan, above): the ``scan_mode`` net, which case analysis keeps from repair, is buffered first; then the trunk, the tile chains and the roots, the trees below them, and four rounds of measurement and padding
    * - ``groute``
      - ``8_groute.odb``
      - Global routing, setup and hold repair against the routes' parasitics with the routes kept up to date, antenna diodes, and at the block hold repair once more after the diodes

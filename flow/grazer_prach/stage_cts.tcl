@@ -59,7 +59,9 @@ puts [format "cts: channel y %.1f, feeder gap x %.1f (%.0f um wide), bands y %.1
   [expr {$south_y / $dbu}] [expr {$north_y / $dbu}]]
 
 # A chain of buffers along a path of points, one at each given distance from
-# its start; returns the last buffer's output net
+# its start; returns the last buffer's output net. Nets and instances never
+# share a name: OpenSTA then reads a net's inner SPEF nodes as pins of the
+# instance and leaves the net without parasitics.
 proc path_point {points distance} {
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
     lassign $from x0 y0
@@ -86,7 +88,7 @@ proc buffer_chain {input points distances master name} {
   set index 0
   foreach distance $distances {
     lassign [path_point $points $distance] x y
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_$index]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer_$index]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
@@ -328,7 +330,7 @@ proc pad_pin {term delay name} {
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins [term_name $term]] \
       -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] \
-      -buffer_name ${name}_pad -net_name ${name}_pad
+      -buffer_name ${name}_pad -net_name ${name}_pad_net
     incr ::pad_count
   }
   return $count

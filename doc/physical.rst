@@ -322,13 +322,18 @@ Targets
      - The SRAMs latch their inputs well after their clock edge: their Liberty gives a hold time of 0.7 to 1.4 ns and a setup time below zero at the slow corner. An early clock adds its lead to the hold slack of every path into the SRAM and to the setup slack of its read path, which binds, and takes it from the setup slack of the input paths, which have several ns to spare. The plan allows 0.5 ns, and a lead of 0.45 ns set at the CTS stage came out at 0.50 ns after global routing
    * - ``bin_*`` port registers
      - no early tap
-     - Every register on a ``bin_*`` path lies within 0.04 ns of the mean at global route, and the worst ``bin_*`` output keeps 1.9 ns of slack against its 4.2 ns budget (design review, case R2-4)
+     - Every register on a ``bin_*`` path lies within 0.05 ns of the mean at global route, and the worst ``bin_*`` output keeps 1.86 ns of slack against its 4.2 ns budget (design review, case R2-4)
 
-The figures of the built tree, before and after, are in the block's clock
+The figures of the built tree, before and after, are in the Block clock
 tree run record. At global route (slow corner) the registers' mean latency is
-4.26 ns with a spread of 0.25 ns (0.20 ns at fast), the tiles' registers lie
+4.29 ns, against 4.75 ns with the tree builder alone, the tiles' registers lie
 within 0.08 ns of that mean at both corners, and the SRAM clock pins lead it
-by 0.38 to 0.50 ns.
+by 0.26 to 0.42 ns. The registers spread by 0.51 ns at slow and 0.32 ns at
+fast, 0.48 and 0.30 ns without the first and last 1%, which misses the
+0.3 ns target: the trees that cross an SRAM row are routed afresh in every
+balancing session, their arrivals move by 0.1 to 0.2 ns from one session to
+the next, and one side of one split gate ended 0.33 ns late. A trial of the
+same scripts with a lead of 0.45 ns spread by 0.25 and 0.20 ns.
 
 Inside the tile the clock gates sit near the root of the tree, about 1.3 ns
 before the registers they feed, so enable logic launched by those registers

@@ -20,8 +20,10 @@ Result
 
 Both columns come from the same ``6_detail.odb`` (the block of commit
 17548c7). "Before" is that commit's own ``7_cts.odb`` and ``8_groute.odb``;
-"after" is the final run of commit e6f5b01 (``make LEVEL=grazer_prach
-THREADS=6 final`` from the existing ``6_detail.odb``). Figures are our own
+"after" is the run of commit e6f5b01 (``make LEVEL=grazer_prach THREADS=6
+final`` from the existing ``6_detail.odb``) up to global route; commit
+a919c5a, which renames some nets, builds the same tree (its CTS log is equal
+line for line). Figures are our own
 measurement, ``flow/clock_report.tcl``, one corner a session, with placement
 parasitics for the CTS stage and global-route parasitics for the global-route
 stage. Latencies are the latest rising arrival at each clock pin of the
@@ -44,7 +46,7 @@ clock pin's arrival plus the mean of its Liberty's clock tree path arcs.
      - 2.125 / 2.345 / 2.898
      - 2.002 / 2.070 / 2.323
    * - Spread at global route, slow / fast (ns)
-     - 1.292 / 0.773 (1% to 99%: 1.003 / 0.636)
+     - 1.292 / 0.773 (1% to 99% of the registers: 1.003 / 0.636)
      - 0.513 / 0.321 (1% to 99% of the registers: 0.480 / 0.298)
    * - Tiles' registers against the block's mean, global route, slow / fast (ns)
      - -0.63 to -0.40 / -0.26 to -0.10
@@ -72,10 +74,30 @@ clock pin's arrival plus the mean of its Liberty's clock tree path arcs.
      - +0.079 / +0.091
    * - Flow after the post-route stage: setup / hold WNS (ns)
      - +0.062 / +0.021
-     - F_POST
-   * - Final (extracted): setup / hold WNS (ns)
-     - F_BASE_FINAL
-     - F_FINAL
+     - not valid, see below
+   * - Final, flow's extraction: setup / hold WNS (ns)
+     - +0.427 / +0.027
+     - not valid, see below
+   * - Flat timing of both levels, fast corner: hold WNS (ns)
+     - +0.005
+     - not valid, see below
+   * - Flat timing, slow / fast: tiles' registers against the block's mean (ns)
+     - -0.40 to -0.10 / -0.18 to -0.01
+     - not valid, see below
+
+The first run to the end (commit e6f5b01) gave its own buffers and their
+output nets the same names (``clk_core_trunk_3`` for both), and so did the
+pads that ``insert_buffer`` made with one base name for both. OpenSTA then
+reads the inner nodes of such a net in the SPEF (``clk_core_trunk_6:10``) as
+pins of the instance, warns, and leaves the net without parasitics: the flat
+timing script stopped on 440 connected drivers without them. The post-route
+stage's repairs and the final report read the same SPEF, so that run's
+post-route and final figures (setup +0.719 and +1.165 ns, hold +0.051 and
++0.046 ns) are not valid. Commit a919c5a gives every net a name of its own
+(no net of its ``7_cts.odb`` shares a name with an instance, against 261
+before), and its run to the end was still going when this record was
+written. The figures before come from ``scripts/flat_timing.tcl`` on the
+signed-off layout, one corner a session.
 
 Some lines of the CTS stage's log::
 
@@ -145,13 +167,14 @@ slow corner unless marked.
      - The channel's free registers hung on the gates' tree; SRAM lead 0.45 ns
      - Global route: spread 0.25 / 0.20 ns, tiles within 0.08 ns, hold buffers 2,388, setup +0.005 ns; the SRAM pins 0.38 to 0.50 ns early
    * - final
-     - SRAM lead 0.4 ns (commit e6f5b01)
-     - The result above
+     - SRAM lead 0.4 ns (commits e6f5b01 and a919c5a)
+     - The result above: the spread at global route rose to 0.51 / 0.32 ns, from one split side padded twice
 
 Not checked
 -----------
 
 Sign-off was not run on the new layout, so the ``clocks`` and ``slack``
-checks have not judged it. Clock power is OpenSTA's report at the typical
+checks have not judged it, and the layout of commit a919c5a had not reached
+the end of the flow. Clock power is OpenSTA's report at the typical
 corner with its default activities, not sign-off's workload. The flat timing
 of both levels together is in the table for the final run only.

@@ -15,3 +15,4 @@ block-far-sinks,2026-12-26,grazer_prach,post-route repair,-1.656,-5.921,-0.849,0
 block-sizing,2026-12-26,grazer_prach,final,0.088,0,0.014,0,0,
 block-clock-sinks,2026-12-26,grazer_prach,final,0.062,0,0.021,0,0,
 block-clock-tree-trial-9,2026-12-26,grazer_prach,global route,0.005,0,0.091,0,,5424673
+block-clock-tree,2026-12-26,grazer_prach,global route,0.079,0,0.091,0,,5427923

@@ -17,3 +17,5 @@ block-clock-sinks,2026-12-26,grazer_prach,final,0.062,0,0.021,0,0,
 tile-port-diodes,2026-12-26,prach_tile,final,0.462,0,0.047,0,0,432181
 tile-clock-tree-cts,2026-12-26,prach_tile,clock tree,0.029,0,0.068,,,425912
 tile-clock-tree,2026-12-26,prach_tile,final,0.428,0,0.039,0,0,428191
+block-clock-tree-trial-9,2026-12-26,grazer_prach,global route,0.005,0,0.091,0,,5424673
+block-clock-tree,2026-12-26,grazer_prach,global route,0.079,0,0.091,0,,5427923

@@ -136,3 +136,81 @@ A release run (``--release``) on the same commit, at 08:29, also passed (28
 checks). It runs neither the kit's extra DRC rules nor the tile testbench,
 so its mutants are those of the block bench alone: 28 of 30 and 17 of 20,
 with 13, 23, 92 and 97 surviving.
+
+Runs of 26 December, afternoon: the designed clock tree and the port diodes
+------------------------------------------------------------------------------
+
+The tile was built again from synthesis on commit a1eabe5 (12:37 to 13:02
+UTC, four threads) with two changes: the clock tree of the physical design
+document (clock gates copied for every group of up to eight registers, one
+buffer below each copy, early branches padded; ``runs/tile_clock_tree.rst``)
+and an antenna diode on every input port, with the pins' antenna areas in the
+abstract LEF (``runs/tile_pin_antennas.rst``). Each corner's Liberty view is
+now written from that corner's extraction (max RC at slow, min RC at fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start (UTC)
+     - Commit
+     - Run
+     - Verdict
+   * - 13:05
+     - a1eabe5
+     - full run
+     - SIGNOFF FAIL, 28 passed, ``record`` failed: ``timed_endpoints: 8394, recorded as 7952 (within 159)``
+   * - 13:36
+     - 930790c
+     - full run, ``--record``
+     - SIGNOFF PASS, 28 checks
+
+The copied clock gates add 442 timed endpoints (their enable pins), so the
+record was written again. Figures of the passing run against the tile of
+commit 17548c7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 17548c7
+     - 930790c
+   * - Setup slack (``func``, slow)
+     - +0.547 ns
+     - +0.483 ns
+   * - Hold slack (fast)
+     - +0.066 ns
+     - +0.061 ns
+   * - Clock latency at slow (mean)
+     - 1.863 ns
+     - 1.661 ns
+   * - Clock skew (sign-off)
+     - 0.355 ns
+     - 0.209 ns
+   * - Clock-pin slew at typical
+     - 104.9 ps
+     - 64.9 ps
+   * - Power on the workload (clock share)
+     - 25.118 mW (6.85 mW)
+     - 24.705 mW (6.43 mW)
+   * - Static drop, worse rail
+     - 0.101%
+     - 0.072%
+   * - Cell area
+     - 431,865 um2
+     - 428,558 um2
+   * - Timed endpoints
+     - 7,952
+     - 8,394
+
+Lines of its output::
+
+    PASS  antenna      1 of 1 items passed, 318 s
+    PASS  equiv        5 of 5 items passed, 607 s
+    PASS  clocks       10 of 10 items passed, 719 s
+    PASS  drc          3 of 3 items passed, 1031 s
+            note: density was not checked
+    PASS  mutants      2 of 2 items passed, 1776 s
+            note: survivor 92 (control): rtl/prach_lane.sv:109: gen_lane[0].u_lane.term_valid stuck at 1
+            note: survivor 97 (control): rtl/prach_lane.sv:109: gen_lane[1].u_lane.operand_valid is never reset
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record

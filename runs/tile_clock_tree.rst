@@ -131,7 +131,11 @@ own. The enable paths lose 0.42 ns of their worst slack, since each enable now
 spreads over up to 39 copies. The clock power that ``report_power`` gives
 rises with the extra gates, and its default activity does not model gating.
 
-Not checked here: equivalence of the netlist with the copied gates (sign-off's
-``equiv`` proves clock gates as enables, and every copy keeps its gate's enable
-and test-enable nets, but it was not run), and the block, whose tree is
-balanced to the tile's Liberty latency and needs the tile's new views.
+The tile's full sign-off on the rebuilt layout (commit 930790c, with the
+port diodes as well; ``runs/signoff_prach_tile.rst``) passed every check,
+``equiv`` among them, so the copied gates are proved. On the workload's own
+activity, which does model gating, its clock power fell from 6.85 mW (stock
+tree, commit 17548c7) to 6.43 mW, and the total from 25.12 to 24.70 mW; the
+sign-off's clock skew fell from 0.355 to 0.209 ns and the clock-pin slew at
+typical from 104.9 to 64.9 ps. The block's tree is balanced to the tile's
+Liberty latency and was built against these views.

@@ -11,11 +11,11 @@ set macros [list $tile $sample_buffer $twiddle_table $bank]
 
 # Synthesis
 set synth_flatten 1
-# The feeder's stall and broadcast control, one register per tile as the
-# specification has them; synthesis would merge the equal copies into one
-set synth_kept_registers {w:u_feeder.stall w:u_feeder.bc_stall w:u_feeder.bc_valid w:u_feeder.bc_first w:u_feeder.bc_last}
-# Six copies of each and the feeder's own stall
-set synth_kept_flops 25
+# Registers that the specification has once per tile (the feeder's stall and
+# broadcast control, the tile resets); synthesis would merge the equal copies
+set synth_kept_registers {w:u_feeder.stall w:u_feeder.bc_stall w:u_feeder.bc_valid w:u_feeder.bc_first w:u_feeder.bc_last w:gen_tile_reset*reset_stage}
+# Six copies of each, the feeder's own stall and the six tile reset flops
+set synth_kept_flops 31
 
 # Floorplan, from the tile's outline: three tiles and two channels wide, plus
 # a margin, and four thirds of that for the whole width

@@ -283,3 +283,259 @@ other side may be reading.
 
 Each step is idempotent, so a reset of one side in the middle of a transfer
 leads at worst to the same table write or configuration being applied twice.
+
+Size
+----
+
+The tile was planned at 19,000 cells and the block's own logic at 12,000, and
+each level may grow to twice its planned size. At ``LANES`` = 2 the tile comes
+to 27,530 cells and the block's own logic to 14,865, counted without the
+buffers that ABC adds (the flow removes them before placement). Both levels are
+inside their bars, but the tile is 45% over its plan. These totals come from
+the flow's flat synthesis (``make LEVEL=prach_tile synth`` and
+``make LEVEL=grazer_prach synth``) of commit 0c9c5c0, with areas from the slow
+corner's Liberty. The block's row leaves out the six tiles and the six SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Cells
+     - ABC buffers
+     - Cells without them
+     - Over the plan
+     - Flops
+     - Clock gates
+     - Area without buffers (um2)
+   * - ``prach_tile``
+     - 19,000
+     - 35,624
+     - 8,094
+     - 27,530
+     - 45%
+     - 1,921
+     - 26
+     - 346,882
+   * - ``grazer_prach``, own logic
+     - 12,000
+     - 15,761
+     - 896
+     - 14,865
+     - 24%
+     - 5,296
+     - 72
+     - 343,794
+
+The cells by unit come from a hierarchical synthesis with the same settings
+(``python3 scripts/unit_size.py LEVEL``, commit f914bd4). There ABC sees each
+unit alone, so it adds far fewer buffers (1,825 in the tile against 8,094) and
+cannot optimize across the units' edges. Without buffers its sums are 1% above
+the flat count in the tile and 3% above it in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile unit
+     - Cells
+     - Without ABC buffers
+     - Flops
+     - Clock gates
+     - Area without buffers (um2)
+   * - Lane 0
+     - 14,422
+     - 13,550
+     - 912
+     - 11
+     - 167,590
+   * - Lane 1
+     - 14,411
+     - 13,516
+     - 912
+     - 11
+     - 167,392
+   * - Broadcast input register
+     - 38
+     - 38
+     - 27
+     - 2
+     - 1,448
+   * - Seed input register
+     - 38
+     - 38
+     - 33
+     - 1
+     - 1,698
+   * - Result serializer
+     - 752
+     - 696
+     - 37
+     - 1
+     - 7,361
+   * - Rest of the tile's own logic
+     - 8
+     - 6
+     - 0
+     - 0
+     - 44
+   * - Tile
+     - 29,669
+     - 27,844
+     - 1,921
+     - 26
+     - 345,532
+
+The tile exceeds its estimate in the lanes alone. The two lanes hold 27,066 of
+its 27,844 cells, and the input registers and the serializer add only 778. A
+lane is mostly multiplier. The table below splits lane 0 by the registers that
+each cell feeds, with every flop counted in its own register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of lane 0
+     - Cells
+     - Without ABC buffers
+     - Flops
+     - Area without buffers (um2)
+   * - Twiddle recursion (eight half multipliers, sum, rounding)
+     - 7,264
+     - 6,873
+     - 172
+     - 71,399
+   * - Sample products (eight half multipliers)
+     - 4,219
+     - 4,019
+     - 140
+     - 47,514
+   * - Sample products, rounded sums of the halves
+     - 522
+     - 510
+     - 80
+     - 8,179
+   * - Accumulators
+     - 1,242
+     - 1,161
+     - 128
+     - 15,742
+   * - Terms of bins +r and -r
+     - 524
+     - 506
+     - 84
+     - 8,058
+   * - Seed shadows and active step
+     - 155
+     - 151
+     - 115
+     - 5,942
+   * - Operand registers and twiddle select
+     - 141
+     - 132
+     - 52
+     - 3,128
+   * - Result shadow
+     - 128
+     - 128
+     - 128
+     - 6,271
+   * - Stage flags, clock gates and their enables
+     - 52
+     - 50
+     - 13
+     - 1,154
+   * - Shared by several parts
+     - 175
+     - 20
+     - 0
+     - 203
+   * - Lane 0
+     - 14,422
+     - 13,550
+     - 912
+     - 167,590
+
+The twiddle recursion is about half of the lane. Its complex multiplier forms
+the 14-bit twiddle times the 15-bit step as four products, each split in two
+halves like the sample's, but its halves are wider (7 and 9 bits of step
+against 6 and 7 bits of sample), and the sum of the halves is rounded and
+saturated in the same cycle. The multipliers and the sums of their halves make
+up about 11,400 of the lane's 13,550 cells, so two lanes alone need some 22,800
+cells before the accumulators and the other registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block unit
+     - Cells
+     - Without ABC buffers
+     - Flops
+     - Clock gates
+     - Area without buffers (um2)
+   * - Sample writer
+     - 315
+     - 302
+     - 94
+     - 1
+     - 6,439
+   * - Feeder
+     - 918
+     - 890
+     - 310
+     - 7
+     - 20,343
+   * - Seed generator
+     - 831
+     - 808
+     - 339
+     - 8
+     - 20,892
+   * - Result collector with its banks' control
+     - 10,902
+     - 10,440
+     - 3,506
+     - 40
+     - 231,680
+   * - Bin output
+     - 1,671
+     - 1,575
+     - 636
+     - 7
+     - 39,535
+   * - Ring control and station
+     - 1,353
+     - 1,313
+     - 446
+     - 9
+     - 29,765
+   * - Resets
+     - 20
+     - 20
+     - 5
+     - 0
+     - 386
+   * - SRAM wrappers
+     - 17
+     - 17
+     - 0
+     - 0
+     - 123
+   * - Rest of the block's own logic
+     - 14
+     - 1
+     - 0
+     - 0
+     - 7
+   * - Block's own logic
+     - 16,041
+     - 15,366
+     - 5,336
+     - 72
+     - 349,173
+
+The result collector holds two thirds of the block's own cells. Most of its
+flops are the bank queues (six 64-bit entries per bank, 1,536 flops) and the
+read-add-write pipelines of the four banks. The feeder's count includes its
+stall and the per-tile copies of the stall and broadcast control (25 flops),
+which the flow keeps apart. The six tile reset flops have the same input, so
+synthesis merges them into one, in the flat run as well, and the resets come
+to five flops with the two synchronizers.

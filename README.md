@@ -40,8 +40,8 @@ are from `signoff run`. Runs were made on 25 and 26 December 2026.
 | Block clock | clock-pin slew at most 150 ps at typical | 101.1 ps; register latency 4.03 ns mean at slow, skew 1.01 ns; port registers within 0.33 ns of the mean | block sign-off |
 | Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, signoff `--only bench` |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
-| Tile size | 19,000 cells planned (38,000 bar) | 27,528 logic cells (35,624 with ABC buffers); 32,646 placed | tile synthesis and sign-off |
-| Top's own size | 12,000 cells planned (24,000 bar) | 15,706 cells after the collector change | `runs/synthesis.rst`, collector change |
+| Tile size | 19,000 cells planned (38,000 bar) | 27,530 cells without ABC buffers (35,624 with them); 32,646 placed | flat synthesis of commit 0c9c5c0, `runs/synthesis.rst`; sign-off |
+| Top's own size | 12,000 cells planned (24,000 bar) | 14,865 cells without ABC buffers (15,761 with them) | flat synthesis of commit 0c9c5c0, `runs/synthesis.rst` |
 | Tile utilization | 58% at the outline's derivation | 57.9% as first placed, 64.3% routed | tile, final RTL |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333) | `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |

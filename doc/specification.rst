@@ -536,6 +536,7 @@ The result collector holds two thirds of the block's own cells. Most of its
 flops are the bank queues (six 64-bit entries per bank, 1,536 flops) and the
 read-add-write pipelines of the four banks. The feeder's count includes its
 stall and the per-tile copies of the stall and broadcast control (25 flops),
-which the flow keeps apart. The six tile reset flops have the same input, so
-synthesis merges them into one, in the flat run as well, and the resets come
-to five flops with the two synchronizers.
+which the flow keeps apart. The six tile reset flops have the same input and
+are merged into one in this count, so the resets come to five flops with the
+two synchronizers. The flow keeps all six apart as well, one beside each tile,
+and its synthesis script stops unless the 31 kept flops are there.

@@ -56,16 +56,17 @@ foreach inst $tiles { dict set missing $inst 0 }
 foreach line [split $annotation "\n"] {
   if {![regexp {^ (\S+)\s*$} $line -> name]} continue
   set group [expr {[regexp {^(u_tile\d)/} $name -> inst] ? $inst : "block"}]
-  dict incr missing $group
   set pin [sta::find_pin $name]
   if {$pin ne "NULL" && [$pin net] eq "NULL"} continue
   if {$pin ne "NULL" && [llength [get_pins -quiet -of_objects [$pin net]]] < 2
       && ![llength [get_ports -quiet -of_objects [$pin net]]]} continue
+  dict incr missing $group
   lappend unannotated $name
 }
 
-# Coverage per SPEF read: drivers with parasitics over all drivers, so that a
-# SPEF read under the wrong path or of the wrong design shows as such
+# Coverage per SPEF read: drivers with parasitics over all drivers, those that
+# drive nothing counted as covered, so that a SPEF read under the wrong path or
+# of the wrong design shows as such
 set min_coverage 0.99
 set coverage {}
 foreach group [concat block $tiles] {

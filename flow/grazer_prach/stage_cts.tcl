@@ -268,6 +268,53 @@ foreach entry $split_buffers {
   $buffer setLocation $x $y
 }
 
+# Drivers over the fanout limit. With buffers 200 um apart the tree builder
+# left some roots driving 16 or 32 branches over one wire tree. Each is
+# copied on the same input, and the copies share its loads by place.
+proc clock_loads {net} {
+  return [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+}
+
+proc split_clock_driver {net limit} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_repeater [[$driver getInst] getMaster]]} { return 0 }
+  set loads [clock_loads $net]
+  if {[llength $loads] <= $limit} { return 0 }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  set sorted [lsort -integer -index 1 [lmap term $loads { list $term {*}[term_xy $term] }]]
+  set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set part [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set copy [odb::dbInst_create $::block [$inst getMaster] "[$inst getName]_copy$group"]
+    set copy_net [odb::dbNet_create $::block "[$net getName]_copy$group"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $copy_net
+    foreach entry $part {
+      set term [lindex $entry 0]
+      $term disconnect
+      $term connect $copy_net
+    }
+    $copy setLocation [expr {round([mean [lmap entry $part { lindex $entry 1 }]])}] \
+      [expr {round([mean [lmap entry $part { lindex $entry 2 }]])}]
+    $copy setPlacementStatus PLACED
+  }
+  return [expr {$groups - 1}]
+}
+
+proc clock_tree_nets {} {
+  return [concat [clock_nets [$::block findNet clk_core]] [clock_nets [$::block findNet clk_ring]]]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set copies 0
+  foreach net [clock_tree_nets] { incr copies [split_clock_driver $net $cts_cluster_size] }
+  puts "cts: $copies copies of clock drivers over the fanout limit"
+  if {!$copies} break
+}
+
 # The channel's free registers hang on the last level of the gates' tree, on
 # the buffer with room nearest to each stretch's root. Their trees then share
 # the gates' tree, and need only the gate's and its tree's delay as pads:
@@ -481,6 +528,16 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# No clock driver over the fanout limit
+set crowded {}
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set count [llength [clock_loads $net]]
+  if {$count > $cts_cluster_size} { lappend crowded "[[$driver getInst] getName] $count" }
+}
+if {[llength $crowded]} { error "cts: clock drivers over the fanout limit: [lrange $crowded 0 4]" }
 
 report_stage cts
 save_checkpoint 7_cts

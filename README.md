@@ -151,39 +151,37 @@ recorded there with its reason.
 
 ## Open items
 
-The pending list is `signoff/pending`, empty: both levels' sign-off runs
-passed.
+The pending list is `signoff/pending`, empty.
 
+- The block's register clock arrivals spread over more than the 0.3 ns that
+  the clock plan aims at: 0.51 ns at the slow corner and 0.32 ns at the fast
+  one at global route (`runs/block_clock_tree.rst`). The trees that cross an
+  SRAM row move by 0.1 to 0.2 ns between measurement sessions, and a pad can
+  not be taken back. The tiles' registers are within 150 ps of the block's
+  mean in flat timing, and sign-off's port-register and skew checks pass.
+- The tile's copied clock gates cost its enable paths 0.42 ns of their worst
+  slack (2.94 ns left), since each enable now spreads over up to 39 copies.
 - The kit's extra DRC rules are left out of the block's sign-off
   (`extra_rules = false` in `signoff/grazer_prach.toml`), as a release of a
   design of over 10,000 cells leaves them out. Two of their decks (`extra0`,
   front-end rules, and `extra4`, latch-up rules) run flat on one thread and
-  are slow on this die: `extra0` finished after three and a half hours with
-  no marker, as did the other seven extra decks, while the latch-up deck
-  `extra4` had not finished after nearly four. The tile runs all of them and
+  are slow on this die: on the layout of commit 1d62698 `extra0` finished
+  after three and a half hours with no marker, as did the other seven extra
+  decks, while the latch-up deck `extra4` had not finished after nearly four.
+  They were not run on the present layout. The tile runs all of them and
   passes.
-- The sign-off cannot check antennas on the tiles' inputs at the block (the
-  tile's abstract LEF has no gate area), and the flow places no antenna cell
-  beside them. A probe with a stricter copy of the kit's antenna deck found no
-  marker on the block's GDS (`runs/signoff_grazer_prach.rst`); it is a
-  measurement, not a check of the project.
-
-- The plan's block clock trunk through the feeder gap is not built: the stock
-  tree builder makes the tree, and the CTS stage's hooks move the SRAM clock
-  pins onto the register tree's level 2, split leaf nets that straddle an SRAM
-  row and move leaf buffers to their sinks (`doc/physical.rst`, clock plan).
-  The bin port registers have no early tap either; the 4.2 ns output budget is
-  met without it (+2.24 ns, design review R2-4).
-- The tiles' registers are clocked up to 0.40 ns before the block's mean at
-  the slow corner (flat timing), more than the 150 ps that the physical design
-  document allows; every flat path still has positive slack, but the fast
-  corner's flat hold WNS is +0.005 ns.
-- The block's gated branches in the bank control hang on the tiles' macro
-  tree and are clocked up to 1 ns apart from the register tree (clock skew
-  1.01 ns in sign-off); hold buffers make up the difference.
-- Synthesis merges the feeder's per-tile stall copies into one register, which
-  meets timing (stall setup at least +1.995 ns flat) but is not the plan's one
-  copy per tile.
+- Density is not checked at either level (sign-off notes "density was not
+  checked"), and neither GDS holds metal fill.
+- tool: sign-off times both levels with the platform copy of the kit's cell
+  Liberty (revision 0.1.3), while the flow, the flat timing check and the
+  hand-off views read the kit's own (revision 0.1.4). Nothing fails on either,
+  but the margins differ: on the layouts of commit 17548c7 the block's worst
+  setup at slow was +0.062 ns on the kit's Liberty against sign-off's
+  +0.176 ns (`runs/handoff.rst`). Our flat timing check, which reads the
+  kit's Liberty, stands in for the newer revision.
+- The block's GDS reaches 0.24 um past its west and east edges on NWell and
+  the implants (the row ends), and its TopMetal1 straps 0.63 um past the
+  south edge and 0.22 um past the north edge. The GDS check allows 1 um.
 - The resets run reaches the cycle in which the feeder frees a sample slot
   only through a margin of 66 cycles measured in the RTL. If the feeder's
   timing changes, that run either fails or silently stops reaching the cycle,
@@ -195,3 +193,7 @@ passed.
   input that the interface allows makes visible; they are listed with their
   reasons in the verification plan. The tile testbench, which catches three
   more tile mutants, counts for coverage and mutants but not at a release.
+- Release 1.0 is not made: `make signoff` has not been run from a clean
+  checkout with an empty `build/`, nor `make signoff-release`. The runs
+  recorded here rebuilt both levels from synthesis in cache folders, and the
+  block from the tree stage onward after its last change.

@@ -70,8 +70,8 @@ verification plan, ``model`` is the reference model's own test.
    * - DR-11
      - Clock branches from taps in the central channel run 1.1 to 1.8 mm past the SRAM rows, adding unshared latency to the single-cycle stall and broadcast.
      - medium
-     - Trunk through the feeder gap, then along each logic band to the six tile clock pins.
-     - flat timing across both levels: clock latency and skew, stall and broadcast slack per tile
+     - Trunk through the feeder gap, then along each logic band to the six tile clock pins, built by the block's own tree script (physical design document, section Clock plan). In flat timing of commit 487c3af the tiles' registers are clocked 0.011 to 0.169 ns after the block's mean at slow, against up to 0.40 ns early on the stock tree.
+     - flat timing across both levels at the sign-off corners: clock latency offset per tile, stall and broadcast slack per tile and lane (README)
    * - R2-1
      - A core reset 0.3 ns before an edge clears the logic ahead of the table's address and write-enable flops, so the SRAM writes a wrong entry before the synchronized reset arrives.
      - high
@@ -96,7 +96,7 @@ verification plan, ``model`` is the reference model's own test.
      - The stall reaches the far tile across about 1.3 mm, and no tile port has a delay budget, so each level can pass while flat timing fails.
      - medium
      - Tile port budgets measured from the tile's clock pin, with the launch latency included, stated once in the physical design document and used in both levels' constraints.
-     - tile and block sign-off timing; the flat timing script reports the stall and broadcast slack into each tile (stall setup at least +1.6 ns on the first layouts)
+     - tile and block sign-off timing; the flat timing script reports the stall and broadcast slack into each lane of each tile, with max-RC parasitics at slow and min-RC at fast (commit 487c3af: stall setup at least +2.948 ns, broadcast hold at least +0.152 ns)
    * - R2-6
      - The twiddle recursion reaches -8193 at r = 64 and wraps to +8191 in 14 bits.
      - medium

@@ -55,33 +55,40 @@ are from `signoff run`. Runs were made on 25 and 26 December 2026.
 ## Flat timing of the stall and the broadcast
 
 From `make check-flat` (`scripts/flat_timing.tcl`) on the final layouts of
-26 December (tile of commit aabfae7, block of commit 6cad4ec), both levels'
-final netlists and the flow's nominal SPEFs read flat, one corner a session.
-The check passes: setup WNS +0.427 ns at slow and +2.805 ns at fast, hold WNS
-+0.090 ns at slow and +0.005 ns at fast. Slack in ns of the paths from the
-feeder's stall register and its broadcast registers into each tile's
-registers (setup at slow; hold the lower of slow and fast), and the tile's
-mean `clk_core` latency at its registers less the block's:
+commit 487c3af (tile built at a1eabe5, the same tile inputs), both levels'
+final netlists read flat with the flow's max-RC SPEF at slow and min-RC SPEF at
+fast, one corner a session, on the kit's cell Liberty. The check passes: setup
+WNS +0.197 ns at slow and +2.793 ns at fast, hold WNS +0.153 ns at slow and
++0.043 ns at fast. Worst slack in ns of the paths from the feeder's per-tile
+stall register and broadcast registers into each lane's registers, and the
+tile's mean `clk_core` latency at its registers less the block's mean:
 
-| Tile | Stall setup | Stall hold | Broadcast setup | Broadcast hold | Skew to block, slow | Skew to block, fast |
-|---|---|---|---|---|---|---|
-| `u_tile0` | 1.995 | 1.162 | 3.505 | 0.428 | -0.402 | -0.176 |
-| `u_tile1` | 2.182 | 1.035 | 2.703 | 0.220 | -0.218 | -0.064 |
-| `u_tile2` | 2.872 | 0.892 | 2.738 | 0.489 | -0.095 | -0.007 |
-| `u_tile3` | 2.211 | 1.107 | 2.160 | 0.313 | -0.382 | -0.173 |
-| `u_tile4` | 2.229 | 1.089 | 2.193 | 0.286 | -0.367 | -0.159 |
-| `u_tile5` | 2.809 | 0.947 | 2.358 | 0.330 | -0.163 | -0.059 |
+| Tile | Lane | Stall setup, slow | Stall hold, fast | Broadcast setup, slow | Broadcast hold, fast | Offset, slow | Offset, fast |
+|---|---|---|---|---|---|---|---|
+| `u_tile0` | 0 | 3.086 | 0.566 | 4.255 | 0.184 | +0.148 | +0.069 |
+| `u_tile0` | 1 | 3.116 | 0.564 | 4.255 | 0.184 | +0.148 | +0.069 |
+| `u_tile1` | 0 | 3.083 | 0.555 | 4.202 | 0.156 | +0.169 | +0.084 |
+| `u_tile1` | 1 | 3.112 | 0.554 | 4.202 | 0.156 | +0.169 | +0.084 |
+| `u_tile2` | 0 | 2.948 | 0.597 | 4.166 | 0.227 | +0.085 | +0.060 |
+| `u_tile2` | 1 | 2.978 | 0.596 | 4.166 | 0.227 | +0.085 | +0.060 |
+| `u_tile3` | 0 | 3.092 | 0.579 | 4.286 | 0.160 | +0.027 | +0.027 |
+| `u_tile3` | 1 | 3.121 | 0.577 | 4.286 | 0.160 | +0.027 | +0.027 |
+| `u_tile4` | 0 | 3.134 | 0.564 | 4.337 | 0.157 | +0.078 | +0.045 |
+| `u_tile4` | 1 | 3.163 | 0.562 | 4.337 | 0.157 | +0.078 | +0.045 |
+| `u_tile5` | 0 | 3.065 | 0.572 | 4.246 | 0.152 | +0.011 | +0.031 |
+| `u_tile5` | 1 | 3.095 | 0.571 | 4.246 | 0.152 | +0.011 | +0.031 |
 
-The block's registers see the clock between 2.948 and 4.726 ns at slow (mean
-3.902) and the tiles' between 3.082 and 4.175 ns, so the tiles' registers are
-clocked up to 0.40 ns before the block's mean, more than the 150 ps the
-physical design document allows (an open item). The fast corner's hold WNS of
-+0.005 ns, within 5 ps of failing, is on a path inside the block (the
-collector's `head_pass[0]` to bank 2's `entry_address[37]`); the flat run reads
-the flow's nominal SPEF at both corners, where the block's sign-off reads
-minimum RC at fast and reports +0.066 ns. Synthesis merged the feeder's per-tile
-stall copies into one register, which drives all six tiles; it meets timing as
-one, but the plan's one copy per tile is not kept.
+Hold at slow is larger everywhere (stall at least +1.726 ns, broadcast at
+least +0.678 ns); `build/checks/flat_timing.csv` has both corners, and
+`scripts/flat_table.py` prints them. The broadcast has one input register per
+tile, which both lanes read, so both lanes of a tile show the same broadcast
+slack. The block's registers see the clock between 3.099 and 4.186 ns at slow
+(mean 3.711) and 1.329 to 1.800 ns at fast, with the 5% derates. The tiles'
+registers are clocked from 0.011 to 0.169 ns after the block's mean at slow
+and 0.027 to 0.084 ns at fast, so `u_tile1` misses the 150 ps aim of the
+physical design document by 19 ps at slow (an open item). On the layouts of
+commit 17548c7, with the stock tree, the tiles were up to 0.40 ns early and the
+fast hold WNS was +0.005 ns.
 
 ## Documents
 
@@ -157,8 +164,10 @@ The pending list is `signoff/pending`, empty.
   the clock plan aims at: 0.51 ns at the slow corner and 0.32 ns at the fast
   one at global route (`runs/block_clock_tree.rst`). The trees that cross an
   SRAM row move by 0.1 to 0.2 ns between measurement sessions, and a pad can
-  not be taken back. The tiles' registers are within 150 ps of the block's
-  mean in flat timing, and sign-off's port-register and skew checks pass.
+  not be taken back. In flat timing the tiles' registers are clocked 0.011
+  to 0.169 ns after the block's mean at slow, so one tile (`u_tile1`) misses
+  the 150 ps aim by 19 ps; every flat path has positive slack, and
+  sign-off's port-register and skew checks pass.
 - The tile's copied clock gates cost its enable paths 0.42 ns of their worst
   slack (2.94 ns left), since each enable now spreads over up to 39 copies.
 - The kit's extra DRC rules are left out of the block's sign-off

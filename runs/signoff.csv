@@ -1,18 +1,18 @@
 name,figure,value
 grazer_prach,bench_segment_cycles,4550
-grazer_prach,cell_area_um2,623123
+grazer_prach,cell_area_um2,609822
 grazer_prach,core_area_um2,9.01777e+06
 grazer_prach,die_area_um2,9.01777e+06
-grazer_prach,excepted_endpoints,2146
+grazer_prach,excepted_endpoints,2184
 grazer_prach,exceptions,16
-grazer_prach,hold_slack_ns,0.066158
+grazer_prach,hold_slack_ns,0.072963
 grazer_prach,max_delays_ns,42.333
 grazer_prach,period_ns,8.333
-grazer_prach,power_mw,176.193
-grazer_prach,setup_slack_ns,0.176477
-grazer_prach,synth_cells,15706
-grazer_prach,timed_endpoints,24566
-grazer_prach,wire_length_um,2.57125e+06
+grazer_prach,power_mw,173.806
+grazer_prach,setup_slack_ns,0.743198
+grazer_prach,synth_cells,15751
+grazer_prach,timed_endpoints,24705
+grazer_prach,wire_length_um,2.39898e+06
 prach_tile,bench_segment_cycles,4550
 prach_tile,cell_area_um2,428558
 prach_tile,core_area_um2,670907

@@ -170,11 +170,97 @@ slow corner unless marked.
      - SRAM lead 0.4 ns (commits e6f5b01 and a919c5a)
      - The result above: the spread at global route rose to 0.51 / 0.32 ns, from one split side padded twice
 
+Final layout and sign-off
+-------------------------
+
+The block was then built again from synthesis (commit 09777e8, with the
+feeder's per-tile registers and the tile resets kept apart and the tile's
+new views) and, after its sign-off failed the kit's fanout limit on 21 clock
+pins, from the tree stage onward with commit 487c3af. The tree builder had
+left some roots with buffers 200 um apart driving 16 or 32 branches over one
+wire tree (``clkbuf_0_clk_core_channel_registers_2/X 32 (at most 8)``, and
+the ring's root at 16). The stage now copies such a driver on the same input
+and lets the copies share its loads by place (23 copies), and stops if any
+clock driver remains over the limit.
+
+Figures of the final tree from ``flow/clock_report.tcl`` on that run, one
+corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Register latency at CTS, placement parasitics: min / mean / max (ns)
+     - 4.042 / 4.252 / 4.458
+     - not run
+   * - Register latency at global route (ns)
+     - 4.131 / 4.250 / 4.435
+     - 1.928 / 2.013 / 2.232
+   * - Spread at global route (1% to 99%)
+     - 0.304 (0.275)
+     - 0.304 (0.255)
+   * - Tiles' registers against the block's mean, global route (ns)
+     - -0.061 to +0.013
+     - -0.026 to +0.075
+   * - SRAM clock pins against the block's mean, global route (ns)
+     - -0.445 to -0.351
+     - -0.221 to -0.190
+   * - ``bin_*`` port registers against the mean; worst ``bin_*`` output slack (ns)
+     - -0.057 to -0.004; +1.862
+     - -0.043 to -0.028; +3.037
+   * - Clock buffers; hold buffers after CTS / after global route
+     - 2,021; 1,365 / 2,925
+     -
+
+The full sign-off of the block on these layouts passed (run on commit
+82998f1; ``runs/signoff_grazer_prach.rst``). Against the stock tree's sign-off
+of commit 17548c7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Stock tree, 17548c7
+     - Designed tree, 487c3af
+   * - Setup slack, slow, max RC (ns)
+     - +0.176
+     - +0.743
+   * - Hold slack, fast, min RC (ns)
+     - +0.066
+     - +0.073
+   * - Mean register latency at slow (ns)
+     - 4.027
+     - 3.713
+   * - Clock skew (ns)
+     - 1.012
+     - 0.419
+   * - Port registers, furthest from the mean (ns)
+     - 0.328
+     - 0.171
+   * - Clock-pin slew at typical (ps)
+     - 101.1
+     - 96.5
+   * - Power on the workload, total / clock (mW)
+     - 176.19 / 9.98
+     - 173.81 / 10.00
+   * - Placed cells; cell area (um2); wire (m)
+     - 29,309; 623,123; 2.571
+     - 28,671; 609,822; 2.399
+
+In flat timing of both levels (``make check-flat``, max RC at slow and min RC
+at fast) the fast hold WNS is +0.043 ns, and the tiles' registers are
+clocked 0.011 to 0.169 ns after the block's mean at slow after routing; on the
+stock tree the tiles were up to 0.40 ns early and the fast hold WNS
++0.005 ns (then read with the nominal SPEF). The designed tree is kept. Its
+spread misses the 0.3 ns aim by 4 ps at global route, and one tile misses the
+150 ps aim by 19 ps after routing; both stay open.
+
 Not checked
 -----------
 
-Sign-off was not run on the new layout, so the ``clocks`` and ``slack``
-checks have not judged it, and the layout of commit a919c5a had not reached
-the end of the flow. Clock power is OpenSTA's report at the typical
+The layouts of commits e6f5b01 and a919c5a were not signed off; sign-off
+judged only the final layout above. Clock power in the first table is OpenSTA's report at the typical
 corner with its default activities, not sign-off's workload. The flat timing
 of both levels together is in the table for the final run only.

@@ -9,16 +9,16 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Status: both levels are signed off on commit 17548c7 (26 December 2026):
-the tile `prach_tile` with SIGNOFF PASS in 28 checks and the block
-`grazer_prach` with SIGNOFF PASS in 30 checks, against the tile's PASS;
-release runs of both levels pass too. The block's configuration leaves out
-the kit's extra DRC rules, as a release of this size does, because two of
-their decks run for hours on one thread. One of them finished on the block's
-GDS with no marker; the latch-up deck had not finished after nearly four
-hours and is an open item.** `runs/signoff_prach_tile.rst` and
-`runs/signoff_grazer_prach.rst` have the runs; the open items are listed at
-the end.
+**Status: both levels are signed off with the designed clock trees, the
+feeder's per-tile registers kept and antenna diodes on the tiles' inputs:
+the tile `prach_tile` with SIGNOFF PASS in 28 checks (run on commit 930790c)
+and the block `grazer_prach` with SIGNOFF PASS in 30 checks against the
+tile's PASS (run on commit 82998f1, layouts of commit 487c3af), both with
+`--record`; the project's checks pass on the same layouts. Release 1.0 is not
+made yet: it needs `make signoff` from a clean checkout. The block's
+configuration leaves out the kit's extra DRC rules, as a release of this size
+does.** `runs/signoff_prach_tile.rst` and `runs/signoff_grazer_prach.rst` have
+the runs; the open items are listed at the end.
 
 ![Block layout: six tiles in two mirrored rows, the SRAM rows of the spine and the empty north-east keep-out](doc/images/grazer_prach.png)
 
@@ -30,27 +30,32 @@ level.
 
 Figures come from the runs named in the last column; `runs/` has the records
 and `runs/runs.csv` the run table. "Flow" figures are OpenROAD's own after
-extraction (slow corner for setup, slow and fast for hold); "sign-off" figures
-are from `signoff run`. Runs were made on 25 and 26 December 2026.
+extraction; "sign-off" figures are from `signoff run`. Runs were made on
+26 December 2026.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.547 ns, hold +0.066 ns (sign-off, SIGNOFF PASS) | tile sign-off, commit 17548c7, `runs/signoff_prach_tile.rst` |
-| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.176 ns (slow, max RC), hold +0.066 ns (fast, min RC), sign-off | block sign-off, commit 17548c7, `runs/signoff_grazer_prach.rst` |
-| Block clock | clock-pin slew at most 150 ps at typical | 101.1 ps; register latency 4.03 ns mean at slow, skew 1.01 ns; port registers within 0.33 ns of the mean | block sign-off |
-| Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, signoff `--only bench` |
+| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.483 ns, hold +0.061 ns | tile sign-off on commit 930790c, `runs/signoff_prach_tile.rst` |
+| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.743 ns (slow, max RC), hold +0.073 ns (fast, min RC) | block sign-off on commit 82998f1, `runs/signoff_grazer_prach.rst` |
+| Flat timing of both levels | setup and hold met | setup +0.197 ns (slow), hold +0.043 ns (fast), kit's cell Liberty | `make check-flat`, layouts of commit 487c3af |
+| Clock-pin slew | at most 150 ps at typical | tile 64.9 ps, block 96.5 ps | sign-off of both levels |
+| Tile register clock spread | at most 0.3 ns at slow (clock plan) | 0.18 ns at the tree stage (fresh session); sign-off skew 0.209 ns | `runs/tile_clock_tree.rst`, tile sign-off |
+| Block register clock spread | at most 0.3 ns at slow (clock plan) | 0.304 ns at slow and at fast at global route; sign-off skew 0.419 ns (1.01 ns on the stock tree) | `runs/block_clock_tree.rst`, block sign-off |
+| Tiles' registers against the block's mean | within 150 ps (physical design) | +0.011 to +0.169 ns at slow, +0.027 to +0.084 ns at fast | `make check-flat` |
+| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.171 ns, tile 0.160 ns | sign-off of both levels |
+| SRAM clock pins | at most 0.5 ns before the registers | 0.35 to 0.45 ns early at slow, 0.19 to 0.22 ns at fast, at global route | `runs/block_clock_tree.rst` |
+| Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, sign-off |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
-| Tile size | 19,000 cells planned (38,000 bar) | 27,530 cells without ABC buffers (35,624 with them); 32,646 placed | flat synthesis of commit 0c9c5c0, `runs/synthesis.rst`; sign-off |
-| Top's own size | 12,000 cells planned (24,000 bar) | 14,865 cells without ABC buffers (15,761 with them) | flat synthesis of commit 0c9c5c0, `runs/synthesis.rst` |
-| Tile utilization | 58% at the outline's derivation | 57.9% as first placed, 64.3% routed | tile, final RTL |
-| Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333) | `doc/physical.rst` |
+| Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,530 without ABC buffers; 32,668 placed | specification, section Size; tile sign-off |
+| Top's own size | 12,000 cells planned (24,000 bar) | 15,751 cells, 14,865 without ABC buffers; 28,671 placed | specification, section Size; block sign-off |
+| Tile utilization | 58% at the outline's derivation | 63.9% routed | tile sign-off |
+| Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333) | floorplan check, `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
-| Static IR drop, tile | 1.5% per rail | 0.101% VDD, 0.099% VSS (sign-off) | tile sign-off |
-| Static IR drop, block | 1.5% per rail | 0.105% (sign-off, fed over the 46 TopMetal1 strap pins of each rail) | block sign-off |
-| Static IR drop, tile plus block | 3% per rail | 0.206% VDD, 0.201% VSS | `make check-ir` on the two sign-off reports of commit 17548c7 |
-| Power | | tile 25.12 mW, block 176.2 mW with its six tiles, at typical on the workload | sign-off of both levels |
+| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.072%, block 0.074% (fed over the TopMetal1 strap pins); together COMBINED_IR | sign-off of both levels, `make check-ir` |
+| Power | | tile 24.70 mW, block 173.8 mW with its six tiles (clock 10.0 mW), at typical on the workload | sign-off of both levels |
+| Antennas | none over the kit's ratio | both levels clean; the block's check now covers the nets into the tiles' inputs | sign-off of both levels |
 | Testbench coverage | 90% lines and branches | block 99.65% lines, 98.46% branches; tile 100% and 100% | sign-off of both levels |
-| Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 19 of 20; tile 30 of 30, 18 of 20 with its own testbench (28 and 17 on the block bench alone); two survivors at each level, listed in the verification plan | sign-off of both levels |
+| Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 19 of 20; tile 30 of 30, 18 of 20 with its own testbench (28 and 17 on the block bench alone) | sign-off of both levels |
 
 ## Flat timing of the stall and the broadcast
 
@@ -160,14 +165,16 @@ recorded there with its reason.
 
 The pending list is `signoff/pending`, empty.
 
-- The block's register clock arrivals spread over more than the 0.3 ns that
-  the clock plan aims at: 0.51 ns at the slow corner and 0.32 ns at the fast
-  one at global route (`runs/block_clock_tree.rst`). The trees that cross an
-  SRAM row move by 0.1 to 0.2 ns between measurement sessions, and a pad can
-  not be taken back. In flat timing the tiles' registers are clocked 0.011
-  to 0.169 ns after the block's mean at slow, so one tile (`u_tile1`) misses
-  the 150 ps aim by 19 ps; every flat path has positive slack, and
-  sign-off's port-register and skew checks pass.
+- The block's register clock arrivals spread over 0.304 ns at global route,
+  at both corners, against the 0.3 ns that the clock plan aims at
+  (`runs/block_clock_tree.rst`); sign-off reads a skew of 0.419 ns, which
+  counts the tiles' insides and the derates. The trees that cross an SRAM
+  row move by 0.1 to 0.2 ns between measurement sessions, and a pad cannot be
+  taken back. In flat timing after routing the tiles' registers are clocked
+  0.011 to 0.169 ns after the block's mean at slow, so one tile (`u_tile1`)
+  misses the 150 ps aim by 19 ps, against -0.061 to +0.013 ns at global route;
+  every flat path has positive slack, and sign-off's port-register and skew
+  checks pass.
 - The tile's copied clock gates cost its enable paths 0.42 ns of their worst
   slack (2.94 ns left), since each enable now spreads over up to 39 copies.
 - The kit's extra DRC rules are left out of the block's sign-off

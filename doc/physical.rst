@@ -484,15 +484,23 @@ Targets
      - Every register on a ``bin_*`` path lies within 0.05 ns of the mean at global route, and the worst ``bin_*`` output keeps 1.86 ns of slack against its 4.2 ns budget (design review, case R2-4)
 
 The figures of the built tree, before and after, are in the Block clock
-tree run record. At global route (slow corner) the registers' mean latency is
-4.29 ns, against 4.75 ns with the tree builder alone, the tiles' registers lie
-within 0.08 ns of that mean at both corners, and the SRAM clock pins lead it
-by 0.26 to 0.42 ns. The registers spread by 0.51 ns at slow and 0.32 ns at
-fast, 0.48 and 0.30 ns without the first and last 1%, which misses the
-0.3 ns target: the trees that cross an SRAM row are routed afresh in every
-balancing session, their arrivals move by 0.1 to 0.2 ns from one session to
-the next, and one side of one split gate ended 0.33 ns late. A trial of the
-same scripts with a lead of 0.45 ns spread by 0.25 and 0.20 ns.
+tree run record. On the final layout (commit 487c3af), at global route and
+the slow corner, the registers' mean latency is 4.25 ns, against 4.75 ns with
+the tree builder alone. The tiles' registers lie within -0.061 to +0.013 ns
+of that mean at slow and -0.026 to +0.075 ns at fast, and the SRAM clock pins
+lead it by 0.35 to 0.45 ns at slow. The registers spread by 0.304 ns at both
+corners, 0.275 and 0.255 ns without the first and last 1%, which misses the
+0.3 ns target by 4 ps. The trees that cross an SRAM row are routed afresh in
+every balancing session and their arrivals move by 0.1 to 0.2 ns from one
+session to the next, and a pad cannot be taken back. After routing, flat
+timing (max RC at slow, with the 5% derates) places the tiles' registers 0.011
+to 0.169 ns after the block's mean, so one tile misses the 0.15 ns target by
+19 ps there.
+
+The tree builder, with buffers 200 um apart, left some roots driving 16 or 32
+branches over one wire tree, above the kit's fanout limit of 8. The stage
+copies such a driver on the same input, the copies sharing its loads by
+place, and stops if any clock driver is still over the limit.
 
 The tile's own tree is described under Tile, Clock plan.
 

@@ -1,8 +1,90 @@
 Sign-off of the block
 =====================
 
-Sign-off: SIGNOFF PASS
-----------------------
+Sign-off with the designed clock tree: SIGNOFF PASS
+----------------------------------------------------
+
+``signoff run signoff/grazer_prach.toml -j 10 --record``, started at 15:26
+UTC on 26 December 2026 on commit 82998f1 (layouts of commit 487c3af: the
+block built from synthesis at 09777e8 and from the tree stage onward at
+487c3af), against the tile's SIGNOFF PASS of the run on commit 930790c with
+the same tile layout and views (``runs/signoff_prach_tile.rst``). Verdict:
+**SIGNOFF PASS, 30 checks**. The layout carries the block's own clock tree
+(``runs/block_clock_tree.rst``), the feeder's per-tile stall and broadcast
+registers and the six tile reset flops kept apart by synthesis, and the
+tile's views with antenna diodes on its inputs and antenna areas on its pins.
+
+The run before it, at 14:41 on commit 1d5970f with the block built from
+synthesis at 09777e8, failed one check, ``electrical``, on 21 clock pins over
+the kit's fanout limit of 8::
+
+    FAIL  electrical   13 of 19 items passed, 188 s
+            fail fanout/func/slow_1p08V_125C: 21 pins over; worst clkbuf_0_clk_core_channel_registers_2/X 32 (at most 8), clkbuf_0_clk_ring_regs/X 16 (at most 8)
+    SIGNOFF FAIL grazer_prach (not signed off): 29 passed; failed: electrical
+
+Commit 487c3af copies such drivers in the tree stage, and the block was built
+again from that stage. The tile's pin antennas take effect here: the
+``antenna`` check no longer notes the tiles' inputs as unchecked, and on the
+block's database with the earlier tile views it had found six nets into the
+tiles over the ratio (``runs/tile_pin_antennas.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 17548c7 (stock tree)
+     - 487c3af
+   * - Setup slack (``func``, slow, max RC)
+     - +0.176 ns
+     - +0.743 ns
+   * - Hold slack (fast, min RC)
+     - +0.066 ns
+     - +0.073 ns
+   * - Clock latency (mean, slow) and skew
+     - 4.027 ns, 1.012 ns
+     - 3.713 ns, 0.419 ns
+   * - Port registers, furthest from the mean
+     - 0.328 ns
+     - 0.171 ns
+   * - Clock-pin slew at typical
+     - 101.1 ps
+     - 96.5 ps
+   * - Power on the workload (clock)
+     - 176.19 mW (9.98 mW)
+     - 173.81 mW (10.00 mW)
+   * - Static drop, worse rail
+     - 0.105%
+     - 0.074%
+   * - Placed cells, cell area
+     - 29,309, 623,123 um2
+     - 28,671, 609,822 um2
+   * - Timed endpoints
+     - 24,566
+     - 24,705
+
+Lines of its output::
+
+    PASS  antenna      1 of 1 items passed, 204 s
+    PASS  electrical   19 of 19 items passed, 204 s
+            note: antenna diodes count as capacitance, and not as fanout
+    PASS  slack        39 of 39 items passed, 207 s
+            note: timed by the project's Liberty views as given, not flat: prach_tile
+    PASS  clocks       16 of 16 items passed, 330 s
+    PASS  mutants      2 of 2 items passed, 756 s
+            note: survivor 1 (all): rtl/collector_bank.sv:373: 'out_hit || write_pending' stuck at 1, in the logic of u_result_collector.gen_bank[0].u_bank_control.sram_enable
+            note: survivor 101 (control): rtl/bin_output.sv:115: u_bin_output.request_load stuck at 1 as the condition of 'end else if (request_load) begin', in the logic of u_bin_output.request_last
+    PASS  lvs          13 of 13 items passed, 932 s
+    PASS  drc          3 of 3 items passed, 1034 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS grazer_prach: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+RELEASE_LINES
+
+Earlier sign-off on the stock tree: SIGNOFF PASS
+------------------------------------------------
 
 ``signoff run signoff/grazer_prach.toml -j 10 --record``, started at 08:07
 UTC on 26 December 2026 on commit 17548c7, right after the tile's own

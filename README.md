@@ -14,7 +14,8 @@ feeder's per-tile registers kept and antenna diodes on the tiles' inputs:
 the tile `prach_tile` with SIGNOFF PASS in 28 checks (run on commit 930790c)
 and the block `grazer_prach` with SIGNOFF PASS in 30 checks against the
 tile's PASS (run on commit 82998f1, layouts of commit 487c3af), both with
-`--record`; the project's checks pass on the same layouts. Release 1.0 is not
+`--record`; `make checks` passes on the same layouts (flat timing, scan
+shift, four-state simulation, GDS, combined IR, floorplan of both levels). Release 1.0 is not
 made yet: it needs `make signoff` from a clean checkout. The block's
 configuration leaves out the kit's extra DRC rules, as a release of this size
 does.** `runs/signoff_prach_tile.rst` and `runs/signoff_grazer_prach.rst` have
@@ -51,7 +52,7 @@ extraction; "sign-off" figures are from `signoff run`. Runs were made on
 | Tile utilization | 58% at the outline's derivation | 63.9% routed | tile sign-off |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333) | floorplan check, `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
-| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.072%, block 0.074% (fed over the TopMetal1 strap pins); together COMBINED_IR | sign-off of both levels, `make check-ir` |
+| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.072%, block 0.074% (fed over the TopMetal1 strap pins); together 0.143% VDD, 0.146% VSS | sign-off of both levels, `make check-ir` |
 | Power | | tile 24.70 mW, block 173.8 mW with its six tiles (clock 10.0 mW), at typical on the workload | sign-off of both levels |
 | Antennas | none over the kit's ratio | both levels clean; the block's check now covers the nets into the tiles' inputs | sign-off of both levels |
 | Testbench coverage | 90% lines and branches | block 99.65% lines, 98.46% branches; tile 100% and 100% | sign-off of both levels |

@@ -43,11 +43,14 @@ when it cannot run (a missing file, a line it cannot parse, a missing report
 section, a tool error). Each was seen to fail on a doctored copy of its input,
 as given below.
 
-The figures quoted here are from ``make checks`` on the final layouts of
-26 December 2026: the tile of commit aabfae7 and the block of commit 6cad4ec,
-the layouts of both levels' full sign-off runs, except for flat timing, whose
-figures are from the layouts of commit 17548c7. The figures of the first
-layouts (25 December) are kept where they are compared.
+The latest ``make checks`` ran on the layouts of commit 487c3af, the layouts
+of both levels' last full sign-off runs, at 15:44 UTC on 26 December 2026, and
+every check passed: flat timing (setup WNS +0.197 ns at slow, hold WNS
++0.043 ns at fast), scan shift, the four-state simulation, the GDS layers,
+the combined drop (0.143% on VDD, 0.146% on VSS) and both floorplan checks.
+The figures quoted below for each check are from the runs named there: the
+layouts of commits aabfae7 and 6cad4ec or 17548c7 where not said otherwise,
+and the first layouts (25 December) where they are compared.
 
 Flat timing
 -----------

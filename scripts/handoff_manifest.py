@@ -54,7 +54,8 @@ def sha256(path):
 
 
 # Every signal pin of the LEF needs its antenna area: gate area on an input,
-# diffusion area on an output
+# diffusion area on an output. An input that reaches no gate inside (the
+# tile's scan_mode) has its diode's diffusion area alone.
 def lef_antenna_faults(path):
     faults = []
     pin = direction = use = None
@@ -74,6 +75,8 @@ def lef_antenna_faults(path):
         elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
             if use not in ("POWER", "GROUND"):
                 need = {"INPUT": {"ANTENNAGATEAREA"}, "OUTPUT": {"ANTENNADIFFAREA"}}.get(direction, {"ANTENNAGATEAREA"})
+                if direction == "INPUT" and "ANTENNADIFFAREA" in areas:
+                    need = set()
                 if not need <= areas:
                     faults.append(f"{pin} ({direction}) has no {' '.join(sorted(need - areas))}")
             pin = None

@@ -11,10 +11,15 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
-Unless a row says otherwise, figures come from the sign-off runs of both
-levels on commit 17548c7 (``build/signoff/LEVEL/report.json``) or from the
-hand-off run on those layouts. Figures marked † come from the clock trees and
-will change when the trees are rebuilt.
+Unless a row says otherwise, figures come from the sign-off runs of the final
+layouts (``build/signoff/LEVEL/report.json``), both SIGNOFF PASS, or from the
+project's checks on them. The tile was built at commit a1eabe5 and signed off
+on commit 930790c, and the block was built at commit 487c3af against that
+tile and signed off on commit 82998f1. Both levels have their designed clock
+trees, so the clock figures below are final for these layouts. The hand-off
+run on the final layouts stopped before it wrote the block's views, so the
+figures that only those views give are from the last complete hand-off, on
+the layouts of commit 17548c7, and say so.
 
 Outline and pins
 ----------------
@@ -46,10 +51,17 @@ TopMetal2 to the chip. No pin is on the north edge.
      - ``clk_ring``, ``rst_ring_n``, ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``, ``scan_en``, ``scan_mode``, ``scan_in[12:0]``, ``scan_out[12:0]``
      - x = 2,640.48 to 2,918.88, every 4.8, under the keep-out
 
-Every signal pin carries its antenna area in the LEF: 0.11 to 1.45 um2 of
-gate on the inputs (1.45 on both clock pins), 0.7086 um2 of diffusion on the
-outputs, and ``scan_mode`` has a diode of 2.0154 um2 as well. The areas are
-summed from the cells' LEFs by the hand-off script.
+Every signal pin carries its antenna area in the LEF, summed from the cells'
+LEFs by the hand-off script. In the LEF of the layouts of commit 17548c7 these
+were 0.11 to 1.45 um2 of gate on the inputs (1.45 on both clock pins),
+0.7086 um2 of diffusion on the outputs, and a diode of 2.0154 um2 on
+``scan_mode`` as well.
+
+Inside the block, every input of each tile has an antenna diode, and the
+tile's LEF gives each of its pins the gate area and diffusion behind it
+(physical design document, section Tile, Antennas at the pins). The block's
+antenna check thus judges the wires into the tiles with the rest of its nets,
+and it found no net over the kit's ratios.
 
 The GDS reaches beyond the outline: NWell and pSD of the edge rows by 0.24 um
 west and east, and the TopMetal1 straps by 0.63 um south and 0.22 um north.
@@ -79,27 +91,30 @@ chip's own drop to the TopMetal1 straps comes on top.
      - VSS drop
    * - Tile, inside (sign-off of the tile)
      - 321 Metal5 pin shapes per rail
-     - 0.101% (1.21 mV)
-     - 0.099% (1.18 mV)
+     - 0.072% (0.87 mV)
+     - 0.072% (0.86 mV)
    * - Block, straps to the tiles' pins (sign-off of the block)
      - 46 TopMetal1 straps per rail
-     - 0.105% (1.26 mV)
-     - 0.102% (1.22 mV)
+     - 0.071% (0.85 mV)
+     - 0.074% (0.89 mV)
    * - Both, ``make check-ir`` on the two reports
      -
-     - 0.206%
-     - 0.201%
+     - 0.143%
+     - 0.146%
 
 The specification allows 3% per rail for the two levels together. The power
-behind these figures is 176.2 mW at typical on the workload (about 147 mA at
-1.20 V), each tile counted with the 25.12 mW of its own run.
+behind these figures is 173.8 mW at typical on the workload (about 145 mA at
+1.20 V), each tile counted with the 24.70 mW of its own run.
 
 Clocks
 ------
 
 ``clk_core`` enters on the east edge and ``clk_ring`` on the south edge
-(table above). Each drives its own tree inside the block. The insertion delay
-is given two ways: as the mean arrival at the registers, from which the port
+(table above). Each drives its own tree inside the block. The ``clk_core``
+tree runs as a trunk from the east pin along the central channel to the
+feeder, with chains along both logic bands to the tiles, balanced so that the
+tiles' registers see the clock with the block's own. The insertion delay is
+given two ways: as the mean arrival at the registers, from which the port
 budgets count, and as the clock-tree arcs of the block's Liberty, which a
 chip-level tree builder balances against.
 
@@ -110,46 +125,43 @@ chip-level tree builder balances against.
      - Slow
      - Typical
      - Fast
-   * - ``clk_core`` mean arrival at the registers †
-     - 4.027
-     - 2.583
-     - 1.773
-   * - ``clk_core`` Liberty arc, min to max, rising †
-     - 2.954 to 4.436
-     - 1.895 to 2.958
-     - 1.322 to 2.109
-   * - ``clk_core`` registers and macro clock pins, with 5% derates †
-     - 3.030 to 4.905
+   * - ``clk_core`` mean arrival at the block's registers
+     - 3.713
+     - 2.358
+     - 1.608
+   * - ``clk_core`` block's registers, min to max, with 5% derates
+     - 3.099 to 4.186
      - not run
-     - 1.320 to 2.287
-   * - ``clk_core`` port registers, furthest from the mean †
-     - 0.328
-     - 0.235
-     - 0.186
-   * - ``clk_ring`` mean arrival at the registers †
-     - 1.846
-     - 1.197
-     - 0.826
-   * - ``clk_ring`` Liberty arc, min to max, rising †
-     - 1.433 to 1.634
-     - 0.958 to 1.114
-     - 0.685 to 0.798
-   * - ``clk_ring`` registers, with 5% derates †
-     - 1.670 to 2.058
+     - 1.329 to 1.800
+   * - ``clk_core`` tiles' registers, min to max, with 5% derates
+     - 3.450 to 4.273
      - not run
-     - 0.732 to 0.929
-   * - ``clk_ring`` port registers, furthest from the mean †
-     - 0.074
-     - 0.062
-     - 0.045
+     - 1.512 to 1.904
+   * - ``clk_core`` port registers, furthest from the mean
+     - 0.171
+     - 0.110
+     - 0.076
+   * - ``clk_ring`` mean arrival at the registers
+     - 1.624
+     - 1.055
+     - 0.727
+   * - ``clk_ring`` port registers, furthest from the mean
+     - 0.125
+     - 0.089
+     - 0.061
 
-The mean arrivals and the port-register offsets are the sign-off's, the arcs
-are read from the hand-off Liberty, and the ranges come from
-``report_clock_latency`` in the hand-off load test, with the tiles' internal
-latency and the SRAMs' clock pins included. Sign-off reads a clock skew of
-1.01 ns at the block † and a clock-pin slew of 101.1 ps at typical (limit
-150 ps). The wide ``clk_core`` range comes from the bank control's gated
-branches and the SRAM taps, not from the port registers.
+The mean arrivals and the port-register offsets are the sign-off's. The
+ranges come from ``make check-flat`` on the final layouts, which times both
+levels flat with the flow's max-RC and min-RC extraction. They hold every
+``clk_core`` register but not the SRAMs' clock pins, which the tree feeds
+about 0.4 ns early on purpose. Without the derates, sign-off reads a clock
+skew of 0.419 ns at the block and a clock-pin slew of 96.5 ps at typical
+(limit 150 ps).
+
+The block's Liberty for these layouts, and with it the clock-tree arcs, has
+not been written yet, because the hand-off run on them stopped at the tile's
+folder (hand-off run record, section Run on the final layouts). For the
+same reason the ``clk_ring`` range with derates was not measured.
 
 The two clocks are asynchronous, and the block crosses between them only
 through its own synchronizers. The chip needs no timing between them.
@@ -160,10 +172,12 @@ Port budgets
 These are the budgets that the block was built and signed off against, so
 each neighbour must meet them. Times count from the clock's arrival at the
 block's own registers, not from the clock pin. The hand-off SDC writes that
-arrival as a figure for each corner (for example 4.264 ns late and 3.778 ns
-early for ``clk_core`` at slow †), and a chip-level run with the block's
-Liberty, whose clock arcs hold the insertion delay, times the same paths
-directly.
+arrival for each corner as two figures, late and early, at the register
+nearest the mean, and a chip-level run with the block's Liberty, whose clock
+arcs hold the insertion delay, times the same paths directly. The block's
+SDC for the final layouts has not been written yet. The tile's, written from
+its final layout, gives 1.766 ns late and 1.555 ns early for ``clk_core`` at
+slow, around a mean of 1.660 ns.
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +283,8 @@ clocks run at 25 MHz (40 ns) during shift. In functional mode ``scan_mode`` and
      - Length (flops)
    * - 0 to 11
      - ``clk_core``
-     - ``scan_in[k]``, then chain k mod 2 of tile k div 2 (960 or 961 flops), then 417 or 418 of the block's own flops, to ``scan_out[k]``
-     - 1,377 to 1,379
+     - ``scan_in[k]``, then chain k mod 2 of tile k div 2 (960 or 961 flops), then 420 or 421 of the block's own flops, to ``scan_out[k]``
+     - 1,380 to 1,382
    * - 12
      - ``clk_ring``
      - ``scan_in[12]``, the ring station, ``scan_out[12]``
@@ -284,18 +298,24 @@ Estimates in the views
 ----------------------
 
 * The block's Liberty and its sign-off timing see each tile through the
-  tile's Liberty, an abstract written by ``write_timing_model``. The tiles'
-  paths are timed flat only by ``make check-flat``, last run on the layouts of
-  26 December, where the tiles' registers are clocked up to 0.40 ns before
-  the block's mean at slow, against 150 ps in the physical design document.
+  tile's Liberty, an abstract written by ``write_timing_model`` from each
+  corner's own extraction. The tiles' paths are timed flat only by ``make
+  check-flat``, last run on the final layouts, where every path has positive
+  slack and the tiles' registers are clocked 0.011 to 0.169 ns after the
+  block's mean at slow. One tile (``u_tile1``) is thus 19 ps beyond the
+  150 ps that the physical design document aims at.
 * The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 * Power and IR drop are static and at the typical corner only, with each tile
   counted at the power of its own run and the SRAMs at their typical Liberty
   figures. Glitches are left out.
 * The hand-off Liberty and the flow read the kit's cell Liberty (revision
-  0.1.4), while the sign-off reads an earlier copy (revision 0.1.3). On the
-  kit's Liberty the block's worst setup at slow is +0.062 ns and its worst hold
-  at fast +0.021 ns, against the sign-off's +0.176 and +0.066 ns.
+  0.1.4), while the sign-off reads an earlier copy (revision 0.1.3). The last
+  comparison is from the layouts of commit 17548c7, where on the kit's
+  Liberty the block's worst setup at slow was +0.062 ns and its worst hold at
+  fast +0.021 ns, against that sign-off's +0.176 and +0.066 ns. It has not
+  been repeated on the final layouts. There the flat timing check, which
+  reads the kit's Liberty, passes with a setup WNS of +0.197 ns at slow and a
+  hold WNS of +0.043 ns at fast over both levels together.
 * The Liberty files have no ``pg_pin`` groups. The tile's lists ``VDD`` and
   ``VSS`` as signal inputs.
 
@@ -303,13 +323,11 @@ Left unchecked
 --------------
 
 * The kit's extra DRC rules are left out of the block's sign-off, as a release
-  of this size does. The front-end deck (``extra0``) finished on the block's GDS
-  with no marker, and the latch-up deck (``extra4``) never finished. The tile
+  of this size does. On an earlier layout of the block (commit 1d62698) the
+  front-end deck (``extra0``) finished with no marker and the latch-up deck
+  (``extra4``) never finished. Neither was run on the final layout. The tile
   runs and passes all of them.
 * Density was not checked at either level, and neither GDS holds metal fill.
-* The tiles' inputs have no antenna check at the block, since the tile's
-  abstract had no gate areas at sign-off. A stricter copy of the kit's antenna
-  deck found no marker on the block's GDS.
 * Four mutants survive, and the verification plan gives the reason for each:
   at the block ``collector_bank.sv:373`` and ``bin_output.sv:115``, in the
   tile 92 and 97 (both ``prach_lane.sv:109``). None of them shows for any input

@@ -16,10 +16,9 @@ layouts (``build/signoff/LEVEL/report.json``), both SIGNOFF PASS, or from the
 project's checks on them. The tile was built at commit a1eabe5 and signed off
 on commit 930790c, and the block was built at commit 487c3af against that
 tile and signed off on commit 82998f1. Both levels have their designed clock
-trees, so the clock figures below are final for these layouts. The hand-off
-run on the final layouts stopped before it wrote the block's views, so the
-figures that only those views give are from the last complete hand-off, on
-the layouts of commit 17548c7, and say so.
+trees, so the clock figures below are final for these layouts. The views
+and the figures read from them come from the hand-off run on those layouts,
+with the scripts of commit 8885b59.
 
 Outline and pins
 ----------------
@@ -51,11 +50,10 @@ TopMetal2 to the chip. No pin is on the north edge.
      - ``clk_ring``, ``rst_ring_n``, ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``, ``scan_en``, ``scan_mode``, ``scan_in[12:0]``, ``scan_out[12:0]``
      - x = 2,640.48 to 2,918.88, every 4.8, under the keep-out
 
-Every signal pin carries its antenna area in the LEF, summed from the cells'
-LEFs by the hand-off script. In the LEF of the layouts of commit 17548c7 these
-were 0.11 to 1.45 um2 of gate on the inputs (1.45 on both clock pins),
-0.7086 um2 of diffusion on the outputs, and a diode of 2.0154 um2 on
-``scan_mode`` as well.
+Every signal pin carries its antenna area in the LEF: 0.11 to 1.45 um2 of
+gate on the inputs (1.45 on both clock pins) and 0.7086 um2 of diffusion on
+the outputs. The areas are summed from the cells' LEFs by the hand-off
+script.
 
 Inside the block, every input of each tile has an antenna diode, and the
 tile's LEF gives each of its pins the gate area and diffusion behind it
@@ -125,18 +123,18 @@ chip-level tree builder balances against.
      - Slow
      - Typical
      - Fast
-   * - ``clk_core`` mean arrival at the block's registers
+   * - ``clk_core`` mean arrival at the registers
      - 3.713
      - 2.358
      - 1.608
-   * - ``clk_core`` block's registers, min to max, with 5% derates
+   * - ``clk_core`` Liberty arcs, rising, min / max
+     - 3.212 / 2.358
+     - 2.025 / 1.506
+     - 1.382 / 1.043
+   * - ``clk_core`` registers and macro clock pins, with 5% derates
      - 3.099 to 4.186
      - not run
-     - 1.329 to 1.800
-   * - ``clk_core`` tiles' registers, min to max, with 5% derates
-     - 3.450 to 4.273
-     - not run
-     - 1.512 to 1.904
+     - 1.329 to 1.862
    * - ``clk_core`` port registers, furthest from the mean
      - 0.171
      - 0.110
@@ -145,23 +143,35 @@ chip-level tree builder balances against.
      - 1.624
      - 1.055
      - 0.727
+   * - ``clk_ring`` Liberty arcs, rising, min / max
+     - 1.184 / 1.418
+     - 0.801 / 0.974
+     - 0.576 / 0.705
+   * - ``clk_ring`` registers, with 5% derates
+     - 1.411 to 1.807
+     - not run
+     - 0.622 to 0.823
    * - ``clk_ring`` port registers, furthest from the mean
      - 0.125
      - 0.089
      - 0.061
 
-The mean arrivals and the port-register offsets are the sign-off's. The
-ranges come from ``make check-flat`` on the final layouts, which times both
-levels flat with the flow's max-RC and min-RC extraction. They hold every
-``clk_core`` register but not the SRAMs' clock pins, which the tree feeds
-about 0.4 ns early on purpose. Without the derates, sign-off reads a clock
-skew of 0.419 ns at the block and a clock-pin slew of 96.5 ps at typical
-(limit 150 ps).
+The mean arrivals and the port-register offsets are the sign-off's, the arcs
+are read from the hand-off Liberty, and the ranges come from
+``report_clock_latency`` in the hand-off load test, with the tiles' internal
+latency and the SRAMs' clock pins included. The earliest ``clk_core`` pin is
+the sample buffer's SRAM, which the tree feeds about 0.4 ns early on purpose.
+Without the derates, sign-off reads a clock skew of 0.419 ns at the block and
+a clock-pin slew of 96.5 ps at typical (limit 150 ps).
 
-The block's Liberty for these layouts, and with it the clock-tree arcs, has
-not been written yet, because the hand-off run on them stopped at the tile's
-folder (hand-off run record, section Run on the final layouts). For the
-same reason the ``clk_ring`` range with derates was not measured.
+Note that the ``clk_core`` arcs of the block's Liberty are not usable as
+they stand. ``write_timing_model`` wrote a ``max_clock_tree_path`` below the
+``min_clock_tree_path`` at every corner, and below the mean arrival. The max
+arc lies near the arrival at the tiles' clock pins, without the tiles' own
+latency behind them, but the cause has not been traced. Until it is, a
+chip-level tree builder should balance ``clk_core`` against the mean arrival
+in the table. The ``clk_ring`` arcs lie in order and within the registers'
+range.
 
 The two clocks are asynchronous, and the block crosses between them only
 through its own synchronizers. The chip needs no timing between them.
@@ -172,12 +182,11 @@ Port budgets
 These are the budgets that the block was built and signed off against, so
 each neighbour must meet them. Times count from the clock's arrival at the
 block's own registers, not from the clock pin. The hand-off SDC writes that
-arrival for each corner as two figures, late and early, at the register
-nearest the mean, and a chip-level run with the block's Liberty, whose clock
-arcs hold the insertion delay, times the same paths directly. The block's
-SDC for the final layouts has not been written yet. The tile's, written from
-its final layout, gives 1.766 ns late and 1.555 ns early for ``clk_core`` at
-slow, around a mean of 1.660 ns.
+arrival as a figure for each corner, taken at the register nearest the mean
+(for example 3.931 ns late and 3.487 ns early for ``clk_core`` at slow, around
+a mean of 3.709 ns), and a chip-level run with the block's Liberty, whose
+setup, hold and output arcs hold the insertion delay, times the same paths
+directly.
 
 .. list-table::
    :header-rows: 1
@@ -309,13 +318,9 @@ Estimates in the views
   counted at the power of its own run and the SRAMs at their typical Liberty
   figures. Glitches are left out.
 * The hand-off Liberty and the flow read the kit's cell Liberty (revision
-  0.1.4), while the sign-off reads an earlier copy (revision 0.1.3). The last
-  comparison is from the layouts of commit 17548c7, where on the kit's
-  Liberty the block's worst setup at slow was +0.062 ns and its worst hold at
-  fast +0.021 ns, against that sign-off's +0.176 and +0.066 ns. It has not
-  been repeated on the final layouts. There the flat timing check, which
-  reads the kit's Liberty, passes with a setup WNS of +0.197 ns at slow and a
-  hold WNS of +0.043 ns at fast over both levels together.
+  0.1.4), while the sign-off reads an earlier copy (revision 0.1.3). On the
+  kit's Liberty the block's worst setup at slow is +0.685 ns and its worst
+  hold at fast +0.047 ns, against the sign-off's +0.743 and +0.073 ns.
 * The Liberty files have no ``pg_pin`` groups. The tile's lists ``VDD`` and
   ``VSS`` as signal inputs.
 

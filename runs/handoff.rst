@@ -3,29 +3,206 @@ Hand-off views of the signed-off layouts
 
 ``make handoff`` writes one folder a level under ``build/handoff/`` from the
 final databases, and ``make handoff-check`` loads both folders as the chip's
-top-level owner would. The runs below were made on 26 December 2026 on the
-layouts of commit 17548c7, the ones that both levels' sign-off passed on
-(``runs/signoff_prach_tile.rst``, ``runs/signoff_grazer_prach.rst``), with
-the scripts of commits d5fb595 (``make handoff``) and bc349de (``make
-handoff-check``). The stand-alone test of the SDC files, added in dfedcb1,
-passed on both folders afterwards. The manifests confirm that both GDS files are the ones
-that the sign-off reports of 17548c7 list as read. A later release commit,
-with the tile's antenna areas and the final stage's corner SPEFs in place,
-reruns both targets, and its record replaces the figures here.
+top-level owner would. Each folder holds the GDS with its fill cells (a copy
+of the ``files.gds`` that the level's sign-off configuration reads), the LEF,
+Liberty at slow, typical and fast, the netlist plain and with power pins, SPEF
+at nominal, max RC and min RC, an SDC for ``func`` and ``shift`` at each
+corner, and a ``MANIFEST`` with each file's maker, view and sha256. The SDC
+stands alone: the clock reference of every port budget is written as the
+arrival, late for ``-max`` and early for ``-min``, at the register that
+sign-off's helper picks as nearest the mean, measured on the final layout at
+that corner.
 
-Each folder holds the GDS with its fill cells (a copy of the ``files.gds``
-that the level's sign-off configuration reads), the LEF, Liberty at slow,
-typical and fast, the netlist plain and with power pins, SPEF at nominal, max
-RC and min RC, an SDC for ``func`` and ``shift`` at each corner, and a
-``MANIFEST`` with each file's maker, view and sha256. The SDC stands alone:
-the clock reference of every port budget is written as the arrival, late for
-``-max`` and early for ``-min``, at the register that sign-off's helper picks
-as nearest the mean, measured on the final layout at that corner.
+Run on the final layouts
+------------------------
+
+``make handoff handoff-check`` was run on 26 December 2026 on the final
+layouts: the tile built at commit a1eabe5 and signed off on commit 930790c,
+and the block built at commit 487c3af and signed off on commit 82998f1.
+Neither stand-in of the first run (below) was needed, since the flow's tile
+LEF now carries the antenna areas and the final stage writes the max-RC and
+min-RC SPEFs.
+
+The first attempt, at 15:52 UTC on commit 4deec15, failed at the tile's
+manifest step, and make stopped before the block's folder and the load test::
+
+    python3 scripts/handoff_manifest.py write prach_tile --build build --folder build/handoff/prach_tile
+    FAIL prach_tile: build/handoff/prach_tile/prach_tile.lef: 1 pins without antenna areas, first scan_mode (INPUT) has no ANTENNAGATEAREA
+    make: *** [Makefile:179: handoff-prach_tile] Error 1
+    exit 2
+
+The tile's LEF gives ``scan_mode`` its port diode and no gate, since the tile
+reads that input nowhere (physical design document, section Tile, Antennas at
+the pins)::
+
+    PIN scan_mode
+      DIRECTION INPUT ;
+      USE SIGNAL ;
+      ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
+
+The manifest's LEF check wanted a gate area on every input. It had been
+written against the first run's stand-in LEF, which gave ``scan_mode`` a gate
+area of 0. Commit 8885b59 lets an input with its diode's diffusion and no
+gate area pass, while a pin with neither still fails. The second attempt, at
+15:55 UTC on that commit, passed every step: ``make handoff`` in about
+3 min 20 s and ``make handoff-check`` in about 1 min 30 s, on 2 threads, and
+the log ends in ``exit 0``. Both manifests say that the sign-off report of
+the level read this GDS.
+
+Lines of the block's part of the load test::
+
+    pass grazer_prach: 16 files as in the manifest, every SDC standing alone
+    pass grazer_prach: GDS and LEF agree
+    pass grazer_prach liberty: three corners, 154 signal pins as in the LEF
+    pass grazer_prach power netlist: 28683 instances, 156 ports
+    worst slack max 0.685
+    worst slack min 0.153
+    tns max 0.000
+    pass grazer_prach func slow: every loaded net annotated, every endpoint constrained
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load step
+     - ``prach_tile``
+     - ``grazer_prach``
+   * - GDS in KLayout
+     - 57 cells, one top cell, 23 layers, box 0,0 to 837.12,812.70 um
+     - 564 cells, one top cell, 36 layers, box -0.24,-0.63 to 3,467.76,2,600.86 um
+   * - LEF pins against GDS labels
+     - 102 on Metal4, 2 on Metal5, all matched
+     - 106 on Metal3, 48 on Metal4, supplies on Metal1, Metal5 and TopMetal1, all matched
+   * - GDS shapes where the LEF has neither obstruction nor pin
+     - none
+     - none
+   * - Liberty, three corners
+     - 102 signal pins as in the LEF; ``VDD`` and ``VSS`` written as signal pins
+     - 154 signal pins as in the LEF
+   * - Netlist with power pins
+     - links, 32,668 instances
+     - links, 28,683 instances
+   * - Unannotated nets with a load, ``check_setup``
+     - none, clean in both modes at slow and fast
+     - none, clean in both modes at slow and fast
+
+Worst slack in plain OpenSTA on the kit's cell Liberty, in ns, against the
+sign-off's figures of 930790c and 82998f1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+     - Sign-off setup slow / hold fast
+   * - ``prach_tile``, ``func``
+     - +0.197
+     - +0.261
+     - +2.495
+     - +0.037
+     - +0.483 / +0.061
+   * - ``prach_tile``, ``shift``
+     - +21.938
+     - +0.261
+     - +23.086
+     - +0.037
+     - +21.953 / +0.061
+   * - ``grazer_prach``, ``func``
+     - +0.685
+     - +0.153
+     - +2.833
+     - +0.047
+     - +0.743 / +0.073
+   * - ``grazer_prach``, ``shift``
+     - +6.804
+     - +0.153
+     - +7.778
+     - +0.047
+     - +6.814 / +0.073
+
+As on the earlier layouts, the difference is the revision of the cells'
+Liberty (section Results below), which was not measured again here. The
+tile's setup margin is the one that moves most, by 0.29 ns.
+
+The mean arrivals that the SDC generator measured agree with sign-off's
+``clock_arrival`` figures within 4 ps at every corner, at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, ns
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core`` at the block, mean (sign-off)
+     - 3.709 (3.713)
+     - 2.355 (2.358)
+     - 1.606 (1.608)
+   * - ``clk_core`` at the block, early / late reference
+     - 3.487 / 3.931
+     - 2.206 / 2.503
+     - 1.500 / 1.711
+   * - ``clk_ring`` at the block, mean (sign-off)
+     - 1.624 (1.624)
+     - 1.054 (1.055)
+     - 0.726 (0.727)
+   * - ``clk_ring`` at the block, early / late reference
+     - 1.504 / 1.699
+     - 0.976 / 1.110
+     - 0.672 / 0.768
+   * - ``clk_core`` in the tile, mean (sign-off)
+     - 1.660 (1.661)
+     - 1.039 (1.039)
+     - 0.694 (0.696)
+   * - ``clk_core`` in the tile, early / late reference
+     - 1.555 / 1.766
+     - 0.970 / 1.107
+     - 0.648 / 0.740
+
+The latencies in the load test, from ``report_clock_latency
+-include_internal_latency`` with the 5% derates, rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, ns
+     - Fast, ns
+   * - ``clk_core`` at the block
+     - 3.099 (the sample buffer's SRAM) to 4.186
+     - 1.329 to 1.862 (``u_tile1``, 0.746 of it inside the tile)
+   * - ``clk_ring`` at the block
+     - 1.411 to 1.807
+     - 0.622 to 0.823
+   * - ``clk_core`` in the tile
+     - 1.509 to 1.928
+     - 0.632 to 0.845
+
+The block's Liberty has its ``clk_core`` clock-tree arcs the wrong way round
+at every corner: ``min_clock_tree_path`` 3.212, 2.025 and 1.382 ns (rising,
+slow, typical, fast) against ``max_clock_tree_path`` 2.358, 1.506 and
+1.043 ns. The max arc is below the mean arrival and near the arrival at the
+tiles' clock pins without the tiles' own latency. The ``clk_ring`` arcs are
+in order (1.184 to 1.418 ns at slow). The load test does not look at these
+arcs, so it passed. The cause was not traced here, and the views were not
+changed.
+
+Run on the layouts of commit 17548c7
+------------------------------------
+
+The runs below were made on 26 December 2026 on the layouts of commit
+17548c7, the ones that both levels' first sign-off passed on, with the
+scripts of commits d5fb595 (``make handoff``) and bc349de (``make
+handoff-check``). The stand-alone test of the SDC files, added in dfedcb1,
+passed on both folders afterwards. The manifests confirm that both GDS files
+are the ones that the sign-off reports of 17548c7 list as read.
 
 Stand-ins
----------
+^^^^^^^^^
 
-Two inputs that other changes will bring were not there yet, and the run was
+Two inputs that later changes brought were not there yet, and the run was
 made with stand-ins in the build folder alone:
 
 * The tile's abstract from ``make LEVEL=prach_tile abstract`` has no antenna
@@ -46,7 +223,7 @@ made with stand-ins in the build folder alone:
   stood in under those names. The nominal SPEF is the flow's.
 
 Results
--------
+^^^^^^^
 
 ``make handoff`` took 3 min 20 s on 2 threads and ``make handoff-check``
 1 min 17 s. Every step passed.
@@ -157,7 +334,7 @@ derates, macros' clock pins and the tiles' own latency included:
      - 0.642 to 0.905
 
 Failures seen on bad input
---------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each was made on a scratch copy of a folder, outside ``build/``:
 
@@ -189,5 +366,8 @@ Not checked
 * The block's GDS has no metal fill, and neither level's sign-off checked
   density.
 * The hand-off does not time the tiles' paths inside the block flat. That is
-  ``make check-flat``, whose last record is on the layouts of 26 December
-  (README, flat timing).
+  ``make check-flat``, which passes on the final layouts (README, section Flat
+  timing of the stall and the broadcast).
+* No step checks the Liberty's clock-tree arcs, neither their order nor their
+  agreement with the measured latency, so the reversed ``clk_core`` arcs of
+  the final layouts' block Liberty passed the load test.

@@ -192,10 +192,16 @@ The pending list is `signoff/pending`, empty.
 - tool: sign-off times both levels with the platform copy of the kit's cell
   Liberty (revision 0.1.3), while the flow, the flat timing check and the
   hand-off views read the kit's own (revision 0.1.4). Nothing fails on either,
-  but the margins differ: on the layouts of commit 17548c7 the block's worst
-  setup at slow was +0.062 ns on the kit's Liberty against sign-off's
-  +0.176 ns (`runs/handoff.rst`). Our flat timing check, which reads the
-  kit's Liberty, stands in for the newer revision.
+  but the margins differ: on the final layouts the hand-off load test reads
+  setup +0.685 ns and hold +0.047 ns at the block and setup +0.197 ns and hold
+  +0.037 ns in the tile on the kit's Liberty, against sign-off's +0.743,
+  +0.073, +0.483 and +0.061 ns (`runs/handoff.rst`). Our flat timing check,
+  which reads the kit's Liberty, stands in for the newer revision.
+- The block's hand-off Liberty has its `clk_core` clock tree path arcs the
+  wrong way round at every corner (minimum 3.212 ns, maximum 2.358 ns at
+  slow), and the maximum lies below the registers' mean arrival. The load
+  test does not judge these arcs; until they are fixed, a chip-level tree
+  should balance against the mean arrival in `doc/integration.rst`.
 - The block's GDS reaches 0.24 um past its west and east edges on NWell and
   the implants (the row ends), and its TopMetal1 straps 0.63 um past the
   south edge and 0.22 um past the north edge. The GDS check allows 1 um.

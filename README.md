@@ -175,7 +175,10 @@ The pending list is `signoff/pending`, empty.
   0.011 to 0.169 ns after the block's mean at slow, so one tile (`u_tile1`)
   misses the 150 ps aim by 19 ps, against -0.061 to +0.013 ns at global route;
   every flat path has positive slack, and sign-off's port-register and skew
-  checks pass.
+  checks pass. Part of that offset comes from the tile's view: the block's
+  tree balances to the middle of the tile Liberty's clock tree path arcs
+  (1.402 to 1.635 ns at slow, middle 1.519 ns), while the tile's sign-off
+  gives its registers a mean latency of 1.661 ns.
 - The tile's copied clock gates cost its enable paths 0.42 ns of their worst
   slack (2.94 ns left), since each enable now spreads over up to 39 copies.
 - The kit's extra DRC rules are left out of the block's sign-off

@@ -81,7 +81,13 @@ Lines of its output::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS grazer_prach: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-RELEASE_LINES
+A release run followed on the same layouts, ``signoff run
+signoff/grazer_prach.toml --release -j 6 --out build/signoff_release/grazer_prach``,
+started at 15:44 UTC on commit d1d80fb (the figures above committed). It
+passed 31 checks, the record compared with the figures above::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS grazer_prach: 31 passed; not applicable: frozen, rebuilt, faults
 
 Earlier sign-off on the stock tree: SIGNOFF PASS
 ------------------------------------------------

@@ -214,3 +214,10 @@ Lines of its output::
             note: survivor 97 (control): rtl/prach_lane.sv:109: gen_lane[1].u_lane.operand_valid is never reset
     N/A   record       13 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+A release run on the same layout, ``signoff run signoff/prach_tile.toml
+--release -j 4 --out build/signoff_release/prach_tile``, started at 15:44
+UTC on commit d1d80fb, passed 29 checks with the record compared::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults

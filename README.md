@@ -15,8 +15,10 @@ the tile `prach_tile` with SIGNOFF PASS in 28 checks (run on commit 930790c)
 and the block `grazer_prach` with SIGNOFF PASS in 30 checks against the
 tile's PASS (run on commit 82998f1, layouts of commit 487c3af), both with
 `--record`; `make checks` passes on the same layouts (flat timing, scan
-shift, four-state simulation, GDS, combined IR, floorplan of both levels). Release 1.0 is not
-made yet: it needs `make signoff` from a clean checkout. The block's
+shift, four-state simulation, GDS, combined IR, floorplan of both levels),
+and release runs (`--release`) of both levels on the same layouts pass too
+(tile 29 checks, block 31, records compared). Release 1.0 is not made yet:
+it needs `make signoff` from a clean checkout. The block's
 configuration leaves out the kit's extra DRC rules, as a release of this size
 does.** `runs/signoff_prach_tile.rst` and `runs/signoff_grazer_prach.rst` have
 the runs; the open items are listed at the end.

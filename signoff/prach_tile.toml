@@ -74,3 +74,17 @@ reason = "the tile has no reset bypass or test mux; in test mode the block's res
 top = "prach_tile_tb"
 files = ["tb/prach_ref_pkg.sv", "tb/prach_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# The kit's own cell Liberty (the flow, the flat timing check and the hand-off
+# views read the same files), in place of the platform's older copy
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"

@@ -133,11 +133,12 @@ signoff:
 	$(MAKE) --no-print-directory handoff handoff-check || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; echo "pass signoff"
 
-# The release bars at both levels, on the layouts as they stand
+# The release bars at both levels, on the layouts as they stand, reported
+# under $(BUILD)/signoff_release so that the sign-off runs' reports stay
 signoff-release:
 	@failed=""; for level in $(SIGNOFF_LEVELS); do \
 	  mkdir -p $(BUILD)/$$level/logs; \
-	  { $(call signoff_run,$$level,--release,_release); } || failed="$$failed $$level"; \
+	  { $(call signoff_run,$$level,--release --out $(BUILD)/signoff_release/$$level,_release); } || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff-release:$$failed"; exit 1; fi; echo "pass signoff-release"
 

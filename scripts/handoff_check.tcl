@@ -50,6 +50,39 @@ if {$step eq "liberty"} {
     set supplies [lmap pin $lib_bits { if {$pin ni {VDD VSS}} continue; set pin }]
     if {[llength $supplies]} { puts "note liberty $corner: supply pins $supplies written as signal pins" }
     set lib_bits [lmap pin $lib_bits { if {$pin in {VDD VSS}} continue; set pin }]
+    # Each clock pin's clock tree path arcs: both present, min at most max
+    set channel [open $folder/${top}_$corner.lib]
+    set text [read $channel]
+    close $channel
+    foreach {match clock} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*clock : true;} $text] {
+      set start [string first $match $text]
+      set end [string length $text]
+      foreach next [list "\n    pin(" "\n    bus("] {
+        set at [string first $next $text [expr {$start + 1}]]
+        if {$at > 0 && $at < $end} { set end $at }
+      }
+      set group [string range $text $start [expr {$end - 1}]]
+      set arcs {}
+      foreach kind {min max} {
+        if {[regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[^\"\]*)\"\\);\\s*\\x7d\\s*cell_fall\\(scalar\\) \\x7b\\s*values\\(\"(\[^\"\]*)\"\\);" \
+              $group -> rise fall]} {
+          dict set arcs $kind [list $rise $fall]
+        }
+      }
+      if {[dict size $arcs] != 2} {
+        puts "FAIL liberty $corner: clock $clock has no min and max clock tree path arcs"
+        set failed 1
+        continue
+      }
+      lassign [dict get $arcs min] min_rise min_fall
+      lassign [dict get $arcs max] max_rise max_fall
+      if {$min_rise > $max_rise || $min_fall > $max_fall} {
+        puts "FAIL liberty $corner: clock $clock tree path min above max (rise $min_rise > $max_rise or fall $min_fall > $max_fall)"
+        set failed 1
+      } else {
+        puts "liberty $corner: clock $clock tree path rise $min_rise..$max_rise, fall $min_fall..$max_fall"
+      }
+    }
     if {$lib_bits ne $lef_pins} {
       set only_lef [lmap pin $lef_pins { if {$pin in $lib_bits} continue; set pin }]
       set only_lib [lmap pin $lib_bits { if {$pin in $lef_pins} continue; set pin }]

@@ -33,5 +33,78 @@ rename set_driving_cell_skipped set_driving_cell
 file mkdir $out
 set file $out/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $file.tmp
+
+# Clock tree path arcs. write_timing_model (OpenSTA 3.1.0) picks the earliest
+# and latest sinks on their latency with a macro's own tree counted, but
+# writes the arrival at the chosen sink's pin alone: where the latest sink is
+# a tile, the max arc loses the tile's tree and can fall below the min arc.
+# The arcs are replaced by report_clock_latency's figures with the macros'
+# trees included and the derates taken off, as write_timing_model takes them
+# off for every other arc.
+unset_timing_derate
+proc clock_latency {clock} {
+  set report [file join [file dirname $::file] .latency_$::corner.rpt]
+  sta::redirect_file_begin $report
+  report_clock_latency -clock $clock -include_internal_latency -digits 5
+  sta::redirect_file_end
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  file delete $report
+  set figures {}
+  set edge ""
+  foreach line $lines {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+      set edge [expr {$from eq $to ? $from : ""}]
+    } elseif {$edge ne "" && [regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> min max]} {
+      if {![string is double -strict $min] || ![string is double -strict $max] || $min > $max} {
+        error "unreadable or reversed $edge latency of $clock: $line"
+      }
+      dict set figures min $edge $min
+      dict set figures max $edge $max
+      set edge ""
+    }
+  }
+  foreach edge {rise fall} {
+    if {![dict exists $figures min $edge]} { error "no $edge latency of $clock in report_clock_latency" }
+  }
+  return $figures
+}
+
+set channel [open $file.tmp]
+set text [read $channel]
+close $channel
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+  set figures [clock_latency $clock]
+  # The clock pin's group: from its header to the next pin or bus group
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} { error "no pin $clock in the model" }
+  set end [string length $text]
+  foreach next [list "\n    pin(" "\n    bus("] {
+    set at [string first $next $text [expr {$start + 1}]]
+    if {$at > 0 && $at < $end} { set end $at }
+  }
+  set group [string range $text $start [expr {$end - 1}]]
+  set written {}
+  foreach kind {min max} {
+    set pattern "(timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\")(\[^\"\]*)(\"\\);\\s*\\x7d\\s*cell_fall\\(scalar\\) \\x7b\\s*values\\(\")(\[^\"\]*)(\")"
+    if {![regexp $pattern $group -> a rise b fall c]} {
+      error "no ${kind}_clock_tree_path arc with rise and fall on $clock in the model"
+    }
+    dict set written $kind "$rise $fall"
+    set new_rise [format %.5f [dict get $figures $kind rise]]
+    set new_fall [format %.5f [dict get $figures $kind fall]]
+    if {[regsub $pattern $group "\\1$new_rise\\3$new_fall\\5" group] != 1} {
+      error "${kind}_clock_tree_path of $clock not replaced"
+    }
+  }
+  set text [string replace $text $start [expr {$end - 1}] $group]
+  puts "clock tree arcs $clock $corner: min rise [dict get $figures min rise] fall [dict get $figures min fall],\
+    max rise [dict get $figures max rise] fall [dict get $figures max fall];\
+    write_timing_model gave min [dict get $written min], max [dict get $written max]"
+}
+set channel [open $file.tmp w]
+puts -nonewline $channel $text
+close $channel
 file rename -force $file.tmp $file
 puts "wrote $file"

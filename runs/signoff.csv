@@ -5,11 +5,11 @@ grazer_prach,core_area_um2,9.01777e+06
 grazer_prach,die_area_um2,9.01777e+06
 grazer_prach,excepted_endpoints,2184
 grazer_prach,exceptions,16
-grazer_prach,hold_slack_ns,0.072963
+grazer_prach,hold_slack_ns,0.046525
 grazer_prach,max_delays_ns,42.333
 grazer_prach,period_ns,8.333
-grazer_prach,power_mw,173.806
-grazer_prach,setup_slack_ns,0.743198
+grazer_prach,power_mw,178.191
+grazer_prach,setup_slack_ns,0.685325
 grazer_prach,synth_cells,15751
 grazer_prach,timed_endpoints,24705
 grazer_prach,wire_length_um,2.39898e+06
@@ -19,10 +19,10 @@ prach_tile,core_area_um2,670907
 prach_tile,die_area_um2,680327
 prach_tile,excepted_endpoints,0
 prach_tile,exceptions,2
-prach_tile,hold_slack_ns,0.061327
+prach_tile,hold_slack_ns,0.037157
 prach_tile,period_ns,8.333
-prach_tile,power_mw,24.7046
-prach_tile,setup_slack_ns,0.483109
+prach_tile,power_mw,25.4105
+prach_tile,setup_slack_ns,0.196541
 prach_tile,synth_cells,35624
 prach_tile,timed_endpoints,8394
 prach_tile,wire_length_um,1.09311e+06

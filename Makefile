@@ -116,10 +116,11 @@ ci-flow:
 
 # Sign-off of both levels, the tile first, then the project's checks. Every
 # step runs even when an earlier one fails, and all failures are named at the
-# end: a sign-off run passes only if its last line is SIGNOFF PASS.
+# end: a sign-off run passes only if its last line, the verdict, begins with
+# "SIGNOFF PASS " (the line goes on with the level and the counts).
 SIGNOFF_LEVELS := $(TILE) grazer_prach
 signoff_run = signoff run signoff/$(1).toml $(2) 2>&1 | tee $(BUILD)/$(1)/logs/signoff$(3).log; \
-  tail -n 1 $(BUILD)/$(1)/logs/signoff$(3).log | grep -qx "SIGNOFF PASS"
+  tail -n 1 $(BUILD)/$(1)/logs/signoff$(3).log | grep -q "^SIGNOFF PASS "
 
 signoff:
 	@failed=""; \

@@ -150,6 +150,8 @@ pictures:
 	  --width 800 --layers "Metal2 Metal3 Metal4"
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/grazer_prach/12_final.gds doc/images/grazer_prach.png \
 	  --width 1000 --layers "Metal2 Metal3 Metal4 Metal5"
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/grazer_prach/12_final.gds doc/images/grazer_prach_small.png \
+	  --width 480 --layers "Metal2 Metal3 Metal4 Metal5"
 
 # Hand-off of both levels to the chip, one folder a level under
 # $(BUILD)/handoff, from the final databases. The tile's LEF and Liberty are

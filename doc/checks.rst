@@ -43,11 +43,16 @@ when it cannot run (a missing file, a line it cannot parse, a missing report
 section, a tool error). Each was seen to fail on a doctored copy of its input,
 as given below.
 
-The latest ``make checks`` ran on the layouts of commit 487c3af, the layouts
-of both levels' last full sign-off runs, at 15:44 UTC on 26 December 2026, and
-every check passed: flat timing (setup WNS +0.197 ns at slow, hold WNS
-+0.043 ns at fast), scan shift, the four-state simulation, the GDS layers,
-the combined drop (0.143% on VDD, 0.146% on VSS) and both floorplan checks.
+The latest ``make checks`` ran in release 1.0, within ``make signoff`` on a
+clean build of commit e0d02b7 (``runs/release_1.0.rst``), at 19:48 UTC on
+26 December 2026, on layouts identical to those of commit 487c3af, and every
+check passed: flat timing (setup WNS +0.197 ns at slow, hold WNS +0.043 ns at
+fast), scan shift, the four-state simulation, the GDS layers, the combined
+drop (0.145% on VDD, 0.147% on VSS, with the sign-off reports on the kit's
+cell Liberty) and both floorplan checks. The hand-off load test (``make
+handoff-check``, ``runs/handoff.rst``) is kept apart from these; from commit
+72cb4c1 it also fails a clock pin whose Liberty min clock tree path arc lies
+above its max, which it was seen to do on the earlier block views.
 The figures quoted below for each check are from the runs named there: the
 layouts of commits aabfae7 and 6cad4ec or 17548c7 where not said otherwise,
 and the first layouts (25 December) where they are compared.

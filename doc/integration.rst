@@ -11,14 +11,14 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
-Unless a row says otherwise, figures come from the sign-off runs of the final
-layouts (``build/signoff/LEVEL/report.json``), both SIGNOFF PASS, or from the
-project's checks on them. The tile was built at commit a1eabe5 and signed off
-on commit 930790c, and the block was built at commit 487c3af against that
-tile and signed off on commit 82998f1. Both levels have their designed clock
-trees, so the clock figures below are final for these layouts. The views
-and the figures read from them come from the hand-off run on those layouts,
-with the scripts of commit 8885b59.
+Unless a row says otherwise, figures come from release 1.0: the ``make
+signoff`` run from a clean checkout of commit e0d02b7 with an empty
+``build/`` (``runs/release_1.0.rst``), whose sign-off runs of both levels
+ended in SIGNOFF PASS on the kit's cell Liberty, and the project's checks and
+hand-off run of that build. Its layouts are those built earlier at commits
+a1eabe5 (tile) and 487c3af (block): the databases are identical. Both levels
+have their designed clock trees, so the clock figures below are final for
+these layouts.
 
 Outline and pins
 ----------------
@@ -89,20 +89,20 @@ chip's own drop to the TopMetal1 straps comes on top.
      - VSS drop
    * - Tile, inside (sign-off of the tile)
      - 321 Metal5 pin shapes per rail
+     - 0.074% (0.89 mV)
      - 0.072% (0.87 mV)
-     - 0.072% (0.86 mV)
    * - Block, straps to the tiles' pins (sign-off of the block)
      - 46 TopMetal1 straps per rail
-     - 0.071% (0.85 mV)
-     - 0.074% (0.89 mV)
+     - 0.072% (0.86 mV)
+     - 0.075% (0.90 mV)
    * - Both, ``make check-ir`` on the two reports
      -
-     - 0.143%
-     - 0.146%
+     - 0.145%
+     - 0.147%
 
 The specification allows 3% per rail for the two levels together. The power
-behind these figures is 173.8 mW at typical on the workload (about 145 mA at
-1.20 V), each tile counted with the 24.70 mW of its own run.
+behind these figures is 178.2 mW at typical on the workload (about 148 mA at
+1.20 V), each tile counted with the 25.41 mW of its own run.
 
 Clocks
 ------
@@ -124,25 +124,25 @@ chip-level tree builder balances against.
      - Typical
      - Fast
    * - ``clk_core`` mean arrival at the registers
-     - 3.713
-     - 2.358
-     - 1.608
+     - 3.711
+     - 2.356
+     - 1.607
    * - ``clk_core`` Liberty arcs, rising, min / max
-     - 3.212 / 2.358
-     - 2.025 / 1.506
-     - 1.382 / 1.043
+     - 3.212 / 3.993
+     - 2.025 / 2.559
+     - 1.382 / 1.788
    * - ``clk_core`` registers and macro clock pins, with 5% derates
      - 3.099 to 4.186
      - not run
      - 1.329 to 1.862
    * - ``clk_core`` port registers, furthest from the mean
-     - 0.171
+     - 0.169
      - 0.110
      - 0.076
    * - ``clk_ring`` mean arrival at the registers
      - 1.624
-     - 1.055
-     - 0.727
+     - 1.054
+     - 0.726
    * - ``clk_ring`` Liberty arcs, rising, min / max
      - 1.184 / 1.418
      - 0.801 / 0.974
@@ -162,16 +162,18 @@ are read from the hand-off Liberty, and the ranges come from
 latency and the SRAMs' clock pins included. The earliest ``clk_core`` pin is
 the sample buffer's SRAM, which the tree feeds about 0.4 ns early on purpose.
 Without the derates, sign-off reads a clock skew of 0.419 ns at the block and
-a clock-pin slew of 96.5 ps at typical (limit 150 ps).
+a clock-pin slew of 96.9 ps at typical (limit 150 ps).
 
-Note that the ``clk_core`` arcs of the block's Liberty are not usable as
-they stand. ``write_timing_model`` wrote a ``max_clock_tree_path`` below the
-``min_clock_tree_path`` at every corner, and below the mean arrival. The max
-arc lies near the arrival at the tiles' clock pins, without the tiles' own
-latency behind them, but the cause has not been traced. Until it is, a
-chip-level tree builder should balance ``clk_core`` against the mean arrival
-in the table. The ``clk_ring`` arcs lie in order and within the registers'
-range.
+The ``clk_core`` arcs of the block's Liberty are rewritten by the hand-off
+step from ``report_clock_latency`` with the tiles' own trees included and
+without the derates: ``write_timing_model`` alone wrote a max arc of the
+latest sink's pin arrival without the tile's tree behind it (2.358 ns at
+slow, below the min of 3.212 ns), and the load test now fails a clock pin
+whose min arc lies above its max. The min arc is the sample buffer's SRAM,
+clocked about 0.4 ns early on purpose; the max arc is a tile's latest
+register. A chip-level tree that balances the block as one sink should aim
+at the mean arrival in the table, which lies between them. The ``clk_ring``
+arcs were right as written and are unchanged.
 
 The two clocks are asynchronous, and the block crosses between them only
 through its own synchronizers. The chip needs no timing between them.
@@ -317,10 +319,6 @@ Estimates in the views
 * Power and IR drop are static and at the typical corner only, with each tile
   counted at the power of its own run and the SRAMs at their typical Liberty
   figures. Glitches are left out.
-* The hand-off Liberty and the flow read the kit's cell Liberty (revision
-  0.1.4), while the sign-off reads an earlier copy (revision 0.1.3). On the
-  kit's Liberty the block's worst setup at slow is +0.685 ns and its worst
-  hold at fast +0.047 ns, against the sign-off's +0.743 and +0.073 ns.
 * The Liberty files have no ``pg_pin`` groups. The tile's lists ``VDD`` and
   ``VSS`` as signal inputs.
 

@@ -13,6 +13,51 @@ arrival, late for ``-max`` and early for ``-min``, at the register that
 sign-off's helper picks as nearest the mean, measured on the final layout at
 that corner.
 
+Release 1.0: clock tree path arcs corrected
+-------------------------------------------
+
+The block's Liberty of the run below had its ``clk_core`` arcs the wrong way
+round (max below min at every corner). The cause is in
+``write_timing_model`` (OpenSTA 3.1.0): it chooses the earliest and latest
+sinks on their latency with a macro's own tree counted, but writes the
+arrival at the chosen sink's pin alone. The latest ``clk_core`` sink of the
+block is a tile, so the max arc lost the tile's own tree (1.635 ns rising at
+slow, the tile's ``max_clock_tree_path``). Run in the hand-off session, the
+derates taken off as ``write_timing_model`` takes them off,
+``report_clock_latency -include_internal_latency`` at slow gave a rising
+max of 3.993 ns: the pin arrival of 2.358 ns plus the tile's 1.635 ns.
+
+From commit 72cb4c1, ``scripts/handoff_liberty.tcl`` replaces both clock
+tree path arcs of every clock with ``report_clock_latency``'s min and max
+(with the macros' trees, without derates) and prints what it replaced; it
+stops if a figure can't be read or the min lies above the max. The load
+test's Liberty step fails a clock pin whose min arc lies above its max, or
+which lacks either arc. Seen to fail on the views of the run below, at
+every corner::
+
+    FAIL liberty slow: clock clk_core tree path min above max (rise 3.21230 > 2.35801 or fall 3.30848 > 2.42018)
+    FAIL liberty typ: clock clk_core tree path min above max (rise 2.02518 > 1.50631 or fall 2.12255 > 1.57127)
+    FAIL liberty fast: clock clk_core tree path min above max (rise 1.38156 > 1.04258 or fall 1.43275 > 1.07782)
+
+The release's ``make handoff handoff-check`` (``runs/release_1.0.rst``, the
+build of commit e0d02b7, whose layouts are those of the run below) passed,
+with::
+
+    liberty slow: clock clk_core tree path rise 3.21230..3.99337, fall 3.30848..4.19023
+    liberty slow: clock clk_ring tree path rise 1.18374..1.41803, fall 1.20663..1.38187
+    liberty typ: clock clk_core tree path rise 2.02518..2.55870, fall 2.12255..2.72907
+    liberty typ: clock clk_ring tree path rise 0.80066..0.97407, fall 0.82624..0.95359
+    liberty fast: clock clk_core tree path rise 1.38156..1.78820, fall 1.43275..1.87519
+    liberty fast: clock clk_ring tree path rise 0.57604..0.70453, fall 0.59036..0.69255
+    pass grazer_prach liberty: three corners, 154 signal pins as in the LEF
+
+The min arcs are unchanged; ``clk_ring``, whose sinks are all the block's
+own registers, is unchanged too. The tile's arcs (``clk_core`` rising 1.402
+to 1.635 ns at slow) were right as written, since the tile holds no macro.
+On the kit's Liberty, which sign-off now reads as well, the load test's
+worst slacks equal sign-off's: block setup +0.685 ns at slow and hold
++0.047 ns at fast, tile +0.197 and +0.037 ns.
+
 Run on the final layouts
 ------------------------
 
@@ -309,7 +354,9 @@ paths are those of the flow's own last run (block-clock-sinks in
 ``runs/runs.csv``): setup +0.062 ns from ``u_tile2`` to bank 3's
 ``entry_full[0]`` at slow, and hold +0.021 ns from the collector's
 ``head_pass[0]`` to bank 2's ``entry_address[37]`` at fast. Which revision
-sign-off should read is a question for the sign-off command, not the design.
+sign-off should read was then taken for a question for the sign-off command;
+it was the configuration's, and from commit a130013 both sign-off
+configurations name the kit's files (``[[corner]] lib``).
 
 The mean ``clk_core`` arrival that the SDC generator measured is within 6 ps
 of the sign-off's ``clock_arrival`` figures: 4.021 ns at slow at the block
@@ -368,6 +415,8 @@ Not checked
 * The hand-off does not time the tiles' paths inside the block flat. That is
   ``make check-flat``, which passes on the final layouts (README, section Flat
   timing of the stall and the broadcast).
-* No step checks the Liberty's clock-tree arcs, neither their order nor their
-  agreement with the measured latency, so the reversed ``clk_core`` arcs of
-  the final layouts' block Liberty passed the load test.
+* At this run no step checked the Liberty's clock-tree arcs, so the
+  reversed ``clk_core`` arcs of the block's Liberty passed the load test.
+  From commit 72cb4c1 the load test checks their order (section Release 1.0
+  above); their agreement with the measured latency is not checked there,
+  beyond the hand-off step writing them from ``report_clock_latency``.

@@ -282,3 +282,27 @@ the configuration or the flow after the run started and need a new run to
 show: the functional scan budgets (an ``--only sdc`` run then passed), and the
 block's supply pins, now the TopMetal1 straps. The setup and hold misses,
 clock slew, the short and the antenna ratio need the block routed again.
+
+Runs of 26 December, evening: the kit's cell Liberty
+----------------------------------------------------
+
+From commit a130013 the block's sign-off, like the tile's, reads the kit's
+cell Liberty (revision 0.1.4) in place of the platform copy (0.1.3); the
+reasons and the tile's runs are in ``runs/signoff_prach_tile.rst``. On the
+layouts of commit 487c3af:
+
+* ``signoff run signoff/grazer_prach.toml --only timing -j 6`` at 16:41 UTC:
+  every timing check passes; setup +0.685 ns (was +0.743 ns), hold
+  +0.047 ns (was +0.073 ns).
+* ``--only timing,power --record -j 6`` at 17:22 renewed setup, hold and
+  power in ``runs/signoff.csv``, with the tiles at the 24.7 mW of the earlier
+  tile run; once the tile's full run on the new Liberty had passed (25.41 mW),
+  ``--only power --record -j 12`` at 18:00 renewed the block's power::
+
+    PASS  power        4 of 4 items passed, 253 s
+            note: each prach_tile counts with the 25.41 mW of its own run
+
+  178.19 mW, against 173.81 mW before: six tiles at 0.71 mW more each.
+
+The full and release runs of the rebuilt layouts are in
+``runs/release_1.0.rst``.

@@ -221,3 +221,33 @@ UTC on commit d1d80fb, passed 29 checks with the record compared::
 
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Runs of 26 December, evening: the kit's cell Liberty
+----------------------------------------------------
+
+Until commit a130013 sign-off timed and judged the tile with its own default
+cell Liberty, the platform copy in OpenROAD-flow-scripts (revision 0.1.3),
+while the flow, the flat timing check and the hand-off read the kit's own
+(revision 0.1.4). From that commit both sign-off configurations name the
+kit's files under ``[[corner]] lib``, so that sign-off reads what the flow
+reads. On the layouts of commit 487c3af (the ones signed off above):
+
+* ``signoff run signoff/prach_tile.toml --only timing -j 4`` at 16:40 UTC:
+  every timing check passes; setup +0.197 ns (was +0.483 ns), hold
+  +0.037 ns (was +0.061 ns). The worst setup path is now in lane 0's
+  rotation, ``active_real[5]`` to ``rotation_yu_low[19]``.
+* The full run at 16:44 (``-j 4``, commit a130013) passed every check but
+  ``record``: setup +0.197 ns and 25.411 mW lay outside 2% of the figures
+  recorded on the older Liberty (+0.483 ns, 24.705 mW).
+* ``signoff run signoff/prach_tile.toml --only timing,power --record -j 6``
+  at 17:22 renewed those figures in ``runs/signoff.csv``.
+* The full run at 17:45 (``-j 12``), with the renewed record::
+
+    PASS  slack        42 of 42 items passed, 84 s
+    PASS  drc          3 of 3 items passed, 661 s
+    PASS  power        3 of 3 items passed, 694 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: ... power_mw=25.411 period_ns=8.333 setup_slack_ns=0.19654 hold_slack_ns=0.037157 timed_endpoints=8394 ...
+    SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The release run of the rebuilt layouts is in ``runs/release_1.0.rst``.

@@ -9,44 +9,51 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Status: both levels are signed off with the designed clock trees, the
-feeder's per-tile registers kept and antenna diodes on the tiles' inputs:
-the tile `prach_tile` with SIGNOFF PASS in 28 checks (run on commit 930790c)
-and the block `grazer_prach` with SIGNOFF PASS in 30 checks against the
-tile's PASS (run on commit 82998f1, layouts of commit 487c3af), both with
-`--record`; `make checks` passes on the same layouts (flat timing, scan
-shift, four-state simulation, GDS, combined IR, floorplan of both levels),
-and release runs (`--release`) of both levels on the same layouts pass too
-(tile 29 checks, block 31, records compared). Release 1.0 is not made yet:
-it needs `make signoff` from a clean checkout. The block's
-configuration leaves out the kit's extra DRC rules, as a release of this size
-does.** `runs/signoff_prach_tile.rst` and `runs/signoff_grazer_prach.rst` have
-the runs; the open items are listed at the end.
+**Release 1.0 is commit e0d02b7.** From a clean checkout of that commit with
+an empty `build/`, `make signoff` built both levels from the RTL (tile 26
+minutes at 4 threads, block 41 at 8), and both sign-off runs ended in
+SIGNOFF PASS on the kit's cell Liberty: the tile `prach_tile` in 29 checks
+and the block `grazer_prach` in 31, with each run's figures within 2% of the
+record. Every project check (flat timing, scan shift, four-state
+simulation, GDS layers, combined IR drop, floorplan of both levels) and the
+hand-off load test passed, and `make signoff-release` (`signoff run
+--release`) passed at both levels on the same build. One thing in that run
+failed: `make signoff` printed `FAIL signoff: prach_tile-signoff
+grazer_prach-signoff` (and `make signoff-release` the same kind of line),
+because the Makefile's own test of a verdict compared the whole last line
+with `SIGNOFF PASS`, while the line goes on with the level and the counts;
+commit bcc8691 fixes the test, and nothing in the design or the flow changed
+with it. The rebuilt layouts are byte for byte those of the earlier
+sign-off (GDS time stamps aside). The block's configuration leaves out the
+kit's extra DRC rules, as a release of this size does. `runs/release_1.0.rst`
+has the commands, durations, verdict lines and the figures against the
+previous sign-off; what is open is listed at the end.
 
-![Block layout: six tiles in two mirrored rows, the SRAM rows of the spine and the empty north-east keep-out](doc/images/grazer_prach.png)
+![Block layout, small: six tiles in two mirrored rows around the spine of SRAMs and logic, the north-east keep-out empty](doc/images/grazer_prach_small.png)
 
-The tile alone is in `doc/images/prach_tile.png`. Both pictures are made by
-`make pictures` (`scripts/layout_picture.py`) from the final GDS of each
-level.
+The picture is the release's block GDS, routing layers only; the larger
+pictures of the block and the tile alone are `doc/images/grazer_prach.png`
+and `doc/images/prach_tile.png`. All three are made by `make pictures`
+(`scripts/layout_picture.py`) from the final GDS of each level.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/` has the records
-and `runs/runs.csv` the run table. "Flow" figures are OpenROAD's own after
-extraction; "sign-off" figures are from `signoff run`. Runs were made on
-26 December 2026.
+Figures come from release 1.0 (the `make signoff` run on commit e0d02b7,
+26 December 2026) unless the last column names another run; `runs/` has the
+records and `runs/runs.csv` the run table. "Flow" figures are OpenROAD's own
+after extraction; "sign-off" figures are from `signoff run`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.483 ns, hold +0.061 ns | tile sign-off on commit 930790c, `runs/signoff_prach_tile.rst` |
-| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.743 ns (slow, max RC), hold +0.073 ns (fast, min RC) | block sign-off on commit 82998f1, `runs/signoff_grazer_prach.rst` |
-| Flat timing of both levels | setup and hold met | setup +0.197 ns (slow), hold +0.043 ns (fast), kit's cell Liberty | `make check-flat`, layouts of commit 487c3af |
-| Clock-pin slew | at most 150 ps at typical | tile 64.9 ps, block 96.5 ps | sign-off of both levels |
+| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.197 ns (slow, max RC), hold +0.037 ns (fast, min RC) | tile sign-off |
+| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.685 ns (slow, max RC), hold +0.047 ns (fast, min RC) | block sign-off |
+| Flat timing of both levels | setup and hold met | setup +0.197 ns (slow), hold +0.043 ns (fast) | `make check-flat` |
+| Clock-pin slew | at most 150 ps at typical | tile 65.8 ps, block 96.9 ps | sign-off of both levels |
 | Tile register clock spread | at most 0.3 ns at slow (clock plan) | 0.18 ns at the tree stage (fresh session); sign-off skew 0.209 ns | `runs/tile_clock_tree.rst`, tile sign-off |
-| Block register clock spread | at most 0.3 ns at slow (clock plan) | 0.304 ns at slow and at fast at global route; sign-off skew 0.419 ns (1.01 ns on the stock tree) | `runs/block_clock_tree.rst`, block sign-off |
+| Block register clock spread | at most 0.3 ns at slow (clock plan) | 0.304 ns at slow and at fast at global route; sign-off skew 0.419 ns (1.01 ns on the stock tree) | `runs/block_clock_tree.rst` (same layout), block sign-off |
 | Tiles' registers against the block's mean | within 150 ps (physical design) | +0.011 to +0.169 ns at slow, +0.027 to +0.084 ns at fast | `make check-flat` |
-| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.171 ns, tile 0.160 ns | sign-off of both levels |
-| SRAM clock pins | at most 0.5 ns before the registers | 0.35 to 0.45 ns early at slow, 0.19 to 0.22 ns at fast, at global route | `runs/block_clock_tree.rst` |
+| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.169 ns, tile 0.160 ns | sign-off of both levels |
+| SRAM clock pins | at most 0.5 ns before the registers | 0.35 to 0.45 ns early at slow, 0.19 to 0.22 ns at fast, at global route | `runs/block_clock_tree.rst` (same layout) |
 | Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, sign-off |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
 | Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,530 without ABC buffers; 32,668 placed | specification, section Size; tile sign-off |
@@ -54,16 +61,27 @@ extraction; "sign-off" figures are from `signoff run`. Runs were made on
 | Tile utilization | 58% at the outline's derivation | 63.9% routed | tile sign-off |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333) | floorplan check, `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
-| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.072%, block 0.074% (fed over the TopMetal1 strap pins); together 0.143% VDD, 0.146% VSS | sign-off of both levels, `make check-ir` |
-| Power | | tile 24.70 mW, block 173.8 mW with its six tiles (clock 10.0 mW), at typical on the workload | sign-off of both levels |
-| Antennas | none over the kit's ratio | both levels clean; the block's check now covers the nets into the tiles' inputs | sign-off of both levels |
+| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.074%, block 0.075% (fed over the TopMetal1 strap pins); together 0.145% VDD, 0.147% VSS | sign-off of both levels, `make check-ir` |
+| Power | | tile 25.41 mW, block 178.2 mW with its six tiles (clock 10.1 mW), at typical on the workload | sign-off of both levels |
+| Antennas | none over the kit's ratio | both levels clean; the block's check covers the nets into the tiles' inputs | sign-off of both levels |
 | Testbench coverage | 90% lines and branches | block 99.65% lines, 98.46% branches; tile 100% and 100% | sign-off of both levels |
 | Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 19 of 20; tile 30 of 30, 18 of 20 with its own testbench (28 and 17 on the block bench alone) | sign-off of both levels |
 
+## Closed and open
+
+Closed in release 1.0: the RTL of both levels with its bench, model,
+assertions, coverage and mutants; both layouts with their designed clock
+trees; sign-off of both levels on the kit's cell Liberty; the project's own
+checks; the hand-off views of both levels with their load test
+(`runs/handoff.rst`) and the integration notes (`doc/integration.rst`).
+Open: the items in the last section, none of which fails a check; the
+largest are the kit's extra DRC rules at the block, density and metal fill,
+and two clock aims missed by 4 and 19 ps.
+
 ## Flat timing of the stall and the broadcast
 
-From `make check-flat` (`scripts/flat_timing.tcl`) on the final layouts of
-commit 487c3af (tile built at a1eabe5, the same tile inputs), both levels'
+From `make check-flat` (`scripts/flat_timing.tcl`) in release 1.0 (the
+build of commit e0d02b7, whose layouts equal those of commit 487c3af), both levels'
 final netlists read flat with the flow's max-RC SPEF at slow and min-RC SPEF at
 fast, one corner a session, on the kit's cell Liberty. The check passes: setup
 WNS +0.197 ns at slow and +2.793 ns at fast, hold WNS +0.153 ns at slow and
@@ -136,7 +154,7 @@ The flow, one Tcl script per stage under `flow/`, with checkpoints under
     make top-final             # the block against the routed tile's views
     make signoff               # both levels to the final stage, signoff, then the checks
     make checks                # the project's own checks on both final layouts
-    make signoff-release       # signoff run --release at both levels
+    make signoff-release       # signoff run --release at both levels, reports in build/signoff_release/
     make handoff               # views of both levels for the chip, under build/handoff/
     make handoff-check         # load test of those views in KLayout and OpenSTA
 
@@ -180,7 +198,7 @@ The pending list is `signoff/pending`, empty.
   checks pass. Part of that offset comes from the tile's view: the block's
   tree balances to the middle of the tile Liberty's clock tree path arcs
   (1.402 to 1.635 ns at slow, middle 1.519 ns), while the tile's sign-off
-  gives its registers a mean latency of 1.661 ns.
+  gives its registers a mean latency of 1.660 ns.
 - The tile's copied clock gates cost its enable paths 0.42 ns of their worst
   slack (2.94 ns left), since each enable now spreads over up to 39 copies.
 - The kit's extra DRC rules are left out of the block's sign-off
@@ -194,22 +212,14 @@ The pending list is `signoff/pending`, empty.
   passes.
 - Density is not checked at either level (sign-off notes "density was not
   checked"), and neither GDS holds metal fill.
-- tool: sign-off times both levels with the platform copy of the kit's cell
-  Liberty (revision 0.1.3), while the flow, the flat timing check and the
-  hand-off views read the kit's own (revision 0.1.4). Nothing fails on either,
-  but the margins differ: on the final layouts the hand-off load test reads
-  setup +0.685 ns and hold +0.047 ns at the block and setup +0.197 ns and hold
-  +0.037 ns in the tile on the kit's Liberty, against sign-off's +0.743,
-  +0.073, +0.483 and +0.061 ns (`runs/handoff.rst`). Our flat timing check,
-  which reads the kit's Liberty, stands in for the newer revision.
-- The block's hand-off Liberty has its `clk_core` clock tree path arcs the
-  wrong way round at every corner (minimum 3.212 ns, maximum 2.358 ns at
-  slow), and the maximum lies below the registers' mean arrival. The load
-  test does not judge these arcs; until they are fixed, a chip-level tree
-  should balance against the mean arrival in `doc/integration.rst`.
 - The block's GDS reaches 0.24 um past its west and east edges on NWell and
   the implants (the row ends), and its TopMetal1 straps 0.63 um past the
   south edge and 0.22 um past the north edge. The GDS check allows 1 um.
+- The Liberty views have no `pg_pin` groups; the tile's, written by
+  OpenROAD, lists `VDD` and `VSS` as signal inputs (`doc/integration.rst`).
+- The hand-off load test checks the order of each clock pin's clock tree
+  path arcs, not their agreement with the measured latency; the block's arcs
+  are written from `report_clock_latency` (`runs/handoff.rst`).
 - The resets run reaches the cycle in which the feeder frees a sample slot
   only through a margin of 66 cycles measured in the RTL. If the feeder's
   timing changes, that run either fails or silently stops reaching the cycle,
@@ -221,7 +231,3 @@ The pending list is `signoff/pending`, empty.
   input that the interface allows makes visible; they are listed with their
   reasons in the verification plan. The tile testbench, which catches three
   more tile mutants, counts for coverage and mutants but not at a release.
-- Release 1.0 is not made: `make signoff` has not been run from a clean
-  checkout with an empty `build/`, nor `make signoff-release`. The runs
-  recorded here rebuilt both levels from synthesis in cache folders, and the
-  block from the tree stage onward after its last change.

@@ -44,8 +44,8 @@ section, a tool error). Each was seen to fail on a doctored copy of its input,
 as given below.
 
 The latest ``make checks`` ran in release 1.0, within ``make signoff`` on a
-clean build of commit e0d02b7 (``runs/release_1.0.rst``), at 19:48 UTC on
-26 December 2026, on layouts identical to those of commit 487c3af, and every
+clean build of commit bcc8691 (``runs/release_1.0.rst``), at 21:52 UTC on
+26 December 2026 (the first clean run, on e0d02b7, gave the same figures), on layouts identical to those of commit 487c3af, and every
 check passed: flat timing (setup WNS +0.197 ns at slow, hold WNS +0.043 ns at
 fast), scan shift, the four-state simulation, the GDS layers, the combined
 drop (0.145% on VDD, 0.147% on VSS, with the sign-off reports on the kit's

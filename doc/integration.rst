@@ -12,7 +12,7 @@ loads them as the chip would, and its record is the run record of the
 hand-off.
 
 Unless a row says otherwise, figures come from release 1.0: the ``make
-signoff`` run from a clean checkout of commit e0d02b7 with an empty
+signoff`` run from a clean checkout of commit bcc8691 with an empty
 ``build/`` (``runs/release_1.0.rst``), whose sign-off runs of both levels
 ended in SIGNOFF PASS on the kit's cell Liberty, and the project's checks and
 hand-off run of that build. Its layouts are those built earlier at commits
@@ -326,10 +326,11 @@ Left unchecked
 --------------
 
 * The kit's extra DRC rules are left out of the block's sign-off, as a release
-  of this size does. On an earlier layout of the block (commit 1d62698) the
-  front-end deck (``extra0``) finished with no marker and the latch-up deck
-  (``extra4``) never finished. Neither was run on the final layout. The tile
-  runs and passes all of them.
+  of this size does. On the final layout, five of the six extra decks
+  (``extra0`` front-end rules included) and the main decks finished with no
+  marker; the latch-up deck (``extra4``) had not finished after 5.4 hours,
+  so latch-up is unchecked at the block. The tile runs and passes all of
+  them.
 * Density was not checked at either level, and neither GDS holds metal fill.
 * Four mutants survive, and the verification plan gives the reason for each:
   at the block ``collector_bank.sv:373`` and ``bin_output.sv:115``, in the

@@ -39,9 +39,9 @@ every corner::
     FAIL liberty typ: clock clk_core tree path min above max (rise 2.02518 > 1.50631 or fall 2.12255 > 1.57127)
     FAIL liberty fast: clock clk_core tree path min above max (rise 1.38156 > 1.04258 or fall 1.43275 > 1.07782)
 
-The release's ``make handoff handoff-check`` (``runs/release_1.0.rst``, the
-build of commit e0d02b7, whose layouts are those of the run below) passed,
-with::
+The release's ``make handoff handoff-check`` (``runs/release_1.0.rst``: the
+clean builds of commits e0d02b7 and bcc8691, whose layouts are those of the
+run below, wrote byte-identical block Liberty files) passed, with::
 
     liberty slow: clock clk_core tree path rise 3.21230..3.99337, fall 3.30848..4.19023
     liberty slow: clock clk_ring tree path rise 1.18374..1.41803, fall 1.20663..1.38187

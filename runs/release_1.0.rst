@@ -1,21 +1,110 @@
 Release 1.0
 ===========
 
-Release 1.0 of Grazer-PRACH is commit e0d02b7 on ``main``. On that commit,
+Release 1.0 of Grazer-PRACH is commit bcc8691 on ``main``. On that commit,
 from a clean clone with ``build/`` linked to an empty folder, ``make signoff``
-built both levels from the RTL, and both of its sign-off runs ended in
-SIGNOFF PASS; every project check and the hand-off load test passed, and
-``make signoff-release`` passed at both levels on the same build. ``make
-signoff`` itself ended with a FAIL line, which was its own misreading of the
-two verdicts (section The FAIL line of make signoff); commit bcc8691 fixes
-that test and changes nothing else. All runs were made on 26 December 2026
-on this machine (15 cores), with the thread counts pinned in the Makefile
-(tile 4, block 8).
+built both levels from the RTL, both of its sign-off runs ended in SIGNOFF
+PASS, every project check and the hand-off load test passed, and it ended
+with ``pass signoff``; ``make signoff-release`` then passed at both levels.
+All runs were made on 26 December 2026 on this machine (15 cores), with the
+thread counts pinned in the Makefile (tile 4, block 8).
+
+The first clean run, on commit e0d02b7, passed every step too, but its
+summary lines read FAIL, through a misread verdict test in the Makefile
+(section The first clean run, on commit e0d02b7). Commit bcc8691 fixes that
+test and changes nothing else. Both runs built the same layouts, byte for
+byte those signed off before (section The rebuilt layouts).
 
 Commands and durations
 ----------------------
 
 ::
+
+    git clone <main> main && cd main        # commit bcc8691, no local change
+    ln -s <empty cache folder> build
+    make signoff                            # 20:12:37 to 22:04:47 UTC
+    make signoff-release                    # 22:04:47 to 22:35:27 UTC
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - From, UTC
+     - Minutes
+     - Result
+   * - Tile flow, synthesis to the final stage and the three Liberty views (4 threads)
+     - 20:12:37
+     - 24.9
+     - final: setup WNS +0.478 ns, hold WNS +0.049 ns, 428,558 um2, 64% utilization
+   * - Block flow, synthesis to the final stage (8 threads)
+     - 20:37:28
+     - 41.5
+     - final: setup WNS +1.011 ns, hold WNS +0.045 ns; post-route: +0.685 / +0.047 ns
+   * - ``signoff run signoff/prach_tile.toml``
+     - 21:18:57
+     - 15.0
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/grazer_prach.toml``
+     - 21:33:55
+     - 18.3
+     - SIGNOFF PASS, 31 checks
+   * - ``make checks`` (flat timing, scan, four-state simulation, GDS, IR, floorplan)
+     - 21:52:12
+     - 9.1
+     - pass: flat timing, scan, four-state simulation, GDS, IR (0.145% VDD, 0.147% VSS together), floorplan of both levels
+   * - ``make handoff handoff-check``
+     - 22:01:18
+     - 3.5
+     - pass: 16 files a level, every load step of both folders (clock tree path arcs in order)
+   * - ``make signoff-release`` (both levels, ``--release``)
+     - 22:04:47
+     - 30.7 (tile 12.4, block 18.3)
+     - SIGNOFF PASS at both levels (tile 29 checks, block 31), records compared; pass signoff-release
+
+``make signoff`` took 112.2 minutes (1:52:10) in all, part of it beside the
+first run's release runs and the project's CI run on other cores.
+
+Selected lines of ``make signoff``::
+
+    SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS grazer_prach: 31 passed; not applicable: frozen, rebuilt, faults
+    pass flat slow: setup WNS 0.197 ns, hold WNS 0.153 ns, lanes setup 2.948 ns, hold 0.678 ns (margins 0 and 0 ns)
+    pass flat fast: setup WNS 2.793 ns, hold WNS 0.043 ns, lanes setup 6.303 ns, hold 0.152 ns (margins 0 and 0 ns)
+    pass scan: every chain shifted its pattern unchanged
+    pass xprop: every control output and SRAM control pin is 0 or 1 from the third edge after reset
+    pass gds: no TopMetal2 at either level, no TopMetal1 in the tile, keep-out empty
+    pass ir: combined drop 0.147% is within 3.0%
+    pass checks
+    pass prach_tile liberty: three corners, 102 signal pins as in the LEF
+    pass grazer_prach liberty: three corners, 154 signal pins as in the LEF
+    pass grazer_prach func slow: every loaded net annotated, every endpoint constrained
+    pass grazer_prach func fast: every loaded net annotated, every endpoint constrained
+    pass signoff
+
+Selected lines of ``make signoff-release``::
+
+    signoff 1.6d: prach_tile (block, ihp-sg13g2); logs in .../signoff_release/prach_tile
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    signoff 1.6d: grazer_prach (block, ihp-sg13g2); logs in .../signoff_release/grazer_prach
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS grazer_prach: 31 passed; not applicable: frozen, rebuilt, faults
+    pass signoff-release
+
+Both release reports say ``"verdict": "PASS"`` and ``"release": true``.
+
+The logs are ``build/LEVEL/logs/signoff.log`` and ``signoff_release.log``
+of that build, and the reports ``build/signoff/LEVEL/report.json`` and
+``build/signoff_release/LEVEL/report.json``. Every figure of the two
+sign-off reports equals the first run's (below), the bench's wall time
+aside.
+
+The first clean run, on commit e0d02b7
+--------------------------------------
+
+Commands and durations of the run::
 
     git clone <main> main && cd main        # commit e0d02b7, no local change
     ln -s <empty cache folder> build
@@ -56,16 +145,13 @@ Commands and durations
    * - ``make signoff-release`` (both levels, ``--release``)
      - 19:50:16
      - 32.9 (tile 13.8, block 19.1)
-     - SIGNOFF PASS at both levels (tile 29 checks, block 31), records compared; the target's summary line read FAIL (section The FAIL line)
+     - SIGNOFF PASS at both levels (tile 29 checks, block 31), records compared; the target's summary line read FAIL (section The FAIL line of make signoff)
 
 ``make signoff-release`` was started once both sign-off runs had passed, and
 ran beside the checks and the hand-off of ``make signoff``; it judges the
 same layouts and writes its reports under ``build/signoff_release``, apart
 from the sign-off runs' ``build/signoff``. ``make signoff`` took
 122.7 minutes (2:02:39) in all.
-
-Verdict lines
--------------
 
 Selected lines of ``make signoff``::
 
@@ -104,7 +190,7 @@ of that build, and the reports ``build/signoff/LEVEL/report.json`` and
 ``build/signoff_release/LEVEL/report.json``.
 
 The FAIL line of make signoff
------------------------------
+.............................
 
 ``make signoff`` ran every step and ended with::
 
@@ -118,15 +204,15 @@ passed; ...``), so the test failed on every passing run. The test came in
 with commit ee9dc17, and no run of ``make signoff`` is recorded before this
 one: the sign-off runs in the records were started directly. Commit
 bcc8691 tests for a last line that begins with ``SIGNOFF PASS `` and nothing
-else; on the release's logs it passes for both levels, and it fails on a
+else; on that run's logs it passes for both levels, and it fails on a
 ``SIGNOFF FAIL`` verdict line, on a ``SIGNOFF PARTIAL`` line and on a bare
 ``SIGNOFF PASS``. The same test stands in ``make signoff-release``, so that
-target printed the same kind of line (below).
+target printed the same kind of line (above).
 
 The rebuilt layouts
 -------------------
 
-The clean build reproduced the layouts signed off before (the tile built at
+Both clean builds reproduced the layouts signed off before (the tile built at
 commit a1eabe5, the block at 09777e8 and, from the tree stage, at 487c3af):
 ``12_final.odb`` and ``12_final.v`` of both levels have the same SHA-256 as
 those of the earlier build, and the GDS streams differ only in the time
@@ -232,11 +318,14 @@ What changed since the previous sign-off
 * e0d02b7: ``runs/signoff.csv`` renewed for the new Liberty; without it the
   ``record`` check failed the tile's full run at 16:44 (setup and power
   outside 2% of the old figures).
+* bcc8691: the Makefile's test of a sign-off verdict reads a last line that
+  begins with ``SIGNOFF PASS `` as passed (section The FAIL line of make
+  signoff).
 
 Runs stopped by hand
 --------------------
 
-``make signoff`` was started three times before the release run and each
+``make signoff`` was started three times before the first clean run and each
 start was stopped within 40 minutes, before any sign-off step: at 16:37 on
 commit 875f794 (the sign-off configurations were then changed to the kit's
 Liberty), at 16:43 on a130013 (the hand-off arc fix followed), and at 16:51

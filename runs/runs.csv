@@ -22,5 +22,7 @@ block-clock-tree,2026-12-26,grazer_prach,global route,0.079,0,0.091,0,,5427923
 tile-tree-and-diodes,2026-12-26,prach_tile,final,0.478,0,0.049,0,0,428558
 block-kept-registers,2026-12-26,grazer_prach,final,1.059,0,0.040,0,0,5430924
 block-clock-fanout,2026-12-26,grazer_prach,final,1.011,0,0.045,0,0,5437951
-release-1.0,2026-12-26,prach_tile,final,0.478,0,0.049,0,0,428558
-release-1.0,2026-12-26,grazer_prach,final,1.011,0,0.045,0,0,5437951
+release-1.0-e0d02b7,2026-12-26,prach_tile,final,0.478,0,0.049,0,0,428558
+release-1.0-e0d02b7,2026-12-26,grazer_prach,final,1.011,0,0.045,0,0,5437951
+release-1.0-bcc8691,2026-12-26,prach_tile,final,0.478,0,0.049,0,0,428558
+release-1.0-bcc8691,2026-12-26,grazer_prach,final,1.011,0,0.045,0,0,5437951

@@ -306,3 +306,34 @@ layouts of commit 487c3af:
 
 The full and release runs of the rebuilt layouts are in
 ``runs/release_1.0.rst``.
+
+The kit's extra DRC rules on the final layout
+---------------------------------------------
+
+``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out ...``,
+started at 16:56 UTC on 26 December 2026 on the layouts of commit 487c3af
+(the release's, byte for byte), with ``signoff/grazer_prach_extra.toml``, the
+block's configuration with ``extra_rules = true`` and a patience of 12. Each
+deck's own log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Minutes
+     - Markers
+   * - ``front``, ``back``, ``wells`` (main rules, tiled)
+     - 7.2, 5.1, 10.2
+     - none in the report
+   * - ``extra1``, ``extra2``, ``extra3``, ``extra5``
+     - 21.5, 12.9, 12.4, 6.6
+     - 0 each ("Number of DRC errors for maximum rule set: 0")
+   * - ``extra0`` (front-end rules, flat, one thread)
+     - 253.6
+     - 0
+   * - ``extra4`` (latch-up rules, flat, one thread)
+     - not finished after 5.4 hours (at 22:20 UTC)
+     - no report
+
+So the run has no verdict, and latch-up stays unchecked at the block. The
+tile's sign-off runs every extra deck and passes.

@@ -9,25 +9,23 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Release 1.0 is commit e0d02b7.** From a clean checkout of that commit with
-an empty `build/`, `make signoff` built both levels from the RTL (tile 26
-minutes at 4 threads, block 41 at 8), and both sign-off runs ended in
+**Release 1.0 is commit bcc8691.** From a clean checkout of that commit
+with an empty `build/`, `make signoff` built both levels from the RTL (tile
+25 minutes at 4 threads, block 42 at 8), and both sign-off runs ended in
 SIGNOFF PASS on the kit's cell Liberty: the tile `prach_tile` in 29 checks
 and the block `grazer_prach` in 31, with each run's figures within 2% of the
 record. Every project check (flat timing, scan shift, four-state
 simulation, GDS layers, combined IR drop, floorplan of both levels) and the
-hand-off load test passed, and `make signoff-release` (`signoff run
---release`) passed at both levels on the same build. One thing in that run
-failed: `make signoff` printed `FAIL signoff: prach_tile-signoff
-grazer_prach-signoff` (and `make signoff-release` the same kind of line),
-because the Makefile's own test of a verdict compared the whole last line
-with `SIGNOFF PASS`, while the line goes on with the level and the counts;
-commit bcc8691 fixes the test, and nothing in the design or the flow changed
-with it. The rebuilt layouts are byte for byte those of the earlier
+hand-off load test passed, `make signoff` ended with `pass signoff`, and
+`make signoff-release` (`signoff run --release`) then passed at both
+levels. A first clean run on commit e0d02b7 passed every step as well but
+printed FAIL summary lines, through the Makefile's test of a verdict, which
+compared the whole last line with `SIGNOFF PASS`; bcc8691 fixes that test
+and nothing else. Both runs built layouts byte for byte those of the earlier
 sign-off (GDS time stamps aside). The block's configuration leaves out the
-kit's extra DRC rules, as a release of this size does. `runs/release_1.0.rst`
-has the commands, durations, verdict lines and the figures against the
-previous sign-off; what is open is listed at the end.
+kit's extra DRC rules, as a release of this size does.
+`runs/release_1.0.rst` has the commands, durations, verdict lines and the
+figures against the previous sign-off; what is open is listed at the end.
 
 ![Block layout, small: six tiles in two mirrored rows around the spine of SRAMs and logic, the north-east keep-out empty](doc/images/grazer_prach_small.png)
 
@@ -38,8 +36,9 @@ and `doc/images/prach_tile.png`. All three are made by `make pictures`
 
 ## Targets and results
 
-Figures come from release 1.0 (the `make signoff` run on commit e0d02b7,
-26 December 2026) unless the last column names another run; `runs/` has the
+Figures come from release 1.0 (the `make signoff` run on commit bcc8691,
+26 December 2026; the first clean run on e0d02b7 gave the same) unless the
+last column names another run; `runs/` has the
 records and `runs/runs.csv` the run table. "Flow" figures are OpenROAD's own
 after extraction; "sign-off" figures are from `signoff run`.
 
@@ -75,13 +74,14 @@ trees; sign-off of both levels on the kit's cell Liberty; the project's own
 checks; the hand-off views of both levels with their load test
 (`runs/handoff.rst`) and the integration notes (`doc/integration.rst`).
 Open: the items in the last section, none of which fails a check; the
-largest are the kit's extra DRC rules at the block, density and metal fill,
+largest are the kit's latch-up rules at the block (the one extra deck that did
+not finish), density and metal fill,
 and two clock aims missed by 4 and 19 ps.
 
 ## Flat timing of the stall and the broadcast
 
 From `make check-flat` (`scripts/flat_timing.tcl`) in release 1.0 (the
-build of commit e0d02b7, whose layouts equal those of commit 487c3af), both levels'
+build of commit bcc8691, whose layouts equal those of commit 487c3af), both levels'
 final netlists read flat with the flow's max-RC SPEF at slow and min-RC SPEF at
 fast, one corner a session, on the kit's cell Liberty. The check passes: setup
 WNS +0.197 ns at slow and +2.793 ns at fast, hold WNS +0.153 ns at slow and
@@ -203,13 +203,13 @@ The pending list is `signoff/pending`, empty.
   slack (2.94 ns left), since each enable now spreads over up to 39 copies.
 - The kit's extra DRC rules are left out of the block's sign-off
   (`extra_rules = false` in `signoff/grazer_prach.toml`), as a release of a
-  design of over 10,000 cells leaves them out. Two of their decks (`extra0`,
-  front-end rules, and `extra4`, latch-up rules) run flat on one thread and
-  are slow on this die: on the layout of commit 1d62698 `extra0` finished
-  after three and a half hours with no marker, as did the other seven extra
-  decks, while the latch-up deck `extra4` had not finished after nearly four.
-  They were not run on the present layout. The tile runs all of them and
-  passes.
+  design of over 10,000 cells leaves them out. On the final layout,
+  `signoff run signoff/grazer_prach_extra.toml --only drc -j 3` (the same
+  configuration with the extra rules on), started at 16:56 UTC, passed the
+  main decks and five of the six extra decks with no marker, `extra0`
+  (front-end rules) after 4.2 hours; the latch-up deck `extra4` runs flat on
+  one thread and had not finished after 5.4 hours, so that run has no
+  verdict. The tile runs all of the extra decks and passes.
 - Density is not checked at either level (sign-off notes "density was not
   checked"), and neither GDS holds metal fill.
 - The block's GDS reaches 0.24 um past its west and east edges on NWell and

@@ -6,7 +6,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan scan grid place detail cts groute droute antenna postroute fill final abstract \
+.PHONY: FORCE synth floorplan scan grid place spares detail cts groute droute antenna postroute fill final abstract \
         ci-flow signoff signoff-release check-floorplan clean-level pictures
 
 BUILD ?= build
@@ -72,7 +72,8 @@ $(eval $(call stage,floorplan,$(B)/1_synth.v,$(B)/2_floorplan.odb,$(LEVEL_VIEWS)
 $(eval $(call stage,scan,$(B)/2_floorplan.odb,$(B)/3_scan.odb))
 $(eval $(call stage,grid,$(B)/3_scan.odb,$(B)/4_grid.odb))
 $(eval $(call stage,place,$(B)/4_grid.odb,$(B)/5_place.odb,flow/stitch.tcl))
-$(eval $(call stage,detail,$(B)/5_place.odb,$(B)/6_detail.odb))
+$(eval $(call stage,spares,$(B)/5_place.odb,$(B)/5_spares.odb))
+$(eval $(call stage,detail,$(B)/5_spares.odb,$(B)/6_detail.odb))
 $(eval $(call stage,cts,$(B)/6_detail.odb,$(B)/7_cts.odb))
 $(eval $(call stage,groute,$(B)/7_cts.odb,$(B)/8_groute.odb))
 $(eval $(call stage,droute,$(B)/8_groute.odb,$(B)/9_droute.odb))

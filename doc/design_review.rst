@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it. Each finding below came with a case that
 fails on the plan as first written, and the plan was corrected. A second
-reading of the corrected plan gave the findings R2-1 to R2-6. The last column
+reading of the corrected plan gave the findings R2-1 to R2-6, and a reading of
+release 1.0 as a chip integrator would take it gave R3-1 to R3-4. The last column
 names the test or run that covers each one; ``bench`` runs are in the
 verification plan, ``model`` is the reference model's own test.
 
@@ -102,3 +103,23 @@ verification plan, ``model`` is the reference model's own test.
      - medium
      - Each rounded recursion result saturates to -8192 .. 8191, in the RTL and the model.
      - model (saturation case); every bench run checks r = 64
+   * - R3-1
+     - The block had no core inset, so its outer rows, rails and strap ends stood on the die's edges, and its GDS reached past the die: (-0.24, -0.63) to (3,467.76, 2,600.86) um against (0, 0) to (3,467.52, 2,600.64), with TopMetal1 0.63 um past the south edge and NWell 0.24 um past the west and east edges. The chip places the block by its LEF outline, so these shapes would break its DRC at the block's edge. The project's GDS check allowed 1 um past the die.
+     - high
+     - The block's core is inset by four sites and a row as the tile's is, and the grid stops at the core. The tiles keep their places at the die's edges (physical design document, section Outline of the block).
+     - GDS check (``make check-gds``): every shape of every layer, through the hierarchy, within the die at both levels; it fails on the 1.0 block with 18 layers past the die
+   * - R3-2
+     - Neither level had spare cells, so no logic change could be made on the released layouts without new base layers.
+     - medium
+     - Clusters of 13 spare cells on a grid at both levels, inserted after global placement, inputs tied, gates dont_touch (physical design document, section Spare cells).
+     - spare check (``make check-spares``): counts by kind, share of placed cells, and the largest distance from a register to a spare of each kind, against the plan; it fails on the 1.0 databases
+   * - R3-3
+     - The Liberty views had no supply pins: no ``voltage_map`` or ``pg_pin``, and the tile's listed ``VDD`` and ``VSS`` as signal inputs. They also had no leakage, and the tile's area was not its outline's.
+     - medium
+     - Every view of both levels, at each corner, carries the voltage maps, ``pg_pin`` groups for ``VDD`` and ``VSS``, related supply pins on every signal pin, the level's leakage from that corner's power report and the outline's area (integration notes, section Estimates in the views).
+     - hand-off load test (``make handoff-check``), which fails on the 1.0 views
+   * - R3-4
+     - The kit's extra DRC rules were left out of the block's sign-off, and the latch-up deck had not finished after 5.4 hours on release 1.0, so latch-up has no verdict at the block.
+     - medium
+     - The extra decks run on the new layout with ``signoff/grazer_prach_extra.toml`` for as long as the session allows. They do not gate a release.
+     - the block's sign-off record, section Extra DRC rules

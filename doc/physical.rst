@@ -282,6 +282,8 @@ on every layer, and no rows).
      - Value
    * - Die
      - 3,467.52 x 2,600.64 um (W / H = 1.333)
+   * - Core
+     - Inset by 1.92 um (4 sites) and 3.78 um (a row) as at the tile: 7,216 sites by 686 rows
    * - Keep-out
      - x >= 2,600.48 um and y >= 1,733.76 um
    * - South tiles
@@ -365,6 +367,13 @@ which they join with TopVia1. Over each SRAM a macro grid of Metal5 straps
 ``VDDARRAY!``, ``VSS!``) and joins the TopMetal1 straps. Nothing is drawn on
 TopMetal2 at either level. The TopMetal1 straps start 15 um from the west edge
 so that none straddles a tile's edge, where it could not land a via.
+The grid stops at the core, whose inset keeps the outer rows' cells, their
+rails and the straps' via stacks inside the die. Without it (release 1.0)
+the cells of the bottom row, the rails and the straps' ends reached up to
+0.63 um past the die's south edge and the wells 0.24 um past its west and
+east edges. The tiles stand flush with the die's edges, outside the core,
+which their own inset keeps clear, so they are placed directly in the
+database (``place_macro`` places a macro only inside the core).
 The TopMetal1 straps are the block's supply pins, so that the chip feeds the
 grid from above. The first routed block had only pdngen's Metal5 shapes at the
 die's edge as pins, and sign-off, feeding the grid there alone, read a static
@@ -529,6 +538,97 @@ synchronizer's first stage.
      - 1 on ``clk_ring``
      - Chain 12, the ring station's flops
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic fix found after tape-out can be
+made in the metal layers alone. The spares come in clusters, and every cluster
+holds the same mix of the kit's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Used for
+   * - ``sg13g2_inv_2``
+     - 2
+     - Inversions, and a polarity fix on any gate below
+   * - ``sg13g2_buf_2``
+     - 1
+     - A repeater or a delay on a patched net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - Any two-input function, with the inverters
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - Enables and qualifiers without an extra inversion
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - Compare, parity and sign fixes, which take three or four gates otherwise
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A select or a bypass, the commonest fix in a datapath
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - Three-input AND-OR and OR-AND terms in one gate
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - A missing or extra pipeline stage, with the same reset and scan pins as every other register
+
+The mix follows what metal-only fixes usually need: a few inverting gates
+from which any function can be built, the XOR pair and the mux that would
+otherwise cost several of them, and one register. The cells are the smallest
+drive of each kind, since a fix drives local loads. Each cluster has 13
+cells and four ``sg13g2_tielo`` cells, each tying at most eight of the
+cluster's 29 inputs low (the kit's fanout limit of 8 binds ties too).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spares
+     - Aim
+   * - Tile
+     - Squares of about 139 um over the whole core (6 x 6), one cluster at the middle of each
+     - 36
+     - 468, 1.4% of the tile's placed cells
+     - Every register within 100 um of a spare of each kind
+   * - Block
+     - Squares of about 250 um over the core; a cluster in each square that holds registers of the block's own logic, at the register nearest the middle of those registers' box
+     - about 40
+     - about 520, 1.8%
+     - Every register of the block's own logic within 150 um of a spare of each kind
+
+The block's clusters thus follow its logic bands, the central channel, the
+feeder gap and the south-east pocket, and none falls in a tile, the keep-out
+or a channel between tiles, where no register stands. A grid at 139 um would
+put a cluster within 100 um of every point of a square (half its diagonal is
+97 um), and the block's squares are larger because its registers lie in bands.
+
+The ``spares`` stage inserts them after global placement and scan stitching,
+so they stay out of the scan chains. Every input of a spare, the register's
+clock, reset, scan enable and scan data included, is tied low, and every
+output is left open. The gates and the ties are dont_touch, so that repair
+leaves them as they are. The spare registers are not, since a dont_touch
+register stops the clock tree builder. With its clock tied low a spare
+register is no clock sink, and the tree passes it by. Detailed placement then
+legalizes the clusters beside their sites.
+
+A metal-only change uses them as follows. The fix is written in the RTL and
+synthesized, the changed cone is mapped onto the nearest cluster's cells,
+each used input is cut from its tie net and joined to its new driver, and
+the outputs are joined to their loads. A spare register is clocked from the
+nearest leaf buffer of the clock tree, and its reset joins the reset of its
+neighbours. Only the touched nets are routed again (an incremental global
+route, then detailed routing), so the base layers stay as they are.
+``scripts/check_spares.tcl`` (``make check-spares``) reports, on the final
+database of each level, the count of every kind, the clusters, the share of
+placed cells, and the largest distance from any register to the nearest spare
+of each kind, and fails over the figures above.
+
 Flow
 ----
 
@@ -561,6 +661,9 @@ first makes the tile's abstract views, from the stage named by
    * - ``place``
      - ``5_place.odb``
      - Timing-driven global placement, scan stitching, a check that every endpoint is timed
+   * - ``spares``
+     - ``5_spares.odb``
+     - Spare-cell clusters on the grid of section Spare cells, inputs tied low, gates dont_touch
    * - ``detail``
      - ``6_detail.odb``
      - Port buffers, electrical repair, detailed placement, setup repair

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_checkpoint 5_place
+open_checkpoint 5_spares
 estimate_parasitics -placement
 
 # Electrical repair: ports, slew, capacitance, fanout, ties

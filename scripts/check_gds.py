@@ -64,6 +64,48 @@ def keep_out(settings_path, tile_lef):
     return (keep_out_x, keep_out_y, die_width, die_height)
 
 
+def def_die(def_path):
+    """The die box in um from the level's DEF, which the LEF's outline is written from."""
+    if not def_path.is_file():
+        raise CannotRun(f"{def_path} is missing")
+    with def_path.open() as stream:
+        for line in stream:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+            if match:
+                return tuple(int(value) / units for value in match.groups())
+    raise CannotRun(f"{def_path} gives no DIEAREA")
+
+
+def within_die(layout, cell, die_um, names, figures, failures, level):
+    """Every shape of every layer, through the hierarchy, within the die."""
+    die = db.DBox(*die_um).to_itype(layout.dbu)
+    extent = cell.bbox()
+    if extent.empty():
+        raise CannotRun(f"{level}: the layout is empty")
+    outside = []
+    for index in layout.layer_indexes():
+        box = cell.dbbox_per_layer(index) if hasattr(cell, "dbbox_per_layer") else cell.bbox(index).to_dtype(layout.dbu)
+        if box.empty():
+            continue
+        reach = {"west": die_um[0] - box.left, "south": die_um[1] - box.bottom,
+                 "east": box.right - die_um[2], "north": box.top - die_um[3]}
+        past = {edge: value for edge, value in reach.items() if value > 1e-6}
+        if past:
+            info = layout.get_info(index)
+            name = names.get((info.layer, info.datatype), str(info))
+            outside.append(f"{name} " + ", ".join(f"{value:.3f} um {edge}" for edge, value in past.items()))
+    figures.append((f"{level}_layers_past_die", len(outside)))
+    print(f"{level}: layout {extent.to_dtype(layout.dbu)}, die {die.to_dtype(layout.dbu)}, "
+          f"{len(outside)} layers reach past the die")
+    for line in outside:
+        print(f"{level}: past the die: {line}")
+    if outside:
+        failures.append(f"{level}: {len(outside)} layers reach past the die, e.g. {outside[0]}")
+
+
 def load(gds_path, top):
     if not gds_path.is_file():
         raise CannotRun(f"{gds_path} is missing")
@@ -155,24 +197,25 @@ def main():
         if "PDK_ROOT" not in os.environ:
             raise CannotRun("PDK_ROOT is not set")
         layers = kit_layers(Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
+        names = {source: f"{name}.{purpose}" for name, purposes in layers.items() for purpose, source in purposes.items()}
 
         layout, cell = load(build / TILE / "12_final.gds", TILE)
+        within_die(layout, cell, def_die(build / TILE / "12_final.def"), names, figures, failures, TILE)
         empty_layer(layout, cell, layers, "TopMetal2", figures, failures, TILE)
         empty_layer(layout, cell, layers, "TopMetal1", figures, failures, TILE)
         wide_spacing(layout, cell, layers, figures, failures, TILE)
 
         box_um = keep_out(root / "flow" / BLOCK / "settings.tcl", build / TILE / f"{TILE}.lef")
         layout, cell = load(build / BLOCK / "12_final.gds", BLOCK)
+        block_die = def_die(build / BLOCK / "12_final.def")
+        if block_die != (0.0, 0.0, box_um[2], box_um[3]):
+            raise CannotRun(f"{BLOCK}: the DEF's die {block_die} is not the outline {box_um[2]} x {box_um[3]} "
+                            "that the settings give")
+        within_die(layout, cell, block_die, names, figures, failures, BLOCK)
         empty_layer(layout, cell, layers, "TopMetal2", figures, failures, BLOCK)
         wide_spacing(layout, cell, layers, figures, failures, BLOCK)
 
-        # Cells and straps at the die's edge may overhang it by a fraction of a micron
-        die = db.DBox(0, 0, box_um[2], box_um[3]).to_itype(layout.dbu)
         extent = cell.bbox()
-        margin = die.enlarged(int(round(1.0 / layout.dbu)), int(round(1.0 / layout.dbu)))
-        if not margin.contains(extent.p1) or not margin.contains(extent.p2) or extent.width() < die.width() * 0.99:
-            raise CannotRun(f"{BLOCK}: the layout {extent.to_dtype(layout.dbu)} is not within the die "
-                            f"{die.to_dtype(layout.dbu)} that the settings give")
         box = db.DBox(*box_um).to_itype(layout.dbu)
         print(f"{BLOCK}: keep-out x >= {box_um[0]:.2f} um, y >= {box_um[1]:.2f} um "
               f"(die {box_um[2]:.2f} x {box_um[3]:.2f} um, layout {extent.to_dtype(layout.dbu)})")
@@ -194,7 +237,7 @@ def main():
         print(f"FAIL gds: {failure}")
     if failures:
         return 1
-    print("pass gds: no TopMetal2 at either level, no TopMetal1 in the tile, keep-out empty")
+    print("pass gds: both layouts within their dies, no TopMetal2 at either level, no TopMetal1 in the tile, keep-out empty")
     return 0
 
 

@@ -21,7 +21,12 @@ foreach name [instances_of $tile] {
   set north [expr {$index / 3}]
   set x [expr {$column * $tile_pitch}]
   set y [expr {$north ? $die_height - $tile_height : 0}]
-  place_macro -macro_name $name -location [list $x $y] -orientation [expr {$north ? "MX" : "R0"}]
+  # The tiles stand flush with the die's edges, outside the inset core,
+  # where place_macro refuses them
+  set inst [$block findInst $name]
+  $inst setOrient [expr {$north ? "MX" : "R0"}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus LOCKED
   incr index
 }
 if {$index != 6} { error "floorplan: $index tiles found" }

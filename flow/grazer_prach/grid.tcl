@@ -7,11 +7,13 @@ add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 
+# Strap offsets count from the core's corner; the settings give them from the die's
+lassign $core_inset core_x core_y
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $macro_strap_width -pitch $rail_strap_pitch -offset 10.0 \
+add_pdn_stripe -grid core -layer Metal5 -width $macro_strap_width -pitch $rail_strap_pitch -offset [expr {10.0 - $core_y}] \
   -spacing [expr {$rail_strap_pitch / 2 - $macro_strap_width}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset \
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_offset - $core_x}] \
   -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

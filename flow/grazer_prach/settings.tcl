@@ -19,7 +19,9 @@ set synth_kept_flops 31
 
 # Floorplan, from the tile's outline: three tiles and two channels wide, plus
 # a margin, and four thirds of that for the whole width
-set core_inset {0 0}
+# The core is inset by four sites and a row, so that the outer rows' cells,
+# rails and the straps' vias lie within the die
+set core_inset {1.92 3.78}
 set max_utilization 0.70
 set channel 35.0
 set east_margin 20.0
@@ -44,6 +46,17 @@ set macro_strap_pitch 20.16
 # Placement
 set place_density 0.60
 set scan_chains 13
+
+# Spare cells
+set spare_mix {sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1
+  sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_sdfrbpq_1 1}
+set spare_tie sg13g2_tielo
+set spare_pitch 250.0
+set spare_reach 150.0
+set spare_share {0.01 0.02}
+set spare_where registers
+set spare_cover 130.0
 
 # Clock tree
 set cts_cluster_size 8

@@ -51,3 +51,13 @@ set cts_pad_rounds 4
 
 # Routing: Metal2 carries the cells' pins, so global routing leaves most of it free
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
+# Spare cells
+set spare_mix {sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1
+  sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_sdfrbpq_1 1}
+set spare_tie sg13g2_tielo
+set spare_pitch 119.0
+set spare_reach 100.0
+set spare_share {0.01 0.02}
+set spare_where core

@@ -91,7 +91,7 @@ $(eval $(call stage,final,$(B)/11_fill.odb,$(B)/12_final.odb,flow/stream.py flow
 # Abstract views: the LEF, then Liberty written in one session per corner
 VIEWS := $(B)/$(LEVEL).lef $(foreach corner,slow typ fast,$(B)/$(LEVEL)_$(corner).lib)
 $(B)/stamps/abstract: $(B)/$(ABSTRACT_FROM).odb FORCE
-	@flow/stamp.sh $@ $(B)/$(ABSTRACT_FROM).odb flow/abstract.tcl $(COMMON)
+	@flow/stamp.sh $@ $(B)/$(ABSTRACT_FROM).odb flow/abstract.tcl scripts/liberty_supply.py $(COMMON)
 $(VIEWS) &: $(B)/stamps/abstract
 	@mkdir -p $(B)/logs
 	for corner in layout slow typ fast; do \

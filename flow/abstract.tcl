@@ -94,5 +94,15 @@ if {$corner eq "layout"} {
     estimate_parasitics -placement
   }
   write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib.tmp
+
+  # write_timing_model writes no supply pins or leakage, lists VDD and VSS
+  # as signal inputs and gives the cells' area, so the view is mended from
+  # the kit's library of the corner, a power report and the LEF. The report
+  # must come after the model: ahead of it, it moved the model's output
+  # arcs by about 50 ps at the slow corner.
+  file mkdir $build/reports
+  report_power -digits 6 > $build/reports/power_$corner.rpt
+  exec python3 scripts/liberty_supply.py $build/${top}_$corner.lib.tmp --lef $build/$top.lef \
+    --supply [cell_lib $corner] --power $build/reports/power_$corner.rpt >@ stdout 2>@ stderr
   file rename -force $build/${top}_$corner.lib.tmp $build/${top}_$corner.lib
 }

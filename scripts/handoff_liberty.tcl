@@ -106,5 +106,13 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 set channel [open $file.tmp w]
 puts -nonewline $channel $text
 close $channel
+
+# Supply pins, leakage and the outline's area, as in the tile's views. The
+# leakage includes the tiles' own, from their views.
+set report $build/$level/reports/power_$corner.rpt
+file mkdir [file dirname $report]
+report_power -digits 6 > $report
+exec python3 scripts/liberty_supply.py $file.tmp --lef $out/$top.lef \
+  --supply [cell_lib $corner] --power $report >@ stdout 2>@ stderr
 file rename -force $file.tmp $file
 puts "wrote $file"

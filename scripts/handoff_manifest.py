@@ -34,7 +34,10 @@ def expected(level, build):
         (f"{level}.pg.v", "scripts/handoff_layout.tcl (write_verilog -include_pwr_gnd)", "netlist, power pins"),
     ]
     for corner, name in CORNERS.items():
-        maker = flow_views if level == TILE else "scripts/handoff_liberty.tcl (write_timing_model)"
+        if level == TILE:
+            maker = "make LEVEL=prach_tile abstract (flow/abstract.tcl, scripts/liberty_supply.py)"
+        else:
+            maker = "scripts/handoff_liberty.tcl (write_timing_model, scripts/liberty_supply.py)"
         files.append((f"{level}_{corner}.lib", maker, name))
     for corner, suffix in (("typ", ""), ("slow", ".slow"), ("fast", ".fast")):
         files.append((f"{level}{suffix}.spef", f"copy of {build}/{level}/{level}{suffix}.spef (flow/final.tcl)", CORNERS[corner]))

@@ -1,6 +1,7 @@
 # Load test of one hand-off folder in plain OpenSTA, reading only the
 # folder's files, the kit's views and, at the block, the tile's folder.
-#   STEP=liberty  the level's three Liberty files against its LEF's pins
+#   STEP=liberty  the level's three Liberty files against its LEF's pins and
+#                 outline, with supply pins, leakage and the kit's voltages
 #   STEP=power    the netlist with power pins links
 #   STEP=timing   netlist, SPEF and SDC of one mode at one corner
 # LEVEL=grazer_prach STEP=timing MODE=func CORNER=slow HANDOFF=build/handoff sta scripts/handoff_check.tcl
@@ -28,11 +29,55 @@ proc read_macro_views {corner} {
   }
 }
 
+# Supply voltage of the kit's cell library at a corner
+proc kit_voltage {corner} {
+  set channel [open [cell_lib $corner]]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $line -> voltage]} {
+      close $channel
+      return $voltage
+    }
+  }
+  close $channel
+  error "no nom_voltage in [cell_lib $corner]"
+}
+
+# Each pin and bus group of the cell, and each member pin of a bus, with its
+# related supply pins: a list of {name power ground}
+proc signal_groups {text} {
+  set stack {}
+  set groups {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$} $line -> kind name]} {
+      lappend stack [list $kind $name {} {}]
+    } elseif {[string trim $line] eq "\x7d"} {
+      if {![llength $stack]} { error "unbalanced braces" }
+      lassign [lindex $stack end] kind name power ground
+      set parents [lmap group [lrange $stack 0 end-1] { lindex $group 0 }]
+      if {($parents eq {library cell} && $kind in {pin bus}) || ($parents eq {library cell bus} && $kind eq "pin")} {
+        lappend groups [list $name $power $ground]
+      }
+      set stack [lrange $stack 0 end-1]
+    } elseif {[string first "\x7b" $line] >= 0 || [string first "\x7d" $line] >= 0} {
+      error "unreadable group line: [string trim $line]"
+    } elseif {[regexp {^\s*related_(power|ground)_pin\s*:\s*"?(\w+)"?\s*;} $line -> kind pin] && [llength $stack]} {
+      lset stack end [expr {$kind eq "power" ? 2 : 3}] $pin
+    }
+  }
+  if {[llength $stack]} { error "unbalanced braces" }
+  return $groups
+}
+
 if {$step eq "liberty"} {
   set channel [open [need $folder/$top.lef]]
-  set lef_pins [regexp -all -inline -line {^  PIN (\S+)$} [read $channel]]
+  set lef [read $channel]
   close $channel
+  set lef_pins [regexp -all -inline -line {^  PIN (\S+)$} $lef]
   set lef_pins [lsort [lmap {match name} $lef_pins { if {$name in {VDD VSS}} continue; set name }]]
+  if {![regexp -line {^  SIZE ([0-9.]+) BY ([0-9.]+) ;$} $lef -> width height]} {
+    error "no SIZE in $folder/$top.lef"
+  }
+  set outline [expr {$width * $height}]
   set failed 0
   foreach corner {slow typ fast} {
     read_liberty [need $folder/${top}_$corner.lib]
@@ -45,16 +90,90 @@ if {$step eq "liberty"} {
     set lib_bits [lsort [lmap pin $lib_pins { if {$pin in $buses} continue; set pin }]]
     puts "liberty $corner: [get_name $library], cell $top, [llength $lib_bits] pins"
 
-    # Supplies are the LEF's; write_timing_model in OpenROAD turns them into
-    # plain input pins, which is noted and left to the reader
-    set supplies [lmap pin $lib_bits { if {$pin ni {VDD VSS}} continue; set pin }]
-    if {[llength $supplies]} { puts "note liberty $corner: supply pins $supplies written as signal pins" }
-    set lib_bits [lmap pin $lib_bits { if {$pin in {VDD VSS}} continue; set pin }]
-    # Each clock pin's clock tree path arcs: both present, min at most max
     set channel [open $folder/${top}_$corner.lib]
     set text [read $channel]
     close $channel
-    foreach {match clock} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*clock : true;} $text] {
+
+    # Supplies: VDD at the kit's voltage of the corner and VSS at 0, both as
+    # pg_pin groups and never as signal pins
+    set voltage [kit_voltage $corner]
+    set maps {}
+    foreach {match name value} [regexp -all -inline {voltage_map\s*\(\s*(\w+)\s*,\s*([^)\s]+)\s*\)\s*;} $text] {
+      dict set maps $name $value
+    }
+    foreach {name wanted} [list VDD $voltage VSS 0] {
+      if {![dict exists $maps $name]} {
+        puts "FAIL liberty $corner: no voltage_map of $name"
+        set failed 1
+      } elseif {![string is double -strict [dict get $maps $name]] || abs([dict get $maps $name] - $wanted) > 1e-6} {
+        puts "FAIL liberty $corner: voltage_map $name at [dict get $maps $name] V, the kit's corner is at $wanted V"
+        set failed 1
+      }
+    }
+    set pg_pins {}
+    foreach {match name body} [regexp -all -inline {pg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*)\}} $text] {
+      dict set pg_pins $name $body
+    }
+    foreach {name type} {VDD primary_power VSS primary_ground} {
+      if {![dict exists $pg_pins $name]} {
+        puts "FAIL liberty $corner: no pg_pin $name"
+        set failed 1
+        continue
+      }
+      set body [dict get $pg_pins $name]
+      if {![regexp "voltage_name\\s*:\\s*\"?$name\"?\\s*;" $body] || ![regexp "pg_type\\s*:\\s*$type\\s*;" $body]} {
+        puts "FAIL liberty $corner: pg_pin $name is not voltage_name $name with pg_type $type"
+        set failed 1
+      }
+    }
+    set supplies [lmap pin $lib_bits { if {$pin ni {VDD VSS}} continue; set pin }]
+    if {[llength $supplies]} {
+      puts "FAIL liberty $corner: supply pins $supplies written as signal pins"
+      set failed 1
+    }
+    set lib_bits [lmap pin $lib_bits { if {$pin in {VDD VSS}} continue; set pin }]
+    set unrelated {}
+    set groups [signal_groups $text]
+    foreach group $groups {
+      lassign $group name power ground
+      if {$power ne "VDD" || $ground ne "VSS"} { lappend unrelated $name }
+    }
+    if {[llength $unrelated]} {
+      puts "FAIL liberty $corner: [llength $unrelated] of [llength $groups] pin and bus groups without related_power_pin VDD and related_ground_pin VSS: [lrange $unrelated 0 9]"
+      set failed 1
+    } else {
+      puts "liberty $corner: VDD $voltage V, VSS 0 V, [llength $groups] pin and bus groups related to both"
+    }
+
+    # Leakage, and the LEF outline's area to rounding
+    set leakages [regexp -all -inline {\ycell_leakage_power\s*:\s*([^;\s]+)\s*;} $text]
+    if {[llength $leakages] != 2 || ![string is double -strict [lindex $leakages 1]] || [lindex $leakages 1] <= 0} {
+      puts "FAIL liberty $corner: no single positive cell_leakage_power"
+      set failed 1
+    } elseif {![regexp {leakage_power_unit\s*:\s*"?([^";\s]+)"?\s*;} $text -> unit]} {
+      puts "FAIL liberty $corner: no leakage_power_unit"
+      set failed 1
+    } else {
+      puts "liberty $corner: cell_leakage_power [lindex $leakages 1] (unit $unit)"
+    }
+    set areas [regexp -all -inline -line {^\s*area\s*:\s*([0-9.eE+-]+)\s*;?\s*$} $text]
+    if {[llength $areas] != 2} {
+      puts "FAIL liberty $corner: [expr {[llength $areas] / 2}] area attributes, expected one"
+      set failed 1
+    } elseif {abs([lindex $areas 1] - $outline) > 0.01} {
+      puts "FAIL liberty $corner: area [lindex $areas 1], the LEF outline $width x $height is [format %.3f $outline]"
+      set failed 1
+    } else {
+      puts "liberty $corner: area [lindex $areas 1] as the LEF outline $width x $height"
+    }
+
+    # Each clock pin's clock tree path arcs: both present, min at most max
+    set clock_pins [regexp -all -inline {pin\("([^"]+)"\) \{[^{}]*\sclock : true;} $text]
+    if {![llength $clock_pins]} {
+      puts "FAIL liberty $corner: no clock pin"
+      set failed 1
+    }
+    foreach {match clock} $clock_pins {
       set start [string first $match $text]
       set end [string length $text]
       foreach next [list "\n    pin(" "\n    bus("] {
@@ -91,7 +210,7 @@ if {$step eq "liberty"} {
     }
   }
   if {$failed} { exit 1 }
-  puts "pass $level liberty: three corners, [llength $lef_pins] signal pins as in the LEF"
+  puts "pass $level liberty: three corners, [llength $lef_pins] signal pins as in the LEF, supply pins, leakage and outline area"
   exit
 }
 

@@ -53,6 +53,19 @@ cell Liberty) and both floorplan checks. The hand-off load test (``make
 handoff-check``, ``runs/handoff.rst``) is kept apart from these; from commit
 72cb4c1 it also fails a clock pin whose Liberty min clock tree path arc lies
 above its max, which it was seen to do on the earlier block views.
+
+From commit 0e03792 the load test's Liberty step also checks the supplies,
+leakage and area of each level's three views. A view fails when it lacks
+``voltage_map`` entries for ``VDD`` at the kit's supply of its corner and for
+``VSS`` at 0, when it lacks the ``pg_pin`` group ``VDD`` with ``pg_type``
+``primary_power`` or ``VSS`` with ``primary_ground``, when a pin, bus or bus
+member has no ``related_power_pin`` of ``VDD`` or ``related_ground_pin`` of
+``VSS``, when ``VDD`` or ``VSS`` is a signal pin, when it has no positive
+``cell_leakage_power``, or when its ``area`` is more than 0.01 um2 off the
+LEF outline. It failed on the release 1.0 views of both levels, which have
+none of these, and on ten copies of the new tile view with one fault each. It
+passed on the views of commits 862a525 (tile) and 4f4698d (block), and the
+rest of the load test then gave the same slacks as in release 1.0.
 The figures quoted below for each check are from the runs named there: the
 layouts of commits aabfae7 and 6cad4ec or 17548c7 where not said otherwise,
 and the first layouts (25 December) where they are compared.

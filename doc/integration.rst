@@ -76,6 +76,35 @@ TopVia2, on every strap. The LEF also lists short ``VDD`` and ``VSS`` shapes on
 Metal1 and Metal5 at the east and west edges, which are the ends of the
 block's own rails and straps and need no connection.
 
+The Liberty views of both levels name the same two supplies. Each view maps
+``VDD`` to the supply of its corner (1.08 V at slow, 1.20 V at typical and
+1.32 V at fast, the ``nom_voltage`` of the kit's cell Liberty) and ``VSS`` to
+0 V, holds the ``pg_pin`` groups ``VDD`` (``primary_power``) and ``VSS``
+(``primary_ground``), and relates every signal pin, bus and bus member to both
+with ``related_power_pin`` and ``related_ground_pin``. Neither supply appears
+as a signal pin. The cell's ``area`` is that of the LEF outline (680,327.424
+um2 for the tile and 9,017,771.213 um2 for the block), and
+``cell_leakage_power`` is the level's leakage at the view's corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leakage (uW)
+     - Slow
+     - Typical
+     - Fast
+   * - ``prach_tile``
+     - 25.230
+     - 5.679
+     - 12.560
+   * - ``grazer_prach``, with its six tiles
+     - 205.076
+     - 45.078
+     - 100.045
+
+At slow, the block's figure holds 151.4 uW of the six tiles and 12.1 uW of
+the six SRAMs.
+
 Sign-off feeds each level's grid with ideal supplies at its own pins, at the
 typical corner on the workload, so the drops add up level by level and the
 chip's own drop to the TopMetal1 straps comes on top.
@@ -319,8 +348,25 @@ Estimates in the views
 * Power and IR drop are static and at the typical corner only, with each tile
   counted at the power of its own run and the SRAMs at their typical Liberty
   figures. Glitches are left out.
-* The Liberty files have no ``pg_pin`` groups. The tile's lists ``VDD`` and
-  ``VSS`` as signal inputs.
+* The views' leakage comes from ``report_power`` in the session that writes
+  the view, which reads the kit's Liberty of that corner and, at the block,
+  the tiles' views. It is the static leakage at the corner's temperature, not
+  the sign-off's power, which is at typical on the workload.
+* ``write_timing_model`` writes neither supply pins nor leakage, lists the
+  tile's ``VDD`` and ``VSS`` as signal inputs and gives the area of the cells
+  (670,622 um2 in the tile). ``scripts/liberty_supply.py`` therefore edits each
+  view right after it is written, in the tile's abstract step
+  (``flow/abstract.tcl``) and in the block's hand-off step
+  (``scripts/handoff_liberty.tcl``). A comment at the top of the view says so
+  and names the power report, ``build/LEVEL/reports/power_CORNER.rpt``. The
+  script stops the step when the view, the report or the LEF lacks anything
+  it needs. In the tile's session the report is made after the view, because
+  ``report_power`` ahead of ``write_timing_model`` moved the output arcs by
+  about 50 ps at slow.
+* The supply and leakage figures above are from views made by commits 862a525
+  (tile) and 4f4698d (block) on the layouts of release 1.0, whose own views
+  have no supply pins or leakage, and the cells' area in place of the
+  outline's. Every timing arc is as in release 1.0.
 
 Left unchecked
 --------------

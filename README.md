@@ -215,8 +215,11 @@ The pending list is `signoff/pending`, empty.
 - The block's GDS reaches 0.24 um past its west and east edges on NWell and
   the implants (the row ends), and its TopMetal1 straps 0.63 um past the
   south edge and 0.22 um past the north edge. The GDS check allows 1 um.
-- The Liberty views have no `pg_pin` groups; the tile's, written by
-  OpenROAD, lists `VDD` and `VSS` as signal inputs (`doc/integration.rst`).
+- Release 1.0's Liberty views have no `pg_pin` groups or leakage, and the
+  tile's lists `VDD` and `VSS` as signal inputs and gives the cells' area.
+  The flow now writes both levels' views with supply pins, leakage and the
+  outline's area, and the load test fails views without them
+  (`doc/integration.rst`), but no release hand-off holds them yet.
 - The hand-off load test checks the order of each clock pin's clock tree
   path arcs, not their agreement with the measured latency; the block's arcs
   are written from `report_clock_latency` (`runs/handoff.rst`).

@@ -2,6 +2,7 @@
 #   make checks              all of them, each run even when another fails
 #   make check-scan BUILD=/path/to/build
 #   make check-flat FLAT_HOLD_MARGIN=0.05
+#   make check-spares
 
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 2
@@ -10,7 +11,8 @@ FLAT_CORNERS ?= slow fast
 FLAT_SETUP_MARGIN ?= 0
 FLAT_HOLD_MARGIN ?= 0
 FLOORPLAN_LEVELS := prach_tile grazer_prach
-CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS))
+SPARE_LEVELS := prach_tile grazer_prach
+CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 # One sta session per corner; both corners run even if the first fails. The
@@ -46,6 +48,18 @@ check-gds:
 check-ir:
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/ir_total.py --build $(BUILD) 2>&1 | tee $(CHECK_DIR)/ir_total.log
+
+# Spare cells of both levels, the block checked even if the tile fails
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	@failed=""; for level in $(SPARE_LEVELS); do \
+	  LEVEL=$$level DB=$(BUILD)/$$level/12_final.odb openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	    scripts/check_spares.tcl > $(CHECK_DIR)/spares_$$level.log 2>&1 || failed="$$failed $$level"; \
+	  grep -E "^(pass|FAIL)" $(CHECK_DIR)/spares_$$level.log || true; \
+	  grep -qE "^(pass|FAIL) spares $$level:" $(CHECK_DIR)/spares_$$level.log \
+	    || { echo "FAIL spares $$level: no verdict"; failed="$$failed $$level"; }; \
+	done; \
+	test -z "$$failed"
 
 # Floorplan targets held to the final layout of each level
 $(addprefix check-floorplan-,$(FLOORPLAN_LEVELS)): check-floorplan-%:

@@ -32,12 +32,15 @@ sign-off does not know, so we check them with short scripts of our own under
    * - ``check-floorplan-LEVEL``
      - ``check_floorplan.tcl``
      - The floorplan targets of the physical design, on each level's final database
+   * - ``check-spares``
+     - ``check_spares.tcl``
+     - The spare cells of both levels against their settings
 
 The constraints put no limit on clock-path slew (no ``set_max_transition
 -clock_path``), so there is no own clock-slew check. The clock-pin slew limit
 of 150 ps is judged by the sign-off's ``clocks`` check at both levels.
 
-``make checks`` runs all seven (the floorplan check once per level) and names
+``make checks`` runs all eight (the floorplan check once per level) and names
 those that failed. Every script exits non-zero both when its check fails and
 when it cannot run (a missing file, a line it cannot parse, a missing report
 section, a tool error). Each was seen to fail on a doctored copy of its input,
@@ -69,6 +72,10 @@ rest of the load test then gave the same slacks as in release 1.0.
 The figures quoted below for each check are from the runs named there: the
 layouts of commits aabfae7 and 6cad4ec or 17548c7 where not said otherwise,
 and the first layouts (25 December) where they are compared.
+
+The spare check came after the release and was not part of that run. The
+release databases have no spare cells, so it fails on both levels, and ``make
+checks`` with it, until the flow's spare stage is in the build.
 
 Flat timing
 -----------
@@ -234,3 +241,83 @@ December it failed with both causes named, since the tile's report then had
 an ``ir`` check that stopped with an error and the block's came from a run
 that left ``ir`` out. On hand-made reports in the same format it
 passed at 2.7% and failed at 3.2%.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for later metal-only changes. A
+cluster holds the cells of ``spare_mix`` (13 cells), with every input tied low
+by ``spare_tie`` cells of its own and every output left open. The clusters lie
+on a grid of ``spare_pitch`` squares, and the instances are named
+``spare_COLUMN_ROW_INDEX`` and ``spare_tie_COLUMN_ROW_INDEX`` after the square.
+``check_spares.tcl`` runs in OpenROAD on one level's database (``LEVEL`` and
+``DB``) with that level's settings, and ``make check-spares`` runs it on
+``12_final.odb`` of both levels. It fails when:
+
+* a master of ``spare_mix`` is missing, or a master's count is not the number
+  of clusters times its count in ``spare_mix``;
+* the spares (ties not counted) are not within ``spare_share`` of the placed
+  cells, 1% to 2%. Placed cells are counted as in the sign-off records: every
+  standard cell other than fill, decap and tap cells, so antenna diodes, ties
+  and spares count and macros do not (32,668 in the tile and 28,671 in the
+  block at release 1.0);
+* a register (an ``sg13g2_*df*`` instance that is not a spare) lies farther
+  than ``spare_reach`` from the nearest spare of any one master, centre to
+  centre: 100 um in the tile and 150 um in the block. The largest distance for
+  each master is printed with its register;
+* a spare gate is not dont_touch, or a spare flop is, because the clock tree
+  builder stops on a dont_touch flop;
+* a spare input is not on a net driven by a tie of the spares, a tie drives
+  more than 8 pins, or a spare output has a load;
+* a spare flop's CLK is not on a tie's net, or its SCD or Q reaches anything
+  but a tie and the inputs of other spares, which would put it on a clock or in
+  a scan chain;
+* in the block, a spare or tie overlaps the keep-out (by the outline rule, as
+  in the floorplan check), the box of a tile or an SRAM, or a channel between
+  two neighbouring tiles of a row.
+
+The spare stage is new, and its first test run on 27 December gave the
+databases below. The check was run on them as they came out of detailed
+placement (``6_detail.odb``), a stage before the final one, so the share is
+of fewer placed cells than the final database will hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Spares
+     - Result
+   * - Tile, release 1.0 (``12_final.odb``)
+     - none
+     - fails every item except the names
+   * - Block, release 1.0 (``12_final.odb``)
+     - none
+     - fails every item except the names
+   * - Tile after detailed placement
+     - 468 in 36 clusters, 144 ties, 1.45% of 32,298 cells
+     - fails the reach: ``sg13g2_nor2_1`` 101.4 um, ``sg13g2_and2_1`` 100.3 um, 4 registers beyond 100 um
+   * - Block after detailed placement
+     - 507 in 39 clusters, 156 ties, 2.13% of 23,754 cells
+     - fails the reach (all 12 masters, up to 164.2 um, 14 registers of ``u_result_collector`` beyond 150 um) and the share
+
+Every other item passed on both spared databases. In the tile, the clusters
+start at the middles of squares of 138.9 by 134.2 um, so a register at the
+corner of four squares is about 96.6 um from each of them. Detailed placement
+then moves a cluster's spares by up to 17 um. For example, the NOR2 of
+cluster 2, 2 moved from x = 349.1 to 363.4 um, which leaves register
+``gen_lane[0].u_lane.product_d[17]`` 101.4 um from its nearest NOR2. In the
+block, a cluster stands at the register nearest the middle of its square's
+registers, and registers of ``u_result_collector.gen_bank[2].u_bank_control``
+near x = 1,460 um, y = 1,585 um were already 156.2 um from the nearest cluster
+before detailed placement.
+
+The check failed on copies of the tile's spared database with one gate's
+dont_touch taken off, and with eight faults at once (a spare removed, a gate
+without dont_touch, a flop with it, a spare flop's CLK on ``clk_core``, one
+spare's output driving another's input, a spare flop's SCD on a register's Q,
+a tie with 11 loads and a cluster moved to the core's corner), each named by
+its own item. For the block's placement items, 43 clusters were added to the
+release database by a script outside the flow, and the check failed when three
+of them were moved into the keep-out, onto ``u_tile0`` and into the channel
+between ``u_tile0`` and ``u_tile1``. It also fails on a missing or empty
+database and on a missing setting.

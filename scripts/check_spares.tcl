@@ -123,9 +123,12 @@ foreach inst [$block getInsts] {
   lappend registers [list [$inst getName] {*}[centre $inst]]
 }
 set too_far {}
+set stranded [dict create]
 set worst_reach 0.0
 if {![llength $registers]} {
   verdict spare_reach 0 "no registers (sg13g2_*df*) found"
+} elseif {![llength $spares]} {
+  verdict spare_reach 0 "no spare cells to measure from [llength $registers] registers"
 } else {
   puts "reach from [llength $registers] registers, centre to centre:"
   foreach {master number} $spare_mix {
@@ -145,6 +148,7 @@ if {![llength $registers]} {
         set distance [expr {($px - $x) ** 2 + ($py - $y) ** 2}]
         if {$distance < $nearest} { set nearest $distance }
       }
+      if {$nearest > $spare_reach ** 2} { dict set stranded $name 1 }
       if {$nearest > $farthest} {
         set farthest $nearest
         set farthest_register $name
@@ -156,7 +160,8 @@ if {![llength $registers]} {
     if {$farthest > $spare_reach} { lappend too_far $master }
   }
   verdict spare_reach [expr {![llength $too_far]}] \
-    [format "largest %.1f um (at most %.1f); types out of reach or absent: %s" $worst_reach $spare_reach [some $too_far]]
+    [format "largest %.1f um (at most %.1f), %d registers beyond it; types out of reach or absent: %s" \
+      $worst_reach $spare_reach [dict size $stranded] [some $too_far]]
 }
 
 # Ties and connections

@@ -552,7 +552,7 @@ holds the same mix of the kit's cells:
      - Count
      - Used for
    * - ``sg13g2_inv_2``
-     - 2
+     - 1
      - Inversions, and a polarity fix on any gate below
    * - ``sg13g2_buf_2``
      - 1
@@ -579,9 +579,9 @@ holds the same mix of the kit's cells:
 The mix follows what metal-only fixes usually need: a few inverting gates
 from which any function can be built, the XOR pair and the mux that would
 otherwise cost several of them, and one register. The cells are the smallest
-drive of each kind, since a fix drives local loads. Each cluster has 13
+drive of each kind, since a fix drives local loads. Each cluster has 12
 cells and four ``sg13g2_tielo`` cells, each tying at most eight of the
-cluster's 29 inputs low (the kit's fanout limit of 8 binds ties too).
+cluster's 28 inputs low (the kit's fanout limit of 8 binds ties too).
 
 .. list-table::
    :header-rows: 1
@@ -592,21 +592,30 @@ cluster's 29 inputs low (the kit's fanout limit of 8 binds ties too).
      - Spares
      - Aim
    * - Tile
-     - Squares of about 139 um over the whole core (6 x 6), one cluster at the middle of each
-     - 36
-     - 468, 1.4% of the tile's placed cells
+     - Squares of about 119 by 115 um over the whole core (7 x 7), one cluster at the middle of each
+     - 49
+     - 588, 1.8% of the tile's placed cells
      - Every register within 100 um of a spare of each kind
    * - Block
-     - Squares of about 250 um over the core; a cluster in each square that holds registers of the block's own logic, at the register nearest the middle of those registers' box
-     - about 40
-     - about 520, 1.8%
+     - Squares of 250 um over the core, one cluster for the registers of the block's own logic in each square that holds some; then more where registers are still over 130 um from every cluster
+     - about 44
+     - about 530, 1.8%
      - Every register of the block's own logic within 150 um of a spare of each kind
 
-The block's clusters thus follow its logic bands, the central channel, the
-feeder gap and the south-east pocket, and none falls in a tile, the keep-out
-or a channel between tiles, where no register stands. A grid at 139 um would
-put a cluster within 100 um of every point of a square (half its diagonal is
-97 um), and the block's squares are larger because its registers lie in bands.
+At the tile the middle of a square lies within 82 um of every point of it,
+which leaves about 18 um for detailed placement to move the spares aside. A
+grid of 6 x 6 left four registers at 100.3 to 101.4 um after legalization.
+At the block a cluster starts at the register nearest the middle of the
+smallest circle round the square's registers. In three rounds every register
+then goes to its nearest cluster and every cluster moves to that point of its
+own registers. Where a register still lies over 130 um from every cluster, a
+further cluster goes to the register that covers most such registers within
+130 um, until none is left. The squares alone left registers of the
+collector 156 um from a cluster at the first trial, which the rounds and
+the further clusters bring under 130 um before legalization. The block's
+clusters thus follow its logic bands, the central channel, the feeder gap and
+the south-east pocket, and none falls in a tile, the keep-out or a channel
+between tiles, where no register stands.
 
 The ``spares`` stage inserts them after global placement and scan stitching,
 so they stay out of the scan chains. Every input of a spare, the register's

@@ -65,11 +65,11 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_tie_* $name]} {
     lappend ties $inst
-    if {![regexp {^spare_tie_\d+_\d+_\d+$} $name]} { lappend misnamed $name }
+    if {![regexp {^spare_tie_\d+_\d+(_x\d+)?_\d+$} $name]} { lappend misnamed $name }
   } elseif {[string match spare_* $name]} {
     lappend spares $inst
     dict lappend by_master [master_of $inst] $inst
-    if {[regexp {^spare_(\d+)_(\d+)_\d+$} $name -> column row]} { dict set clusters "$column $row" 1 } else { lappend misnamed $name }
+    if {[regexp {^spare_(\d+_\d+(?:_x\d+)?)_\d+$} $name -> cluster]} { dict set clusters $cluster 1 } else { lappend misnamed $name }
   }
 }
 set cluster_count [dict size $clusters]
@@ -91,12 +91,12 @@ foreach master [dict keys $by_master] {
 }
 verdict spare_masters [expr {![llength $missing]}] "masters of spare_mix missing: [some $missing]"
 if {!$cluster_count} {
-  verdict spare_counts 0 "no cluster of spare_COLUMN_ROW_INDEX cells"
+  verdict spare_counts 0 "no cluster of spare_CLUSTER_INDEX cells"
 } else {
   verdict spare_counts [expr {![llength $wrong_count]}] \
     "$cluster_count clusters of $cluster_size cells; masters whose count is not clusters x spare_mix: [some $wrong_count]"
 }
-verdict spare_names [expr {![llength $misnamed]}] "not named spare_COLUMN_ROW_INDEX or spare_tie_COLUMN_ROW_INDEX: [some $misnamed]"
+verdict spare_names [expr {![llength $misnamed]}] "not named spare_CLUSTER_INDEX or spare_tie_CLUSTER_INDEX (CLUSTER: COLUMN_ROW or COLUMN_ROW_xN): [some $misnamed]"
 set unplaced [lmap inst [concat $spares $ties] { if {[$inst isPlaced]} continue; $inst getName }]
 
 # Share of the placed cells. The project's records count standard cells other

@@ -61,9 +61,13 @@ tile's LEF gives each of its pins the gate area and diffusion behind it
 antenna check thus judges the wires into the tiles with the rest of its nets,
 and it found no net over the kit's ratios.
 
-The GDS reaches beyond the outline: NWell and pSD of the edge rows by 0.24 um
-west and east, and the TopMetal1 straps by 0.63 um south and 0.22 um north.
-The chip should keep its own cells and wells that far off.
+Every shape of both GDS files, on every layer and through the hierarchy,
+lies within the outline, which ``make check-gds`` checks at both levels. The
+block's core is inset by 1.92 um west and east and 3.78 um south and north,
+so its edge rows, rails and strap ends stop short of the edges, and the
+tiles, flush with the die's edges, keep their own such inset. In release 1.0
+the block reached 0.24 um past its west and east edges (NWell, pSD) and
+0.63 um past its south edge (TopMetal1).
 
 Supplies and IR drop
 --------------------
@@ -333,6 +337,37 @@ clocks run at 25 MHz (40 ns) during shift. In functional mode ``scan_mode`` and
 The lengths are those of the stitching in both levels' place stage, and
 ``make check-scan`` shifts a pattern through every chain of the final netlists
 (project checks document, section Scan shift).
+
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only changes, in clusters of twelve
+of the kit's cells: one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and the scan flop with reset
+``sg13g2_sdfrbpq_1``. The tile has 49 clusters on a 7 x 7 grid over its core,
+so every register lies within 100 um of a spare of each kind. The block has
+a cluster for its own logic's registers in every 250 um square that holds
+some, and more where registers would be over 130 um from one, so every such
+register lies within 150 um of a spare of each kind. None is in a tile, in
+the keep-out or in a channel between tiles.
+
+The instances are named ``spare_CLUSTER_INDEX``, and their tie cells
+``spare_tie_CLUSTER_INDEX`` (``sg13g2_tielo``, at most eight inputs each).
+Every input of a spare is tied low, the spare flop's clock, reset, scan
+enable and scan data included, and every output is open. The spare gates
+and ties are dont_touch in the databases. Spare flops are in no scan chain
+and on no clock tree.
+
+A metal-only fix maps the changed logic onto the nearest cluster, cuts each
+used input from its tie net, joins it to its new driver, and joins the
+outputs to their loads. A spare flop takes its clock from the nearest leaf
+buffer of the tree and the reset of its neighbours. The touched nets are
+then routed again with an incremental global route and detailed routing, and
+every base layer stays as it is. The physical design document, section Spare
+cells, gives the mix and the grid, and ``make check-spares`` counts the
+spares and their distance to every register on the final databases.
 
 Estimates in the views
 ----------------------

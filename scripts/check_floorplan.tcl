@@ -157,10 +157,15 @@ foreach bterm [$block getBTerms] {
     incr chains
   }
 }
+# Spare flops stay out of the chains; the spare check holds them to that
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [master_of $inst]]} { incr scan_flops } }
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [master_of $inst]]} continue
+  if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+}
 verdict scan_chains [expr {$chains == $scan_chains}] "$chains chains traced from scan_out to scan_in (target $scan_chains)"
-verdict scan_flops [expr {$scan_flops > 0 && $flops_in_chains == $scan_flops}] "$flops_in_chains of $scan_flops scan flops in chains"
+verdict scan_flops [expr {$scan_flops > 0 && $flops_in_chains == $scan_flops}] "$flops_in_chains of $scan_flops scan flops in chains ($spare_flops spare flops left out)"
 
 # Level targets
 proc overlaps {box x1 y1 x2 y2} {

@@ -213,8 +213,11 @@ label, on any datatype of the layer, through the whole cell hierarchy:
 
 The keep-out comes from the block's floorplan settings and the tile's LEF by
 the outline rule of the physical design (x >= 2,600.48 um and
-y >= 1,733.76 um on the current tile), and the block's layout must fit the
-die that the same rule gives, within 1 um. The script also measures the
+y >= 1,733.76 um on the current tile). Every shape of every layer of either
+level, through the hierarchy, must lie within the level's die, read from the
+final DEF's ``DIEAREA`` (the outline the LEF is written from), and the
+block's die must be the one the outline rule gives. Each layer that reaches
+past the die is named with the distance past each edge. The script also measures the
 TopMetal2 spacing rule for lines wider than 5 um: 5 um between two such lines
 that run side by side over more than 50 um. With no TopMetal2 drawn the rule
 passes trivially, and the output says so.
@@ -223,7 +226,10 @@ Both levels passed: no shape on TopMetal2 at either level, none on TopMetal1 in
 the tile, and none in the keep-out. It failed on doctored copies of both GDS
 files (a TopMetal2 and a TopMetal1 box in the tile, a Metal3 box in the
 keep-out and two 6 um TopMetal2 lines 4 um apart over 70 um in the block), and
-on a truncated GDS.
+on a truncated GDS. On the release 1.0 GDS it fails the block, whose core
+had no inset: 18 layers reach past the die, TopMetal1 by 0.63 um south and
+0.22 um north, NWell by 0.24 um west and east, and the bottom row's Activ,
+Cont, pSD and Metal1 to Metal5 by 0.07 to 0.31 um south. The 1.0 tile passes.
 
 Combined drop
 -------------

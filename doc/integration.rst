@@ -354,7 +354,8 @@ register lies within 150 um of a spare of each kind. None is in a tile, in
 the keep-out or in a channel between tiles.
 
 The instances are named ``spare_CLUSTER_INDEX``, and their tie cells
-``spare_tie_CLUSTER_INDEX`` (``sg13g2_tielo``, at most eight inputs each).
+``spare_tie_CLUSTER_INDEX`` (``sg13g2_tielo``, one for each input, on nets
+``spare_low_CLUSTER_INDEX``).
 Every input of a spare is tied low, the spare flop's clock, reset, scan
 enable and scan data included, and every output is open. The spare gates
 and ties are dont_touch in the databases. Spare flops are in no scan chain

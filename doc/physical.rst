@@ -580,8 +580,10 @@ The mix follows what metal-only fixes usually need: a few inverting gates
 from which any function can be built, the XOR pair and the mux that would
 otherwise cost several of them, and one register. The cells are the smallest
 drive of each kind, since a fix drives local loads. Each cluster has 12
-cells and four ``sg13g2_tielo`` cells, each tying at most eight of the
-cluster's 28 inputs low (the kit's fanout limit of 8 binds ties too).
+cells, and each of their 28 inputs has an ``sg13g2_tielo`` of its own, as the
+flow ties every other constant input. Ties shared by up to eight pins came
+first, and sign-off's extraction read one of their nets as open where the
+router had joined it at a T-junction, although LVS found it connected.
 
 .. list-table::
    :header-rows: 1

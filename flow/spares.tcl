@@ -114,7 +114,7 @@ if {$spare_where eq "core"} {
   }
 }
 
-# Cells of a cluster, inputs tied low in groups of eight
+# Cells of a cluster, every input tied low
 set tie_master [$db findMaster $spare_tie]
 set spares 0
 set ties 0
@@ -140,14 +140,19 @@ dict for {square site} $sites {
       incr spares
     }
   }
-  for {set first 0; set group 0} {$first < [llength $inputs]} {incr first 8; incr group} {
-    set tie [odb::dbInst_create $block $tie_master spare_tie_${name}_$group]
-    $tie setLocation [expr {$x - [$tie_master getWidth] / 2}] [expr {$y - [$tie_master getHeight] / 2}]
+  # One tie a pin, as the flow ties every other constant input. A tie net
+  # shared by several pins of one cell was read as open by the extraction
+  # where the router joined it at a T-junction.
+  foreach term $inputs {
+    set tie [odb::dbInst_create $block $tie_master spare_tie_${name}_$ties]
+    lassign [[$term getInst] getLocation] tie_x tie_y
+    $tie setLocation $tie_x $tie_y
     $tie setPlacementStatus PLACED
     lappend untouchable $tie
-    set net [odb::dbNet_create $block spare_tie_${name}_$group]
+    # A net named as its tie cell breaks the netlist's and the SPEF's names
+    set net [odb::dbNet_create $block spare_low_${name}_$ties]
     [$tie findITerm L_LO] connect $net
-    foreach term [lrange $inputs $first [expr {$first + 7}]] { $term connect $net }
+    $term connect $net
     $net setDoNotTouch 1
     incr ties
   }

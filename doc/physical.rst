@@ -625,8 +625,15 @@ clock, reset, scan enable and scan data included, is tied low, and every
 output is left open. The gates and the ties are dont_touch, so that repair
 leaves them as they are. The spare registers are not, since a dont_touch
 register stops the clock tree builder. With its clock tied low a spare
-register is no clock sink, and the tree passes it by. Detailed placement then
-legalizes the clusters beside their sites.
+register is no clock sink, and the tree passes it by. In the tile, detailed
+placement then legalizes the clusters beside their sites. In the block, whose
+clusters stand among dense registers, legalizing moved a cluster's cells up to
+20 um from its site, and the first full run left one register 150.04 um from
+its nearest NOR2. The block's own stage script
+(``flow/grazer_prach/stage_spares.tcl``) therefore sets each cluster's gates
+and flop in two abutted lines on the rows at its site, about 25 um long, and
+fixes them (placement status FIRM), so that no later stage moves them. Their
+ties are left to the legalizer.
 
 A metal-only change uses them as follows. The fix is written in the RTL and
 synthesized, the changed cone is mapped onto the nearest cluster's cells,
@@ -674,7 +681,7 @@ first makes the tile's abstract views, from the stage named by
      - Timing-driven global placement, scan stitching, a check that every endpoint is timed
    * - ``spares``
      - ``5_spares.odb``
-     - Spare-cell clusters on the grid of section Spare cells, inputs tied low, gates dont_touch
+     - Spare-cell clusters on the grid of section Spare cells, every input on a tie of its own, gates dont_touch; at the block the clusters are then fixed in two lines on the rows at their sites
    * - ``detail``
      - ``6_detail.odb``
      - Port buffers, electrical repair, detailed placement, setup repair

@@ -252,10 +252,11 @@ Spare cells
 -----------
 
 Both levels carry clusters of spare cells for later metal-only changes. A
-cluster holds the cells of ``spare_mix`` (13 cells), with every input tied low
-by ``spare_tie`` cells of its own and every output left open. The clusters lie
-on a grid of ``spare_pitch`` squares, and the instances are named
-``spare_COLUMN_ROW_INDEX`` and ``spare_tie_COLUMN_ROW_INDEX`` after the square.
+cluster holds the cells of ``spare_mix`` (12 cells), with every input tied low
+by a ``spare_tie`` cell of its own and every output left open. The clusters
+start from a grid of ``spare_pitch`` squares, and the instances are named
+``spare_CLUSTER_INDEX`` and ``spare_tie_CLUSTER_INDEX``, where the cluster is
+the square's ``COLUMN_ROW``, with ``_xN`` for the block's further clusters.
 ``check_spares.tcl`` runs in OpenROAD on one level's database (``LEVEL`` and
 ``DB``) with that level's settings, and ``make check-spares`` runs it on
 ``12_final.odb`` of both levels. It fails when:

@@ -1,28 +1,28 @@
 name,figure,value
 grazer_prach,bench_segment_cycles,4550
-grazer_prach,cell_area_um2,609822
-grazer_prach,core_area_um2,9.01777e+06
+grazer_prach,cell_area_um2,614165
+grazer_prach,core_area_um2,8.9816e+06
 grazer_prach,die_area_um2,9.01777e+06
-grazer_prach,excepted_endpoints,2184
+grazer_prach,excepted_endpoints,2212
 grazer_prach,exceptions,16
-grazer_prach,hold_slack_ns,0.046525
+grazer_prach,hold_slack_ns,0.053614
 grazer_prach,max_delays_ns,42.333
 grazer_prach,period_ns,8.333
-grazer_prach,power_mw,178.191
-grazer_prach,setup_slack_ns,0.685325
+grazer_prach,power_mw,178.228
+grazer_prach,setup_slack_ns,0.317709
 grazer_prach,synth_cells,15751
-grazer_prach,timed_endpoints,24705
-grazer_prach,wire_length_um,2.39898e+06
+grazer_prach,timed_endpoints,24719
+grazer_prach,wire_length_um,2.4259e+06
 prach_tile,bench_segment_cycles,4550
-prach_tile,cell_area_um2,428558
+prach_tile,cell_area_um2,447389
 prach_tile,core_area_um2,670907
 prach_tile,die_area_um2,680327
 prach_tile,excepted_endpoints,0
 prach_tile,exceptions,2
-prach_tile,hold_slack_ns,0.037157
+prach_tile,hold_slack_ns,0.030096
 prach_tile,period_ns,8.333
-prach_tile,power_mw,25.4105
-prach_tile,setup_slack_ns,0.196541
+prach_tile,power_mw,25.484
+prach_tile,setup_slack_ns,0.102069
 prach_tile,synth_cells,35624
 prach_tile,timed_endpoints,8394
-prach_tile,wire_length_um,1.09311e+06
+prach_tile,wire_length_um,1.13193e+06

@@ -184,7 +184,9 @@ def trace_chains(module, tile_chains=None):
                     raise CannotRun(f"{module.name}: {name} has no scan_out[{side}] connection")
                 on_chain.add(f"{name}:{side}")
         chains.append((length, polarity))
-    flops = {name for cell, name, pins in module.instances if kind_of(cell) == "flop"}
+    # Spare flops stay off the chains; a spare on a chain still counts as a link
+    flops = {name for cell, name, pins in module.instances
+             if kind_of(cell) == "flop" and not name.startswith("spare_")}
     missing = flops - on_chain
     if missing:
         raise CannotRun(f"{module.name}: {len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}")

@@ -161,8 +161,9 @@ The flow, one Tcl script per stage under `flow/`, with checkpoints under
 `make signoff` fails unless both sign-off runs end in SIGNOFF PASS and every
 check passes. Each step runs even when an earlier one has failed, and the
 failed steps are named at the end. `make checks` runs flat timing, scan
-shift, the four-state simulation, the GDS layers, the combined IR drop and the
-floorplan check of both final layouts. The combined drop reads sign-off's
+shift, the four-state simulation, the GDS check (layers, keep-out, every
+shape within the die), the combined IR drop, the floorplan check and the
+spare-cell check of both final layouts. The combined drop reads sign-off's
 reports (`build/signoff/LEVEL/report.json`), so it needs a sign-off run of
 both levels first. After the checks, `make signoff` builds the hand-off views
 and loads them (`make handoff handoff-check`). The release target is kept

@@ -283,11 +283,29 @@ if {[llength $unannotated]} {
   set failed 1
 }
 
-set setup [report_lines setup {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}]
+set setup [report_lines setup {check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks}]
 if {$setup ne ""} {
-  puts "FAIL $level $mode $corner: check_setup finds unconstrained or unclocked endpoints, loops or clock faults"
+  puts "FAIL $level $mode $corner: check_setup finds unconstrained endpoints, loops or clock faults"
   set failed 1
 }
+
+# The spare flops' clocks are tied low; any other unclocked register fails
+set unclocked [report_lines unclocked {check_setup -verbose -no_clock}]
+set others {}
+set spares 0
+foreach line [split $unclocked "\n"] {
+  if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} continue
+  if {[regexp {^  (spare_[0-9_x]+)/CLK$} $line -> name] && [string match sg13g2_sdf* [get_property [get_cells $name] ref_name]]} {
+    incr spares
+  } else {
+    lappend others [string trim $line]
+  }
+}
+if {[llength $others]} {
+  puts "FAIL $level $mode $corner: unclocked registers other than the spare flops: [lrange $others 0 9]"
+  set failed 1
+}
+puts "spare flops with their clocks tied: $spares"
 set inputs [report_lines inputs {check_setup -verbose -no_input_delay}]
 set unbudgeted [lmap {line name} [regexp -all -inline -line {^  (\S+)$} $inputs] { if {![loads $name]} continue; set name }]
 if {[llength $unbudgeted]} {
@@ -295,4 +313,4 @@ if {[llength $unbudgeted]} {
   set failed 1
 }
 if {$failed} { exit 1 }
-puts "pass $level $mode $corner: every loaded net annotated, every endpoint constrained"
+puts "pass $level $mode $corner: every loaded net annotated, every endpoint constrained, no register unclocked but the $spares spare flops"

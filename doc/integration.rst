@@ -11,14 +11,18 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
-Unless a row says otherwise, figures come from release 1.0: the ``make
-signoff`` run from a clean checkout of commit bcc8691 with an empty
-``build/`` (``runs/release_1.0.rst``), whose sign-off runs of both levels
-ended in SIGNOFF PASS on the kit's cell Liberty, and the project's checks and
-hand-off run of that build. Its layouts are those built earlier at commits
-a1eabe5 (tile) and 487c3af (block): the databases are identical. Both levels
-have their designed clock trees, so the clock figures below are final for
-these layouts.
+Unless a row says otherwise, figures come from release 1.1: the ``make
+signoff`` run on commit f97003e on 27 December 2026, whose sign-off runs of
+both levels ended in SIGNOFF PASS on the kit's cell Liberty, and the
+project's checks and hand-off run of that build. Its layouts are those of the
+development build of the same content, and the databases are identical. Both
+levels have their designed clock trees, so the clock figures below are final
+for these layouts.
+
+Release 1.1 keeps the RTL, outline, pins, clocks and port budgets of release
+1.0. It adds spare cells at both levels, insets the block's core with its
+grid, and gives the Liberty views supply pins, leakage and the outline's
+area.
 
 Outline and pins
 ----------------
@@ -73,12 +77,13 @@ Supplies and IR drop
 --------------------
 
 ``VDD`` and ``VSS`` are TopMetal1 straps, 2.2 um wide, running north-south
-over the whole height, alternating every 37.8 um from ``VSS`` at x = 15.0 um
-and ``VDD`` at x = 52.8 um, 46 of each. Under the keep-out they stop at
-y = 1,732.12 um. The chip's grid should come down on them from TopMetal2 with
-TopVia2, on every strap. The LEF also lists short ``VDD`` and ``VSS`` shapes on
-Metal1 and Metal5 at the east and west edges, which are the ends of the
-block's own rails and straps and need no connection.
+from y = 3.56 um to 2,597.08 um, just past the core's south and north edges.
+They alternate every 37.8 um from ``VSS`` at x = 15.0 um and ``VDD`` at
+x = 52.8 um, 46 of each. Under the keep-out they stop at y = 1,732.12 um, and
+the eleven ``VSS`` straps there start at y = 3.15 um. The chip's grid should
+come down on them from TopMetal2 with TopVia2, on every strap. The straps are
+the only supply shapes in the LEF, since the block's own Metal1 rails and
+Metal5 straps stop at the core and no longer reach the west and east edges.
 
 The Liberty views of both levels name the same two supplies. Each view maps
 ``VDD`` to the supply of its corner (1.08 V at slow, 1.20 V at typical and
@@ -98,15 +103,15 @@ um2 for the tile and 9,017,771.213 um2 for the block), and
      - Typical
      - Fast
    * - ``prach_tile``
-     - 25.230
-     - 5.679
-     - 12.560
+     - 25.657
+     - 5.865
+     - 13.128
    * - ``grazer_prach``, with its six tiles
-     - 205.076
-     - 45.078
-     - 100.045
+     - 206.519
+     - 46.042
+     - 103.226
 
-At slow, the block's figure holds 151.4 uW of the six tiles and 12.1 uW of
+At slow, the block's figure holds 153.9 uW of the six tiles and 12.1 uW of
 the six SRAMs.
 
 Sign-off feeds each level's grid with ideal supplies at its own pins, at the
@@ -123,19 +128,19 @@ chip's own drop to the TopMetal1 straps comes on top.
    * - Tile, inside (sign-off of the tile)
      - 321 Metal5 pin shapes per rail
      - 0.074% (0.89 mV)
-     - 0.072% (0.87 mV)
+     - 0.073% (0.88 mV)
    * - Block, straps to the tiles' pins (sign-off of the block)
      - 46 TopMetal1 straps per rail
-     - 0.072% (0.86 mV)
-     - 0.075% (0.90 mV)
+     - 0.068% (0.82 mV)
+     - 0.076% (0.91 mV)
    * - Both, ``make check-ir`` on the two reports
      -
-     - 0.145%
-     - 0.147%
+     - 0.142%
+     - 0.149%
 
 The specification allows 3% per rail for the two levels together. The power
-behind these figures is 178.2 mW at typical on the workload (about 148 mA at
-1.20 V), each tile counted with the 25.41 mW of its own run.
+behind these figures is 178.2 mW at typical on the workload (about 149 mA at
+1.20 V), each tile counted with the 25.48 mW of its own run.
 
 Clocks
 ------
@@ -157,56 +162,59 @@ chip-level tree builder balances against.
      - Typical
      - Fast
    * - ``clk_core`` mean arrival at the registers
-     - 3.711
-     - 2.356
-     - 1.607
+     - 3.446
+     - 2.194
+     - 1.500
    * - ``clk_core`` Liberty arcs, rising, min / max
-     - 3.212 / 3.993
-     - 2.025 / 2.559
-     - 1.382 / 1.788
+     - 2.913 / 3.694
+     - 1.857 / 2.387
+     - 1.278 / 1.680
    * - ``clk_core`` registers and macro clock pins, with 5% derates
-     - 3.099 to 4.186
+     - 2.814 to 3.854
      - not run
-     - 1.329 to 1.862
+     - 1.231 to 1.748
    * - ``clk_core`` port registers, furthest from the mean
-     - 0.169
-     - 0.110
-     - 0.076
+     - 0.177
+     - 0.114
+     - 0.077
    * - ``clk_ring`` mean arrival at the registers
-     - 1.624
-     - 1.054
-     - 0.726
+     - 1.654
+     - 1.075
+     - 0.743
    * - ``clk_ring`` Liberty arcs, rising, min / max
-     - 1.184 / 1.418
-     - 0.801 / 0.974
-     - 0.576 / 0.705
+     - 1.229 / 1.443
+     - 0.833 / 0.986
+     - 0.600 / 0.712
    * - ``clk_ring`` registers, with 5% derates
-     - 1.411 to 1.807
+     - 1.454 to 1.833
      - not run
-     - 0.622 to 0.823
+     - 0.645 to 0.831
    * - ``clk_ring`` port registers, furthest from the mean
-     - 0.125
-     - 0.089
-     - 0.061
+     - 0.107
+     - 0.077
+     - 0.055
 
 The mean arrivals and the port-register offsets are the sign-off's, the arcs
 are read from the hand-off Liberty, and the ranges come from
 ``report_clock_latency`` in the hand-off load test, with the tiles' internal
 latency and the SRAMs' clock pins included. The earliest ``clk_core`` pin is
-the sample buffer's SRAM, which the tree feeds about 0.4 ns early on purpose.
-Without the derates, sign-off reads a clock skew of 0.419 ns at the block and
-a clock-pin slew of 96.9 ps at typical (limit 150 ps).
+a bank SRAM of the result collector (``u_result_collector.u_bank0`` at slow),
+because the tree feeds the SRAMs' clock pins about 0.4 ns ahead of the
+registers on purpose. Without the derates, sign-off reads a clock skew of
+0.415 ns at the block and a clock-pin slew of 107.6 ps at typical (limit
+150 ps).
 
 The ``clk_core`` arcs of the block's Liberty are rewritten by the hand-off
 step from ``report_clock_latency`` with the tiles' own trees included and
 without the derates: ``write_timing_model`` alone wrote a max arc of the
-latest sink's pin arrival without the tile's tree behind it (2.358 ns at
-slow, below the min of 3.212 ns), and the load test now fails a clock pin
-whose min arc lies above its max. The min arc is the sample buffer's SRAM,
-clocked about 0.4 ns early on purpose; the max arc is a tile's latest
-register. A chip-level tree that balances the block as one sink should aim
-at the mean arrival in the table, which lies between them. The ``clk_ring``
-arcs were right as written and are unchanged.
+latest sink's pin arrival without the tile's tree behind it (2.074 ns at
+slow, below the min of 2.913 ns), and the load test now fails a clock pin
+whose min arc lies above its max. The min arc is the result collector's bank
+SRAM named above, clocked about 0.4 ns early on purpose. The max arc is a
+tile's latest register (in ``u_tile2`` at slow). A chip-level tree that
+balances the block as one sink should aim at the mean arrival in the table,
+which lies between them. The ``clk_ring`` arcs were right as written and are
+unchanged.
 
 The two clocks are asynchronous, and the block crosses between them only
 through its own synchronizers. The chip needs no timing between them.
@@ -218,8 +226,8 @@ These are the budgets that the block was built and signed off against, so
 each neighbour must meet them. Times count from the clock's arrival at the
 block's own registers, not from the clock pin. The hand-off SDC writes that
 arrival as a figure for each corner, taken at the register nearest the mean
-(for example 3.931 ns late and 3.487 ns early for ``clk_core`` at slow, around
-a mean of 3.709 ns), and a chip-level run with the block's Liberty, whose
+(for example 3.650 ns late and 3.237 ns early for ``clk_core`` at slow, around
+a mean of 3.444 ns), and a chip-level run with the block's Liberty, whose
 setup, hold and output arcs hold the insertion delay, times the same paths
 directly.
 
@@ -334,6 +342,7 @@ clocks run at 25 MHz (40 ns) during shift. In functional mode ``scan_mode`` and
      - ``scan_in[12]``, the ring station, ``scan_out[12]``
      - 260
 
+The spare flops (section Spare cells) are in no chain and not counted here.
 The lengths are those of the stitching in both levels' place stage, and
 ``make check-scan`` shifts a pattern through every chain of the final netlists
 (project checks document, section Scan shift).
@@ -347,11 +356,15 @@ of the kit's cells: one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``,
 ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``,
 ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and the scan flop with reset
 ``sg13g2_sdfrbpq_1``. The tile has 49 clusters on a 7 x 7 grid over its core,
-so every register lies within 100 um of a spare of each kind. The block has
-a cluster for its own logic's registers in every 250 um square that holds
-some, and more where registers would be over 130 um from one, so every such
-register lies within 150 um of a spare of each kind. None is in a tile, in
-the keep-out or in a channel between tiles.
+with 588 spares and 1,372 ties, and every register lies within 96.8 um of a
+spare of each kind (the aim is 100 um). The block has a cluster for its own
+logic's registers in every 250 um square that holds some, and more where
+registers would be over 130 um from one. That gives 44 clusters with 528
+spares and 1,232 ties, and every such register lies within 136.4 um of a
+spare of each kind (the aim is 150 um). Each of the block's clusters is set
+in two abutted lines on the rows at its site and fixed there, so no later
+stage moved it. None is in a tile, in the keep-out or in a channel between
+tiles.
 
 The instances are named ``spare_CLUSTER_INDEX``, and their tie cells
 ``spare_tie_CLUSTER_INDEX`` (``sg13g2_tielo``, one for each input, on nets
@@ -377,9 +390,9 @@ Estimates in the views
   tile's Liberty, an abstract written by ``write_timing_model`` from each
   corner's own extraction. The tiles' paths are timed flat only by ``make
   check-flat``, last run on the final layouts, where every path has positive
-  slack and the tiles' registers are clocked 0.011 to 0.169 ns after the
-  block's mean at slow. One tile (``u_tile1``) is thus 19 ps beyond the
-  150 ps that the physical design document aims at.
+  slack. At slow the tiles' registers are clocked from 0.037 ns before to
+  0.153 ns after the block's mean. One tile (``u_tile2``) is thus 3 ps beyond
+  the 150 ps that the physical design document aims at.
 * The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 * Power and IR drop are static and at the typical corner only, with each tile
   counted at the power of its own run and the SRAMs at their typical Liberty
@@ -390,29 +403,29 @@ Estimates in the views
   the sign-off's power, which is at typical on the workload.
 * ``write_timing_model`` writes neither supply pins nor leakage, lists the
   tile's ``VDD`` and ``VSS`` as signal inputs and gives the area of the cells
-  (670,622 um2 in the tile). ``scripts/liberty_supply.py`` therefore edits each
-  view right after it is written, in the tile's abstract step
-  (``flow/abstract.tcl``) and in the block's hand-off step
+  (670,622 um2 in the tile's release 1.0 view). ``scripts/liberty_supply.py``
+  therefore edits each view right after it is written, in the tile's abstract
+  step (``flow/abstract.tcl``) and in the block's hand-off step
   (``scripts/handoff_liberty.tcl``). A comment at the top of the view says so
   and names the power report, ``build/LEVEL/reports/power_CORNER.rpt``. The
   script stops the step when the view, the report or the LEF lacks anything
   it needs. In the tile's session the report is made after the view, because
   ``report_power`` ahead of ``write_timing_model`` moved the output arcs by
   about 50 ps at slow.
-* The supply and leakage figures above are from views made by commits 862a525
-  (tile) and 4f4698d (block) on the layouts of release 1.0, whose own views
-  have no supply pins or leakage, and the cells' area in place of the
-  outline's. Every timing arc is as in release 1.0.
+* Every view of release 1.1 carries these edits, and the hand-off load test
+  finds the supply pins, the leakage and the outline's area in each of them
+  at all three corners. The views of release 1.0 had none of these edits.
 
 Left unchecked
 --------------
 
 * The kit's extra DRC rules are left out of the block's sign-off, as a release
-  of this size does. On the final layout, five of the six extra decks
-  (``extra0`` front-end rules included) and the main decks finished with no
-  marker; the latch-up deck (``extra4``) had not finished after 5.4 hours,
-  so latch-up is unchecked at the block. The tile runs and passes all of
-  them.
+  of this size does. On the release 1.1 layout a run with the extra rules was
+  started at 07:14 UTC on 27 December 2026, and its latch-up deck
+  (``extra4``) had not finished when the release was recorded, so latch-up
+  is unchecked at the block. The project README and the block's sign-off
+  record give what that run reached. The tile runs and passes all of the
+  extra rules.
 * Density was not checked at either level, and neither GDS holds metal fill.
 * Four mutants survive, and the verification plan gives the reason for each:
   at the block ``collector_bank.sv:373`` and ``bin_output.sv:115``, in the

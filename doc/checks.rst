@@ -283,10 +283,10 @@ the square's ``COLUMN_ROW``, with ``_xN`` for the block's further clusters.
   in the floorplan check), the box of a tile or an SRAM, or a channel between
   two neighbouring tiles of a row.
 
-The spare stage is new, and its first test run on 27 December gave the
-databases below. The check was run on them as they came out of detailed
-placement (``6_detail.odb``), a stage before the final one, so the share is
-of fewer placed cells than the final database will hold.
+The spare stage's trial runs on 27 December and the release 1.1 build gave
+the results below. The trials were checked as they came out of detailed
+placement (``6_detail.odb``), a stage before the final one, so their share is
+of fewer placed cells than a final database holds.
 
 .. list-table::
    :header-rows: 1
@@ -300,14 +300,23 @@ of fewer placed cells than the final database will hold.
    * - Block, release 1.0 (``12_final.odb``)
      - none
      - fails every item except the names
-   * - Tile after detailed placement
+   * - Tile trial, 6 x 6 grid, 13 cells and four shared ties a cluster
      - 468 in 36 clusters, 144 ties, 1.45% of 32,298 cells
      - fails the reach: ``sg13g2_nor2_1`` 101.4 um, ``sg13g2_and2_1`` 100.3 um, 4 registers beyond 100 um
-   * - Block after detailed placement
+   * - Block trial, squares of 250 um, a cluster at the register nearest the middle
      - 507 in 39 clusters, 156 ties, 2.13% of 23,754 cells
      - fails the reach (all 12 masters, up to 164.2 um, 14 registers of ``u_result_collector`` beyond 150 um) and the share
+   * - Block, first full build with the rounds and the 130 um cover, clusters legalized
+     - 528 in 44 clusters, 1,232 ties, 1.77% of 29,909 cells (final)
+     - fails the reach: ``sg13g2_nor2_1`` 150.0 um (150.04) from a register of the collector
+   * - Tile, release 1.1 (final)
+     - 588 in 49 clusters, 1,372 ties, 1.70% of 34,644 cells
+     - passes; largest reach 96.8 um (``sg13g2_nand2_1``)
+   * - Block, release 1.1 (final), clusters fixed on their rows
+     - 528 in 44 clusters, 1,232 ties, 1.78% of 29,685 cells
+     - passes; largest reach 136.4 um (``sg13g2_o21ai_1``)
 
-Every other item passed on both spared databases. In the tile, the clusters
+In the first two trials every other item passed. In the tile, the clusters
 start at the middles of squares of 138.9 by 134.2 um, so a register at the
 corner of four squares is about 96.6 um from each of them. Detailed placement
 then moves a cluster's spares by up to 17 um. For example, the NOR2 of

@@ -596,12 +596,12 @@ router had joined it at a T-junction, although LVS found it connected.
    * - Tile
      - Squares of about 119 by 115 um over the whole core (7 x 7), one cluster at the middle of each
      - 49
-     - 588, 1.8% of the tile's placed cells
+     - 588, 1.70% of the tile's 34,644 placed cells
      - Every register within 100 um of a spare of each kind
    * - Block
      - Squares of 250 um over the core, one cluster for the registers of the block's own logic in each square that holds some; then more where registers are still over 130 um from every cluster
-     - about 44
-     - about 530, 1.8%
+     - 44 in release 1.1
+     - 528, 1.78% of the block's 29,685
      - Every register of the block's own logic within 150 um of a spare of each kind
 
 At the tile the middle of a square lies within 82 um of every point of it,

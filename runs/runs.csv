@@ -26,3 +26,9 @@ release-1.0-e0d02b7,2026-12-26,prach_tile,final,0.478,0,0.049,0,0,428558
 release-1.0-e0d02b7,2026-12-26,grazer_prach,final,1.011,0,0.045,0,0,5437951
 release-1.0-bcc8691,2026-12-26,prach_tile,final,0.478,0,0.049,0,0,428558
 release-1.0-bcc8691,2026-12-26,grazer_prach,final,1.011,0,0.045,0,0,5437951
+dev-1.1-b2d6c79,2026-12-27,prach_tile,final,0.425,0,0.051,0,0,
+dev-1.1-6acd9dd,2026-12-27,prach_tile,final,0.387,0,0.041,0,0,447389
+dev-1.1-6acd9dd,2026-12-27,grazer_prach,final,0.752,0,0.048,0,0,
+dev-1.1-ff7ef92,2026-12-27,grazer_prach,final,0.720,0,0.056,0,0,5442294
+release-1.1-f97003e,2026-12-27,prach_tile,final,0.387,0,0.041,0,0,447389
+release-1.1-f97003e,2026-12-27,grazer_prach,final,0.720,0,0.056,0,0,5442294

@@ -337,3 +337,67 @@ deck's own log:
 
 So the run has no verdict, and latch-up stays unchecked at the block. The
 tile's sign-off runs every extra deck and passes.
+
+Runs of 27 December: inset core and spare cells
+-----------------------------------------------
+
+The block was built again from synthesis with its core inset by four sites
+and a row and with the spare-cell stage, against the tile's views of the
+same day. The first full build (spares legalized beside their sites) was
+not signed off: the spare check found one register 150.04 um from its
+nearest NOR2 against the 150 um aim, and the block's stage script now fixes
+each cluster on its rows. The build of that script (commit ff7ef92's
+content) was signed off at 07:14 UTC with ``signoff run
+signoff/grazer_prach.toml --record -j 10``::
+
+    PASS  power        4 of 4 items passed, 398 s
+    PASS  slack        39 of 39 items passed, 514 s
+    PASS  ir           2 of 2 items passed, 652 s
+    PASS  lvs          13 of 13 items passed, 1044 s
+    PASS  drc          3 of 3 items passed, 1302 s
+    figures: ... core_area_um2=8.9816e+06 cell_area_um2=6.1417e+05 wire_length_um=2.4259e+06 power_mw=178.23 period_ns=8.333 setup_slack_ns=0.31771 hold_slack_ns=0.053614 ...
+    SIGNOFF PASS grazer_prach: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup slack fell from +0.685 to +0.318 ns. The worst path now runs from
+``u_tile2`` (a ``res_*`` output) into a clock gate of the collector's bank
+rows; ``u_tile2`` is the tile clocked latest against the block's mean in
+flat timing (+0.153 ns at slow). Hold rose from +0.047 to +0.054 ns. The
+release run of this layout is in ``runs/release_1.1.rst``.
+
+The kit's extra DRC rules on the release 1.1 layout
+----------------------------------------------------
+
+``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out ...``,
+started at 07:14 UTC on 27 December 2026 on the block's 1.1 layout (the
+development build of commit ff7ef92's content, whose GDS equals the release
+build's apart from time stamps). State of each deck's own log at 10:00 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - State
+     - Markers
+   * - ``extra1`` (``LU.a``)
+     - finished at 08:12 after 52 minutes
+     - 0
+   * - ``extra2`` (``LU.d``)
+     - finished at 09:10 after 57 minutes
+     - 0
+   * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
+     - running since 07:20 (2.7 hours)
+     - no report
+   * - ``extra3``, ``extra5``
+     - running since 09:10 and 09:36
+     - no report
+   * - ``extra0`` (front-end rules, flat, one thread)
+     - killed by the kernel's out-of-memory killer at about 09:38 (8.3 GB resident), when the block's sign-off and release runs ran at the same time
+     - no report
+   * - ``front``, ``back``, ``wells``
+     - not started
+     - no report
+
+The run has no verdict: latch-up (``extra4``) is unchecked at the block on
+both releases, and the front-end extra rules, clean on the 1.0 layout, are
+unchecked on 1.1. The decks ran about 2.5 times slower than on 1.0 beside the
+release runs. The run dies with the session.

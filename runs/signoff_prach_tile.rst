@@ -251,3 +251,38 @@ reads. On the layouts of commit 487c3af (the ones signed off above):
     SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
 The release run of the rebuilt layouts is in ``runs/release_1.0.rst``.
+
+Runs of 27 December: spare cells
+--------------------------------
+
+The tile was built again from synthesis with the spare-cell stage (49
+clusters of 12 cells). Three sign-off runs of the development build, each
+``-j 4``:
+
+* 04:25 UTC (layout of commit b2d6c79's content, shared tie cells), ``--record``:
+  SIGNOFF FAIL. ``rtl``, ``structure``, ``equiv``, ``crossings``,
+  ``gatesim``, ``power`` and ``ir`` stopped on the netlist, where each shared
+  tie net bore its tie cell's name (``Cannot add cell `\spare_tie_0_0_0'
+  because a signal with the same name was already created``), and
+  ``parasitics`` found 196 tie nets unannotated. Every other check passed.
+* The failed checks again on a copy of that database with the tie nets
+  renamed (``--only``, 04:55): all passed but ``parasitics``, which read one
+  shared tie net, ``spare_low_3_1_2`` (eight pins on four cells), as open. In
+  sign-off's SPEF the net's resistor network falls into two parts where the
+  router had joined a via to a wire in mid-segment; LVS had found the net
+  connected. The stage now gives every spare input a tie cell of its own, on
+  a net named apart from the cell.
+* 05:46, on the layout of that stage (commit 6acd9dd's content), ``--record``:
+  SIGNOFF PASS, 28 checks (``record`` not applicable, since it wrote the
+  figures)::
+
+    PASS  parasitics   3 of 3 items passed, 689 s
+    PASS  slack        42 of 42 items passed, 689 s
+    PASS  mutants      2 of 2 items passed, 2492 s
+    figures: ... cell_area_um2=4.4739e+05 wire_length_um=1.1319e+06 power_mw=25.484 period_ns=8.333 setup_slack_ns=0.10207 hold_slack_ns=0.030096 ...
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Setup slack fell from +0.197 to +0.102 ns and hold from +0.037 to
++0.030 ns; the worst setup path is in lane 0's rotation (``active_imag[5]``
+to ``rotation_xv_low[20]``). The release run of this layout is in
+``runs/release_1.1.rst``.

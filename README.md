@@ -9,23 +9,22 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Release 1.0 is commit bcc8691.** From a clean checkout of that commit
-with an empty `build/`, `make signoff` built both levels from the RTL (tile
-25 minutes at 4 threads, block 42 at 8), and both sign-off runs ended in
-SIGNOFF PASS on the kit's cell Liberty: the tile `prach_tile` in 29 checks
-and the block `grazer_prach` in 31, with each run's figures within 2% of the
-record. Every project check (flat timing, scan shift, four-state
-simulation, GDS layers, combined IR drop, floorplan of both levels) and the
-hand-off load test passed, `make signoff` ended with `pass signoff`, and
-`make signoff-release` (`signoff run --release`) then passed at both
-levels. A first clean run on commit e0d02b7 passed every step as well but
-printed FAIL summary lines, through the Makefile's test of a verdict, which
-compared the whole last line with `SIGNOFF PASS`; bcc8691 fixes that test
-and nothing else. Both runs built layouts byte for byte those of the earlier
-sign-off (GDS time stamps aside). The block's configuration leaves out the
-kit's extra DRC rules, as a release of this size does.
-`runs/release_1.0.rst` has the commands, durations, verdict lines and the
-figures against the previous sign-off; what is open is listed at the end.
+**Release 1.1 is commit f97003e.** It mends what release 1.0 lacked for a
+chip's hand-off, on the same RTL, outlines, ports, clocks and budgets: spare
+cells at both levels for metal-only changes (49 clusters of 12 cells in the
+tile, 44 in the block), the block's core inset so that no shape of either
+GDS reaches past its die, and supply pins, leakage and the outline's area in
+every Liberty view. From a clean checkout of that commit with an empty
+`build/`, `make signoff` built both levels from the RTL, both sign-off runs
+ended in SIGNOFF PASS on records renewed for the spares, every project check
+(the spare check and the within-die GDS check among them) and the hand-off
+load test passed, and `make signoff-release` passed at both levels.
+`runs/release_1.1.rst` has the commands, durations, verdict lines and the
+figures against release 1.0.
+
+**Release 1.0 is commit bcc8691** (`runs/release_1.0.rst`), signed off the
+same way on 26 December 2026, without spares, with the block's GDS up to
+0.63 um past its die and with views that had no supply pins.
 
 ![Block layout, small: six tiles in two mirrored rows around the spine of SRAMs and logic, the north-east keep-out empty](doc/images/grazer_prach_small.png)
 
@@ -36,85 +35,88 @@ and `doc/images/prach_tile.png`. All three are made by `make pictures`
 
 ## Targets and results
 
-Figures come from release 1.0 (the `make signoff` run on commit bcc8691,
-26 December 2026; the first clean run on e0d02b7 gave the same) unless the
-last column names another run; `runs/` has the
+Figures come from release 1.1 (the `make signoff` run on commit f97003e,
+27 December 2026) unless the last column names another run; `runs/` has the
 records and `runs/runs.csv` the run table. "Flow" figures are OpenROAD's own
 after extraction; "sign-off" figures are from `signoff run`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.197 ns (slow, max RC), hold +0.037 ns (fast, min RC) | tile sign-off |
-| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.685 ns (slow, max RC), hold +0.047 ns (fast, min RC) | block sign-off |
-| Flat timing of both levels | setup and hold met | setup +0.197 ns (slow), hold +0.043 ns (fast) | `make check-flat` |
-| Clock-pin slew | at most 150 ps at typical | tile 65.8 ps, block 96.9 ps | sign-off of both levels |
-| Tile register clock spread | at most 0.3 ns at slow (clock plan) | 0.18 ns at the tree stage (fresh session); sign-off skew 0.209 ns | `runs/tile_clock_tree.rst`, tile sign-off |
-| Block register clock spread | at most 0.3 ns at slow (clock plan) | 0.304 ns at slow and at fast at global route; sign-off skew 0.419 ns (1.01 ns on the stock tree) | `runs/block_clock_tree.rst` (same layout), block sign-off |
-| Tiles' registers against the block's mean | within 150 ps (physical design) | +0.011 to +0.169 ns at slow, +0.027 to +0.084 ns at fast | `make check-flat` |
-| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.169 ns, tile 0.160 ns | sign-off of both levels |
-| SRAM clock pins | at most 0.5 ns before the registers | 0.35 to 0.45 ns early at slow, 0.19 to 0.22 ns at fast, at global route | `runs/block_clock_tree.rst` (same layout) |
+| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.102 ns (slow, max RC), hold +0.030 ns (fast, min RC) | tile sign-off |
+| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.318 ns (slow, max RC), hold +0.054 ns (fast, min RC) | block sign-off |
+| Flat timing of both levels | setup and hold met | setup +0.102 ns (slow), hold +0.041 ns (fast) | `make check-flat` |
+| Clock-pin slew | at most 150 ps at typical | tile 65.1 ps, block 107.6 ps | sign-off of both levels |
+| Tile register clock spread | at most 0.3 ns at slow (clock plan) | 0.18 ns at the tree stage (fresh session); sign-off skew 0.202 ns | tile CTS log, tile sign-off |
+| Block register clock spread | at most 0.3 ns at slow (clock plan) | 0.253 ns at slow, 0.238 ns at fast, at global route (1.0: 0.304 ns); sign-off skew 0.415 ns | `flow/clock_report.tcl` on `8_groute`, block sign-off |
+| Tiles' registers against the block's mean | within 150 ps (physical design) | -0.037 to +0.153 ns at slow, -0.003 to +0.089 ns at fast (1.0: up to +0.169 ns) | `make check-flat` |
+| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.177 ns, tile 0.150 ns | sign-off of both levels |
+| SRAM clock pins | at most 0.5 ns before the registers | 0.31 to 0.45 ns early at slow, 0.17 to 0.23 ns at fast, at global route | `flow/clock_report.tcl` on `8_groute` |
 | Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, sign-off |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
-| Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,530 without ABC buffers; 32,668 placed | specification, section Size; tile sign-off |
-| Top's own size | 12,000 cells planned (24,000 bar) | 15,751 cells, 14,865 without ABC buffers; 28,671 placed | specification, section Size; block sign-off |
-| Tile utilization | 58% at the outline's derivation | 63.9% routed | tile sign-off |
-| Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333) | floorplan check, `doc/physical.rst` |
+| Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,530 without ABC buffers; 34,644 placed, spares and their ties included | specification, section Size; tile sign-off |
+| Top's own size | 12,000 cells planned (24,000 bar) | 15,751 cells, 14,865 without ABC buffers; 29,685 placed | specification, section Size; block sign-off |
+| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a spare of each kind | tile 588 in 49 clusters (1.70%), within 96.8 um; block 528 in 44 clusters (1.78%), within 136.4 um | `make check-spares` |
+| Layout within the outline | every shape of every layer within the die | both levels (1.0: the block to (-0.24, -0.63) and (3,467.76, 2,600.86) um) | `make check-gds` |
+| Tile utilization | 58% at the outline's derivation | 66.7% routed | tile sign-off |
+| Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333), core inset by 1.92 and 3.78 um | floorplan check, `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
-| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.074%, block 0.075% (fed over the TopMetal1 strap pins); together 0.145% VDD, 0.147% VSS | sign-off of both levels, `make check-ir` |
-| Power | | tile 25.41 mW, block 178.2 mW with its six tiles (clock 10.1 mW), at typical on the workload | sign-off of both levels |
+| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.074%, block 0.076% (fed over the TopMetal1 strap pins); together at most 0.149% | sign-off of both levels, `make check-ir` |
+| Power | | tile 25.48 mW, block 178.2 mW with its six tiles (clock 9.6 mW), at typical on the workload | sign-off of both levels |
 | Antennas | none over the kit's ratio | both levels clean; the block's check covers the nets into the tiles' inputs | sign-off of both levels |
 | Testbench coverage | 90% lines and branches | block 99.65% lines, 98.46% branches; tile 100% and 100% | sign-off of both levels |
-| Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 19 of 20; tile 30 of 30, 18 of 20 with its own testbench (28 and 17 on the block bench alone) | sign-off of both levels |
+| Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 19 of 20; tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
 
 ## Closed and open
 
-Closed in release 1.0: the RTL of both levels with its bench, model,
-assertions, coverage and mutants; both layouts with their designed clock
-trees; sign-off of both levels on the kit's cell Liberty; the project's own
-checks; the hand-off views of both levels with their load test
-(`runs/handoff.rst`) and the integration notes (`doc/integration.rst`).
-Open: the items in the last section, none of which fails a check; the
-largest are the kit's latch-up rules at the block (the one extra deck that did
-not finish), density and metal fill,
-and two clock aims missed by 4 and 19 ps.
+Closed in release 1.1: spare cells at both levels with their plan and check,
+both layouts within their outlines, supply pins, leakage and outline area in
+every view with the load test that fails without them, and the block's
+register clock spread (0.253 ns against the 0.3 ns aim). Closed in release
+1.0: the RTL of both levels with its bench, model, assertions, coverage and
+mutants; both layouts with their designed clock trees; sign-off of both
+levels on the kit's cell Liberty; the project's own checks; the hand-off
+views with their load test (`runs/handoff.rst`) and the integration notes
+(`doc/integration.rst`). Open: the items in the last section, none of which
+fails a check; the largest are the kit's latch-up rules at the block (the
+extra deck that had not finished when the release was recorded), density and
+metal fill, and one tile (`u_tile2`) clocked 3 ps beyond the 150 ps aim.
 
 ## Flat timing of the stall and the broadcast
 
-From `make check-flat` (`scripts/flat_timing.tcl`) in release 1.0 (the
-build of commit bcc8691, whose layouts equal those of commit 487c3af), both levels'
-final netlists read flat with the flow's max-RC SPEF at slow and min-RC SPEF at
-fast, one corner a session, on the kit's cell Liberty. The check passes: setup
-WNS +0.197 ns at slow and +2.793 ns at fast, hold WNS +0.153 ns at slow and
-+0.043 ns at fast. Worst slack in ns of the paths from the feeder's per-tile
-stall register and broadcast registers into each lane's registers, and the
-tile's mean `clk_core` latency at its registers less the block's mean:
+From `make check-flat` (`scripts/flat_timing.tcl`) in release 1.1 (the
+build of commit f97003e), both levels' final netlists read flat with the
+flow's max-RC SPEF at slow and min-RC SPEF at fast, one corner a session, on
+the kit's cell Liberty. The check passes: setup WNS +0.102 ns at slow and
++2.579 ns at fast, hold WNS +0.149 ns at slow and +0.041 ns at fast. Worst
+slack in ns of the paths from the feeder's per-tile stall register and
+broadcast registers into each lane's registers, and the tile's mean
+`clk_core` latency at its registers less the block's mean:
 
 | Tile | Lane | Stall setup, slow | Stall hold, fast | Broadcast setup, slow | Broadcast hold, fast | Offset, slow | Offset, fast |
 |---|---|---|---|---|---|---|---|
-| `u_tile0` | 0 | 3.086 | 0.566 | 4.255 | 0.184 | +0.148 | +0.069 |
-| `u_tile0` | 1 | 3.116 | 0.564 | 4.255 | 0.184 | +0.148 | +0.069 |
-| `u_tile1` | 0 | 3.083 | 0.555 | 4.202 | 0.156 | +0.169 | +0.084 |
-| `u_tile1` | 1 | 3.112 | 0.554 | 4.202 | 0.156 | +0.169 | +0.084 |
-| `u_tile2` | 0 | 2.948 | 0.597 | 4.166 | 0.227 | +0.085 | +0.060 |
-| `u_tile2` | 1 | 2.978 | 0.596 | 4.166 | 0.227 | +0.085 | +0.060 |
-| `u_tile3` | 0 | 3.092 | 0.579 | 4.286 | 0.160 | +0.027 | +0.027 |
-| `u_tile3` | 1 | 3.121 | 0.577 | 4.286 | 0.160 | +0.027 | +0.027 |
-| `u_tile4` | 0 | 3.134 | 0.564 | 4.337 | 0.157 | +0.078 | +0.045 |
-| `u_tile4` | 1 | 3.163 | 0.562 | 4.337 | 0.157 | +0.078 | +0.045 |
-| `u_tile5` | 0 | 3.065 | 0.572 | 4.246 | 0.152 | +0.011 | +0.031 |
-| `u_tile5` | 1 | 3.095 | 0.571 | 4.246 | 0.152 | +0.011 | +0.031 |
+| `u_tile0` | 0 | 3.168 | 0.585 | 4.174 | 0.231 | +0.055 | +0.025 |
+| `u_tile0` | 1 | 3.204 | 0.576 | 4.174 | 0.231 | +0.055 | +0.025 |
+| `u_tile1` | 0 | 3.173 | 0.565 | 4.086 | 0.206 | +0.094 | +0.045 |
+| `u_tile1` | 1 | 3.208 | 0.557 | 4.086 | 0.206 | +0.094 | +0.045 |
+| `u_tile2` | 0 | 3.161 | 0.540 | 4.153 | 0.172 | +0.153 | +0.089 |
+| `u_tile2` | 1 | 3.196 | 0.532 | 4.153 | 0.172 | +0.153 | +0.089 |
+| `u_tile3` | 0 | 3.265 | 0.536 | 4.267 | 0.141 | +0.051 | +0.027 |
+| `u_tile3` | 1 | 3.301 | 0.527 | 4.267 | 0.141 | +0.051 | +0.027 |
+| `u_tile4` | 0 | 3.143 | 0.559 | 4.153 | 0.162 | -0.031 | -0.003 |
+| `u_tile4` | 1 | 3.179 | 0.551 | 4.153 | 0.162 | -0.031 | -0.003 |
+| `u_tile5` | 0 | 3.002 | 0.605 | 4.248 | 0.193 | -0.037 | +0.001 |
+| `u_tile5` | 1 | 3.038 | 0.601 | 4.248 | 0.193 | -0.037 | +0.001 |
 
-Hold at slow is larger everywhere (stall at least +1.726 ns, broadcast at
-least +0.678 ns); `build/checks/flat_timing.csv` has both corners, and
+Hold at slow is larger everywhere (stall at least +1.633 ns, broadcast at
+least +0.649 ns); `build/checks/flat_timing.csv` has both corners, and
 `scripts/flat_table.py` prints them. The broadcast has one input register per
 tile, which both lanes read, so both lanes of a tile show the same broadcast
-slack. The block's registers see the clock between 3.099 and 4.186 ns at slow
-(mean 3.711) and 1.329 to 1.800 ns at fast, with the 5% derates. The tiles'
-registers are clocked from 0.011 to 0.169 ns after the block's mean at slow
-and 0.027 to 0.084 ns at fast, so `u_tile1` misses the 150 ps aim of the
-physical design document by 19 ps at slow (an open item). On the layouts of
-commit 17548c7, with the stock tree, the tiles were up to 0.40 ns early and the
-fast hold WNS was +0.005 ns.
+slack. The block's registers see the clock between 2.814 and 3.845 ns at slow
+(mean 3.445) and 1.231 to 1.689 ns at fast, with the 5% derates. The tiles'
+registers are clocked from 0.037 ns before to 0.153 ns after the block's mean
+at slow and within 0.089 ns at fast, so `u_tile2` misses the 150 ps aim of the
+physical design document by 3 ps at slow (an open item). In release 1.0 the
+offsets were +0.011 to +0.169 ns at slow.
 
 ## Documents
 
@@ -187,40 +189,43 @@ recorded there with its reason.
 
 The pending list is `signoff/pending`, empty.
 
-- The block's register clock arrivals spread over 0.304 ns at global route,
-  at both corners, against the 0.3 ns that the clock plan aims at
-  (`runs/block_clock_tree.rst`); sign-off reads a skew of 0.419 ns, which
-  counts the tiles' insides and the derates. The trees that cross an SRAM
-  row move by 0.1 to 0.2 ns between measurement sessions, and a pad cannot be
-  taken back. In flat timing after routing the tiles' registers are clocked
-  0.011 to 0.169 ns after the block's mean at slow, so one tile (`u_tile1`)
-  misses the 150 ps aim by 19 ps, against -0.061 to +0.013 ns at global route;
-  every flat path has positive slack, and sign-off's port-register and skew
-  checks pass. Part of that offset comes from the tile's view: the block's
-  tree balances to the middle of the tile Liberty's clock tree path arcs
-  (1.402 to 1.635 ns at slow, middle 1.519 ns), while the tile's sign-off
-  gives its registers a mean latency of 1.660 ns.
+- In flat timing after routing, the tiles' registers are clocked from
+  0.037 ns before to 0.153 ns after the block's mean at slow, so one tile
+  (`u_tile2`) misses the 150 ps aim of the physical design document by 3 ps
+  (release 1.0: `u_tile1` by 19 ps). At global route the same tiles lay
+  within -0.075 to +0.026 ns of the mean; after routing and extraction each
+  tile's chain arrives 0.05 to 0.13 ns later against the block's registers,
+  and the balancing can move a tile only by whole pads of 0.12 ns. Every flat
+  path has positive slack, and sign-off's port-register and skew checks pass.
+  Part of the offset comes from the tile's view: the block's tree balances to
+  the middle of the tile Liberty's clock tree path arcs (1.395 to 1.620 ns at
+  slow), while the tile's sign-off gives its registers a mean latency of
+  1.684 ns.
 - The tile's copied clock gates cost its enable paths 0.42 ns of their worst
   slack (2.94 ns left), since each enable now spreads over up to 39 copies.
 - The kit's extra DRC rules are left out of the block's sign-off
   (`extra_rules = false` in `signoff/grazer_prach.toml`), as a release of a
-  design of over 10,000 cells leaves them out. On the final layout,
+  design of over 10,000 cells leaves them out. On the release 1.1 layout,
   `signoff run signoff/grazer_prach_extra.toml --only drc -j 3` (the same
-  configuration with the extra rules on), started at 16:56 UTC, passed the
-  main decks and five of the six extra decks with no marker, `extra0`
-  (front-end rules) after 4.2 hours; the latch-up deck `extra4` runs flat on
-  one thread and had not finished after 5.4 hours, so that run has no
-  verdict. The tile runs all of the extra decks and passes.
+  configuration with the extra rules on), started at 07:14 UTC on 27
+  December, had at 10:00 UTC passed `extra1` and `extra2` (latch-up rules
+  `LU.a` and `LU.d`) with no marker; the latch-up deck `extra4` (`LU.c`,
+  `LU.c1`, flat on one thread) had run 2.7 hours without finishing, and the
+  front-end deck `extra0` had been killed by the kernel for memory while the
+  release's sign-off runs shared the machine. So latch-up at the block has no
+  verdict (`runs/signoff_grazer_prach.rst`). On release 1.0 the main decks and
+  five extra decks passed and `extra4` had not finished after 5.4 hours. The
+  tile runs all of the extra decks in its sign-off run and passes.
 - Density is not checked at either level (sign-off notes "density was not
   checked"), and neither GDS holds metal fill.
-- The block's GDS reaches 0.24 um past its west and east edges on NWell and
-  the implants (the row ends), and its TopMetal1 straps 0.63 um past the
-  south edge and 0.22 um past the north edge. The GDS check allows 1 um.
-- Release 1.0's Liberty views have no `pg_pin` groups or leakage, and the
-  tile's lists `VDD` and `VSS` as signal inputs and gives the cells' area.
-  The flow now writes both levels' views with supply pins, leakage and the
-  outline's area, and the load test fails views without them
-  (`doc/integration.rst`), but no release hand-off holds them yet.
+- The spares' reach has little margin: 96.8 um against 100 um in the tile,
+  whose clusters are legalized beside their sites. The block's clusters are
+  fixed on their rows (136.4 um against 150 um).
+- The tile's setup slack at sign-off fell from +0.197 to +0.102 ns on the
+  layout with the spares and their 1,372 tie cells (utilization of the rows
+  63.9% before, 66.7% now). The worst path is still in lane 0's rotation
+  (`active_imag[5]` to `rotation_xv_low[20]`); how much of the loss the
+  spares cause and how much the new placement's spread is not separated.
 - The hand-off load test checks the order of each clock pin's clock tree
   path arcs, not their agreement with the measured latency; the block's arcs
   are written from `report_clock_latency` (`runs/handoff.rst`).

@@ -221,8 +221,9 @@ run above. Sign-off figures unless named.
 
 The tile's setup slack fell by 0.095 ns. Its worst path is still in lane 0's
 rotation (``active_imag[5]`` to ``rotation_xv_low[20]``), and the rows now
-hold 2.8 points more cells, mostly the 1,372 tie cells of the spares; the
-loss has not been split between the spares and the new placement's spread.
+hold 2.8 points more cells: 18,831 um2 more cell area, of which the 1,372
+tie cells are 9,957 um2 and the 588 spares most of the rest. The loss has
+not been split between the added cells and the new placement's spread.
 The block's worst setup path now starts in ``u_tile2`` (``res_*`` into the
 collector's bank-row clock gates, +0.318 ns): ``u_tile2`` is the tile clocked
 latest against the block's mean (+0.153 ns in flat timing), and a later

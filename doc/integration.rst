@@ -423,8 +423,8 @@ Left unchecked
   of this size does. On the release 1.1 layout a run with the extra rules was
   started at 07:14 UTC on 27 December 2026, and its latch-up deck
   (``extra4``) had not finished when the release was recorded, so latch-up
-  is unchecked at the block. Two other latch-up decks (``LU.a``, ``LU.d``)
-  passed, and the front-end extra deck was stopped for memory, so those rules,
+  is unchecked at the block. Three other latch-up decks (``LU.a``, ``LU.d``,
+  ``LU.d1``) passed, and the front-end extra deck was stopped for memory, so those rules,
   clean on release 1.0, are unchecked on 1.1. The project README and the
   block's sign-off record give what that run reached. The tile runs and passes all of the
   extra rules.

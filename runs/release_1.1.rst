@@ -314,7 +314,7 @@ A release of this size leaves the kit's extra DRC rules out at both levels.
 On the block's 1.1 layout (the development build's GDS, which equals the
 release's), ``signoff run signoff/grazer_prach_extra.toml --only drc -j 3``
 was started at 07:14 UTC, beside the other work, and left running. Each
-deck's own log, as read at 10:00 UTC:
+deck's own log, as read at 10:25 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -328,18 +328,24 @@ deck's own log, as read at 10:00 UTC:
    * - ``extra2`` (``LU.d``), flat, one thread
      - finished 09:10, 57 minutes
      - 0
-   * - ``extra4`` (latch-up ``LU.c`` and ``LU.c1``), flat, one thread
-     - running since 07:20, 2.7 hours at 10:00
+   * - ``extra3`` (``LU.d1``)
+     - finished 10:15, 66 minutes
+     - 0
+   * - ``extra5`` (metal and metal-fill rules such as ``M1.c`` to ``M5.d``)
+     - finished 10:05, 29 minutes
+     - 0
+   * - ``wells`` (main rules, tiled)
+     - finished 10:24, 19 minutes
+     - none in the report
+   * - ``front``, ``back`` (main rules, tiled)
+     - running, and not started
      - no report yet
-   * - ``extra3``, ``extra5``
-     - running since 09:10 and 09:36
+   * - ``extra4`` (latch-up ``LU.c`` and ``LU.c1``), flat, one thread
+     - running since 07:20, 3.1 hours at 10:25
      - no report yet
    * - ``extra0`` (front-end rules), flat, one thread
      - killed by the kernel's out-of-memory killer at about 09:38 (8.3 GB resident), while both of the block's sign-off runs of this release ran on the same machine
      - no report; it passed on the 1.0 layout
-   * - main decks (``front``, ``back``, ``wells``)
-     - not started (no log yet)
-     - none yet
 
 So latch-up at the block still has no verdict, and the front-end extra rules
 have none on this layout. The run does not gate the release. It dies with

@@ -370,7 +370,7 @@ The kit's extra DRC rules on the release 1.1 layout
 ``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out ...``,
 started at 07:14 UTC on 27 December 2026 on the block's 1.1 layout (the
 development build of commit ff7ef92's content, whose GDS equals the release
-build's apart from time stamps). State of each deck's own log at 10:00 UTC:
+build's apart from time stamps). State of each deck's own log at 10:25 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -378,23 +378,23 @@ build's apart from time stamps). State of each deck's own log at 10:00 UTC:
    * - Deck
      - State
      - Markers
-   * - ``extra1`` (``LU.a``)
-     - finished at 08:12 after 52 minutes
+   * - ``extra1`` (``LU.a``), ``extra2`` (``LU.d``), ``extra3`` (``LU.d1``)
+     - finished at 08:12, 09:10 and 10:15 after 52, 57 and 66 minutes
+     - 0 each
+   * - ``extra5`` (metal and metal-fill rules)
+     - finished at 10:05 after 29 minutes
      - 0
-   * - ``extra2`` (``LU.d``)
-     - finished at 09:10 after 57 minutes
-     - 0
-   * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
-     - running since 07:20 (2.7 hours)
+   * - ``wells`` (main rules, tiled)
+     - finished at 10:24 after 19 minutes
+     - none in the report
+   * - ``front``, ``back``
+     - running, and not started
      - no report
-   * - ``extra3``, ``extra5``
-     - running since 09:10 and 09:36
+   * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
+     - running since 07:20 (3.1 hours)
      - no report
    * - ``extra0`` (front-end rules, flat, one thread)
      - killed by the kernel's out-of-memory killer at about 09:38 (8.3 GB resident), when the block's sign-off and release runs ran at the same time
-     - no report
-   * - ``front``, ``back``, ``wells``
-     - not started
      - no report
 
 The run has no verdict: latch-up (``extra4``) is unchecked at the block on

@@ -208,9 +208,10 @@ The pending list is `signoff/pending`, empty.
   design of over 10,000 cells leaves them out. On the release 1.1 layout,
   `signoff run signoff/grazer_prach_extra.toml --only drc -j 3` (the same
   configuration with the extra rules on), started at 07:14 UTC on 27
-  December, had at 10:00 UTC passed `extra1` and `extra2` (latch-up rules
-  `LU.a` and `LU.d`) with no marker; the latch-up deck `extra4` (`LU.c`,
-  `LU.c1`, flat on one thread) had run 2.7 hours without finishing, and the
+  December, had at 10:25 UTC passed `extra1`, `extra2`, `extra3` (latch-up
+  rules `LU.a`, `LU.d`, `LU.d1`), `extra5` and the main deck `wells` with no
+  marker; the latch-up deck `extra4` (`LU.c`, `LU.c1`, flat on one thread)
+  had run 3.1 hours without finishing, and the
   front-end deck `extra0` had been killed by the kernel for memory while the
   release's sign-off runs shared the machine. So latch-up at the block has no
   verdict (`runs/signoff_grazer_prach.rst`). On release 1.0 the main decks and

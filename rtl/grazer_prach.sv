@@ -54,6 +54,7 @@ module grazer_prach
   logic cfg_stall_enable;
   logic cfg_stall_sweep;
   logic discard_pulse;
+  logic overrun_seen;
   logic preamble_done_pulse;
   logic seg_done_pulse;
   logic [15:0] seg_cycles;
@@ -145,7 +146,8 @@ module grazer_prach
     .release_antenna(release_antenna),
     .release_slot(release_slot),
     .release_end(release_end),
-    .discard_pulse(discard_pulse)
+    .discard_pulse(discard_pulse),
+    .overrun_seen(overrun_seen)
   );
 
   sram_2p_256x32 u_sample_buffer (
@@ -425,6 +427,7 @@ module grazer_prach
     .tbl_done(tbl_done),
     .tbl_read_data(tbl_read_data),
     .discard_pulse(discard_pulse),
+    .overrun_seen(overrun_seen),
     .preamble_done_pulse(preamble_done_pulse),
     .seg_done_pulse(seg_done_pulse),
     .seg_cycles(seg_cycles)

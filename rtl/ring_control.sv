@@ -25,6 +25,7 @@ module ring_control (
   input  logic        tbl_done,
   input  logic [31:0] tbl_read_data,
   input  logic        discard_pulse,
+  input  logic        overrun_seen,
   input  logic        preamble_done_pulse,
   input  logic        seg_done_pulse,
   input  logic [15:0] seg_cycles
@@ -49,7 +50,7 @@ module ring_control (
   logic table_ack;
   logic [31:0] table_read_data;
   logic status_req;
-  logic [39:0] status_payload;
+  logic [40:0] status_payload;
   logic status_ack;
 
   ring_station u_station (
@@ -97,6 +98,7 @@ module ring_control (
     .tbl_done(tbl_done),
     .tbl_read_data(tbl_read_data),
     .discard_pulse(discard_pulse),
+    .overrun_seen(overrun_seen),
     .preamble_done_pulse(preamble_done_pulse),
     .seg_done_pulse(seg_done_pulse),
     .seg_cycles(seg_cycles),

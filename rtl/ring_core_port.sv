@@ -28,11 +28,12 @@ module ring_core_port (
   input  logic        tbl_done,
   input  logic [31:0] tbl_read_data,
   input  logic        discard_pulse,
+  input  logic        overrun_seen,
   input  logic        preamble_done_pulse,
   input  logic        seg_done_pulse,
   input  logic [15:0] seg_cycles,
   output logic        status_req,
-  output logic [39:0] status_payload,
+  output logic [40:0] status_payload,
   input  logic        status_ack
 );
 
@@ -176,13 +177,13 @@ module ring_core_port (
   logic unused_status_done;
 
   ring_handshake_sender #(
-    .WIDTH(40)
+    .WIDTH(41)
   ) u_status_sender (
     .clk(clk_core),
     .rst_n(rst_n),
     .test_enable(test_enable),
     .send(1'b1),
-    .data({preambles, discards, seg_max}),
+    .data({overrun_seen, preambles, discards, seg_max}),
     .ready(unused_status_ready),
     .payload(status_payload),
     .req(status_req),

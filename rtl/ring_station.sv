@@ -21,7 +21,7 @@ module ring_station (
   input  logic        table_ack,
   input  logic [31:0] table_read_data,
   input  logic        status_req,
-  input  logic [39:0] status_payload,
+  input  logic [40:0] status_payload,
   output logic        status_ack
 );
 
@@ -32,7 +32,10 @@ module ring_station (
   localparam logic [7:0] ADDRESS_TABLE_DATA = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h05;
   localparam logic [7:0] ADDRESS_SEG_MAX = 8'h06;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h07;
   localparam logic [31:0] BLOCK_ID = 32'h4752_5A31;
+  // Release 1.2: [15:8] 1, [7:0] 2
+  localparam logic [31:0] REVISION = 32'h0000_0102;
 
   typedef enum logic [1:0] {
     WAIT_FRAME,
@@ -132,6 +135,7 @@ module ring_station (
   logic [15:0] status_preambles;
   logic [7:0] status_discards;
   logic [15:0] status_seg_max;
+  logic status_overrun;
   logic local_write;
   logic config_write;
   logic table_access;
@@ -248,11 +252,11 @@ module ring_station (
   );
 
   // Core status
-  logic [39:0] status_copy;
+  logic [40:0] status_copy;
   logic unused_status_taken;
 
   ring_handshake_receiver #(
-    .WIDTH(40)
+    .WIDTH(41)
   ) u_status_receiver (
     .clk(clk_ring),
     .rst_n(rst_n),
@@ -264,7 +268,7 @@ module ring_station (
     .taken(unused_status_taken)
   );
 
-  assign {status_preambles, status_discards, status_seg_max} = status_copy;
+  assign {status_overrun, status_preambles, status_discards, status_seg_max} = status_copy;
 
   // Frame handling
   always_ff @(posedge clk_ring or negedge rst_n) begin
@@ -313,7 +317,8 @@ module ring_station (
       ADDRESS_TABLE_ADDR: read_value = {24'd0, table_address};
       ADDRESS_TABLE_DATA: read_value = rx_data;
       ADDRESS_STATUS: read_value = {ring_drops, status_discards, status_preambles};
-      ADDRESS_SEG_MAX: read_value = {16'd0, status_seg_max};
+      ADDRESS_SEG_MAX: read_value = {15'd0, status_overrun, status_seg_max};
+      ADDRESS_REVISION: read_value = REVISION;
       default: read_value = '0;
     endcase
   end

@@ -3,6 +3,8 @@
 // A slot is full from its 64th sample until the feeder releases it. An overrun
 // or a misplaced start discards the feeder's preamble as a whole, or only the
 // slots of a later preamble that began before the feeder finished the last one.
+// A sticky flag records that an overrun has dropped a sample since the core
+// reset (release 1.2).
 
 module sample_writer
   import prach_pkg::*;
@@ -27,7 +29,8 @@ module sample_writer
   input  logic            release_slot,
   input  logic            release_end,
 
-  output logic            discard_pulse
+  output logic            discard_pulse,
+  output logic            overrun_seen
 );
 
   // Port register
@@ -151,6 +154,16 @@ module sample_writer
     end else begin
       discard_pulse <= discard;
       drop_request <= discard_all;
+    end
+  end
+
+  // Overrun flag: set by any sample dropped for an overrun, whatever else it
+  // did, and cleared only by the core reset; a misplaced start leaves it
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_seen <= 1'b0;
+    end else if (overrun) begin
+      overrun_seen <= 1'b1;
     end
   end
 

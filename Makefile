@@ -6,7 +6,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan scan grid place spares detail cts groute droute antenna postroute fill final abstract \
+.PHONY: FORCE synth floorplan scan grid place spares detail cts groute droute antenna postroute fill eco eco_route \
+        final abstract \
         ci-flow signoff signoff-release check-floorplan clean-level pictures
 
 BUILD ?= build
@@ -34,11 +35,16 @@ COMMON := $(SETTINGS) flow/common.tcl $(SDC) $(wildcard flow/$(LEVEL)/*.tcl)
 ABSTRACT_FROM ?= 12_final
 export ABSTRACT_FROM
 TILE_VIEWS := $(BUILD)/$(TILE)/$(TILE).lef $(foreach corner,slow typ fast,$(BUILD)/$(TILE)/$(TILE)_$(corner).lib)
+# Since release 1.2 the tile is the base's (make tile-from-base) and its
+# views come with it; TILE_FROM_BASE= builds them from this tree instead
+TILE_FROM_BASE ?= 1
 ifneq ($(LEVEL),$(TILE))
 LEVEL_VIEWS := $(TILE_VIEWS)
 COMMON += $(TILE_VIEWS)
+ifeq ($(TILE_FROM_BASE),)
 $(TILE_VIEWS): FORCE
 	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) abstract
+endif
 endif
 
 # Synthesis
@@ -86,7 +92,22 @@ $(eval $(call stage,postroute,$(B)/10_antenna.odb,$(B)/10_postroute.odb,flow/ext
 FILL_FROM := $(B)/10_postroute.odb
 endif
 $(eval $(call stage,fill,$(FILL_FROM),$(B)/11_fill.odb))
-$(eval $(call stage,final,$(B)/11_fill.odb,$(B)/12_final.odb,flow/stream.py flow/spef_corners.tcl))
+
+# A metal-only change of a level: eco/LEVEL.patch on the base's final
+# database, worked out from this tree's synthesized RTL, then only the
+# touched nets routed again. The final stage then reads the patched routes.
+ECO_PATCH := $(wildcard eco/$(LEVEL).patch)
+ifneq ($(ECO_PATCH),)
+ECO_BASE ?= $(BUILD)/base/$(LEVEL)/12_final.odb
+export ECO_BASE
+$(eval $(call stage,eco,$(ECO_BASE),$(B)/11_eco.odb,$(ECO_PATCH) $(B)/1_synth.v))
+$(eval $(call stage,eco_route,$(B)/11_eco.odb,$(B)/11_eco_route.odb))
+FINAL_FROM := 11_eco_route
+else
+FINAL_FROM := 11_fill
+endif
+export FINAL_FROM
+$(eval $(call stage,final,$(B)/$(FINAL_FROM).odb,$(B)/12_final.odb,flow/stream.py flow/spef_corners.tcl))
 
 # Abstract views: the LEF, then Liberty written in one session per corner
 VIEWS := $(B)/$(LEVEL).lef $(foreach corner,slow typ fast,$(B)/$(LEVEL)_$(corner).lib)

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/spef_corners.tcl
 set ::clock_tree_built 1
-open_checkpoint 11_fill
+open_checkpoint $::env(FINAL_FROM)
 
 # Database, DEF and netlist before extraction, which drops the router's patches
 save_checkpoint 12_final

@@ -263,13 +263,27 @@ Addresses not listed read as 0 and ignore writes.
      - ``SEG_MAX``
      - RO
      - 0
-     - ``[15:0]`` longest segment time in ``clk_core`` cycles since core reset (stops at 65,535)
+     - ``[15:0]`` longest segment time in ``clk_core`` cycles since core reset (stops at 65,535), ``[16]`` overrun: a sample has been dropped for an overrun since core reset
+   * - 0x07
+     - ``REVISION``
+     - RO
+     - 0x0000_0102
+     - ``[15:8]`` major and ``[7:0]`` minor revision of the block (release 1.2). Releases 1.0 and 1.1 read 0 here
 
 Unused bits of writable registers read as 0. ``STATUS[23:0]`` and
 ``SEG_MAX`` are counted in the core and copied to the ring domain
 continuously, at most 20 ``clk_ring`` cycles old when read. A core reset clears
 them. ``STATUS[31:24]`` is counted in the ring domain and cleared by a ring
 reset.
+
+``SEG_MAX.overrun`` is set by every sample that is dropped because its buffer
+slot is still held by the feeder, whatever else that sample does, and only a
+core reset clears it. A misplaced start flag alone leaves it at 0, although it
+also discards the preamble and counts in ``STATUS.discarded``. Software can so
+tell a framer that has stopped taking bins (``bin_ready`` held low, so the
+slots fill) from a decimator that sends start flags in the wrong place.
+``REVISION`` lets software tell the releases apart, since the address read 0
+before release 1.2.
 
 Twiddle table entry i holds ``[12:0]`` C(i) and ``[28:16]`` S(i), both unsigned;
 the other bits are stored and read back but not used. For the bins to be as the

@@ -138,7 +138,7 @@ Units and pipeline
      - Job
    * - Sample writer
      - top
-     - Registers ``smp_*``, tracks each antenna's preamble, writes the sample buffer, detects overrun and misplaced starts
+     - Registers ``smp_*``, tracks each antenna's preamble, writes the sample buffer, detects overrun and misplaced starts, and holds the overrun flag
    * - Sample buffer
      - top
      - Two-port 256 x 32 SRAM, address {antenna, slot, m}; port A writes, port B reads
@@ -278,8 +278,8 @@ other side may be reading.
   after every core reset, and holds its copies at 0 until the transfer arrives.
 * Table access (write, address, data), ring to core, with the read data coming
   back held in a core register until the request falls.
-* Status (``STATUS`` core fields, ``SEG_MAX``), core to ring, repeated
-  continuously.
+* Status (``STATUS`` core fields, ``SEG_MAX`` with its overrun flag, 41
+  bits since release 1.2), core to ring, repeated continuously.
 
 Each step is idempotent, so a reset of one side in the middle of a transfer
 leads at worst to the same table write or configuration being applied twice.

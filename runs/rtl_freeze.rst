@@ -34,3 +34,14 @@ Changes after the freeze
        macro's pin. With the tile's chain first the pins carry the same
        signal in both. No functional path changes: the tiles read
        ``scan_in`` only with ``scan_en`` = 1.
+   * - Release 1.2 (commit 8d87a1e): ``REVISION`` at 0x07 in the ring
+       station, reading 0x0000_0102; ``SEG_MAX[16]`` overrun flag, a sticky
+       register in the sample writer set by a sample dropped for an overrun
+       and cleared by the core reset, carried to the ring domain as bit 40 of
+       the status crossing (``ring_core_port``, ``ring_station``,
+       ``ring_control``, ``grazer_prach``)
+     - A change of the specification for the chip's software: it tells the
+       revisions apart by ``REVISION`` and a stopped framer from a faulty
+       decimator by the flag. The tile's RTL is unchanged. The block
+       implements the change in metal on the release 1.1 base
+       (``runs/eco_1.2.rst``).

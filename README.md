@@ -185,6 +185,15 @@ finding or a failing test; the one made since (commit e4fdbb1: the tiles'
 `scan_in` pins from the block's ports, for sign-off's `equiv` and `rtl`) is
 recorded there with its reason.
 
+Release 1.2 changes the block's RTL as a change of its specification (commit
+8d87a1e): the read-only `REVISION` register at 0x07 and the overrun flag
+`SEG_MAX[16]`, counted in the sample writer and carried to the ring domain as
+a 41st bit of the status crossing (interface document, section Registers).
+The reason is the chip's software, which must tell a stopped framer from a
+faulty decimator and one release from another. The tile's RTL is unchanged,
+and the change is made in the block's metal layers alone on the base layers
+of release 1.1 (`runs/eco_1.2.rst`).
+
 ## Open items
 
 The pending list is `signoff/pending`, empty.

@@ -123,6 +123,32 @@ The logs are ``build/LEVEL/logs/signoff.log`` and ``signoff_release.log``
 of that build, and the reports ``build/signoff/LEVEL/report.json`` and
 ``build/signoff_release/LEVEL/report.json``.
 
+Identity of the released layouts
+--------------------------------
+
+Release 1.2 changes only the block's metal on the layers of this release, so
+its flow first rebuilds both levels from commit f97003e (``make base``) and
+compares them with the table below (``make base-check``), which is the
+check's only source for them. The figures are the SHA-256 of each level's
+final database and GDS in the build of the release run above, computed by
+``scripts/check_base.py --print``. The GDS is hashed with the modification
+and access times of its ``BGNLIB`` and ``BGNSTR`` records set to zero,
+because the stream carries the time of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``prach_tile/12_final.odb``
+     - ``14454c68118b1f69a1c85fc484e6c8799c436efa2b840c2e096159e911c5aa45``
+   * - ``prach_tile/12_final.gds`` (time stamps zeroed)
+     - ``c17cc10e91b87501b78eb3c44a98e1e0006dfcf6a7fbaa1f2fc2bfe09bb784ab``
+   * - ``grazer_prach/12_final.odb``
+     - ``21c39dc3b70ab3ae071872c9f09134f23c1212e32f75056c1ea1eb13847f9926``
+   * - ``grazer_prach/12_final.gds`` (time stamps zeroed)
+     - ``8be44e5575521cd2f7b6fa6d07c49accd8f8e0aa54e1e37b5545e8f22fadad7a``
+
 Against release 1.0
 -------------------
 

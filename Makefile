@@ -1,14 +1,17 @@
-# Physical flow of Grazer-PRACH
-#   make tile-detail         the tile through detailed placement and repair
-#   make top-final           the block, against the routed tile's views
-#   make LEVEL=prach_tile cts THREADS=8
+# Physical flow of Grazer-PRACH, release 1.2: a metal-only change of the
+# block on the layers of release 1.1, whose tile it keeps as released
+#   make signoff             the 1.1 base, its check, the tile from it, the block, sign-off
+#   make base                both levels of release 1.1, built from that commit under build/base
+#   make base-check          the base's final databases and GDS against the release record
+#   make tile-from-base      build/prach_tile as a hard-linked copy of the base's tile
+#   make top-final           the block, against the base tile's views
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan grid place spares detail cts groute droute antenna postroute fill eco eco_route \
-        final abstract \
-        ci-flow signoff signoff-release check-floorplan clean-level pictures
+        final abstract ci-flow signoff signoff-release check-floorplan clean-level pictures base base-check \
+        tile-from-base
 
 BUILD ?= build
 RTL_DIR ?= rtl
@@ -35,16 +38,12 @@ COMMON := $(SETTINGS) flow/common.tcl $(SDC) $(wildcard flow/$(LEVEL)/*.tcl)
 ABSTRACT_FROM ?= 12_final
 export ABSTRACT_FROM
 TILE_VIEWS := $(BUILD)/$(TILE)/$(TILE).lef $(foreach corner,slow typ fast,$(BUILD)/$(TILE)/$(TILE)_$(corner).lib)
-# Since release 1.2 the tile is the base's (make tile-from-base) and its
-# views come with it; TILE_FROM_BASE= builds them from this tree instead
-TILE_FROM_BASE ?= 1
+# The tile is never rebuilt here: its views come with the base
 ifneq ($(LEVEL),$(TILE))
 LEVEL_VIEWS := $(TILE_VIEWS)
 COMMON += $(TILE_VIEWS)
-ifeq ($(TILE_FROM_BASE),)
-$(TILE_VIEWS): FORCE
-	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) abstract
-endif
+$(TILE_VIEWS):
+	@echo "$@ is missing: the tile comes from the base (make base tile-from-base)"; exit 1
 endif
 
 # Synthesis
@@ -120,6 +119,46 @@ $(VIEWS) &: $(B)/stamps/abstract
 	done
 abstract: $(VIEWS)
 
+# Base of release 1.2: both levels of release 1.1, built by that commit's own
+# Makefile in its own tree, as released (tile 4 threads, block 8). The
+# variables that this Makefile exports are taken out of the inner make's
+# environment and its command-line settings are not passed on, so that only
+# the settings given here reach the release's flow.
+BASE_COMMIT := f97003e
+BASE_RECORD := runs/release_1.1.rst
+BASE := $(abspath $(BUILD))/base
+BASE_SRC := $(BASE)/src
+BASE_ENV := env -u BUILD -u BUILD_DIR -u RTL_DIR -u RTL_FILES -u LEVEL -u THREADS -u ABSTRACT_FROM \
+  -u TILE_THREADS -u TOP_THREADS
+BASE_SETTINGS = -C $(BASE_SRC) BUILD=$(BASE) TILE_THREADS=4 TOP_THREADS=8
+
+base: MAKEOVERRIDES :=
+base:
+	@commit=$$(git rev-parse --verify $(BASE_COMMIT)^{commit}); \
+	if [ "$$(cat $(BASE_SRC)/.commit 2>/dev/null)" != "$$commit" ]; then \
+	  echo "base: extracting $$commit into $(BASE_SRC)"; \
+	  rm -rf $(BASE_SRC); mkdir -p $(BASE_SRC); \
+	  git archive $$commit | tar -x -C $(BASE_SRC); \
+	  echo $$commit > $(BASE_SRC)/.commit; \
+	fi
+	$(BASE_ENV) $(MAKE) $(BASE_SETTINGS) LEVEL=$(TILE) THREADS=4 final abstract
+	$(BASE_ENV) $(MAKE) $(BASE_SETTINGS) LEVEL=grazer_prach THREADS=8 final
+
+base-check:
+	python3 scripts/check_base.py --base $(BUILD)/base --record $(BASE_RECORD)
+
+# The tile of release 1.2 is the base's. The logs, reports and stamps are
+# copied rather than linked, since tee and the stamps write in place and
+# would reach the base's own files through a link.
+tile-from-base:
+	rm -rf $(BUILD)/$(TILE)
+	$(MAKE) --no-print-directory base-check
+	cp -al $(BUILD)/base/$(TILE) $(BUILD)/$(TILE)
+	for folder in logs reports stamps; do \
+	  rm -rf $(BUILD)/$(TILE)/$$folder; \
+	  if [ -d $(BUILD)/base/$(TILE)/$$folder ]; then cp -a $(BUILD)/base/$(TILE)/$$folder $(BUILD)/$(TILE)/; fi; \
+	done
+
 # Project checks
 CHECK_DB ?= 5_place
 check-floorplan:
@@ -136,18 +175,26 @@ ci-flow:
 	signoff run signoff/$(TILE).toml --early $(BUILD)/$(TILE)/5_place.odb
 	signoff run signoff/grazer_prach.toml --early $(BUILD)/grazer_prach/1_synth.v
 
-# Sign-off of both levels, the tile first, then the project's checks. Every
-# step runs even when an earlier one fails, and all failures are named at the
-# end: a sign-off run passes only if its last line, the verdict, begins with
-# "SIGNOFF PASS " (the line goes on with the level and the counts).
+# Sign-off of release 1.2: the base and its check, the tile taken from it,
+# the block on it, sign-off of both levels, the project's checks and the
+# hand-off. Every step runs even when an earlier one fails, and all failures
+# are named at the end: a sign-off run passes only if its last line, the
+# verdict, begins with "SIGNOFF PASS " (the line goes on with the level and
+# the counts).
 SIGNOFF_LEVELS := $(TILE) grazer_prach
 signoff_run = signoff run signoff/$(1).toml $(2) 2>&1 | tee $(BUILD)/$(1)/logs/signoff$(3).log; \
   tail -n 1 $(BUILD)/$(1)/logs/signoff$(3).log | grep -q "^SIGNOFF PASS "
 
+# The block's step: synthesis of this tree's RTL, then the metal-only stages
+# eco and eco_route on build/base/grazer_prach/12_final.odb, then final
+BLOCK_FINAL = $(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final
+
 signoff:
 	@failed=""; \
-	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) final abstract || failed="$$failed $(TILE)-flow"; \
-	$(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final || failed="$$failed grazer_prach-flow"; \
+	$(MAKE) --no-print-directory base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory base-check || failed="$$failed base-check"; \
+	$(MAKE) --no-print-directory tile-from-base || failed="$$failed tile-from-base"; \
+	$(BLOCK_FINAL) || failed="$$failed grazer_prach-flow"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  mkdir -p $(BUILD)/$$level/logs; \
 	  { $(call signoff_run,$$level); } || failed="$$failed $$level-signoff"; \
@@ -193,7 +240,6 @@ handoff: handoff-$(TILE) handoff-grazer_prach
 handoff-grazer_prach: handoff-$(TILE)
 
 handoff-$(TILE) handoff-grazer_prach: handoff-%:
-	$(if $(filter $(TILE),$*),$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) abstract)
 	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
 	mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
 	cp $$(python3 scripts/handoff_manifest.py gds $*) $(HANDOFF_DIR)/$*/$*.gds

@@ -337,3 +337,54 @@ release database by a script outside the flow, and the check failed when three
 of them were moved into the keep-out, onto ``u_tile0`` and into the channel
 between ``u_tile0`` and ``u_tile1``. It also fails on a missing or empty
 database and on a missing setting.
+
+Base of release 1.2
+-------------------
+
+Release 1.2 changes only the block's metal, so both levels must stand on
+exactly the layers of release 1.1. ``make base`` builds them from commit
+f97003e with that commit's own Makefile under ``$(BUILD)/base``, and ``make
+base-check`` (``check_base.py``) compares each level's ``12_final.odb`` and
+``12_final.gds`` there with the SHA-256 figures in the release 1.1 record
+(section Identity of the released layouts). ``make signoff`` runs it right
+after the base, and ``make tile-from-base`` runs it again before it takes the
+base's tile as ``$(BUILD)/prach_tile``.
+
+The database is hashed as it stands. In the GDS, the modification and access
+times of the ``BGNLIB`` and ``BGNSTR`` records (twelve 16-bit values each) are
+set to zero before hashing, since the stream carries the time of the run. The
+check fails on a missing file, on a record without that section or without a
+row for one of the four files, on a GDS whose record stream does not reach
+``ENDLIB``, and on any other hash.
+
+The runs below were made on 27 December 2026 on hard-linked or doctored
+copies of the release 1.1 build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Result
+   * - The release 1.1 build
+     - passes, all four files as released
+   * - The same, with the time stamps of all 59 records of the tile's GDS rewritten
+     - passes
+   * - The block's ``10_postroute.odb`` as its final database, and the tile's GDS with one x coordinate moved by a database unit
+     - fails both files, each named with its hash and the released one
+   * - The block's GDS removed
+     - fails: the file is missing
+   * - The tile's GDS cut at 1,000,000 bytes, the other files removed
+     - fails every file, the GDS as a stream without ``ENDLIB``
+   * - A copy of the record without the block database's row, and one without the section
+     - fails: no figure for that file, and no section
+
+Note that the block's ``11_fill.odb`` passes as its final database. The final
+stage saves the database it reads without a change (at both levels
+``11_fill.odb`` and ``12_final.odb`` have the same SHA-256), so it is the same
+layout.
+
+A run of ``make base`` from an empty ``$(BUILD)/base``, stopped in the tile's
+global route, gave a ``1_synth.v`` and databases up to ``7_cts.odb`` with the
+same SHA-256 as those of the release build, and a second run went on at global
+route without extracting again or redoing an earlier stage. The whole base, about 75
+minutes at 4 and 8 threads, has not yet been built this way.

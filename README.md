@@ -152,20 +152,26 @@ levels.
 The flow, one Tcl script per stage under `flow/`, with checkpoints under
 `build/LEVEL/`:
 
-    make tile-place            # the tile through global placement
-    make top-final             # the block against the routed tile's views
-    make signoff               # both levels to the final stage, signoff, then the checks
+    make base                  # both levels of release 1.1 from commit f97003e, under build/base/
+    make base-check            # their final databases and GDS against the release 1.1 record
+    make tile-from-base        # build/prach_tile as a hard-linked copy of the base's tile
+    make top-final             # the block against the tile's views
+    make signoff               # all of the above, signoff at both levels, the checks, the hand-off
     make checks                # the project's own checks on both final layouts
     make signoff-release       # signoff run --release at both levels, reports in build/signoff_release/
     make handoff               # views of both levels for the chip, under build/handoff/
     make handoff-check         # load test of those views in KLayout and OpenSTA
 
-`make signoff` fails unless both sign-off runs end in SIGNOFF PASS and every
-check passes. Each step runs even when an earlier one has failed, and the
-failed steps are named at the end. `make checks` runs flat timing, scan
-shift, the four-state simulation, the GDS check (layers, keep-out, every
-shape within the die), the combined IR drop, the floorplan check and the
-spare-cell check of both final layouts. The combined drop reads sign-off's
+Release 1.2 changes only the block's metal on the layers of release 1.1,
+and its tile is the released one. `make signoff` therefore first builds
+release 1.1 with that commit's own Makefile, checks that the result is the
+released layout and takes the tile from it, so the tile is never built from
+this tree. `make signoff` fails unless the base is the released one, both
+sign-off runs end in SIGNOFF PASS and every check passes. Each step runs
+even when an earlier one has failed, and the failed steps are named at the
+end. `make checks` runs flat timing, scan shift, the four-state simulation,
+the GDS check (layers, keep-out, every shape within the die), the combined IR
+drop, the floorplan check and the spare-cell check of both final layouts. The combined drop reads sign-off's
 reports (`build/signoff/LEVEL/report.json`), so it needs a sign-off run of
 both levels first. After the checks, `make signoff` builds the hand-off views
 and loads them (`make handoff handoff-check`). The release target is kept

@@ -1,5 +1,6 @@
 # Holds the spare cells of a level's database to the spare settings.
 # Usage: LEVEL=prach_tile DB=build/prach_tile/12_final.odb openroad -no_init -no_splash -exit scripts/check_spares.tcl
+# PATCH overrides eco/LEVEL.patch, and PATCH= (empty) checks without a patch.
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "LEVEL"}]
 set failed {}
@@ -41,6 +42,40 @@ if {[llength $spare_mix] % 2 || ![llength $spare_mix] || [llength $spare_share] 
   cannot_run settings "spare_mix must pair masters with counts, spare_share must give two bounds"
 }
 
+# Patch of a metal-only change
+if {[info exists ::env(PATCH)]} {
+  set patch_file $::env(PATCH)
+} elseif {[file exists eco/$level.patch]} {
+  set patch_file eco/$level.patch
+} else {
+  set patch_file {}
+}
+namespace eval patch {
+  variable functions {}
+  variable connections {}
+  proc function {name rtl equation} { variable functions; lappend functions $name }
+  proc connect {instance pin net} { variable connections; lappend connections [list $instance $pin $net] }
+}
+if {$patch_file ne {}} {
+  if {![file readable $patch_file]} { cannot_run patch "$patch_file cannot be read" }
+  if {[catch {namespace eval patch [list source $patch_file]} message]} { cannot_run patch "$patch_file cannot be read: $message" }
+  if {![llength $patch::connections]} { cannot_run patch "$patch_file connects nothing" }
+}
+set named [dict create]
+set patched_pins [dict create]
+foreach connection $patch::connections {
+  lassign $connection instance pin
+  if {![string match spare_* $instance] || [string match spare_tie_* $instance]} continue
+  dict set named $instance 1
+  dict set patched_pins $instance/$pin 1
+}
+if {$patch_file eq {}} {
+  puts "patch: none, so no spare may be used"
+} else {
+  puts "patch: $patch_file, [llength $patch::functions] functions, [llength $patch::connections] connections,\
+    [dict size $named] spares named"
+}
+
 set db_file $::env(DB)
 if {![file exists $db_file]} { cannot_run database "$db_file is missing" }
 if {[catch {read_db $db_file} message]} { cannot_run database "$db_file cannot be read: $message" }
@@ -50,6 +85,19 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc master_of {inst} { return [[$inst getMaster] getName] }
 proc is_flop {inst} { string match sg13g2_*df* [master_of $inst] }
+proc driver_of {net} {
+  foreach term [$net getITerms] { if {[$term isOutputSignal]} { return $term } }
+  return {}
+}
+proc loads_of {net} {
+  expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}
+}
+proc on_tie {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [driver_of $net]
+  expr {$driver ne {} && [string match spare_tie_* [[$driver getInst] getName]] && [master_of [$driver getInst]] eq $::spare_tie}
+}
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
@@ -60,26 +108,94 @@ set spares {}
 set ties {}
 set misnamed {}
 set clusters [dict create]
+set cluster_ties [dict create]
 set by_master [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_tie_* $name]} {
     lappend ties $inst
-    if {![regexp {^spare_tie_\d+_\d+(_x\d+)?_\d+$} $name]} { lappend misnamed $name }
+    if {[regexp {^spare_tie_(\d+_\d+(?:_x\d+)?)_(\d+)$} $name -> cluster index]} {
+      dict lappend cluster_ties $cluster [list $index $inst]
+    } else {
+      lappend misnamed $name
+    }
   } elseif {[string match spare_* $name]} {
     lappend spares $inst
     dict lappend by_master [master_of $inst] $inst
-    if {[regexp {^spare_(\d+_\d+(?:_x\d+)?)_\d+$} $name -> cluster]} { dict set clusters $cluster 1 } else { lappend misnamed $name }
+    if {[regexp {^spare_(\d+_\d+(?:_x\d+)?)_(\d+)$} $name -> cluster index]} {
+      dict lappend clusters $cluster [list $index $inst]
+    } else {
+      lappend misnamed $name
+    }
   }
 }
 set cluster_count [dict size $clusters]
 set cluster_size [tcl::mathop::+ {*}[dict values $spare_mix]]
-puts "spares: [llength $spares] cells in $cluster_count clusters, [llength $ties] ties"
+
+# Ties to the inputs they were made for. The spare stage numbers a cluster's
+# ties in the order of its cells and their input pins, and the ECO destroys
+# the net of a tie whose input it takes, so that order is the only record of
+# which tie served which input.
+proc pin_name {term} { return [[$term getInst] getName]/[[$term getMTerm] getName] }
+proc output_of {inst} {
+  foreach term [$inst getITerms] { if {[$term isOutputSignal]} { return $term } }
+  return {}
+}
+set own_net [dict create]
+set tie_input [dict create]
+set unmatched {}
+dict for {cluster entries} $clusters {
+  set inputs {}
+  foreach entry [lsort -integer -index 0 $entries] {
+    foreach term [[lindex $entry 1] getITerms] { if {[$term isInputSignal]} { lappend inputs $term } }
+  }
+  set own [expr {[dict exists $cluster_ties $cluster] ? [lsort -integer -index 0 [dict get $cluster_ties $cluster]] : {}}]
+  if {[llength $own] != [llength $inputs]} {
+    lappend unmatched "$cluster [llength $own]/[llength $inputs]"
+    continue
+  }
+  foreach entry $own term $inputs {
+    set tie [lindex $entry 1]
+    set output [output_of $tie]
+    dict set own_net [pin_name $term] [expr {$output eq {} ? "NULL" : [$output getNet]}]
+    dict set tie_input [$tie getName] [pin_name $term]
+  }
+}
+foreach cluster [dict keys $cluster_ties] {
+  if {![dict exists $clusters $cluster]} { lappend unmatched "$cluster [llength [dict get $cluster_ties $cluster]]/0" }
+}
+
+# Used spares: a pin on any net but its own tie's, or an output connected
+proc on_own_tie {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} { return 0 }
+  set pin [pin_name $term]
+  if {[dict exists $::own_net $pin]} { return [expr {$net eq [dict get $::own_net $pin]}] }
+  on_tie $term
+}
+proc is_used {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term getNet] eq "NULL"} continue
+    if {[$term isOutputSignal] || ([$term isInputSignal] && ![on_own_tie $term])} { return 1 }
+  }
+  return 0
+}
+set used {}
+set used_by_master [dict create]
+foreach inst $spares {
+  if {![is_used $inst]} continue
+  lappend used [$inst getName]
+  dict incr used_by_master [master_of $inst]
+}
+set used [lsort -dictionary $used]
+
+puts "spares: [llength $spares] cells in $cluster_count clusters, [llength $ties] ties, [llength $used] used"
 set missing {}
 set wrong_count {}
 foreach {master number} $spare_mix {
   set count [expr {[dict exists $by_master $master] ? [llength [dict get $by_master $master]] : 0}]
-  puts [format "  %-18s %5d  (%d a cluster)" $master $count $number]
+  set used_count [expr {[dict exists $used_by_master $master] ? [dict get $used_by_master $master] : 0}]
+  puts [format "  %-18s %5d  (%d a cluster)  %3d used  %3d free" $master $count $number $used_count [expr {$count - $used_count}]]
   if {!$count} { lappend missing $master }
   if {$count != $cluster_count * $number} { lappend wrong_count "$master $count" }
 }
@@ -96,7 +212,16 @@ if {!$cluster_count} {
   verdict spare_counts [expr {![llength $wrong_count]}] \
     "$cluster_count clusters of $cluster_size cells; masters whose count is not clusters x spare_mix: [some $wrong_count]"
 }
+if {[llength $used]} { puts "used: [join $used]" }
 verdict spare_names [expr {![llength $misnamed]}] "not named spare_CLUSTER_INDEX or spare_tie_CLUSTER_INDEX (CLUSTER: COLUMN_ROW or COLUMN_ROW_xN): [some $misnamed]"
+set unnamed [lmap name $used { if {[dict exists $named $name]} continue; set name }]
+if {$patch_file eq {}} {
+  verdict spare_used_named [expr {![llength $unnamed]}] "used spares, with no patch: [some $unnamed]"
+} else {
+  set idle [lmap name [lsort -dictionary [dict keys $named]] { if {$name in $used} continue; set name }]
+  verdict spare_used_named [expr {![llength $unnamed]}] "used spares that $patch_file does not name: [some $unnamed]"
+  verdict spare_named_used [expr {![llength $idle]}] "spares that $patch_file names and the database does not use: [some $idle]"
+}
 set unplaced [lmap inst [concat $spares $ties] { if {[$inst isPlaced]} continue; $inst getName }]
 
 # Share of the placed cells. The project's records count standard cells other
@@ -165,19 +290,6 @@ if {![llength $registers]} {
 }
 
 # Ties and connections
-proc driver_of {net} {
-  foreach term [$net getITerms] { if {[$term isOutputSignal]} { return $term } }
-  return {}
-}
-proc loads_of {net} {
-  expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}
-}
-proc on_tie {term} {
-  set net [$term getNet]
-  if {$net eq "NULL"} { return 0 }
-  set driver [driver_of $net]
-  expr {$driver ne {} && [string match spare_tie_* [[$driver getInst] getName]] && [master_of [$driver getInst]] eq $::spare_tie}
-}
 proc judge {name offenders detail} {
   if {![llength $::spares]} {
     verdict $name 0 "no spare cells to judge"
@@ -186,6 +298,8 @@ proc judge {name offenders detail} {
   verdict $name [expr {![llength $offenders]}] "$detail: [some $offenders]"
 }
 
+# Spares the patch names are held only to their dont_touch and to having no
+# open input, since it ties them into the design.
 set gates_free {}
 set flops_held {}
 set untied {}
@@ -199,9 +313,15 @@ foreach inst $spares {
   } elseif {![$inst isDoNotTouch]} {
     lappend gates_free $name
   }
+  if {[dict exists $named $name]} {
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] eq "NULL"} { lappend untied "[pin_name $term] open" }
+    }
+    continue
+  }
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    set pin $name/[[$term getMTerm] getName]
+    set pin [pin_name $term]
     if {[$term isInputSignal] && ![on_tie $term]} { lappend untied $pin }
     if {[$term isOutputSignal] && $net ne "NULL" && [loads_of $net]} { lappend loaded $pin }
   }
@@ -219,30 +339,41 @@ foreach inst $spares {
   }
   if {$scan_out ne "NULL" && [$scan_out getNet] ne "NULL" && [loads_of [$scan_out getNet]]} { lappend scanned $name }
 }
+
+# A tie may drive nothing only where the patch took its input
 set tie_wrong {}
 set tie_crowded {}
+set tie_open {}
+set tie_cut 0
 set most_loads 0
 foreach tie $ties {
-  if {[master_of $tie] ne $spare_tie} { lappend tie_wrong "[$tie getName] [master_of $tie]" }
-  foreach term [$tie getITerms] {
-    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-    set loads [loads_of [$term getNet]]
-    set most_loads [expr {max($most_loads, $loads)}]
-    if {$loads > 8} { lappend tie_crowded "[$tie getName] $loads" }
+  set name [$tie getName]
+  if {[master_of $tie] ne $spare_tie} { lappend tie_wrong "$name [master_of $tie]" }
+  set output [output_of $tie]
+  if {$output eq {} || [$output getNet] eq "NULL" || ![loads_of [$output getNet]]} {
+    set input [expr {[dict exists $tie_input $name] ? [dict get $tie_input $name] : {}}]
+    if {$input ne {} && [dict exists $patched_pins $input]} { incr tie_cut } else { lappend tie_open "$name $input" }
+    continue
   }
+  set loads [loads_of [$output getNet]]
+  set most_loads [expr {max($most_loads, $loads)}]
+  if {$loads > 8} { lappend tie_crowded "$name $loads" }
 }
 judge spare_placed $unplaced "spares and ties unplaced"
 judge spare_gates_dont_touch $gates_free "spare gates not dont_touch"
 judge spare_flops_free $flops_held "spare flops dont_touch"
-judge spare_inputs_tied $untied "spare input pins not on a net driven by a $spare_tie spare_tie_* cell"
-judge spare_outputs_open $loaded "spare output pins with a load"
-judge spare_clock $clocked "spare flops whose CLK is not on a tie's net"
-judge spare_scan [lsort -unique $scanned] "spare flops whose SCD or Q reaches other than a tie or spare inputs"
+judge spare_inputs_tied $untied \
+  "input pins of spares the patch does not name that are not on a net driven by a $spare_tie spare_tie_* cell, or open pins of named ones"
+judge spare_outputs_open $loaded "output pins with a load, of spares the patch does not name"
+judge spare_clock $clocked "spare flops the patch does not name whose CLK is not on a tie's net"
+judge spare_scan [lsort -unique $scanned] "spare flops the patch does not name whose SCD or Q reaches other than a tie or spare inputs"
 if {![llength $ties]} {
   verdict spare_ties 0 "no spare_tie_* cells"
 } else {
-  verdict spare_ties [expr {![llength $tie_wrong] && ![llength $tie_crowded]}] \
-    "[llength $ties] ties, at most $most_loads loads each (8 allowed); over 8: [some $tie_crowded]; not $spare_tie: [some $tie_wrong]"
+  verdict spare_ties [expr {![llength $tie_wrong] && ![llength $tie_crowded] && ![llength $tie_open] && ![llength $unmatched]}] \
+    "[llength $ties] ties, at most $most_loads loads each (8 allowed), $tie_cut driving nothing where the patch took the input;\
+      over 8: [some $tie_crowded]; not $spare_tie: [some $tie_wrong]; driving nothing otherwise: [some $tie_open];\
+      clusters with ties and inputs in different numbers (ties/inputs): [some $unmatched]"
 }
 
 # Block only: keep-out, macros and the channels between tiles

@@ -3,6 +3,7 @@
 #   make check-scan BUILD=/path/to/build
 #   make check-flat FLAT_HOLD_MARGIN=0.05
 #   make check-spares
+#   make check-eco             slack through the patched cells of the block
 
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 2
@@ -12,7 +13,7 @@ FLAT_SETUP_MARGIN ?= 0
 FLAT_HOLD_MARGIN ?= 0
 FLOORPLAN_LEVELS := prach_tile grazer_prach
 SPARE_LEVELS := prach_tile grazer_prach
-CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares
+CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares eco
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 # One sta session per corner; both corners run even if the first fails. The
@@ -70,3 +71,11 @@ checks:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "pass checks"
+
+# Setup at slow and hold at fast through every cell that the block's patch
+# connects, on the final database with the final stage's corner SPEFs
+check-eco:
+	@mkdir -p $(CHECK_DIR)
+	LEVEL=grazer_prach BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/eco_paths.tcl \
+	  > $(CHECK_DIR)/eco_paths.log 2>&1 || { tail -3 $(CHECK_DIR)/eco_paths.log; exit 1; }
+	grep -E "^(worst|pass|FAIL)" $(CHECK_DIR)/eco_paths.log

@@ -23,7 +23,7 @@ gds = "build/grazer_prach/12_final.gds"
 [frozen]
 start = "build/base/grazer_prach/12_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_1_4_11", "spare_2_4_11", "spare_2_5_11"]
 reason = "the three spare flops that the patch uses are new sinks of the clock tree: the overrun flag on a clk_core leaf, its status payload on the payload gate's leaf and its ring copy on the copy gate's leaf"
 

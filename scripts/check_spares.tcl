@@ -241,52 +241,94 @@ verdict spare_share [expr {$share >= $share_low && $share <= $share_high}] \
   [format "%d spares are %.2f%% of %d placed cells (%.0f%% to %.0f%%)" [llength $spares] [expr {100 * $share}] $placed_cells \
     [expr {100 * $share_low}] [expr {100 * $share_high}]]
 
-# Reach from every register to the nearest spare of each type
+# Reach from every register to the nearest spare of each type. A used spare
+# flop is a register of the design, and only free spares serve a later change,
+# so where spares are used the nearest free one is measured too, and registers
+# that are within the reach of a spare but not of a free one are listed as
+# gaps without failing.
+set used_set [dict create]
+foreach name $used { dict set used_set $name 1 }
 set registers {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] || ![is_flop $inst]} continue
+  if {![is_flop $inst]} continue
+  if {[string match spare_* [$inst getName]] && ![dict exists $used_set [$inst getName]]} continue
   lappend registers [list [$inst getName] {*}[centre $inst]]
 }
 set too_far {}
 set stranded [dict create]
 set worst_reach 0.0
+set worst_free 0.0
+set gaps {}
 if {![llength $registers]} {
   verdict spare_reach 0 "no registers (sg13g2_*df*) found"
 } elseif {![llength $spares]} {
   verdict spare_reach 0 "no spare cells to measure from [llength $registers] registers"
 } else {
-  puts "reach from [llength $registers] registers, centre to centre:"
+  if {[llength $used]} {
+    puts "reach from [llength $registers] registers, centre to centre, to the nearest spare and the nearest free spare:"
+  } else {
+    puts "reach from [llength $registers] registers, centre to centre:"
+  }
   foreach {master number} $spare_mix {
     if {![dict exists $by_master $master]} {
       puts [format "  %-18s  absent" $master]
       lappend too_far $master
       continue
     }
-    set points [lmap inst [dict get $by_master $master] { centre $inst }]
+    set points [lmap inst [dict get $by_master $master] {
+      list {*}[centre $inst] [expr {![dict exists $used_set [$inst getName]]}]
+    }]
     set farthest -1.0
     set farthest_register {}
+    set farthest_free -1.0
+    set farthest_free_register {}
+    set beyond {}
     foreach register $registers {
       lassign $register name x y
       set nearest Inf
+      set nearest_free Inf
       foreach point $points {
-        lassign $point px py
+        lassign $point px py free
         set distance [expr {($px - $x) ** 2 + ($py - $y) ** 2}]
         if {$distance < $nearest} { set nearest $distance }
+        if {$free && $distance < $nearest_free} { set nearest_free $distance }
       }
-      if {$nearest > $spare_reach ** 2} { dict set stranded $name 1 }
+      if {$nearest > $spare_reach ** 2} {
+        dict set stranded $name 1
+      } elseif {$nearest_free > $spare_reach ** 2} {
+        lappend beyond [list $name [expr {sqrt($nearest_free)}]]
+      }
       if {$nearest > $farthest} {
         set farthest $nearest
         set farthest_register $name
       }
+      if {$nearest_free > $farthest_free} {
+        set farthest_free $nearest_free
+        set farthest_free_register $name
+      }
     }
     set farthest [expr {sqrt($farthest)}]
+    set farthest_free [expr {sqrt($farthest_free)}]
     set worst_reach [expr {max($worst_reach, $farthest)}]
-    puts [format "  %-18s %7.1f um  %s" $master $farthest $farthest_register]
+    set worst_free [expr {max($worst_free, $farthest_free)}]
+    if {[llength $used]} {
+      puts [format "  %-18s %7.1f um  %-50s %7.1f um  %s" $master $farthest $farthest_register $farthest_free $farthest_free_register]
+    } else {
+      puts [format "  %-18s %7.1f um  %s" $master $farthest $farthest_register]
+    }
     if {$farthest > $spare_reach} { lappend too_far $master }
+    if {[llength $beyond]} { lappend gaps $master [lsort -real -decreasing -index 1 $beyond] }
   }
   verdict spare_reach [expr {![llength $too_far]}] \
     [format "largest %.1f um (at most %.1f), %d registers beyond it; types out of reach or absent: %s" \
       $worst_reach $spare_reach [dict size $stranded] [some $too_far]]
+  foreach {master beyond} $gaps {
+    set names [lmap entry [lrange $beyond 0 2] { lindex $entry 0 }]
+    if {[llength $beyond] > 3} { lappend names ... }
+    puts [format "gap   spare_reach %s: %d registers beyond %.1f um from a free one, worst %.1f um: %s" \
+      $master [llength $beyond] $spare_reach [lindex $beyond 0 1] [join $names]]
+  }
+  if {[llength $used]} { puts "reach gaps: [expr {[llength $gaps] / 2}] types, listed and not failed" }
 }
 
 # Ties and connections
@@ -437,5 +479,10 @@ if {$level ne "grazer_prach"} {
   }
 }
 
-finish [format "%d spares in %d clusters, %d ties, %.2f%% of the placed cells, nearest spare of each type within %.1f um" \
+set summary [format "%d spares in %d clusters, %d ties, %.2f%% of the placed cells, nearest spare of each type within %.1f um" \
   [llength $spares] $cluster_count [llength $ties] [expr {100 * $share}] $worst_reach]
+if {[llength $used]} {
+  append summary [format ", %d used and %d free, nearest free spare of each type within %.1f um, gaps in %d types" \
+    [llength $used] [expr {[llength $spares] - [llength $used]}] $worst_free [expr {[llength $gaps] / 2}]]
+}
+finish $summary

@@ -56,7 +56,7 @@ check-spares:
 	@failed=""; for level in $(SPARE_LEVELS); do \
 	  LEVEL=$$level DB=$(BUILD)/$$level/12_final.odb openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) \
 	    scripts/check_spares.tcl > $(CHECK_DIR)/spares_$$level.log 2>&1 || failed="$$failed $$level"; \
-	  grep -E "^(pass|FAIL)" $(CHECK_DIR)/spares_$$level.log || true; \
+	  grep -E "^(pass|FAIL|gap)" $(CHECK_DIR)/spares_$$level.log || true; \
 	  grep -qE "^(pass|FAIL) spares $$level:" $(CHECK_DIR)/spares_$$level.log \
 	    || { echo "FAIL spares $$level: no verdict"; failed="$$failed $$level"; }; \
 	done; \

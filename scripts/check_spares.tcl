@@ -151,7 +151,7 @@ dict for {cluster entries} $clusters {
   }
   set own [expr {[dict exists $cluster_ties $cluster] ? [lsort -integer -index 0 [dict get $cluster_ties $cluster]] : {}}]
   if {[llength $own] != [llength $inputs]} {
-    lappend unmatched "$cluster [llength $own]/[llength $inputs]"
+    lappend unmatched "$cluster\([llength $own]/[llength $inputs]\)"
     continue
   }
   foreach entry $own term $inputs {
@@ -162,7 +162,7 @@ dict for {cluster entries} $clusters {
   }
 }
 foreach cluster [dict keys $cluster_ties] {
-  if {![dict exists $clusters $cluster]} { lappend unmatched "$cluster [llength [dict get $cluster_ties $cluster]]/0" }
+  if {![dict exists $clusters $cluster]} { lappend unmatched "$cluster\([llength [dict get $cluster_ties $cluster]]/0\)" }
 }
 
 # Used spares: a pin on any net but its own tie's, or an output connected
@@ -394,7 +394,7 @@ foreach tie $ties {
   set output [output_of $tie]
   if {$output eq {} || [$output getNet] eq "NULL" || ![loads_of [$output getNet]]} {
     set input [expr {[dict exists $tie_input $name] ? [dict get $tie_input $name] : {}}]
-    if {$input ne {} && [dict exists $patched_pins $input]} { incr tie_cut } else { lappend tie_open "$name $input" }
+    if {$input ne {} && [dict exists $patched_pins $input]} { incr tie_cut } else { lappend tie_open "$name\($input\)" }
     continue
   }
   set loads [loads_of [$output getNet]]

@@ -34,7 +34,7 @@ sign-off does not know, so we check them with short scripts of our own under
      - The floorplan targets of the physical design, on each level's final database
    * - ``check-spares``
      - ``check_spares.tcl``
-     - The spare cells of both levels against their settings
+     - The spare cells of both levels against their settings and the level's ECO patch
 
 The constraints put no limit on clock-path slew (no ``set_max_transition
 -clock_path``), so there is no own clock-slew check. The clock-pin slew limit
@@ -337,6 +337,171 @@ release database by a script outside the flow, and the check failed when three
 of them were moved into the keep-out, onto ``u_tile0`` and into the channel
 between ``u_tile0`` and ``u_tile1``. It also fails on a missing or empty
 database and on a missing setting.
+
+A metal-only change connects some of the spares into the design, so from
+release 1.2 the check also reads the level's patch (``eco/LEVEL.patch``) when
+there is one. The block has a patch and the tile has none. The check defines
+``function`` and ``connect`` as the ECO stage does and sources the patch, and
+it fails when the patch cannot be read or connects nothing. ``PATCH=FILE``
+reads another file, and an empty ``PATCH`` checks with no patch. We check the
+release 1.1 block that way, because the 1.2 patch names 16 spares that it
+does not use.
+
+A spare is used when one of its pins is on a net other than its own tie's, or
+when its output is connected at all. The check prints the used and free spares
+of each master, and it also fails when:
+
+* a used spare is not named in the patch, or any spare is used and there is no
+  patch (``spare_used_named``);
+* a spare named in the patch is not used in the database
+  (``spare_named_used``);
+* a tie drives nothing and the patch does not connect the input it was made
+  for (``spare_ties``).
+
+The spares that the patch names are still held to the dont_touch items (the
+ECO stage clears dont_touch only while it connects them), and none of their
+inputs may be open. The items on tied inputs, open outputs, clocks and scan
+hold every other spare as before.
+
+The ECO stage destroys the net of each tie whose input it takes, which leaves
+the tie with nothing on its output and the database with no record of the
+input it served. The spare stage numbers a cluster's ties in the order of the
+cluster's cells and their input pins, and the check pairs ties and inputs in
+that order. A cluster whose ties and inputs differ in number fails
+``spare_ties``.
+
+The reach is held to ``spare_reach`` over all spares, used or not, so a
+patched database gives the figures of its base. Only the free spares can serve
+the next change, so where spares are used the check also measures from every
+register (the used spare flops included) to the nearest free spare of each
+master. Registers that are beyond ``spare_reach`` of a free spare are printed
+on one ``gap`` line for each master, with their number, the worst distance and
+the first few names. A gap does not fail the check, and ``make check-spares``
+shows the gap lines with the verdicts.
+
+The check of commit dd781af gave the results below. The patched block was
+checked before detailed routing (``11_eco.odb``) and after it
+(``11_eco_route.odb``) with the same output. ``make check-spares`` passed
+with the routed database as the block's final one and the 1.1 tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Patch
+     - Result
+   * - Tile, release 1.1 (final)
+     - none
+     - passes, 588 spares and none used, largest reach 96.8 um (``sg13g2_nand2_1``)
+   * - Block, release 1.1 (final)
+     - none (``PATCH=``)
+     - passes, 528 spares and none used, largest reach 136.4 um (``sg13g2_o21ai_1``)
+   * - Block, release 1.2 (patched)
+     - the block's, 16 spares named
+     - passes, 16 used and 512 free, largest reach 136.4 um to any spare and 246.0 um to a free one, gaps for 9 masters
+
+The used spares of the patched block and the reach of the free ones are given
+below. The registers beyond 150 um are those that have a spare of the master
+within 150 um but no free one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Used
+     - Free
+     - Largest reach to a free spare (um)
+     - Registers beyond 150 um
+   * - ``sg13g2_inv_2``
+     - 3
+     - 41
+     - 246.0
+     - 241
+   * - ``sg13g2_buf_2``
+     - 0
+     - 44
+     - 132.2
+     - 0
+   * - ``sg13g2_nand2_1``
+     - 1
+     - 43
+     - 202.5
+     - 44
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 43
+     - 201.8
+     - 45
+   * - ``sg13g2_and2_1``
+     - 1
+     - 43
+     - 204.4
+     - 47
+   * - ``sg13g2_or2_1``
+     - 3
+     - 41
+     - 245.2
+     - 233
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 43
+     - 204.7
+     - 49
+   * - ``sg13g2_xnor2_1``
+     - 0
+     - 44
+     - 130.4
+     - 0
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 42
+     - 231.5
+     - 137
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 43
+     - 206.0
+     - 47
+   * - ``sg13g2_o21ai_1``
+     - 0
+     - 44
+     - 136.4
+     - 0
+   * - ``sg13g2_sdfrbpq_1``
+     - 3
+     - 41
+     - 245.7
+     - 253
+
+The 16 used spares lie in the four clusters of squares 1_4, 1_5, 2_4 and 2_5,
+which meet at one corner, and cluster 2_5 gives nine of them. The gaps lie
+around those squares, among registers such as the ring station's and the
+feeder's. For example, ``u_feeder.capture_sample[22]`` is 246.0 um from the
+nearest free ``sg13g2_inv_2``, and ``ring_out_data[5]`` about 202 to 206 um
+from the nearest free NAND2, NOR2, AND2, XOR2 and A21OI.
+
+The new items were seen to fail on the inputs below. The patches were scratch
+copies in the build folder, read through ``PATCH``, and the faulty database
+was a scratch copy of ``11_eco.odb`` written by an OpenROAD session that made
+its three faults in memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Items that failed
+   * - Release 1.1 block with the block's patch
+     - ``spare_named_used`` (the 16 named spares)
+   * - ``11_eco.odb`` with no patch (``PATCH=``)
+     - ``spare_used_named`` (16 spares), with ``spare_inputs_tied``, ``spare_outputs_open``, ``spare_clock``, ``spare_scan`` and ``spare_ties`` (39 ties driving nothing)
+   * - ``11_eco.odb``, patch whose only line for ``spare_2_4_0`` names ``spare_2_4_1``
+     - ``spare_used_named`` (``spare_2_4_0``), ``spare_named_used`` (``spare_2_4_1``), ``spare_outputs_open``
+   * - ``11_eco.odb``, patch whose line for pin A of ``spare_2_5_3`` names ``spare_2_5_7``
+     - ``spare_named_used`` (``spare_2_5_7``), ``spare_ties`` (``spare_tie_2_5_536`` of ``spare_2_5_3/A`` drives nothing)
+   * - ``11_eco.odb``, patches with a ``connect`` line short of its net, with an unclosed brace and with nothing in them, and a missing patch file
+     - ``patch``, since the patch cannot be read or connects nothing
+   * - ``11_eco.odb`` with ``spare_1_4_1/A`` moved from its tie onto ``_05732_``, the tie net of ``spare_3_4_2/A`` destroyed and the tie of ``spare_4_4_3/B`` removed
+     - ``spare_used_named`` (``spare_1_4_1``), ``spare_inputs_tied`` (the three pins), ``spare_ties`` (two ties driving nothing, and cluster 4_4 with 27 ties for 28 inputs)
 
 Base of release 1.2
 -------------------

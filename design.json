@@ -25,7 +25,8 @@
     "tb/prach_lane_assertions.sv",
     "tb/prach_tile_assertions.sv",
     "tb/grazer_prach_assertions.sv",
-    "tb/sample_path_assertions.sv"
+    "tb/sample_path_assertions.sv",
+    "tb/sample_writer_assertions.sv"
   ],
   "inc": [],
   "clocks": [

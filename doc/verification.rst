@@ -6,7 +6,8 @@ The block is verified at its ports by one self-checking testbench,
 drives samples at the real rate of 1.28 Msps per antenna, runs the control ring
 as a master on ``clk_ring``, and compares every bin that leaves the block with
 its own bit-exact reference model. Bound assertion modules check the port
-protocols, the stall rules at the tile ports and the five-cycle sample path.
+protocols, the stall rules at the tile ports, the five-cycle sample path and
+the overrun flag.
 
 The tile has a second, much shorter testbench, ``prach_tile_tb``, which drives
 one tile at its own ports with seed sequences that the block never produces.
@@ -32,6 +33,8 @@ Testbench
      - Broadcast and stall rules, bound into ``prach_tile``
    * - ``tb/sample_path_assertions.sv``
      - Sample buffer read to the broadcast registers in two unstalled cycles, bound into ``feeder``
+   * - ``tb/sample_writer_assertions.sv``
+     - Overrun flag rules, bound into ``sample_writer``
    * - ``tb/prach_tile_tb.sv``
      - Testbench of one tile at its own ports, with a model of the lane arithmetic
 
@@ -124,7 +127,7 @@ measured again after any change to the feeder's timing.
      - Design-review finding
    * - ``+test=workload +seed=1``
      - Two preambles back to back at the real rate, ``STALL_TEST`` sweep with length 1, ``bin_ready`` random (75%)
-     - Prints ``FIGURE segment_cycles N`` from ``SEG_MAX``. N must be at least 4,550 (4,480 reads and one stall per pass), at most the port time from the last antenna 0 sample to the first antenna 1 bin, and at least that time less 300 cycles of pipeline
+     - Prints ``FIGURE segment_cycles N`` from ``SEG_MAX``. N must be at least 4,550 (4,480 reads and one stall per pass), at most the port time from the last antenna 0 sample to the first antenna 1 bin, and at least that time less 300 cycles of pipeline. ``SEG_MAX[31:16]`` is 0
      -
    * - ``+test=stalls +seed=2``
      - Two preambles. The first has the sweep with a new length (1 to 16) in each segment, the second stalls fixed at positions 0 and 63 (pass boundaries), 1, 2, 61, 62, 31, 32 and others, lengths 1 to 16. ``bin_ready`` toggles every cycle while the first preamble's bins leave, then random
@@ -132,20 +135,39 @@ measured again after any change to the feeder's timing.
      - DR-2, DR-4, DR-6
    * - ``+test=ready +seed=3``
      - A misplaced start flag followed at once by a new preamble, ``bin_ready`` held low from its first bin until the next preamble runs out of slots, then toggling every cycle while those bins leave. The next preamble's bins are held low from the first until its successor's segment 0 is complete plus 700 cycles, then random, then high, and ``CTRL.enable`` is cleared during that last preamble
-     - The overrun preamble gives no bins and is counted, the held preambles' bins are exact, the held-back preamble is not discarded, and a later start flag is dropped. With ``bin_ready`` high, each antenna's 839 bins leave in 839 consecutive cycles
+     - The overrun preamble gives no bins and is counted, the held preambles' bins are exact, the held-back preamble is not discarded, and a later start flag is dropped. With ``bin_ready`` high, each antenna's 839 bins leave in 839 consecutive cycles. ``SEG_MAX[16]`` reads 0 after the misplaced start, and 1 after the overrun and at the end
      - DR-3
    * - ``+test=resets +seed=4``
-     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one ``CTRL`` write. Then ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after that one write, and again after a second write while antenna 1 bins are leaving, with a start flag on the port in the first cycle after each release and at the third edge. The preamble after the first of these has antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases, and the one after the second has antenna 0 ahead by 80 samples
-     - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, and the table write waiting for the core is carried out. No discard and no preamble come from the start flags after a release, ``STATUS`` is cleared, and the next preamble after each reset is exact. Neither skewed preamble is discarded
+     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one ``CTRL`` write. Then ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after that one write, and again after a second write while antenna 1 bins are leaving, with a start flag on the port in the first cycle after each release and at the third edge. The preamble after the first of these has antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases, and the one after the second has antenna 0 ahead by 80 samples. Last, antenna 0 alone sends 129 samples in back-to-back beats, then a start flag and a misplaced start, a ring reset and a core reset
+     - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, and the table write waiting for the core is carried out. No discard and no preamble come from the start flags after a release, ``STATUS`` is cleared, and the next preamble after each reset is exact. Neither skewed preamble is discarded. ``SEG_MAX[16]`` is 1 after the overrun and the misplaced start and after the ring reset, and 0 after the core reset
      - DR-7, DR-8
    * - ``+test=table +seed=7``
      - Table with random data in the unused bits, register rules, frames for other stations, a frame dropped behind a waiting one, 16 pairs of a ``CTRL`` write and an ``ID`` read with 0 to 15 idle cycles between them, ring resets at three points of a ``TABLE_DATA`` write, full readback. Then a preamble with a stall sweep, ``rst_ring_n`` alone for 8 ring cycles in segment 4 to 6, a table write between segments 7 and 8, and ``rst_ring_n`` again while the bins leave
-     - Reads of unused bits and unlisted addresses give 0, read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
+     - ``REVISION`` reads 0x0000_0102 before and after writes of all ones and all zeros. Reads of unused bits and unlisted addresses give 0 (0x08, 0xFF, and 0x0F, 0x17, 0x27, 0x47 and 0x87, one bit away from 0x07), read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
      - DR-7
    * - ``+test=vectors +seed=9``
      - The case files of the reference model (``tests/cases``): their table, their 2,048 sample words in file order, ``bin_ready`` high
-     - Every bin against the files, the bench model against the files, 839 consecutive cycles per antenna, and ``SEG_MAX`` exactly 4,480 since nothing stalls
+     - Every bin against the files, the bench model against the files, 839 consecutive cycles per antenna, and ``SEG_MAX`` exactly 4,480 since nothing stalls, with bit 16 at 0 since nothing overruns
      -
+
+Release 1.2 checks
+^^^^^^^^^^^^^^^^^^
+
+Release 1.2 adds the read-only ``REVISION`` register at 0x07 and the overrun
+flag in ``SEG_MAX[16]``. The table run reads ``REVISION`` before and after two
+writes, and reads 0 from 0x08 and from the addresses one bit away from 0x07,
+which an address decode that ignores a bit would answer. The flag is counted in
+the core and reaches the ring with the ``STATUS`` fields, so the bench reads it
+24 ring cycles after the event, as it does ``STATUS``.
+
+In the ready run the flag must still be 0 after the misplaced start and 1 after
+the overrun. The resets run had no overrun, so it now ends with one. Antenna 0
+sends its samples 0 to 128 alone in back-to-back beats. The feeder is then
+still reading antenna 0's segment 0, so sample 128 finds slot 0 held and is
+dropped. A misplaced start, a ring reset and a core reset follow, and the flag
+must read 1, 1 and 0 in turn. After the ring reset the bench waits for the
+status transfer before it reads, because the ring's copy is 0 until then. The
+workload and vectors runs read ``SEG_MAX`` with bit 16 at 0.
 
 Assertions
 ----------
@@ -154,7 +176,10 @@ Verilator accepts implications between Boolean expressions with ``$past``,
 ``$stable`` and ``$rose``, but no sequence on either side of an implication,
 so the checkers count positions in small auxiliary registers. X checks are
 written but cannot fail in Verilator, which has two states. Each assertion was
-seen to fail on a fault forced into the design in a scratch build.
+seen to fail on a fault forced into the design in a scratch build. The overrun
+checks rebuild the overrun drop from the sample writer's registers and the
+feeder's release, and do not use the writer's own ``overrun`` term, so a fault
+in that term still shows.
 
 .. list-table::
    :header-rows: 1
@@ -195,12 +220,23 @@ seen to fail on a fault forced into the design in a scratch build.
    * - ``a_stall_copies_agree``
      - Every tile's ``bc_stall`` equals the feeder's own stall copy
      - ``bc_stall`` of tile 3 forced high for one cycle
+   * - ``a_overrun_flag_held``
+     - ``overrun_seen`` in ``sample_writer`` never falls while ``rst_n`` is high
+     - Flag cleared by a misplaced start (fired in the resets run)
+   * - ``a_overrun_flag_rises_on_drop``
+     - The flag rises only in the cycle after an overrun drop, a registered sample that begins or continues a preamble while its slot is full and not released in that cycle
+     - Flag also set by a misplaced start (fired in the ready, resets and table runs)
+   * - ``a_overrun_flag_set_by_drop``
+     - Every overrun drop sets the flag
+     - Flag never set, and flag set one cycle late (both fired in the ready and resets runs)
 
 The scoreboard itself failed on a bin with bit 0 flipped and on a bin hidden
 from the bench (``bin_valid`` forced low in a transfer cycle), and the ring
 monitor failed on the cut frame. The checks below were added against
-surviving mutants and were each run once on a scratch copy of the RTL with
-that fault written in.
+surviving mutants or for release 1.2, and were each run once on a scratch copy
+of the RTL with that fault written in. The overrun flag faults were run with
+``tb/sample_writer_assertions.sv`` left out of the build, because a failed
+assertion stops the run before the bench reads ``SEG_MAX``.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +256,27 @@ that fault written in.
    * - Samples in the release cycle
      - ``resets``
      - ``!released`` stuck at 1 in ``slot_busy`` (``sample_writer.sv:78``), which discarded the preamble (1,678 bins missing, ``STATUS.discarded`` 1). With the squeeze one cycle larger (67) the real RTL discards the same way, so the run sits exactly on the release cycle
+   * - ``REVISION`` reads 0x0000_0102 after writes
+     - ``table``
+     - ``REVISION`` held in a register that writes load (read back 0xFFFF_FFFF)
+   * - Addresses one bit away from 0x07 read 0
+     - ``table``
+     - ``REVISION`` also decoded at 0x0F
+   * - ``SEG_MAX[16]`` is 0 after a misplaced start
+     - ``ready``
+     - Flag also set by a misplaced start
+   * - ``SEG_MAX[16]`` is 1 after an overrun
+     - ``ready``, ``resets``
+     - Flag never set (all four reads that expect 1 failed)
+   * - ``SEG_MAX[16]`` kept through a misplaced start
+     - ``resets``
+     - Flag cleared by a misplaced start
+   * - ``SEG_MAX[16]`` kept through a ring reset
+     - ``resets``
+     - Flag read as 0 while ``CTRL.enable`` is 0 in the ring (failed after the ring reset, and at the end of the ready run, where ``CTRL`` has been cleared)
+   * - ``SEG_MAX[16]`` cleared by a core reset
+     - ``resets``
+     - Flag without its reset
 
 Tile testbench
 --------------
@@ -279,11 +336,12 @@ checks are:
 Results
 -------
 
-The figures below come from one run of ``signoff run
-signoff/grazer_prach.toml --only design,bench,coverage,mutants -j 4`` on
-commit f8dbea9, on a shared machine with a load average of 6 to 10. All four
-groups passed. The coverage runs went alongside the bench runs in that
-invocation.
+The figures below come from commit eec0451, which holds the RTL and bench of
+release 1.2. ``signoff run signoff/grazer_prach.toml --only
+lock,design,bench,coverage -j 4`` passed its three groups (no lock file was
+there to compare), with the coverage runs alongside the bench runs, on a shared
+machine with a load average of 8 to 11. ``--only mutants -j 4`` then passed on
+the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -293,28 +351,29 @@ invocation.
      - Time (s)
    * - ``+test=workload +seed=1``
      - 218,564
-     - 6.1
+     - 4.5
    * - ``+test=stalls +seed=2``
      - 218,316
-     - 6.0
+     - 4.9
    * - ``+test=ready +seed=3``
-     - 333,963
-     - 7.1
+     - 334,145
+     - 8.5
    * - ``+test=resets +seed=4``
-     - 291,462
-     - 6.6
+     - 293,017
+     - 6.4
    * - ``+test=table +seed=7``
-     - 153,456
-     - 3.6
+     - 154,133
+     - 2.9
    * - ``+test=vectors +seed=9``
      - 121,961
-     - 3.2
+     - 2.4
    * - All six
-     - 1,337,722
-     - 32.7
+     - 1,340,136
+     - 29.5
 
-The same runs took 31.2 s in a bench-only run at a load of 9 to 10. The nine
-runs they replace simulated 1.79 million core cycles and took 45.4 s at a
+The release 1.2 checks add 2,414 core cycles to the ready, resets and table
+runs. Before them the six runs took 32.7 s at a load of 6 to 10. The nine
+runs they replaced simulated 1.79 million core cycles and took 45.4 s at a
 load of 12 to 14 on the same machine. Nearly all of a run's time is spent in
 preambles at the real sample rate (about 96,000 cycles each) and in table
 loads (26,000 cycles each before the streams). The streams save about 6,000
@@ -323,11 +382,13 @@ run, the ring reset run into the table run and the core reset and reset sweep
 runs into the resets run removes three table loads and three preambles that
 only carried a case, about 360,000 cycles in all. The table run's final
 readback is cut to the written entry and its two neighbours, since the bins
-already show the write. Every other case and check of the nine runs is kept. The workload run prints ``FIGURE segment_cycles 4550``, against the
-limit of 4,600, and its port-side cross-check saw 4,597 cycles from the last
-antenna 0 sample to the first antenna 1 bin in both preambles. Through the
-tile's configuration (``signoff/prach_tile.toml --only design,bench``) the
-same six runs pass, taking 29.4 s.
+already show the write. Every other case and check of the nine runs is kept.
+
+The workload run prints ``FIGURE segment_cycles 4550``, against the limit of
+4,600, and its port-side cross-check saw 4,597 cycles from the last antenna 0
+sample to the first antenna 1 bin in both preambles. Through the tile's
+configuration (``signoff/prach_tile.toml --only lock,design,bench,coverage -j
+4`` on commit eec0451) the same six runs pass, simulating for 24.9 s.
 
 .. list-table::
    :header-rows: 1
@@ -337,22 +398,27 @@ same six runs pass, taking 29.4 s.
      - Result
    * - Line coverage
      - 90%
-     - 99.65% (1,141 of 1,145)
+     - 99.66% (1,156 of 1,160)
    * - Branch coverage
      - 90%
-     - 98.46% (449 of 456)
+     - 98.49% (458 of 465)
    * - Mutants, all modules
      - 26 of 30
      - 29 of 30 caught, one more proved equivalent and replaced
    * - Mutants, control logic
      - 14 of 20
-     - 19 of 20 caught
+     - 20 of 20 caught, one more set aside and redrawn
 
-The lines and branches not reached are the same as with the nine runs. The
-RTL has not changed since the draw of 25 December, which left three
-survivors. ``sample_writer.sv:78`` is now caught by the squeezed preamble of
-the resets run, and the other two are listed here as known weaknesses of the
-bench:
+Four lines and seven branches are not reached, as before release 1.2, and
+every line and branch of the release 1.2 RTL is reached. The draw of 25
+December left three survivors. ``sample_writer.sv:78`` (line 81 since release
+1.2) is now caught by the squeezed preamble of the resets run. In the run on
+eec0451 ``collector_bank.sv:373`` survived again. Signoff set
+``bin_output.sv:115`` aside by rule and without proof, as a change of idle RAM
+pins, unused reads, word order or scan mode, and drew another control mutant
+in its place, which was caught. No mutant of this draw falls in
+the release 1.2 logic, so the faults in the checks table stand in for it. Both
+mutants are listed here as known weaknesses of the bench:
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +454,10 @@ on commit e93bdd6 passed all four checks. The six block runs simulated for
 alongside it, and 37 s in a run of the design and bench checks alone. Each
 tile testbench run takes under 0.01 s. Line and branch coverage of the tile
 were both 100% (199 lines and 47 branches), as with the block bench alone.
-The draw and its seed are those of the earlier runs on commit bb3828c.
+The draw and its seed are those of the earlier runs on commit bb3828c. On
+commit eec0451 (release 1.2) ``--only lock,design,bench,coverage -j 4`` passed
+again with the same coverage. The tile's RTL did not change in release 1.2, so
+its mutants were not run again.
 
 .. list-table::
    :header-rows: 1

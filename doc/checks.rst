@@ -363,12 +363,13 @@ ECO stage clears dont_touch only while it connects them), and none of their
 inputs may be open. The items on tied inputs, open outputs, clocks and scan
 hold every other spare as before.
 
-The ECO stage destroys the net of each tie whose input it takes, which leaves
-the tie with nothing on its output and the database with no record of the
-input it served. The spare stage numbers a cluster's ties in the order of the
-cluster's cells and their input pins, and the check pairs ties and inputs in
-that order. A cluster whose ties and inputs differ in number fails
-``spare_ties``.
+The ECO stage leaves the net of each tie whose input it takes in place with
+no load, so the tie drives nothing. (A first version destroyed those nets,
+and sign-off's frozen check then counted the 39 ties as removed cells.) The
+spare stage numbers a cluster's ties in the order of the cluster's cells and
+their input pins, and the check pairs ties and inputs in that order. A tie
+that drives nothing passes only where the patch took the input it was made
+for. A cluster whose ties and inputs differ in number fails ``spare_ties``.
 
 The reach is held to ``spare_reach`` over all spares, used or not, so a
 patched database gives the figures of its base. Only the free spares can serve

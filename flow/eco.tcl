@@ -81,18 +81,16 @@ proc connect {inst_name pin net_name} {
 source eco/$level.patch
 dict for {name inst} $untouchable { $inst setDoNotTouch 1 }
 
-# A tie whose input was taken keeps its cell, with nothing on its output
-set removed_ties 0
+# A tie whose input was taken keeps its cell and its net, now without a
+# load: with the net gone, sign-off counted the tie as a removed cell
+set cut 0
 foreach name [lsort -unique $cut_ties] {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] != 1} { error "eco: $name still has [llength [$net getITerms]] pins" }
   dict unset touched $name
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  set tie [[lindex [$net getITerms] 0] getInst]
-  $tie setDoNotTouch 0
-  odb::dbNet_destroy $net
-  $tie setDoNotTouch 1
-  incr removed_ties
+  $net setDoNotTouch 1
+  incr cut
 }
 
 # Every connection has a driver and a load
@@ -110,7 +108,7 @@ if {[cell_state] ne $before} { error "eco: the patch changed cells" }
 
 dict for {name net} $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
 puts "eco: [llength $functions] functions, [dict size $touched] nets to route, [llength $created] new,\
-  $removed_ties spare inputs cut from their ties"
+  $cut spare inputs cut from their ties"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 set file [open $build/reports/eco_nets.txt w]

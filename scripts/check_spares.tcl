@@ -133,9 +133,9 @@ set cluster_count [dict size $clusters]
 set cluster_size [tcl::mathop::+ {*}[dict values $spare_mix]]
 
 # Ties to the inputs they were made for. The spare stage numbers a cluster's
-# ties in the order of its cells and their input pins, and the ECO destroys
-# the net of a tie whose input it takes, so that order is the only record of
-# which tie served which input.
+# ties in the order of its cells and their input pins, and the ECO leaves
+# the net of a tie whose input it takes without a load, so that order is the
+# record of which tie served which input.
 proc pin_name {term} { return [[$term getInst] getName]/[[$term getMTerm] getName] }
 proc output_of {inst} {
   foreach term [$inst getITerms] { if {[$term isOutputSignal]} { return $term } }

@@ -4,6 +4,7 @@
 #   make check-flat FLAT_HOLD_MARGIN=0.05
 #   make check-spares
 #   make check-eco             slack through the patched cells of the block
+#   make check-layers          the block's GDS against its base, routing layers only changed
 
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 2
@@ -13,7 +14,7 @@ FLAT_SETUP_MARGIN ?= 0
 FLAT_HOLD_MARGIN ?= 0
 FLOORPLAN_LEVELS := prach_tile grazer_prach
 SPARE_LEVELS := prach_tile grazer_prach
-CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares eco
+CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares eco layers
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 # One sta session per corner; both corners run even if the first fails. The
@@ -79,3 +80,12 @@ check-eco:
 	LEVEL=grazer_prach BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/eco_paths.tcl \
 	  > $(CHECK_DIR)/eco_paths.log 2>&1 || { tail -3 $(CHECK_DIR)/eco_paths.log; exit 1; }
 	grep -E "^(worst|pass|FAIL)" $(CHECK_DIR)/eco_paths.log
+
+# A metal-only change: against the base's GDS, only the routing layers up to
+# Metal5 and their vias may differ, and every cell keeps its placement
+ECO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+check-layers:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(BUILD)/base/grazer_prach/12_final.gds $(BUILD)/grazer_prach/12_final.gds \
+	  grazer_prach $(ECO_LAYERS) > $(CHECK_DIR)/layers.log 2>&1 || { grep -E "^(changed|FAIL)" $(CHECK_DIR)/layers.log; exit 1; }
+	grep -E "^(changed|placements|pass)" $(CHECK_DIR)/layers.log

@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-by reviewers who had no part in it. Each finding below came with a case that
-fails on the plan as first written, and the plan was corrected. A second
-reading of the corrected plan gave the findings R2-1 to R2-6, and a reading of
-release 1.0 as a chip integrator would take it gave R3-1 to R3-4. The last column
+The plan was reviewed against the requirements before design work started.
+Each finding below came with a case that fails on the plan as first written,
+and the plan was corrected. A second reading of the corrected plan gave the
+findings R2-1 to R2-6, a reading of release 1.0 as a chip integrator would
+take it gave R3-1 to R3-4, and a reading of release 1.1 gave R4-1 to R4-3. The last column
 names the test or run that covers each one; ``bench`` runs are in the
 verification plan, ``model`` is the reference model's own test.
 
@@ -111,7 +111,7 @@ verification plan, ``model`` is the reference model's own test.
    * - R3-2
      - Neither level had spare cells, so no logic change could be made on the released layouts without new base layers.
      - medium
-     - Clusters of 13 spare cells on a grid at both levels, inserted after global placement, inputs tied, gates dont_touch (physical design document, section Spare cells).
+     - Clusters of 12 spare cells on a grid at both levels, inserted after global placement, inputs tied, gates dont_touch (physical design document, section Spare cells).
      - spare check (``make check-spares``): counts by kind, share of placed cells, and the largest distance from a register to a spare of each kind, against the plan; it fails on the 1.0 databases
    * - R3-3
      - The Liberty views had no supply pins: no ``voltage_map`` or ``pg_pin``, and the tile's listed ``VDD`` and ``VSS`` as signal inputs. They also had no leakage, and the tile's area was not its outline's.
@@ -123,3 +123,14 @@ verification plan, ``model`` is the reference model's own test.
      - medium
      - The extra decks run on the new layout with ``signoff/grazer_prach_extra.toml`` for as long as the session allows. They do not gate a release.
      - the block's sign-off record, section Extra DRC rules
+   * - R4-2
+     - Latch-up at the block had no verdict in two releases, and the front-end extra deck (``extra0``) was killed for memory on release 1.1 while two block sign-off runs shared the machine.
+     - medium
+     - The extra decks run on the release 1.2 layout (``signoff/grazer_prach_extra.toml --only drc``, own ``--out``) from as soon as that layout exists, with at least 12 GB of memory kept free beside them and never two block sign-off runs at once. They do not gate a release.
+     - the block's sign-off record, section Extra DRC rules
+   * - R4-3
+     - The physical design document's account of how a metal-only change uses the spares had not been tried.
+     - low
+     - Release 1.2 made such a change, and the account now says what it met: four clusters instead of one, gates standing in for one another, the fanout limit, dont_touch on spares and ties, ties kept with their nets, and how a later revision changes ``REVISION`` (physical design document, section Spare cells).
+     - ``runs/eco_1.2.rst``; block sign-off with ``[frozen]``; ``make check-spares``, ``make check-layers``, ``make check-eco``
+

@@ -635,17 +635,67 @@ and flop in two abutted lines on the rows at its site, about 25 um long, and
 fixes them (placement status FIRM), so that no later stage moves them. Their
 ties are left to the legalizer.
 
-A metal-only change uses them as follows. The fix is written in the RTL and
-synthesized, the changed cone is mapped onto the nearest cluster's cells,
-each used input is cut from its tie net and joined to its new driver, and
-the outputs are joined to their loads. A spare register is clocked from the
-nearest leaf buffer of the clock tree, and its reset joins the reset of its
-neighbours. Only the touched nets are routed again (an incremental global
-route, then detailed routing), so the base layers stay as they are.
+A metal-only change uses them as release 1.2 did (``runs/eco_1.2.rst``).
+The change is written in the RTL and synthesized, and the synthesized
+netlist gives each new register and the equation of its next state. Each
+equation is then written over nets of the base's netlist, and the patch
+(``eco/LEVEL.patch``) names, pin by pin, the spare that computes each term.
+``flow/eco.tcl`` makes those connections on the base's final database and
+routes only the nets it touched, and the equivalence check against the
+synthesized RTL shows whether the mapping is right. The change took four
+clusters, not the nearest one alone, for these reasons:
+
+* A cluster has one gate of each kind, and the read data of ``REVISION`` and
+  ``SEG_MAX[16]`` needed ten gates, among them two ORs and three NOR-type
+  terms. Gates stand in for one another where a kind runs out. An A21OI with
+  both AND inputs on one net is a NOR2, a MUX2 with ``A0`` left on its tie is
+  an AND2, a MUX2 whose select and ``A1`` share a net is an OR2, and an XOR2 is
+  an OR2 where the two inputs are never high together. An inverter whose input
+  stays on its tie drives a constant 1, which a register without reset needs
+  on ``RESET_B``.
+* No net may take a ninth load, the Liberty's fanout limit. Two nets that the
+  change needed had eight already, so the patch took the net one inverter
+  earlier (``rx_register == 6`` before its fanout buffer) or the inverted
+  bits (``!rx_frame[32]`` and ``!rx_frame[33]`` into a NOR2).
+* A new register goes where its neighbours are: the flag beside the sample
+  writer, its status payload among the payload registers and the ring copy
+  among the station's registers, each on the clock leaf of its neighbours
+  (the gated payload and copy clocks for the two crossing registers), on the
+  reset net of its neighbours and on a scan enable net with a free load.
+
+Each new register also joins its domain's scan chain between two registers
+that were neighbours on it, so that every functional register stays on a
+chain, and the chain grows by one. The spares and their tie nets are
+dont_touch, which also stops the database from disconnecting their pins, so
+the ECO stage clears it while it connects and sets it again after. A tie
+whose input is taken keeps its cell and its net, now without a load. The
+nets that the patch touched (37 in release 1.2) lose their wires and are
+routed again by an incremental global route and a detailed route, which took
+about five minutes on the block with no violation. The router also moves
+wires of neighbouring nets on Metal1 to Metal5, so sign-off's frozen check
+counted 83 nets rerouted. The grid's TopMetal straps and every cell stay as
+they were.
+
+A later metal revision changes ``REVISION`` with the spares that are left. A
+bit of ``REVISION`` is the OR of ``eco_revision_load`` into the D pin of
+``tx_shift[k]`` for bit k (0x0102 ORs it into bits 1 and 8). Setting another
+bit, for 0x0103 say, takes one more OR-type spare (an OR2, an XOR2, or a MUX2
+selecting the net onto itself) between that register's D pin and its old net.
+Clearing a bit moves the register's D pin back to its old net and leaves the
+gate in place with nothing on its output. The clusters at 1_5 and 2_4 still
+hold ten spares each near the ring station, and the cluster at 2_5 holds
+three (a BUF2, an XNOR2 and an O21AI).
+
 ``scripts/check_spares.tcl`` (``make check-spares``) reports, on the final
 database of each level, the count of every kind, the clusters, the share of
 placed cells, and the largest distance from any register to the nearest spare
-of each kind, and fails over the figures above.
+of each kind, and fails over the figures above. Since release 1.2 it also
+reads the level's patch, fails on a used spare that the patch does not name,
+and reports the used and free spares of each kind and the registers that the
+used spares leave beyond the aim from a free one. In the block of release
+1.2, the registers around the four used clusters are up to 246 um from a free
+spare of the kinds that the patch used up there, which a later change near
+the ring station has to allow for (``runs/eco_1.2.rst``).
 
 Flow
 ----

@@ -77,7 +77,18 @@ $(eval $(call stage,floorplan,$(B)/1_synth.v,$(B)/2_floorplan.odb,$(LEVEL_VIEWS)
 $(eval $(call stage,scan,$(B)/2_floorplan.odb,$(B)/3_scan.odb))
 $(eval $(call stage,grid,$(B)/3_scan.odb,$(B)/4_grid.odb))
 $(eval $(call stage,place,$(B)/4_grid.odb,$(B)/5_place.odb,flow/stitch.tcl))
+# SPARES=0 is a trial without the spare cells: 5_spares.odb is then a copy of
+# the placement, so detail reads 5_place.odb as it was before the spares stage
+SPARES ?= 1
+ifeq ($(SPARES),1)
 $(eval $(call stage,spares,$(B)/5_place.odb,$(B)/5_spares.odb))
+else
+$(B)/stamps/spares: $(B)/5_place.odb FORCE
+	@flow/stamp.sh $@ $(B)/5_place.odb
+$(B)/5_spares.odb: $(B)/stamps/spares
+	cp $(B)/5_place.odb $@
+spares: $(B)/5_spares.odb
+endif
 $(eval $(call stage,detail,$(B)/5_spares.odb,$(B)/6_detail.odb))
 $(eval $(call stage,cts,$(B)/6_detail.odb,$(B)/7_cts.odb))
 $(eval $(call stage,groute,$(B)/7_cts.odb,$(B)/8_groute.odb))

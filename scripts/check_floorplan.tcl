@@ -157,15 +157,22 @@ foreach bterm [$block getBTerms] {
     incr chains
   }
 }
-# Spare flops stay out of the chains; the spare check holds them to that
+# Free spare flops stay out of the chains, and the spare check holds them to
+# that. A spare flop that a metal-only change clocks (its CLK off its tie
+# net) is a register of the design and must be on a chain.
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [master_of $inst]]} continue
-  if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+  set clock [[$inst findITerm CLK] getNet]
+  if {[string match spare_* [$inst getName]] && ($clock eq "NULL" || [string match spare_low_* [$clock getName]])} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
 verdict scan_chains [expr {$chains == $scan_chains}] "$chains chains traced from scan_out to scan_in (target $scan_chains)"
-verdict scan_flops [expr {$scan_flops > 0 && $flops_in_chains == $scan_flops}] "$flops_in_chains of $scan_flops scan flops in chains ($spare_flops spare flops left out)"
+verdict scan_flops [expr {$scan_flops > 0 && $flops_in_chains == $scan_flops}] "$flops_in_chains of $scan_flops scan flops in chains ($spare_flops free spare flops left out)"
 
 # Level targets
 proc overlaps {box x1 y1 x2 y2} {

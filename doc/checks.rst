@@ -35,12 +35,18 @@ sign-off does not know, so we check them with short scripts of our own under
    * - ``check-spares``
      - ``check_spares.tcl``
      - The spare cells of both levels against their settings and the level's ECO patch
+   * - ``check-eco``
+     - ``eco_paths.tcl``
+     - Setup and hold through every cell that the block's patch connects
+   * - ``check-layers``
+     - ``gds_layer_diff.py``
+     - The block's GDS against its base: only Metal1 to Metal5 and their vias changed, every placement the same
 
 The constraints put no limit on clock-path slew (no ``set_max_transition
 -clock_path``), so there is no own clock-slew check. The clock-pin slew limit
 of 150 ps is judged by the sign-off's ``clocks`` check at both levels.
 
-``make checks`` runs all eight (the floorplan check once per level) and names
+``make checks`` runs all ten (the floorplan check once per level) and names
 those that failed. Every script exits non-zero both when its check fails and
 when it cannot run (a missing file, a line it cannot parse, a missing report
 section, a tool error). Each was seen to fail on a doctored copy of its input,
@@ -554,3 +560,43 @@ global route, gave a ``1_synth.v`` and databases up to ``7_cts.odb`` with the
 same SHA-256 as those of the release build, and a second run went on at global
 route without extracting again or redoing an earlier stage. The whole base, about 75
 minutes at 4 and 8 threads, has not yet been built this way.
+
+Patched paths
+-------------
+
+A metal-only change has no timing repair after it, so ``make check-eco``
+(``eco_paths.tcl``) times every path through the cells that the block's patch
+names. It reads the patch for the instance names, opens the final database
+with the final stage's SPEFs of both corners, and takes for each cell the
+worst setup at slow and the worst hold at fast, through its output for a gate
+and into each data, scan and reset pin for a register. It fails on a negative
+slack, on a missing patch, database or SPEF and on a named cell that the
+database lacks. A cell with no timed path (the inverter that drives the
+payload register's ``RESET_B`` from its tie) is listed as untimed.
+
+On the release 1.2 development build the 22 cells gave at least +3.282 ns of
+setup and +0.173 ns of hold (``runs/eco_1.2.rst``). With ``clk_core`` at
+3.5 ns in a scratch copy of the SDC it failed with -1.551 ns of setup.
+
+Layers against the base
+-----------------------
+
+``make check-layers`` (``gds_layer_diff.py``) reads the base's and the
+block's final GDS. For every layer it XORs the top cell's own shapes and its
+vias (the DEF's ``VIA_*`` cells) between the two, and it compares the
+placements of all other cells and macros as a set. Only ``Metal1`` to
+``Metal5`` and ``Via1`` to ``Via4`` may differ. The front-end layers sit in
+the cells, so an unchanged set of placements keeps them.
+
+On the release 1.2 development build the nine routing layers changed (XOR
+areas from 0.9 um2 on Via4 to 459 um2 on Metal3), TopVia1, TopMetal1 and the
+pin and label layers did not, and all 717,408 placements were the same. Run
+with Metal5 left out of the allowed layers it failed, naming Metal5. It
+takes about four and a half minutes.
+
+The floorplan check counts a spare flop whose clock is off its tie net as a
+register of the design, which must be on a scan chain. The patched block
+passes with 5,304 of 5,304 registers in chains. On a trial database made
+from a copy of the patch without its three scan connections it failed with
+5,301 of 5,304.
+

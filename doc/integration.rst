@@ -317,6 +317,24 @@ A ring reset clears ``CTRL.enable``, so ``CTRL`` must be written again after
 one. A core reset leaves the table and ``CTRL`` in the ring, and the core
 takes them back by itself.
 
+Software tells the releases apart by reading ``REVISION`` (0x07): release 1.2
+returns 0x0000_0102, with 1 in ``[15:8]`` and 2 in ``[7:0]``, and releases
+1.0 and 1.1 return 0, as for any unlisted address. ``ID`` (0x00) is
+0x4752_5A31 in every release. Writes to ``REVISION`` are answered and ignored.
+
+From release 1.2, ``SEG_MAX[16]`` is 1 once a sample has been dropped for an
+overrun since the last core reset, that is, once a sample found its buffer
+slot still held by the feeder. It stays 1 until a core reset, and a ring
+reset leaves it. A misplaced start flag does not set it, although it
+discards the preamble and counts in ``STATUS.discarded`` as an overrun does.
+So when ``STATUS.discarded`` rises with the flag at 0, the decimator sent a
+start flag in the wrong place, and when the flag is 1, the block ran out of
+slots, usually because the framer held ``bin_ready`` low. Like ``STATUS[23:0]``
+the flag is counted in the core and is at most 20 ``clk_ring`` cycles old
+when read. Right after a ring reset the ring's copies of ``STATUS[23:0]`` and
+``SEG_MAX`` read 0 until the next transfer from the core arrives, within
+those 20 cycles.
+
 Scan
 ----
 
@@ -335,17 +353,20 @@ clocks run at 25 MHz (40 ns) during shift. In functional mode ``scan_mode`` and
      - Length (flops)
    * - 0 to 11
      - ``clk_core``
-     - ``scan_in[k]``, then chain k mod 2 of tile k div 2 (960 or 961 flops), then 420 or 421 of the block's own flops, to ``scan_out[k]``
+     - ``scan_in[k]``, then chain k mod 2 of tile k div 2 (960 or 961 flops), then 420 to 421 of the block's own flops, to ``scan_out[k]``
      - 1,380 to 1,382
    * - 12
      - ``clk_ring``
      - ``scan_in[12]``, the ring station, ``scan_out[12]``
-     - 260
+     - 261
 
-The spare flops (section Spare cells) are in no chain and not counted here.
-The lengths are those of the stitching in both levels' place stage, and
-``make check-scan`` shifts a pattern through every chain of the final netlists
-(project checks document, section Scan shift).
+Release 1.2 put three spare flops on chains: the overrun flag and its status
+payload on chains 0 and 1 (now 1,381 and 1,382 flops) and the flag's ring
+copy on chain 12 (261, from 260). The other spare flops (section Spare cells)
+are in no chain and not counted here. The other lengths are those of the
+stitching in both levels' place stage, and ``make check-scan`` shifts a
+pattern through every chain of the final netlists (project checks document,
+section Scan shift).
 
 Spare cells
 -----------
@@ -369,19 +390,25 @@ tiles.
 The instances are named ``spare_CLUSTER_INDEX``, and their tie cells
 ``spare_tie_CLUSTER_INDEX`` (``sg13g2_tielo``, one for each input, on nets
 ``spare_low_CLUSTER_INDEX``).
-Every input of a spare is tied low, the spare flop's clock, reset, scan
+Every input of a free spare is tied low, the spare flop's clock, reset, scan
 enable and scan data included, and every output is open. The spare gates
-and ties are dont_touch in the databases. Spare flops are in no scan chain
-and on no clock tree.
+and ties are dont_touch in the databases. Free spare flops are in no scan
+chain and on no clock tree.
 
-A metal-only fix maps the changed logic onto the nearest cluster, cuts each
-used input from its tie net, joins it to its new driver, and joins the
-outputs to their loads. A spare flop takes its clock from the nearest leaf
-buffer of the tree and the reset of its neighbours. The touched nets are
-then routed again with an incremental global route and detailed routing, and
-every base layer stays as it is. The physical design document, section Spare
-cells, gives the mix and the grid, and ``make check-spares`` counts the
-spares and their distance to every register on the final databases.
+Release 1.2 used 16 of the block's spares in four clusters near the sample
+writer and the ring station (``runs/eco_1.2.rst``): three inverters, three
+OR2s, two MUX2s, one NAND2, NOR2, AND2, XOR2 and A21OI each, and three
+flops. 512 spares are left, with 39 ties that now drive nothing. Every
+register still has a spare of each kind within 136.4 um if the used ones are
+counted, but near those four clusters a free inverter, OR2 or flop can be up
+to 246 um away. The tile's spares are all free. A metal-only fix writes the
+change in the RTL, maps its equations onto named spares in a patch, cuts each
+used input from its tie and joins the outputs to their loads; a spare flop
+takes the clock leaf, reset and scan enable of its neighbours and joins their
+scan chain. Only the touched nets are routed again, and every base layer
+stays as it is. The physical design document, section Spare cells, gives the
+mix, the grid and what the change of release 1.2 met, and ``make
+check-spares`` counts the used and free spares on the final databases.
 
 Estimates in the views
 ----------------------

@@ -123,6 +123,11 @@ verification plan, ``model`` is the reference model's own test.
      - medium
      - The extra decks run on the new layout with ``signoff/grazer_prach_extra.toml`` for as long as the session allows. They do not gate a release.
      - the block's sign-off record, section Extra DRC rules
+   * - R4-1
+     - The tile's setup slack fell from +0.197 to +0.102 ns with the spares and their 1,372 ties (more cells than the spares themselves), and release 1.1 did not split the cause.
+     - low
+     - A trial of the tile to global route without the spare stage, against the 1.1 build at the same stage and thread count: the spares cost 0.024 ns there, all of it in the legalization that follows setup repair at global route, on lane 1's rotation cone through one cluster. The rest of the loss comes after global route and is not split. A fix would change base layers and is not part of release 1.2.
+     - ``runs/tile_spare_cost.rst`` (``make ... SPARES=0 groute``, ``scripts/stage_timing.tcl``, ``scripts/stage_trace.tcl``)
    * - R4-2
      - Latch-up at the block had no verdict in two releases, and the front-end extra deck (``extra0``) was killed for memory on release 1.1 while two block sign-off runs shared the machine.
      - medium

@@ -3,16 +3,16 @@ grazer_prach,bench_segment_cycles,4550
 grazer_prach,cell_area_um2,614165
 grazer_prach,core_area_um2,8.9816e+06
 grazer_prach,die_area_um2,9.01777e+06
-grazer_prach,excepted_endpoints,2212
+grazer_prach,excepted_endpoints,2220
 grazer_prach,exceptions,16
 grazer_prach,hold_slack_ns,0.053614
 grazer_prach,max_delays_ns,42.333
 grazer_prach,period_ns,8.333
-grazer_prach,power_mw,178.228
+grazer_prach,power_mw,178.235
 grazer_prach,setup_slack_ns,0.317709
-grazer_prach,synth_cells,15751
-grazer_prach,timed_endpoints,24719
-grazer_prach,wire_length_um,2.4259e+06
+grazer_prach,synth_cells,15828
+grazer_prach,timed_endpoints,24735
+grazer_prach,wire_length_um,2.42736e+06
 prach_tile,bench_segment_cycles,4550
 prach_tile,cell_area_um2,447389
 prach_tile,core_area_um2,670907

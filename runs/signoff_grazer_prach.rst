@@ -401,3 +401,48 @@ The run has no verdict: latch-up (``extra4``) is unchecked at the block on
 both releases, and the front-end extra rules, clean on the 1.0 layout, are
 unchecked on 1.1. The decks ran about 2.5 times slower than on 1.0 beside the
 release runs. The run dies with the session.
+
+Release 1.2: the metal-only change
+----------------------------------
+
+The block of release 1.2 is the release 1.1 block with ``eco/grazer_prach.patch``
+applied (``runs/eco_1.2.rst``). Its sign-off configuration now has a
+``[frozen]`` section whose start is the base's final database
+(``build/base/grazer_prach/12_final.odb``), keeping ``base_layers``,
+``placement``, ``pins``, ``pin_order``, ``outline``, ``ports`` and
+``clock_tree``, with the three spare flops that the patch clocks under
+``except``, and ``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2`` as
+the layers that may not change. ``files.synth`` is the synthesized 1.2 RTL,
+so ``equiv`` proves the patched netlist against it and ``rtl`` against the
+1.2 RTL.
+
+On the development build (the patched layout of commit fca16fb's flow, the
+same databases as the release build), after the tile's ``--record`` run of
+11:36 UTC had passed, ``signoff run signoff/grazer_prach.toml --record -j 8``
+ran from 12:14 to 12:37 UTC on 27 December 2026::
+
+    PASS  equiv        6 of 6 items passed, 186 s
+    PASS  frozen       12 of 12 items passed, 319 s
+            note: clock_tree: frozen.except allows 3 changes
+    PASS  gatesim      12 of 12 items passed, 605 s
+    PASS  rtl          8 of 8 items passed, 1114 s
+    PASS  lvs          13 of 13 items passed, 1154 s
+    PASS  mutants      3 of 3 items passed, 1247 s
+    PASS  drc          3 of 3 items passed, 1388 s
+    figures: bench_segment_cycles=4550 synth_cells=15828 ... cell_area_um2=6.1417e+05 wire_length_um=2.4274e+06 power_mw=178.23 period_ns=8.333 setup_slack_ns=0.31771 hold_slack_ns=0.053614 timed_endpoints=24735 ...
+    SIGNOFF PASS grazer_prach: 31 passed; not applicable: rebuilt, faults, record
+
+The frozen check's figures: ``cells_added`` 0, ``cells_removed`` 0,
+``cells_moved`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 83. Every item
+passed with 0 changes, the four top layers included. Slack, clock skew and
+slew, IR drop and power are those of release 1.1 to the shown digits (power
+178.235 against 178.228 mW). The patched paths have at least +3.282 ns of
+setup and +0.173 ns of hold (``make check-eco``), so none of them is among
+the worst. ``synth_cells`` rose from 15,751 to 15,828 with the new RTL, and
+the records were renewed for it.
+
+A first partial run on an earlier patched database failed ``frozen``. Its
+``layers`` then listed Metal1 to Metal5 and their vias, which the key holds
+unchanged rather than lets change, and it counted 39 ties as removed cells
+because the ECO stage had destroyed their nets. The configuration now
+freezes the four top layers, and the ECO stage keeps the ties' nets.

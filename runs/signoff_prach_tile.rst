@@ -286,3 +286,25 @@ Setup slack fell from +0.197 to +0.102 ns and hold from +0.037 to
 +0.030 ns; the worst setup path is in lane 0's rotation (``active_imag[5]``
 to ``rotation_xv_low[20]``). The release run of this layout is in
 ``runs/release_1.1.rst``.
+
+Release 1.2: the base tile with the new bench
+---------------------------------------------
+
+The tile of release 1.2 is the release 1.1 tile, taken from the base that
+``make base`` rebuilds from commit f97003e and ``make base-check`` holds to
+the released SHA-256 figures. Its sign-off still reads the block's RTL and
+bench, which release 1.2 changed (the ``REVISION`` register, the overrun
+flag and their bench checks), so it was run again. ``signoff run
+signoff/prach_tile.toml --record -j 4`` on the development build (the 1.1
+tile's databases) ran from 11:36 to 12:13 UTC on 27 December 2026::
+
+    PASS  bench        9 of 9 items passed, 807 s
+    PASS  drc          3 of 3 items passed, 1294 s
+    PASS  rtl          6 of 6 items passed, 1690 s
+    PASS  gatesim      12 of 12 items passed, 1908 s
+    PASS  mutants      2 of 2 items passed, 2213 s
+    figures: bench_segment_cycles=4550 synth_cells=35624 ... power_mw=25.484 period_ns=8.333 setup_slack_ns=0.10207 hold_slack_ns=0.030096 ...
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Every recorded figure equals the tile's row in ``runs/signoff.csv``, which the
+run left unchanged.

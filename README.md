@@ -173,7 +173,7 @@ The flow, one Tcl script per stage under `flow/`, with checkpoints under
     make base                  # both levels of release 1.1 from commit f97003e, under build/base/
     make base-check            # their final databases and GDS against the release 1.1 record
     make tile-from-base        # build/prach_tile as a hard-linked copy of the base's tile
-    make top-final             # the block against the tile's views
+    make top-final             # the block: synthesis of this RTL, the patch on the base, routing, final
     make signoff               # all of the above, signoff at both levels, the checks, the hand-off
     make checks                # the project's own checks on both final layouts
     make signoff-release       # signoff run --release at both levels, reports in build/signoff_release/
@@ -187,9 +187,15 @@ released layout and takes the tile from it, so the tile is never built from
 this tree. `make signoff` fails unless the base is the released one, both
 sign-off runs end in SIGNOFF PASS and every check passes. Each step runs
 even when an earlier one has failed, and the failed steps are named at the
-end. `make checks` runs flat timing, scan shift, the four-state simulation,
-the GDS check (layers, keep-out, every shape within the die), the combined IR
-drop, the floorplan check and the spare-cell check of both final layouts. The combined drop reads sign-off's
+end. The base is extracted with `git archive`, so `make base` needs the
+repository's history, as a clone has it. The block's final stage reads the
+patched database (stages `eco` and `eco_route`, `flow/eco.tcl` and
+`flow/eco_route.tcl`) instead of the block's own flow, whose stages stay in
+the Makefile for a later base. `make checks` runs flat timing, scan shift,
+the four-state simulation, the GDS check (layers, keep-out, every shape
+within the die), the combined IR drop, the floorplan check, the spare-cell
+check, the slack through the patched cells (`check-eco`) and the block's GDS
+against its base (`check-layers`). The combined drop reads sign-off's
 reports (`build/signoff/LEVEL/report.json`), so it needs a sign-off run of
 both levels first. After the checks, `make signoff` builds the hand-off views
 and loads them (`make handoff handoff-check`). The release target is kept
@@ -255,11 +261,18 @@ The pending list is `signoff/pending`, empty.
 - The spares' reach has little margin: 96.8 um against 100 um in the tile,
   whose clusters are legalized beside their sites. The block's clusters are
   fixed on their rows (136.4 um against 150 um).
-- The tile's setup slack at sign-off fell from +0.197 to +0.102 ns on the
-  layout with the spares and their 1,372 tie cells (utilization of the rows
-  63.9% before, 66.7% now). The worst path is still in lane 0's rotation
-  (`active_imag[5]` to `rotation_xv_low[20]`); how much of the loss the
-  spares cause and how much the new placement's spread is not separated.
+- Release 1.2 used 16 of the block's spares in four clusters by the sample
+  writer and the ring station. Counting only free spares, registers there
+  are up to 246 um from a free inverter, OR2 or flop, and up to 206 um from a
+  free NAND2, NOR2, AND2, XOR2, MUX2 or A21OI, against the 150 um aim; the
+  spare check lists these gaps and does not fail them (`runs/eco_1.2.rst`).
+- The tile's setup slack at sign-off fell from +0.197 to +0.102 ns with the
+  spares and their 1,372 tie cells. A trial of the tile to global route
+  without the spare stage (`runs/tile_spare_cost.rst`) puts 0.024 ns of it on
+  the spares, all in the legalization after setup repair at global route,
+  which the tile's flow does not repair again. The other 0.07 ns appear after
+  global route and are not split; the no-spare tile was not routed or signed
+  off. A fix would change base layers.
 - The hand-off load test checks the order of each clock pin's clock tree
   path arcs, not their agreement with the measured latency; the block's arcs
   are written from `report_clock_latency` (`runs/handoff.rst`).

@@ -295,6 +295,10 @@ inside their bars, but the tile is 45% over its plan. These totals come from
 the flow's flat synthesis (``make LEVEL=prach_tile synth`` and
 ``make LEVEL=grazer_prach synth``) of commit 0c9c5c0, with areas from the slow
 corner's Liberty. The block's row leaves out the six tiles and the six SRAMs.
+The RTL of release 1.2 adds three flops and some read logic to the block. Its
+synthesis has 15,828 cells (sign-off's ``size`` check, against 15,751 for
+release 1.1), but the block's layout keeps release 1.1's cells and makes the
+change in 16 of its spare cells.
 
 .. list-table::
    :header-rows: 1

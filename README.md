@@ -72,7 +72,7 @@ after extraction; "sign-off" figures are from `signoff run`.
 | Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, sign-off |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
 | Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,530 without ABC buffers; 34,644 placed, spares and their ties included | specification, section Size; tile sign-off |
-| Top's own size | 12,000 cells planned (24,000 bar) | 15,751 cells, 14,865 without ABC buffers; 29,685 placed | specification, section Size; block sign-off |
+| Top's own size | 12,000 cells planned (24,000 bar) | 15,828 cells synthesized from the 1.2 RTL (1.1: 15,751, 14,865 without ABC buffers); 29,685 placed, the base's, 16 spares of them now used | specification, section Size; block sign-off |
 | Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a spare of each kind | tile 588 in 49 clusters (1.70%), within 96.8 um; block 528 in 44 clusters (1.78%), within 136.4 um | `make check-spares` |
 | Layout within the outline | every shape of every layer within the die | both levels (1.0: the block to (-0.24, -0.63) and (3,467.76, 2,600.86) um) | `make check-gds` |
 | Tile utilization | 58% at the outline's derivation | 66.7% routed | tile sign-off |

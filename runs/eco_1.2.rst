@@ -9,9 +9,11 @@ base-check``) with the patch ``eco/grazer_prach.patch`` applied to its final
 database. The patch connects 16 of the block's 528 spare cells, and no cell
 is added, removed, moved or resized. The tile is release 1.1's, unchanged.
 
-Figures below come from the development build of commit 8bc1c2e on 27
-December 2026 unless a line names another run. ``runs/release_1.2.rst`` gives
-the release build, whose databases are the same.
+Figures below come from the development build of 27 December 2026, made
+with the flow of commit fca16fb, unless a line names another run. The
+release build of commit efbbcb3 from a clean clone (``runs/release_1.2.rst``)
+gave the same final database (SHA-256 c361c132...), the same netlist and the
+same GDS apart from its time stamps (da6f5bcd... with them zeroed).
 
 How the patch was found
 -----------------------
@@ -108,6 +110,12 @@ and revisits their neighbours. It converged in four iterations (64, 11, 13
 and 0 violations) in about four minutes on 8 threads, and ``check_antennas``
 found no violation, so no diode was needed. The final stage then extracts,
 writes the SPEFs and the netlist and streams the GDS as for any build.
+
+The two ECO stages report hold WNS -0.267 ns, on a bank SRAM's data input.
+They time every net on global-route estimates, which read the SRAM input
+paths worse than their extracted wires; the final stage, on the extraction,
+reads hold WNS +0.056 ns and setup WNS +0.720 ns, as for release 1.1, and
+sign-off agrees (+0.054 ns of hold at fast).
 
 Sign-off's ``[frozen]`` check compares the final database with the base's:
 

@@ -32,3 +32,6 @@ dev-1.1-6acd9dd,2026-12-27,grazer_prach,final,0.752,0,0.048,0,0,
 dev-1.1-ff7ef92,2026-12-27,grazer_prach,final,0.720,0,0.056,0,0,5442294
 release-1.1-f97003e,2026-12-27,prach_tile,final,0.387,0,0.041,0,0,447389
 release-1.1-f97003e,2026-12-27,grazer_prach,final,0.720,0,0.056,0,0,5442294
+dev-1.2-fca16fb,2026-12-27,grazer_prach,final,0.720,0,0.056,0,0,5442294
+release-1.2-efbbcb3,2026-12-27,prach_tile,final,0.387,0,0.041,0,0,447389
+release-1.2-efbbcb3,2026-12-27,grazer_prach,final,0.720,0,0.056,0,0,5442294

@@ -53,9 +53,11 @@ and `doc/images/prach_tile.png`. All three are made by `make pictures`
 
 ## Targets and results
 
-Figures come from release 1.1 (the `make signoff` run on commit f97003e,
-27 December 2026) unless the last column names another run; `runs/` has the
-records and `runs/runs.csv` the run table. "Flow" figures are OpenROAD's own
+Figures come from release 1.2 (the `make signoff` run on a clean clone of
+commit efbbcb3, 27 December 2026) unless the last column names another run;
+`runs/` has the records and `runs/runs.csv` the run table. The tile is
+release 1.1's layout and the block's differs from it only in the patched
+nets, so most figures are those of release 1.1 to the digits shown. "Flow" figures are OpenROAD's own
 after extraction; "sign-off" figures are from `signoff run`.
 
 | Target | Specification | Measured | Run |
@@ -73,7 +75,8 @@ after extraction; "sign-off" figures are from `signoff run`.
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
 | Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,530 without ABC buffers; 34,644 placed, spares and their ties included | specification, section Size; tile sign-off |
 | Top's own size | 12,000 cells planned (24,000 bar) | 15,828 cells synthesized from the 1.2 RTL (1.1: 15,751, 14,865 without ABC buffers); 29,685 placed, the base's, 16 spares of them now used | specification, section Size; block sign-off |
-| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a spare of each kind | tile 588 in 49 clusters (1.70%), within 96.8 um; block 528 in 44 clusters (1.78%), within 136.4 um | `make check-spares` |
+| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a spare of each kind | tile 588 in 49 clusters (1.70%), within 96.8 um; block 528 in 44 clusters (1.78%), within 136.4 um; 16 of the block's used by release 1.2, free ones within 246.0 um (gaps listed) | `make check-spares` |
+| Metal-only change | no cell added, removed, moved or resized; only Metal1 to Metal5 and their vias changed | 0 cells added, removed, moved, resized; 37 nets routed again (83 with neighbours); TopVia1 and TopMetal1 unchanged; patched paths at least +3.282 ns setup, +0.173 ns hold | block sign-off (`frozen`), `make check-layers`, `make check-eco` |
 | Layout within the outline | every shape of every layer within the die | both levels (1.0: the block to (-0.24, -0.63) and (3,467.76, 2,600.86) um) | `make check-gds` |
 | Tile utilization | 58% at the outline's derivation | 66.7% routed | tile sign-off |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333), core inset by 1.92 and 3.78 um | floorplan check, `doc/physical.rst` |
@@ -86,7 +89,12 @@ after extraction; "sign-off" figures are from `signoff run`.
 
 ## Closed and open
 
-Closed in release 1.1: spare cells at both levels with their plan and check,
+Closed in release 1.2: the `REVISION` register and the overrun flag in the
+RTL with their bench checks and bound assertions, made in the block's metal
+alone on the rebuilt and checked base of release 1.1, with the block's
+sign-off holding it to a metal-only change; the split of the tile's spare
+cost at global route; the physical design document's account of a
+metal-only change, corrected from the one made. Closed in release 1.1: spare cells at both levels with their plan and check,
 both layouts within their outlines, supply pins, leakage and outline area in
 every view with the load test that fails without them, and the block's
 register clock spread (0.253 ns against the 0.3 ns aim). Closed in release
@@ -101,8 +109,9 @@ metal fill, and one tile (`u_tile2`) clocked 3 ps beyond the 150 ps aim.
 
 ## Flat timing of the stall and the broadcast
 
-From `make check-flat` (`scripts/flat_timing.tcl`) in release 1.1 (the
-build of commit f97003e), both levels' final netlists read flat with the
+From `make check-flat` (`scripts/flat_timing.tcl`) in release 1.2 (the
+build of commit efbbcb3, whose `flat_timing.csv` equals release 1.1's byte
+for byte), both levels' final netlists read flat with the
 flow's max-RC SPEF at slow and min-RC SPEF at fast, one corner a session, on
 the kit's cell Liberty. The check passes: setup WNS +0.102 ns at slow and
 +2.579 ns at fast, hold WNS +0.149 ns at slow and +0.041 ns at fast. Worst

@@ -11,11 +11,13 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
-Unless a row says otherwise, figures come from release 1.1: the ``make
-signoff`` run on commit f97003e on 27 December 2026, whose sign-off runs of
-both levels ended in SIGNOFF PASS on the kit's cell Liberty, and the
-project's checks and hand-off run of that build. Its layouts are those of the
-development build of the same content, and the databases are identical. Both
+Unless a row says otherwise, figures come from release 1.2: the ``make
+signoff`` run on a clean clone of commit efbbcb3 on 27 December 2026, whose
+sign-off runs of both levels ended in SIGNOFF PASS on the kit's cell
+Liberty, and the project's checks and hand-off run of that build. Release
+1.2 keeps release 1.1's tile and changes only the block's metal, so the
+timing, clock, power and drop figures below are those of release 1.1 (commit
+f97003e) to the digits shown, and were read again on the 1.2 build. Both
 levels have their designed clock trees, so the clock figures below are final
 for these layouts.
 

@@ -15,9 +15,14 @@ Unless a row says otherwise, figures come from release 1.2: the ``make
 signoff`` run on a clean clone of commit efbbcb3 on 27 December 2026, whose
 sign-off runs of both levels ended in SIGNOFF PASS on the kit's cell
 Liberty, and the project's checks and hand-off run of that build. Release
-1.2 keeps release 1.1's tile and changes only the block's metal, so the
-timing, clock, power and drop figures below are those of release 1.1 (commit
-f97003e) to the digits shown, and were read again on the 1.2 build. Both
+1.2 keeps release 1.1's tile and changes only the block's metal. Its
+sign-off slack, clock, power and drop figures and its flat timing equal
+release 1.1's (commit f97003e) to the digits shown. The block's views were
+written again from the patched layout; their leakage moved in the fifth
+digit and the hand-off SDC took another reference register, both updated
+below. The Liberty arcs and other view figures are quoted from release 1.1
+where they were not read again; the 1.2 views differ from them by a few
+most a few picoseconds. Both
 levels have their designed clock trees, so the clock figures below are final
 for these layouts.
 
@@ -109,8 +114,8 @@ um2 for the tile and 9,017,771.213 um2 for the block), and
      - 5.865
      - 13.128
    * - ``grazer_prach``, with its six tiles
-     - 206.519
-     - 46.042
+     - 206.521
+     - 46.043
      - 103.226
 
 At slow, the block's figure holds 153.9 uW of the six tiles and 12.1 uW of
@@ -228,8 +233,9 @@ These are the budgets that the block was built and signed off against, so
 each neighbour must meet them. Times count from the clock's arrival at the
 block's own registers, not from the clock pin. The hand-off SDC writes that
 arrival as a figure for each corner, taken at the register nearest the mean
-(for example 3.650 ns late and 3.237 ns early for ``clk_core`` at slow, around
-a mean of 3.444 ns), and a chip-level run with the block's Liberty, whose
+(for example 3.655 ns late and 3.232 ns early for ``clk_core`` at slow, around
+a mean of 3.444 ns, in release 1.2; release 1.1 took another register, at
+3.650 and 3.237 ns), and a chip-level run with the block's Liberty, whose
 setup, hold and output arcs hold the insertion delay, times the same paths
 directly.
 

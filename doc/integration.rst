@@ -22,8 +22,8 @@ written again from the patched layout; their leakage moved in the fifth
 digit and the hand-off SDC took another reference register, both updated
 below. The Liberty arcs and other view figures are quoted from release 1.1
 where they were not read again; the 1.2 views differ from them by a few
-most a few picoseconds. Both
-levels have their designed clock trees, so the clock figures below are final
+picoseconds (2.8 ps on one setup arc at slow), with the arcs of ``scan_en``
+in another order. Both levels have their designed clock trees, so the clock figures below are final
 for these layouts.
 
 Release 1.1 keeps the RTL, outline, pins, clocks and port budgets of release

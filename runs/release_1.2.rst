@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of Grazer-PRACH is built from commit efbbcb3 on ``main``. It adds
+Release 1.2 of Grazer-PRACH is commit efbbcb3 on ``main``. It adds
 the read-only ``REVISION`` register (0x07, 0x0000_0102) and the overrun flag
 ``SEG_MAX[16]`` to the block, as a metal-only change on the base layers of
 release 1.1 (commit f97003e). The tile, the outlines, ports, clocks, budgets
@@ -12,7 +12,7 @@ On that commit, from a clean clone with ``build/`` linked to an empty folder,
 found them identical to the released ones, took the tile from that base,
 applied the patch to the block, and passed both sign-off runs (the block's
 with ``[frozen]``), every project check and the hand-off load test, ending
-with ``pass signoff``. All runs were made on 27 December 2026 on this machine
+with ``pass signoff``; ``make signoff-release`` then passed at both levels. All runs were made on 27 December 2026 on this machine
 (15 cores), with the thread counts pinned (tile 4, block 8). The extra DRC
 run of section Latch-up shared the machine throughout.
 
@@ -24,7 +24,7 @@ Commands and durations
     git clone <main> main && cd main        # commit efbbcb3, no local change
     ln -s <empty cache folder> build
     make signoff                            # 12:37:20 to 14:48:39 UTC
-    make signoff-release                    # from 14:48:39 UTC
+    make signoff-release                    # 14:48:39 to 15:14:09 UTC
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +67,12 @@ Commands and durations
      - pass: 16 files a level, every load step of both folders
    * - ``make signoff-release`` (both levels, ``--release``)
      - 14:48:39
-     -
-     - in progress when this record was first written
+     - 25.5 (tile 8.7, block 16.8)
+     - SIGNOFF PASS at both levels (tile 29 checks, block 32 with ``frozen``), records compared; pass signoff-release
 
-``make signoff`` took 131.3 minutes (2:11:19). Its block databases are
+``make signoff`` took 131.3 minutes (2:11:19), and ``make signoff-release``
+ran after it, so that no two block sign-off runs shared the machine with the
+extra DRC run. Its block databases are
 byte-identical to the development build's (``12_final.odb`` SHA-256
 c361c132..., the netlist too) and its GDS differs only in time stamps.
 
@@ -93,6 +95,14 @@ Selected lines of ``make signoff``::
     pass gds_layer_diff: changed Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5
     pass checks
     pass signoff
+
+and of ``make signoff-release``::
+
+    SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    PASS  frozen       12 of 12 items passed, 194 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS grazer_prach: 32 passed; not applicable: rebuilt, faults
+    pass signoff-release
 
 Figures against release 1.1
 ---------------------------

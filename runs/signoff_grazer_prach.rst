@@ -446,3 +446,47 @@ A first partial run on an earlier patched database failed ``frozen``. Its
 unchanged rather than lets change, and it counted 39 ties as removed cells
 because the ECO stage had destroyed their nets. The configuration now
 freezes the four top layers, and the ECO stage keeps the ties' nets.
+
+Extra DRC rules on the release 1.2 layout
+-----------------------------------------
+
+``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out ...``,
+started at 11:20 UTC on 27 December 2026 on the 1.2 layout of the
+development build, whose GDS equals the release build's with the time stamps
+zeroed (SHA-256 da6f5bcd...). A run on the base's layout had been started at
+11:02 and was stopped by hand at 11:23, before any deck had finished, to
+leave the machine's memory to this one. No other block sign-off run shared
+the machine with it but one at a time: the development build's ``--record``
+run (12:14 to 12:37), the release build's run (14:08 to 14:32) and the
+release run of ``make signoff-release`` (from about 15:05).
+
+Beside the release build's sign-off run the available memory fell to
+7.9 GB (14:25 UTC, read every 30 s from ``free``), against the 12 GB that
+should stay free beside these decks; no process was killed.
+
+State of each deck's own log at 14:52 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - State
+     - Markers
+   * - ``extra1`` (``LU.a``), ``extra2`` (``LU.d``), ``extra3`` (``LU.d1``)
+     - finished at 12:17, 13:13 and 14:12 after 50, 56 and 59 minutes
+     - 0 each
+   * - ``extra5`` (metal and metal-fill rules)
+     - finished at 14:39 after 27 minutes
+     - 0
+   * - ``wells`` (main rules, tiled)
+     - running since 14:39
+     - no report yet
+   * - ``front``, ``back``
+     - not started
+     - no report
+   * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
+     - running since 11:27 (3.4 hours)
+     - no report
+   * - ``extra0`` (front-end rules, flat, one thread, 8.1 GB resident)
+     - running since 11:27 (3.4 hours)
+     - no report

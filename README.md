@@ -9,23 +9,22 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Release 1.2 is built from commit efbbcb3.** It changes the block's function
-in two small ways, in its metal layers alone, on the base layers of release
-1.1: a read-only `REVISION` register at 0x07 (0x0000_0102), by which
-software tells the releases apart, and the overrun flag `SEG_MAX[16]`, by
-which it tells a framer that stopped taking bins from a decimator that sends
-misplaced start flags (`doc/interface.rst`, section Registers). `make
-signoff` first rebuilds both levels of release 1.1 from commit f97003e
-(`make base`) and holds them to the released SHA-256 figures (`make
-base-check`), takes the tile from that base unchanged, and applies the
-patch `eco/grazer_prach.patch` to the block's final database: 16 of its
-spare cells, 37 nets routed again, no cell added, removed, moved or resized
-(`runs/eco_1.2.rst`). On the development build of the same content both
-sign-off runs ended in SIGNOFF PASS, the block's with `[frozen]` against the
-base and with `equiv` and `rtl` against the 1.2 RTL. The release run from a
-clean clone of efbbcb3 with an empty `build/` started at 12:37 UTC on 27
-December 2026, and `runs/release_1.2.rst` will record it; until then release
-1.2 is not made.
+**Release 1.2 is commit efbbcb3.** It changes the block's function in two
+small ways, in its metal layers alone, on the base layers of release 1.1: a
+read-only `REVISION` register at 0x07 (0x0000_0102), by which software tells
+the releases apart, and the overrun flag `SEG_MAX[16]`, by which it tells a
+framer that stopped taking bins from a decimator that sends misplaced start
+flags (`doc/interface.rst`, section Registers). From a clean clone of that
+commit with an empty `build/`, `make signoff` rebuilt both levels of release
+1.1 from commit f97003e (`make base`), found them identical to the released
+layouts (`make base-check`), took the tile from that base unchanged, and
+applied the patch `eco/grazer_prach.patch` to the block's final database: 16
+of its spare cells, 37 nets routed again, no cell added, removed, moved or
+resized (`runs/eco_1.2.rst`). Both sign-off runs ended in SIGNOFF PASS, the
+block's with `[frozen]` against the base and with `equiv` and `rtl` against
+the 1.2 RTL, every project check and the hand-off load test passed, and
+`make signoff-release` passed at both levels. `runs/release_1.2.rst` has the
+commands, durations, verdict lines and the figures against release 1.1.
 
 **Release 1.1 is commit f97003e.** It mends what release 1.0 lacked for a
 chip's hand-off, on the same RTL, outlines, ports, clocks and budgets: spare

@@ -455,16 +455,18 @@ started at 11:20 UTC on 27 December 2026 on the 1.2 layout of the
 development build, whose GDS equals the release build's with the time stamps
 zeroed (SHA-256 da6f5bcd...). A run on the base's layout had been started at
 11:02 and was stopped by hand at 11:23, before any deck had finished, to
-leave the machine's memory to this one. No other block sign-off run shared
-the machine with it but one at a time: the development build's ``--record``
-run (12:14 to 12:37), the release build's run (14:08 to 14:32) and the
-release run of ``make signoff-release`` (from about 15:05).
+leave the machine's memory to this one. Block sign-off runs shared the
+machine with it one at a time, never two at once: the development build's
+``--record`` run (12:14 to 12:37), the release build's run (14:08 to 14:32)
+and the block's release run in ``make signoff-release`` (14:57 to 15:14).
 
-Beside the release build's sign-off run the available memory fell to
-7.9 GB (14:25 UTC, read every 30 s from ``free``), against the 12 GB that
-should stay free beside these decks; no process was killed.
+The 12 GB of memory that should stay free beside these decks was not kept
+throughout. Read every 30 s from ``free`` from 14:23, the available memory
+fell to 7.9 GB beside the release build's sign-off run (14:25) and to
+5.9 GB beside the block's release run (15:08), with this run's ``extra0`` at
+8.1 GB and ``extra4`` at 5.5 GB resident. No process was killed.
 
-State of each deck's own log at 14:52 UTC:
+State of each deck's own log at 15:15 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -479,14 +481,24 @@ State of each deck's own log at 14:52 UTC:
      - finished at 14:39 after 27 minutes
      - 0
    * - ``wells`` (main rules, tiled)
-     - running since 14:39
+     - finished at 14:55 after 16 minutes
+     - none in the report
+   * - ``front`` (main rules, tiled)
+     - running since 14:55
      - no report yet
-   * - ``front``, ``back``
+   * - ``back``
      - not started
      - no report
    * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
-     - running since 11:27 (3.4 hours)
+     - running since 11:27 (3.8 hours)
      - no report
-   * - ``extra0`` (front-end rules, flat, one thread, 8.1 GB resident)
-     - running since 11:27 (3.4 hours)
+   * - ``extra0`` (front-end rules, flat, one thread)
+     - running since 11:27 (3.8 hours)
      - no report
+
+The run does not gate the release. It dies with the session, so unless
+``extra4`` finishes before then, latch-up at the block has no verdict in a
+third release. ``extra4`` reads only front-end layers (Activ, GatPoly, Cont,
+nSD, pSD, NWell, PWell_block), which the metal-only change left as in
+release 1.1 (``make check-layers``), so its verdict on this layout would hold
+for release 1.1 as well.

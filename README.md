@@ -104,7 +104,7 @@ views with their load test (`runs/handoff.rst`) and the integration notes
 (`doc/integration.rst`). Open: the items in the last section, none of which
 fails a check; the largest are the kit's latch-up rules at the block (the
 extra deck that had not finished when the release was recorded), density and
-metal fill, and one tile (`u_tile2`) clocked 3 ps beyond the 150 ps aim.
+metal fill, the spare gaps that release 1.2 left around the ring station, and one tile (`u_tile2`) clocked 3 ps beyond the 150 ps aim.
 
 ## Flat timing of the stall and the broadcast
 
@@ -252,18 +252,17 @@ The pending list is `signoff/pending`, empty.
   slack (2.94 ns left), since each enable now spreads over up to 39 copies.
 - The kit's extra DRC rules are left out of the block's sign-off
   (`extra_rules = false` in `signoff/grazer_prach.toml`), as a release of a
-  design of over 10,000 cells leaves them out. On the release 1.1 layout,
+  design of over 10,000 cells leaves them out. On the release 1.2 layout,
   `signoff run signoff/grazer_prach_extra.toml --only drc -j 3` (the same
-  configuration with the extra rules on), started at 07:14 UTC on 27
-  December, had at 10:25 UTC passed `extra1`, `extra2`, `extra3` (latch-up
+  configuration with the extra rules on), started at 11:20 UTC on 27
+  December, had at 15:15 UTC passed `extra1`, `extra2`, `extra3` (latch-up
   rules `LU.a`, `LU.d`, `LU.d1`), `extra5` and the main deck `wells` with no
-  marker; the latch-up deck `extra4` (`LU.c`, `LU.c1`, flat on one thread)
-  had run 3.1 hours without finishing, and the
-  front-end deck `extra0` had been killed by the kernel for memory while the
-  release's sign-off runs shared the machine. So latch-up at the block has no
-  verdict (`runs/signoff_grazer_prach.rst`). On release 1.0 the main decks and
-  five extra decks passed and `extra4` had not finished after 5.4 hours. The
-  tile runs all of the extra decks in its sign-off run and passes.
+  marker; the latch-up deck `extra4` (`LU.c`, `LU.c1`) and the front-end deck
+  `extra0`, flat on one thread each, had run 3.8 hours without finishing. The
+  12 GB of free memory asked for beside that run was not kept: it fell to
+  5.9 GB beside the block's release run. So latch-up at the block has no
+  verdict in any release yet (`runs/signoff_grazer_prach.rst`). The tile
+  runs all of the extra decks in its sign-off run and passes.
 - Density is not checked at either level (sign-off notes "density was not
   checked"), and neither GDS holds metal fill.
 - The spares' reach has little margin: 96.8 um against 100 um in the tile,

@@ -52,16 +52,19 @@ when it cannot run (a missing file, a line it cannot parse, a missing report
 section, a tool error). Each was seen to fail on a doctored copy of its input,
 as given below.
 
-The latest ``make checks`` ran in release 1.0, within ``make signoff`` on a
-clean build of commit bcc8691 (``runs/release_1.0.rst``), at 21:52 UTC on
-26 December 2026 (the first clean run, on e0d02b7, gave the same figures), on layouts identical to those of commit 487c3af, and every
-check passed: flat timing (setup WNS +0.197 ns at slow, hold WNS +0.043 ns at
-fast), scan shift, the four-state simulation, the GDS layers, the combined
-drop (0.145% on VDD, 0.147% on VSS, with the sign-off reports on the kit's
-cell Liberty) and both floorplan checks. The hand-off load test (``make
-handoff-check``, ``runs/handoff.rst``) is kept apart from these; from commit
-72cb4c1 it also fails a clock pin whose Liberty min clock tree path arc lies
-above its max, which it was seen to do on the earlier block views.
+The latest ``make checks`` ran in release 1.2, within ``make signoff`` on a
+clean clone of commit efbbcb3 (``runs/release_1.2.rst``), from 14:32 to
+14:45 UTC on 27 December 2026, and every check passed: flat timing (setup WNS
++0.102 ns at slow, hold WNS +0.041 ns at fast), scan shift with the block's
+longer chains, the four-state simulation, the GDS layers, the combined drop
+(0.149%), both floorplan checks, the spare check (16 used and 512 free in
+the block), the patched paths (at least +3.282 ns setup and +0.173 ns hold)
+and the block's layers against its base. Release 1.0 first ran it, within
+``make signoff`` on commit bcc8691 (``runs/release_1.0.rst``). The hand-off
+load test (``make handoff-check``, ``runs/handoff.rst``) is kept apart from
+these; from commit 72cb4c1 it also fails a clock pin whose Liberty min clock
+tree path arc lies above its max, which it was seen to do on the earlier
+block views.
 
 From commit 0e03792 the load test's Liberty step also checks the supplies,
 leakage and area of each level's three views. A view fails when it lacks
@@ -79,9 +82,8 @@ The figures quoted below for each check are from the runs named there: the
 layouts of commits aabfae7 and 6cad4ec or 17548c7 where not said otherwise,
 and the first layouts (25 December) where they are compared.
 
-The spare check came after the release and was not part of that run. The
-release databases have no spare cells, so it fails on both levels, and ``make
-checks`` with it, until the flow's spare stage is in the build.
+The spare check came after release 1.0, whose databases have no spare cells,
+so it fails on both levels of that release.
 
 Flat timing
 -----------

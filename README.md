@@ -83,8 +83,8 @@ after extraction; "sign-off" figures are from `signoff run`.
 | Static IR drop | 1.5% per rail at each level, 3% together | tile 0.074%, block 0.076% (fed over the TopMetal1 strap pins); together at most 0.149% | sign-off of both levels, `make check-ir` |
 | Power | | tile 25.48 mW, block 178.2 mW with its six tiles (clock 9.6 mW), at typical on the workload | sign-off of both levels |
 | Antennas | none over the kit's ratio | both levels clean; the block's check covers the nets into the tiles' inputs | sign-off of both levels |
-| Testbench coverage | 90% lines and branches | block 99.65% lines, 98.46% branches; tile 100% and 100% | sign-off of both levels |
-| Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 19 of 20; tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
+| Testbench coverage | 90% lines and branches | block 99.66% lines, 98.49% branches (1.1: 99.65%, 98.46%); tile 100% and 100% | sign-off of both levels |
+| Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 20 of 20 (one set aside by sign-off's rule and redrawn); tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
 
 ## Closed and open
 
@@ -290,7 +290,9 @@ The pending list is `signoff/pending`, empty.
 - The block's post-route repair leans on sizing: a net that a round creates
   has no extracted wires until the next round, so the rounds do not buffer for
   setup. Two rounds were enough here.
-- Mutants: two survivors at the block and two in the tile, none of which any
-  input that the interface allows makes visible; they are listed with their
+- Mutants: one survivor at the block in release 1.2's draw
+  (`collector_bank.sv:373`; the draw set the earlier survivor
+  `bin_output.sv:115` aside by sign-off's rule, without proof) and two in the
+  tile, none of which any input that the interface allows makes visible; they are listed with their
   reasons in the verification plan. The tile testbench, which catches three
   more tile mutants, counts for coverage and mutants but not at a release.

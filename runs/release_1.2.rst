@@ -155,9 +155,9 @@ Figures against release 1.1
    * - Block mutants, coverage
      - 29 of 30, 19 of 20; 99.65% lines, 98.46% branches
      - 29 of 30, 20 of 20; 99.66% lines, 98.49% branches
-   * - Latch-up at the block (``extra4``)
-     - no verdict
-     - see below
+   * - Extra DRC decks at the block
+     - ``extra0`` killed for memory, latch-up ``extra4`` unfinished
+     - all clean but latch-up ``extra4``, unfinished after about six hours (below)
 
 Latch-up and the extra rules
 ----------------------------

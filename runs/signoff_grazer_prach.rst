@@ -466,7 +466,7 @@ fell to 7.9 GB beside the release build's sign-off run (14:25) and to
 5.9 GB beside the block's release run (15:08), with this run's ``extra0`` at
 8.1 GB and ``extra4`` at 5.5 GB resident. No process was killed.
 
-State of each deck's own log at 15:15 UTC:
+State of each deck's own log at 17:25 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -480,25 +480,21 @@ State of each deck's own log at 15:15 UTC:
    * - ``extra5`` (metal and metal-fill rules)
      - finished at 14:39 after 27 minutes
      - 0
-   * - ``wells`` (main rules, tiled)
-     - finished at 14:55 after 16 minutes
-     - none in the report
-   * - ``front`` (main rules, tiled)
-     - running since 14:55
-     - no report yet
-   * - ``back``
-     - not started
-     - no report
-   * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
-     - running since 11:27 (3.8 hours)
-     - no report
+   * - ``wells``, ``front``, ``back`` (main rules, tiled)
+     - finished at 14:55, 15:14 and 15:31 after 16, 19 and 17 minutes
+     - none in the reports
    * - ``extra0`` (front-end rules, flat, one thread)
-     - running since 11:27 (3.8 hours)
+     - finished at 17:01 after 333.7 minutes (12.1 GB at its peak, by its log)
+     - 0 ("Number of DRC errors for maximum rule set: 0")
+   * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
+     - running since 11:27 (about 6 hours)
      - no report
 
-The run does not gate the release. It dies with the session, so unless
-``extra4`` finishes before then, latch-up at the block has no verdict in a
-third release. ``extra4`` reads only front-end layers (Activ, GatPoly, Cont,
-nSD, pSD, NWell, PWell_block), which the metal-only change left as in
+So every deck but the latch-up deck ``extra4`` is clean on the release 1.2
+layout, the front-end extra rules included, which release 1.1 had left
+unchecked. The run does not gate the release. It dies with the session, so
+unless ``extra4`` finishes before then, latch-up at the block has no verdict
+in a third release. ``extra4`` reads only front-end layers (Activ, GatPoly,
+Cont, nSD, pSD, NWell, PWell_block), which the metal-only change left as in
 release 1.1 (``make check-layers``), so its verdict on this layout would hold
 for release 1.1 as well.

@@ -255,10 +255,11 @@ The pending list is `signoff/pending`, empty.
   design of over 10,000 cells leaves them out. On the release 1.2 layout,
   `signoff run signoff/grazer_prach_extra.toml --only drc -j 3` (the same
   configuration with the extra rules on), started at 11:20 UTC on 27
-  December, had at 15:15 UTC passed `extra1`, `extra2`, `extra3` (latch-up
-  rules `LU.a`, `LU.d`, `LU.d1`), `extra5` and the main deck `wells` with no
-  marker; the latch-up deck `extra4` (`LU.c`, `LU.c1`) and the front-end deck
-  `extra0`, flat on one thread each, had run 3.8 hours without finishing. The
+  December, had at 17:25 UTC passed every deck with no marker (the main
+  decks, `extra1` to `extra3` with the latch-up rules `LU.a`, `LU.d`, `LU.d1`,
+  `extra5`, and the front-end deck `extra0` after 5.6 hours) but the latch-up
+  deck `extra4` (`LU.c`, `LU.c1`, flat on one thread), which had run about
+  six hours without finishing. The
   12 GB of free memory asked for beside that run was not kept: it fell to
   5.9 GB beside the block's release run. So latch-up at the block has no
   verdict in any release yet (`runs/signoff_grazer_prach.rst`). The tile

@@ -132,7 +132,7 @@ verification plan, ``model`` is the reference model's own test.
      - Latch-up at the block had no verdict in two releases, and the front-end extra deck (``extra0``) was killed for memory on release 1.1 while two block sign-off runs shared the machine.
      - medium
      - The extra decks run on the release 1.2 layout (``signoff/grazer_prach_extra.toml --only drc``, own ``--out``) from as soon as that layout exists, with at least 12 GB of memory kept free beside them and never two block sign-off runs at once. They do not gate a release.
-     - the block's sign-off record, section Extra DRC rules
+     - the block's sign-off record, section Extra DRC rules on the release 1.2 layout: every deck clean, ``extra4`` (``LU.c``, ``LU.c1``) after 6.8 hours
    * - R4-3
      - The physical design document's account of how a metal-only change uses the spares had not been tried.
      - low

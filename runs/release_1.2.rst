@@ -157,7 +157,7 @@ Figures against release 1.1
      - 29 of 30, 20 of 20; 99.66% lines, 98.49% branches
    * - Extra DRC decks at the block
      - ``extra0`` killed for memory, latch-up ``extra4`` unfinished
-     - all clean but latch-up ``extra4``, unfinished after about six hours (below)
+     - all clean, latch-up ``extra4`` after 6.8 hours (below)
 
 Latch-up and the extra rules
 ----------------------------

@@ -466,7 +466,13 @@ fell to 7.9 GB beside the release build's sign-off run (14:25) and to
 5.9 GB beside the block's release run (15:08), with this run's ``extra0`` at
 8.1 GB and ``extra4`` at 5.5 GB resident. No process was killed.
 
-State of each deck's own log at 17:25 UTC:
+The run ended at 18:15 UTC with its ``drc`` check passed::
+
+    PASS  drc          3 of 3 items passed, 24854 s
+            note: density was not checked
+    SIGNOFF PARTIAL grazer_prach_extra (not signed off): 1 passed; not run: ...
+
+Each deck's own log:
 
 .. list-table::
    :header-rows: 1
@@ -487,14 +493,12 @@ State of each deck's own log at 17:25 UTC:
      - finished at 17:01 after 333.7 minutes (12.1 GB at its peak, by its log)
      - 0 ("Number of DRC errors for maximum rule set: 0")
    * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
-     - running since 11:27 (about 6 hours)
-     - no report
+     - finished at 18:14 after 407.1 minutes (24,424 s, 6.4 GB at its end)
+     - 0 ("Rule LU.c: 0 error(s)", "Rule LU.c1: 0 error(s)")
 
-So every deck but the latch-up deck ``extra4`` is clean on the release 1.2
-layout, the front-end extra rules included, which release 1.1 had left
-unchecked. The run does not gate the release. It dies with the session, so
-unless ``extra4`` finishes before then, latch-up at the block has no verdict
-in a third release. ``extra4`` reads only front-end layers (Activ, GatPoly,
-Cont, nSD, pSD, NWell, PWell_block), which the metal-only change left as in
-release 1.1 (``make check-layers``), so its verdict on this layout would hold
-for release 1.1 as well.
+So every deck of the kit, the extra rules included, is clean on the release
+1.2 layout, and latch-up at the block has a verdict for the first time. The
+run does not gate the release, and density was not checked. ``extra4`` reads
+only front-end layers (Activ, GatPoly, Cont, nSD, pSD, NWell, PWell_block),
+which the metal-only change left as in release 1.1 (``make check-layers``),
+so the latch-up verdict holds for the release 1.1 layout as well.

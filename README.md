@@ -93,7 +93,9 @@ RTL with their bench checks and bound assertions, made in the block's metal
 alone on the rebuilt and checked base of release 1.1, with the block's
 sign-off holding it to a metal-only change; the split of the tile's spare
 cost at global route; the physical design document's account of a
-metal-only change, corrected from the one made. Closed in release 1.1: spare cells at both levels with their plan and check,
+metal-only change, corrected from the one made; the kit's extra DRC rules,
+latch-up included, clean on the 1.2 layout in a run apart from sign-off.
+Closed in release 1.1: spare cells at both levels with their plan and check,
 both layouts within their outlines, supply pins, leakage and outline area in
 every view with the load test that fails without them, and the block's
 register clock spread (0.253 ns against the 0.3 ns aim). Closed in release
@@ -102,9 +104,7 @@ mutants; both layouts with their designed clock trees; sign-off of both
 levels on the kit's cell Liberty; the project's own checks; the hand-off
 views with their load test (`runs/handoff.rst`) and the integration notes
 (`doc/integration.rst`). Open: the items in the last section, none of which
-fails a check; the largest are the kit's latch-up rules at the block (the
-extra deck that had not finished when the release was recorded), density and
-metal fill, the spare gaps that release 1.2 left around the ring station, and one tile (`u_tile2`) clocked 3 ps beyond the 150 ps aim.
+fails a check; the largest are density and metal fill, the spare gaps that release 1.2 left around the ring station, and one tile (`u_tile2`) clocked 3 ps beyond the 150 ps aim.
 
 ## Flat timing of the stall and the broadcast
 
@@ -252,18 +252,16 @@ The pending list is `signoff/pending`, empty.
   slack (2.94 ns left), since each enable now spreads over up to 39 copies.
 - The kit's extra DRC rules are left out of the block's sign-off
   (`extra_rules = false` in `signoff/grazer_prach.toml`), as a release of a
-  design of over 10,000 cells leaves them out. On the release 1.2 layout,
-  `signoff run signoff/grazer_prach_extra.toml --only drc -j 3` (the same
-  configuration with the extra rules on), started at 11:20 UTC on 27
-  December, had at 17:25 UTC passed every deck with no marker (the main
-  decks, `extra1` to `extra3` with the latch-up rules `LU.a`, `LU.d`, `LU.d1`,
-  `extra5`, and the front-end deck `extra0` after 5.6 hours) but the latch-up
-  deck `extra4` (`LU.c`, `LU.c1`, flat on one thread), which had run about
-  six hours without finishing. The
-  12 GB of free memory asked for beside that run was not kept: it fell to
-  5.9 GB beside the block's release run. So latch-up at the block has no
-  verdict in any release yet (`runs/signoff_grazer_prach.rst`). The tile
-  runs all of the extra decks in its sign-off run and passes.
+  design of over 10,000 cells leaves them out. They were run apart on the
+  release 1.2 layout with `signoff run signoff/grazer_prach_extra.toml
+  --only drc -j 3` (the same configuration with the extra rules on), from
+  11:20 to 18:15 UTC on 27 December, and every deck passed with no marker,
+  the front-end deck `extra0` (5.6 hours) and the latch-up deck `extra4`
+  (`LU.c`, `LU.c1`, 6.8 hours) included, so latch-up now has a verdict. It
+  does not gate the release, and the 12 GB of free memory asked for beside
+  that run was not kept: it fell to 5.9 GB beside the block's release run
+  (`runs/signoff_grazer_prach.rst`). The tile runs all of the extra decks in
+  its sign-off run and passes.
 - Density is not checked at either level (sign-off notes "density was not
   checked"), and neither GDS holds metal fill.
 - The spares' reach has little margin: 96.8 um against 100 um in the tile,

@@ -1,17 +1,14 @@
-# Physical flow of Grazer-PRACH, release 1.2: a metal-only change of the
-# block on the layers of release 1.1, whose tile it keeps as released
-#   make signoff             the 1.1 base, its check, the tile from it, the block, sign-off
-#   make base                both levels of release 1.1, built from that commit under build/base
-#   make base-check          the base's final databases and GDS against the release record
-#   make tile-from-base      build/prach_tile as a hard-linked copy of the base's tile
-#   make top-final           the block, against the base tile's views
+# Physical flow of Grazer-PRACH
+#   make signoff             both levels from the RTL, sign-off, checks and hand-off
+#   make tile-final          the tile through GDS
+#   make top-final           the block, against the routed tile's views
+#   make LEVEL=prach_tile cts THREADS=4
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan grid place spares detail cts groute droute antenna postroute fill eco eco_route \
-        final abstract ci-flow signoff signoff-release check-floorplan clean-level pictures base base-check \
-        tile-from-base
+        final abstract ci-flow signoff signoff-release check-floorplan clean-level pictures base base-check
 
 BUILD ?= build
 RTL_DIR ?= rtl
@@ -38,12 +35,11 @@ COMMON := $(SETTINGS) flow/common.tcl $(SDC) $(wildcard flow/$(LEVEL)/*.tcl)
 ABSTRACT_FROM ?= 12_final
 export ABSTRACT_FROM
 TILE_VIEWS := $(BUILD)/$(TILE)/$(TILE).lef $(foreach corner,slow typ fast,$(BUILD)/$(TILE)/$(TILE)_$(corner).lib)
-# The tile is never rebuilt here: its views come with the base
 ifneq ($(LEVEL),$(TILE))
 LEVEL_VIEWS := $(TILE_VIEWS)
 COMMON += $(TILE_VIEWS)
-$(TILE_VIEWS):
-	@echo "$@ is missing: the tile comes from the base (make base tile-from-base)"; exit 1
+$(TILE_VIEWS): FORCE
+	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) abstract
 endif
 
 # Synthesis
@@ -94,18 +90,15 @@ $(eval $(call stage,cts,$(B)/6_detail.odb,$(B)/7_cts.odb))
 $(eval $(call stage,groute,$(B)/7_cts.odb,$(B)/8_groute.odb))
 $(eval $(call stage,droute,$(B)/8_groute.odb,$(B)/9_droute.odb))
 $(eval $(call stage,antenna,$(B)/9_droute.odb,$(B)/10_antenna.odb))
-# The block repairs against extracted parasitics after routing, then fills
-ifeq ($(LEVEL),$(TILE))
-FILL_FROM := $(B)/10_antenna.odb
-else
+# Both levels repair against extracted parasitics after routing, then fill
 $(eval $(call stage,postroute,$(B)/10_antenna.odb,$(B)/10_postroute.odb,flow/extract.tcl flow/spef_corners.tcl flow/postroute_round.tcl))
 FILL_FROM := $(B)/10_postroute.odb
-endif
 $(eval $(call stage,fill,$(FILL_FROM),$(B)/11_fill.odb))
 
 # A metal-only change of a level: eco/LEVEL.patch on the base's final
 # database, worked out from this tree's synthesized RTL, then only the
 # touched nets routed again. The final stage then reads the patched routes.
+# Release 1.3 has no patch (release 1.2's is kept in eco/release_1.2).
 ECO_PATCH := $(wildcard eco/$(LEVEL).patch)
 ifneq ($(ECO_PATCH),)
 ECO_BASE ?= $(BUILD)/base/$(LEVEL)/12_final.odb
@@ -130,21 +123,23 @@ $(VIEWS) &: $(B)/stamps/abstract
 	done
 abstract: $(VIEWS)
 
-# Base of release 1.2: both levels of release 1.1, built by that commit's own
-# Makefile in its own tree, as released (tile 4 threads, block 8). The
-# variables that this Makefile exports are taken out of the inner make's
-# environment and its command-line settings are not passed on, so that only
-# the settings given here reach the release's flow.
-BASE_COMMIT := f97003e
-BASE_RECORD := runs/release_1.1.rst
+# Base of a metal-only change: both levels of a release, built by that
+# commit's own Makefile in its own tree at the threads it was released with
+# (make base BASE_COMMIT=... BASE_RECORD=runs/release_X.rst). The variables
+# that this Makefile exports are taken out of the inner make's environment
+# and its command-line settings are not passed on, so that only the settings
+# given here reach the release's flow.
+BASE_COMMIT ?=
+BASE_RECORD ?=
 BASE := $(abspath $(BUILD))/base
 BASE_SRC := $(BASE)/src
 BASE_ENV := env -u BUILD -u BUILD_DIR -u RTL_DIR -u RTL_FILES -u LEVEL -u THREADS -u ABSTRACT_FROM \
-  -u TILE_THREADS -u TOP_THREADS
+  -u TILE_THREADS -u TOP_THREADS -u FINAL_FROM -u ECO_BASE
 BASE_SETTINGS = -C $(BASE_SRC) BUILD=$(BASE) TILE_THREADS=4 TOP_THREADS=8
 
 base: MAKEOVERRIDES :=
 base:
+	@test -n "$(BASE_COMMIT)" || { echo "base: give BASE_COMMIT"; exit 1; }
 	@commit=$$(git rev-parse --verify $(BASE_COMMIT)^{commit}); \
 	if [ "$$(cat $(BASE_SRC)/.commit 2>/dev/null)" != "$$commit" ]; then \
 	  echo "base: extracting $$commit into $(BASE_SRC)"; \
@@ -156,19 +151,8 @@ base:
 	$(BASE_ENV) $(MAKE) $(BASE_SETTINGS) LEVEL=grazer_prach THREADS=8 final
 
 base-check:
+	@test -n "$(BASE_RECORD)" || { echo "base-check: give BASE_RECORD"; exit 1; }
 	python3 scripts/check_base.py --base $(BUILD)/base --record $(BASE_RECORD)
-
-# The tile of release 1.2 is the base's. The logs, reports and stamps are
-# copied rather than linked, since tee and the stamps write in place and
-# would reach the base's own files through a link.
-tile-from-base:
-	rm -rf $(BUILD)/$(TILE)
-	$(MAKE) --no-print-directory base-check
-	cp -al $(BUILD)/base/$(TILE) $(BUILD)/$(TILE)
-	for folder in logs reports stamps; do \
-	  rm -rf $(BUILD)/$(TILE)/$$folder; \
-	  if [ -d $(BUILD)/base/$(TILE)/$$folder ]; then cp -a $(BUILD)/base/$(TILE)/$$folder $(BUILD)/$(TILE)/; fi; \
-	done
 
 # Project checks
 CHECK_DB ?= 5_place
@@ -186,9 +170,8 @@ ci-flow:
 	signoff run signoff/$(TILE).toml --early $(BUILD)/$(TILE)/5_place.odb
 	signoff run signoff/grazer_prach.toml --early $(BUILD)/grazer_prach/1_synth.v
 
-# Sign-off of release 1.2: the base and its check, the tile taken from it,
-# the block on it, sign-off of both levels, the project's checks and the
-# hand-off. Every step runs even when an earlier one fails, and all failures
+# Sign-off: the tile from its RTL, then the block on the tile's views, sign-off
+# of both levels, the project's checks and the hand-off. Every step runs even when an earlier one fails, and all failures
 # are named at the end: a sign-off run passes only if its last line, the
 # verdict, begins with "SIGNOFF PASS " (the line goes on with the level and
 # the counts).
@@ -196,16 +179,10 @@ SIGNOFF_LEVELS := $(TILE) grazer_prach
 signoff_run = signoff run signoff/$(1).toml $(2) 2>&1 | tee $(BUILD)/$(1)/logs/signoff$(3).log; \
   tail -n 1 $(BUILD)/$(1)/logs/signoff$(3).log | grep -q "^SIGNOFF PASS "
 
-# The block's step: synthesis of this tree's RTL, then the metal-only stages
-# eco and eco_route on build/base/grazer_prach/12_final.odb, then final
-BLOCK_FINAL = $(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final
-
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory base || failed="$$failed base"; \
-	$(MAKE) --no-print-directory base-check || failed="$$failed base-check"; \
-	$(MAKE) --no-print-directory tile-from-base || failed="$$failed tile-from-base"; \
-	$(BLOCK_FINAL) || failed="$$failed grazer_prach-flow"; \
+	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) final abstract || failed="$$failed $(TILE)-flow"; \
+	$(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final || failed="$$failed grazer_prach-flow"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  mkdir -p $(BUILD)/$$level/logs; \
 	  { $(call signoff_run,$$level); } || failed="$$failed $$level-signoff"; \

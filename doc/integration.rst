@@ -325,10 +325,13 @@ A ring reset clears ``CTRL.enable``, so ``CTRL`` must be written again after
 one. A core reset leaves the table and ``CTRL`` in the ring, and the core
 takes them back by itself.
 
-Software tells the releases apart by reading ``REVISION`` (0x07): release 1.2
-returns 0x0000_0102, with 1 in ``[15:8]`` and 2 in ``[7:0]``, and releases
-1.0 and 1.1 return 0, as for any unlisted address. ``ID`` (0x00) is
+Software tells the functions apart by reading ``REVISION`` (0x07): releases
+1.2 and 1.3 return 0x0000_0102, with 1 in ``[15:8]`` and 2 in ``[7:0]``, and
+releases 1.0 and 1.1 return 0, as for any unlisted address. ``ID`` (0x00) is
 0x4752_5A31 in every release. Writes to ``REVISION`` are answered and ignored.
+The register names the revision of the function. Release 1.3 has release
+1.2's function on a new layout, so it reads the same value, and a chip that
+must know which layout it carries reads its own mask revision.
 
 From release 1.2, ``SEG_MAX[16]`` is 1 once a sample has been dropped for an
 overrun since the last core reset, that is, once a sample found its buffer

@@ -268,7 +268,7 @@ Addresses not listed read as 0 and ignore writes.
      - ``REVISION``
      - RO
      - 0x0000_0102
-     - ``[15:8]`` major and ``[7:0]`` minor revision of the block (release 1.2). Releases 1.0 and 1.1 read 0 here
+     - ``[15:8]`` major and ``[7:0]`` minor revision of the block's function (1.2 from release 1.2 on). Releases 1.0 and 1.1 read 0 here
 
 Unused bits of writable registers read as 0. ``STATUS[23:0]`` and
 ``SEG_MAX`` are counted in the core and copied to the ring domain
@@ -282,8 +282,12 @@ core reset clears it. A misplaced start flag alone leaves it at 0, although it
 also discards the preamble and counts in ``STATUS.discarded``. Software can so
 tell a framer that has stopped taking bins (``bin_ready`` held low, so the
 slots fill) from a decimator that sends start flags in the wrong place.
-``REVISION`` lets software tell the releases apart, since the address read 0
-before release 1.2.
+``REVISION`` names the revision of the function, not of the layout. It
+changes only with a release that changes what software or the chip can see
+through the ports, so release 1.3, which implements the function of release
+1.2 on new layers, still reads 0x0000_0102. The address read 0 before
+release 1.2. Two layouts of one function are told apart by the chip's mask
+revision, not by a register.
 
 Twiddle table entry i holds ``[12:0]`` C(i) and ``[28:16]`` S(i), both unsigned;
 the other bits are stored and read back but not used. For the bins to be as the

@@ -10,6 +10,7 @@ set flow_corners {slow fast}
 proc read_views {{corners {}}} {
   if {$corners eq {}} { set corners $::flow_corners }
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     read_liberty -corner $corner [cell_lib $corner]
     foreach macro $::macros { read_liberty -corner $corner [macro_lib $macro $corner] }
@@ -24,18 +25,37 @@ proc read_lefs {} {
 
 # Wire RC from the kit's extraction rules, per layer and per cut. Metal5 is
 # taken from a fit of the routed block's extraction (7,370 nets), which read
-# it at 2.3 times the rules' value, next to the grid's straps.
+# it at 2.3 times the rules' value, next to the grid's straps. Sign-off
+# extracts once and scales every capacitance by its corner (slow 1.12,
+# fast 0.88, flow/spef_corners.tcl), with each cut at the technology LEF's
+# resistance (20 ohm on Via1 to Via4, 4 on TopVia1, 2.2 on TopVia2), so the
+# estimates of each loaded corner are scaled and the cuts set the same way.
+set layer_rc {
+  Metal1 8.54576E-03 1E-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 1.98E-04
+}
+set via_resistance {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3}
+set wire_rc {signal {2.07259E-03 1.73072E-04} clock {2.48603E-03 1.44812E-04}}
+proc corner_cap_scale {corner} {
+  set scales {slow 1.12 fast 0.88 typ 1.0}
+  if {![dict exists $scales $corner]} { error "no capacitance scale for corner $corner" }
+  dict get $scales $corner
+}
 proc set_wire_parasitics {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1E-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.98E-04
-  foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance 2.0E-3 }
-  set_layer_rc -via TopVia1 -resistance 0.4E-3
-  set_layer_rc -via TopVia2 -resistance 0.22E-3
-  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+  foreach corner $::loaded_corners {
+    set scale [corner_cap_scale $corner]
+    foreach {layer resistance capacitance} $::layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    dict for {via resistance} $::via_resistance { set_layer_rc -corner $corner -via $via -resistance $resistance }
+    dict for {kind values} $::wire_rc {
+      lassign $values resistance capacitance
+      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
 }
 
 # The flow times the functional SDC with scan_en left free, so that shift

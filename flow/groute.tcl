@@ -13,7 +13,7 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/co
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
 remove_buffer_chains
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05
@@ -22,15 +22,19 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 
-# The diodes and their legalization move cells after hold repair, which left
-# hold misses of up to 0.09 ns in the block, so hold is repaired once more
+# The diodes and their legalization move cells after the repairs, which left
+# hold misses of up to 0.09 ns in the block and cost the tile setup slack,
+# so setup (by sizing, which moves few cells) and hold are repaired once more
 # where the settings ask for it
 estimate_parasitics -global_routing
-if {[info exists late_hold_margin]} {
+if {[info exists late_setup_margin] || [info exists late_hold_margin]} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $late_hold_margin
+  if {[info exists late_setup_margin]} {
+    repair_timing -setup -setup_margin $late_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+  }
+  if {[info exists late_hold_margin]} { repair_timing -hold -hold_margin $late_hold_margin }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_late.rpt
   estimate_parasitics -global_routing
 }
 

@@ -136,7 +136,9 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_iterations 30 -allow_congestion
 global_route -start_incremental
-if {$round == 1} { repair_design -slew_margin 10 -cap_margin 10 }
+# The tile's first trial inserted four fanout buffers here, and their new
+# nets, routed after the repair, cost 1.0 ns of setup once extracted
+if {$round == 1 && $postroute_repair_design} { repair_design -slew_margin 10 -cap_margin 10 }
 # Setup by sizing only, so that every net keeps its extracted wires: a first
 # trial that also buffered went from -0.37 to -2.08 ns once the new nets were
 # routed and extracted

@@ -3,8 +3,11 @@
 #   make check-scan BUILD=/path/to/build
 #   make check-flat FLAT_HOLD_MARGIN=0.05
 #   make check-spares
-#   make check-eco             slack through the patched cells of the block
-#   make check-layers          the block's GDS against its base, routing layers only changed
+#   make check-eco           slack through the patched cells of the block
+#   make check-layers        the block's GDS against its base, routing layers only changed
+# check-eco and check-layers judge a metal-only change (eco/LEVEL.patch on a
+# base under build/base), so they are not among the checks of a release that
+# places every cell anew.
 
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 2
@@ -14,7 +17,7 @@ FLAT_SETUP_MARGIN ?= 0
 FLAT_HOLD_MARGIN ?= 0
 FLOORPLAN_LEVELS := prach_tile grazer_prach
 SPARE_LEVELS := prach_tile grazer_prach
-CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares eco layers
+CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 # One sta session per corner; both corners run even if the first fails. The

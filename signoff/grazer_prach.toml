@@ -11,21 +11,10 @@ design = "design.json"
 [decks]
 extra_rules = false
 
-# Release 1.2 is a metal-only change of release 1.1's block: the final
-# database is the base's with eco/grazer_prach.patch applied and its nets
-# routed again (make base, then the eco, eco_route and final stages).
-# files.synth is the synthesized 1.2 RTL, which the patch implements.
 [files]
 synth = "build/grazer_prach/1_synth.v"
 odb = "build/grazer_prach/12_final.odb"
 gds = "build/grazer_prach/12_final.gds"
-
-[frozen]
-start = "build/base/grazer_prach/12_final.odb"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_1_4_11", "spare_2_4_11", "spare_2_5_11"]
-reason = "the three spare flops that the patch uses are new sinks of the clock tree: the overrun flag on a clk_core leaf, its status payload on the payload gate's leaf and its ring copy on the copy gate's leaf"
 
 [[mode]]
 name = "func"

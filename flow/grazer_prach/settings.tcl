@@ -83,9 +83,13 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Hold again after the antenna diodes, with a margin for extraction
 set late_hold_margin 0.1
 
+# Setup margin of the repair at global route, on estimated parasitics
+set groute_setup_margin 0.1
+
 # Post-route repair against extracted parasitics, scaled for each corner
 set postroute_setup_margin 0.05
 set postroute_hold_margin 0.05
 set postroute_rounds 2
+set postroute_repair_design 1
 set postroute_clock_slew 0.18
 set postroute_data_slew 0.75

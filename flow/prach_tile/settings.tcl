@@ -52,6 +52,19 @@ set cts_pad_rounds 4
 # Routing: Metal2 carries the cells' pins, so global routing leaves most of it free
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
+# Setup margins at global route, on estimated parasitics
+set groute_setup_margin 0.0
+set late_setup_margin 0.0
+
+# Post-route repair against extracted parasitics, scaled for each corner
+# as sign-off scales them
+set postroute_setup_margin 0.25
+set postroute_repair_design 0
+set postroute_hold_margin 0.05
+set postroute_rounds 1
+set postroute_clock_slew 0.18
+set postroute_data_slew 0.75
+
 # Spare cells
 set spare_mix {sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1
   sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1

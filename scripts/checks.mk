@@ -5,6 +5,7 @@
 #   make check-spares
 #   make check-eco           slack through the patched cells of the block
 #   make check-layers        the block's GDS against its base, routing layers only changed
+#   make timing-split LEVEL=prach_tile   the flow's final slack against sign-off's, setting by setting
 # check-eco and check-layers judge a metal-only change (eco/LEVEL.patch on a
 # base under build/base), so they are not among the checks of a release that
 # places every cell anew.
@@ -92,3 +93,21 @@ check-layers:
 	$(PYTHON_EXE) scripts/gds_layer_diff.py $(BUILD)/base/grazer_prach/12_final.gds $(BUILD)/grazer_prach/12_final.gds \
 	  grazer_prach $(ECO_LAYERS) > $(CHECK_DIR)/layers.log 2>&1 || { grep -E "^(changed|FAIL)" $(CHECK_DIR)/layers.log; exit 1; }
 	grep -E "^(changed|placements|pass)" $(CHECK_DIR)/layers.log
+
+# The flow's final timing taken to sign-off's one setting at a time, on
+# sign-off's 20 worst setup (slow) and hold (fast) endpoints, with the
+# global-route estimate ahead of it. One openroad session per side and step,
+# SPLIT_JOBS at a time, each on one thread.
+SPLIT_STEPS := groute flow views liberty rc extraction mode order clocks ocv checks
+SPLIT_JOBS ?= 3
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+SPLIT_DIR ?= $(CHECK_DIR)/timing_split/$(LEVEL)
+timing-split:
+	@test -n "$(LEVEL)" || { echo "FAIL timing_split: no LEVEL"; exit 1; }
+	@mkdir -p $(SPLIT_DIR)
+	@rm -f $(SPLIT_DIR)/*.tsv
+	@for side in setup hold; do for step in $(SPLIT_STEPS); do echo $$side $$step; done; done | \
+	  xargs -P $(SPLIT_JOBS) -n 2 sh -c 'LEVEL=$(LEVEL) BUILD=$(BUILD) SIGNOFF=$(SIGNOFF_RUNS)/$(LEVEL) WORK=$(SPLIT_DIR) \
+	    SIDE=$$0 STEP=$$1 openroad -no_init -no_splash -exit scripts/timing_split.tcl > $(SPLIT_DIR)/$$0.$$1.log 2>&1 \
+	    || { grep -E "^(FAIL|Error)" $(SPLIT_DIR)/$$0.$$1.log || tail -3 $(SPLIT_DIR)/$$0.$$1.log; exit 255; }'
+	@LEVEL=$(LEVEL) BUILD=$(BUILD) SIGNOFF=$(SIGNOFF_RUNS)/$(LEVEL) WORK=$(SPLIT_DIR) STEP=table tclsh scripts/timing_split.tcl

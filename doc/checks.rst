@@ -41,6 +41,9 @@ sign-off does not know, so we check them with short scripts of our own under
    * - ``check-layers``
      - ``gds_layer_diff.py``
      - The block's GDS against its base: only Metal1 to Metal5 and their vias changed, every placement the same
+   * - ``timing-split``
+     - ``timing_split.tcl``, ``split_table.py``
+     - The flow's final slack taken to sign-off's one setting at a time, on sign-off's worst endpoints of a level
 
 The constraints put no limit on clock-path slew (no ``set_max_transition
 -clock_path``), so there is no own clock-slew check. The clock-pin slew limit
@@ -602,3 +605,32 @@ passes with 5,304 of 5,304 registers in chains. On a trial database made
 from a copy of the patch without its three scan connections it failed with
 5,301 of 5,304.
 
+
+Timing split
+------------
+
+``make timing-split LEVEL=...`` is run by hand and is not part of ``make
+checks``. It takes sign-off's 20 worst setup endpoints at slow and 20 worst
+hold endpoints at fast from the ``sta.tsv`` of mode ``func`` under
+``SIGNOFF_RUNS`` (``$(BUILD)/signoff`` by default) and times them in one
+openroad session per side and step, three at a time on one thread each. The
+steps start from the flow's final setting (both corners in one session, the
+nominal SPEF read once after the SDC, ``scan_en`` free) and change one thing
+each: one corner only, sign-off's own Liberty files, the flow's corner SPEF,
+sign-off's SPEF, ``scan_en`` held, sign-off's read order (SPEF, SDC, SPEF),
+propagated clocks, on-chip variation, recovery, removal and gated checks. A
+step ahead of them times the global-route database with the flow's own
+estimate, routed afresh. ``timing_split.tsv`` in ``SPLIT_DIR`` has each
+endpoint's slack after every step, sign-off's slack and the parts, and
+``split_table.py`` turns it into the tables of the run record.
+
+The run fails on an endpoint that a step cannot find or that has no path of
+sign-off's check role, on a report or ``sta.tsv`` line it cannot parse, on a
+missing step, on a last step more than 1 ps from sign-off's slack, and on
+constraints at the last step that differ from sign-off's ``effective.sdc``.
+On the release 1.2 layouts both levels passed with the last step equal to
+sign-off's slack at all 80 endpoints (``runs/flow_signoff_timing.rst``).
+With the tile's nominal SPEF put in place of sign-off's slow one it failed at
+``rotation_xv_low[20]`` (last step 0.386749 ns, sign-off 0.102069 ns), and on
+that input its constraints also differed from sign-off's, since the port
+delays' reference pin is chosen from the parasitics read before the SDC.

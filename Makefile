@@ -110,7 +110,7 @@ else
 FINAL_FROM := 11_fill
 endif
 export FINAL_FROM
-$(eval $(call stage,final,$(B)/$(FINAL_FROM).odb,$(B)/12_final.odb,flow/stream.py flow/spef_corners.tcl))
+$(eval $(call stage,final,$(B)/$(FINAL_FROM).odb,$(B)/12_final.odb,flow/stream.py flow/spef_corners.tcl flow/final_timing.tcl))
 
 # Abstract views: the LEF, then Liberty written in one session per corner
 VIEWS := $(B)/$(LEVEL).lef $(foreach corner,slow typ fast,$(B)/$(LEVEL)_$(corner).lib)

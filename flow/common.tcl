@@ -66,6 +66,18 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# A routed checkpoint timed as sign-off times it: each corner's SPEF, then
+# the constraints, whose port budgets count from the mean clock arrival and
+# so from the parasitics read by then, then the SPEFs again, since the timer
+# keeps each net's reduced model from the first reading
+proc time_extracted {name spef} {
+  read_views
+  read_db $::build/$name.odb
+  foreach corner $::flow_corners { read_spef -corner $corner $spef.$corner.spef }
+  read_constraints
+  foreach corner $::flow_corners { read_spef -corner $corner $spef.$corner.spef }
+}
+
 proc open_checkpoint {name} {
   read_views
   read_db $::build/$name.odb

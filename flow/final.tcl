@@ -8,16 +8,11 @@ save_checkpoint 12_final
 write_def $build/12_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/12_final.v
 
-# Parasitics by the kit's extraction rules, then the timing they give at
-# each corner with that corner's capacitance scaling, as sign-off reads them
-# (the nominal extraction read at both corners made the slow corner 0.285 ns
-# kinder than sign-off on the release 1.2 tile)
+# Parasitics by the kit's extraction rules, with a copy for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $build/$top.spef
 write_corner_spefs $build/$top
-foreach corner $flow_corners { read_spef -corner $corner $build/$top.$corner.spef }
-report_stage final
 
 # GDS from the DEF, with the kit's layer map and every cell's own layout.
 # KLayout takes relative LEF paths from the DEF's folder, so all are made absolute.
@@ -30,3 +25,9 @@ file rename -force $build/12_final.tmp.gds $build/12_final.gds
 
 # The block reads a hardened level's layout under the level's own name
 file copy -force $build/12_final.gds $build/$top.gds
+
+# Timing of the result in a session of its own, as sign-off reads it: each
+# corner's SPEF (the nominal one read at both corners made the release 1.2
+# tile's slow corner 0.285 ns kinder than sign-off), and the constraints
+# after the parasitics
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/final_timing.tcl >@ stdout 2>@ stderr

@@ -25,8 +25,5 @@ for {set round 1} {$round <= $postroute_rounds} {incr round} {
 
 # The result as extracted
 run_session flow/extract.tcl EXTRACT_DB=10_postroute EXTRACT_SPEF=$build/postroute_final
-read_views
-read_db $build/10_postroute.odb
-read_constraints
-foreach corner $flow_corners { read_spef -corner $corner $build/postroute_final.$corner.spef }
+time_extracted 10_postroute $build/postroute_final
 report_stage postroute

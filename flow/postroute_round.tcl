@@ -145,6 +145,13 @@ if {$round == 1 && $postroute_repair_design} { repair_design -slew_margin 10 -ca
 repair_timing -setup -setup_margin $postroute_setup_margin -repair_tns 100 -skip_gate_cloning \
   -skip_buffering -skip_pin_swap
 repair_timing -hold -hold_margin $postroute_hold_margin
+
+# Cells on paths with slack to spare are sized down, for area and power,
+# where the settings ask for it
+if {[info exists postroute_recover_margin]} {
+  repair_timing -recover_power 100 -setup_margin $postroute_recover_margin
+  repair_timing -hold -hold_margin $postroute_hold_margin
+}
 detailed_placement
 
 # Nets of new, resized or moved cells lose their wires and are routed again

@@ -60,6 +60,7 @@ set late_setup_margin 0.0
 # as sign-off scales them
 set postroute_setup_margin 0.25
 set postroute_repair_design 0
+set postroute_recover_margin 0.3
 set postroute_hold_margin 0.05
 set postroute_rounds 1
 set postroute_clock_slew 0.18

@@ -176,6 +176,8 @@ ci-flow:
 # verdict, begins with "SIGNOFF PASS " (the line goes on with the level and
 # the counts).
 SIGNOFF_LEVELS := $(TILE) grazer_prach
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 signoff_run = signoff run signoff/$(1).toml $(2) 2>&1 | tee $(BUILD)/$(1)/logs/signoff$(3).log; \
   tail -n 1 $(BUILD)/$(1)/logs/signoff$(3).log | grep -q "^SIGNOFF PASS "
 
@@ -185,7 +187,7 @@ signoff:
 	$(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final || failed="$$failed grazer_prach-flow"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  mkdir -p $(BUILD)/$$level/logs; \
-	  { $(call signoff_run,$$level); } || failed="$$failed $$level-signoff"; \
+	  { $(call signoff_run,$$level,$(SIGNOFF_ARGS)); } || failed="$$failed $$level-signoff"; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory handoff handoff-check || failed="$$failed handoff"; \

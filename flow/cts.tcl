@@ -26,7 +26,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 remove_buffer_chains
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05

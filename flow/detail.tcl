@@ -11,10 +11,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Setup repair with the mission clock
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin $detail_setup_margin -repair_tns 100
 remove_buffer_chains
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $detail_setup_margin -repair_tns 100 -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

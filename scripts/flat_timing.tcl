@@ -5,6 +5,7 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.0}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.0}]
+set offset_limit [expr {[info exists ::env(OFFSET_LIMIT)] ? $::env(OFFSET_LIMIT) : 0.150}]
 set csv_file [expr {[info exists ::env(CSV)] ? $::env(CSV) : "$build/checks/flat_$corner.csv"}]
 set ::env(BUILD) $build
 source flow/kit.tcl
@@ -295,10 +296,17 @@ if {$setup_wns < $setup_margin} { lappend failures "setup WNS [ns $setup_wns] ns
 if {$hold_wns < $hold_margin} { lappend failures "hold WNS [ns $hold_wns] ns" }
 if {$worst_row_setup < $setup_margin} { lappend failures "worst lane setup [ns $worst_row_setup] ns" }
 if {$worst_row_hold < $hold_margin} { lappend failures "worst lane hold [ns $worst_row_hold] ns" }
+# Each tile's mean clock arrival within offset_limit of the block's, at slow
+if {$corner eq "slow"} {
+  dict for {group offset} $offsets {
+    if {abs($offset) > $offset_limit} { lappend failures "$group clock offset [ns $offset] ns beyond $offset_limit" }
+  }
+}
 set summary "setup WNS [ns $setup_wns] ns, hold WNS [ns $hold_wns] ns, lanes setup [ns $worst_row_setup] ns,\
   hold [ns $worst_row_hold] ns (margins $setup_margin and $hold_margin ns)"
+if {$corner eq "slow"} { append summary ", tile clock offsets within $offset_limit ns" }
 if {[llength $failures]} {
-  puts "FAIL flat $corner: [join $failures {, }] below margin; $summary"
+  puts "FAIL flat $corner: [join $failures {, }]; $summary"
   exit 1
 }
 puts "pass flat $corner: $summary"

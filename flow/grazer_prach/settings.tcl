@@ -83,7 +83,9 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Hold again after the antenna diodes, with a margin for extraction
 set late_hold_margin 0.1
 
-# Setup margin of the repair at global route, on estimated parasitics
+# Setup margins of the repairs on estimated parasitics (the tree's is in
+# its own stage script)
+set detail_setup_margin 0.1
 set groute_setup_margin 0.1
 
 # Post-route repair against extracted parasitics, scaled for each corner

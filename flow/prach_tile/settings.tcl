@@ -30,6 +30,14 @@ set column_pitch 24.0
 set place_density 0.70
 set scan_chains 2
 
+# Setup margins on estimated parasitics. At the slow corner the estimates
+# read the tile about 0.35 ns worse than its extraction (a trial: +0.003 ns
+# at global route, +0.353 ns extracted after routing), so a margin of -0.15
+# stands for about +0.2 ns at sign-off, and the post-route repair on
+# extracted parasitics takes it the rest of the way
+set detail_setup_margin 0.1
+set cts_setup_margin -0.15
+
 # Clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60
@@ -52,15 +60,15 @@ set cts_pad_rounds 4
 # Routing: Metal2 carries the cells' pins, so global routing leaves most of it free
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
-# Setup margins at global route, on estimated parasitics
-set groute_setup_margin 0.0
-set late_setup_margin 0.0
+# Setup at global route, and again by sizing after the antenna diodes'
+# legalization
+set groute_setup_margin -0.15
+set late_setup_margin -0.15
 
 # Post-route repair against extracted parasitics, scaled for each corner
 # as sign-off scales them
 set postroute_setup_margin 0.25
 set postroute_repair_design 0
-set postroute_recover_margin 0.3
 set postroute_hold_margin 0.05
 set postroute_rounds 1
 set postroute_clock_slew 0.18

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started.
 Each finding below came with a case that fails on the plan as first written,
 and the plan was corrected. A second reading of the corrected plan gave the
 findings R2-1 to R2-6, a reading of release 1.0 as a chip integrator would
-take it gave R3-1 to R3-4, and a reading of release 1.1 gave R4-1 to R4-3. The last column
+take it gave R3-1 to R3-4, a reading of release 1.1 gave R4-1 to R4-3, and a reading of release 1.2 gave R5-1 to R5-4. The last column
 names the test or run that covers each one; ``bench`` runs are in the
 verification plan, ``model`` is the reference model's own test.
 
@@ -138,4 +138,24 @@ verification plan, ``model`` is the reference model's own test.
      - low
      - Release 1.2 made such a change, and the account now says what it met: four clusters instead of one, gates standing in for one another, the fanout limit, dont_touch on spares and ties, ties kept with their nets, and how a later revision changes ``REVISION`` (physical design document, section Spare cells).
      - ``runs/eco_1.2.rst``; block sign-off with ``[frozen]``; ``make check-spares``, ``make check-layers``, ``make check-eco``
+   * - R5-1
+     - The flow's final setup WNS was 0.28 to 0.40 ns kinder than sign-off's at both levels in every release (release 1.2: tile +0.387 against +0.102 ns, block +0.720 against +0.318 ns), and the cause was never split, so the flow's repair margins aimed at figures that sign-off did not confirm.
+     - medium
+     - The split (``make timing-split``) puts the whole tile difference and most of the block's in the RC corner: the final stage read the nominal SPEF at both corners. It now times each corner with its own SPEF and reads the constraints after the parasitics, in a session of its own, as sign-off does. The estimates of the earlier stages are scaled per corner too; their remaining difference from extraction is measured and taken into the tile's margins (physical design document, section Flow).
+     - ``runs/flow_signoff_timing.rst``, ``runs/tile_recovery_1.3.rst``; the run table's sign-off columns
+   * - R5-2
+     - Latch-up had a verdict only for the release 1.1 front end, and release 1.3 places every cell anew.
+     - medium
+     - The extra decks run on the release 1.3 layout (``signoff/grazer_prach_extra.toml --only drc``, own ``--out``) once the release's sign-off runs are over, with no other block sign-off run beside them and at least 12 GB free. They do not gate the release.
+     - the block's sign-off record, section Extra DRC rules on the release 1.3 layout
+   * - R5-3
+     - What ``REVISION`` names on a release that changes the layout and not the function was not written down.
+     - low
+     - ``REVISION`` names the revision of the function, so release 1.3 reads 0x0000_0102 as release 1.2 does, and the chip's mask revision tells the two layouts apart (interface document, section Registers; integration notes).
+     - bench ``test=table`` reads 0x0000_0102 and checks that writes leave it
+   * - R5-4
+     - After the 1.2 patch, registers by the ring station were up to 246 um from a free inverter, OR2 or flop (aim 150 um).
+     - low
+     - Release 1.3 is built anew from the 1.2 RTL, so the function is in the logic and every spare is free again.
+     - spare check (``make check-spares``), which fails a register farther than 150 um from a free spare of any kind at the block
 

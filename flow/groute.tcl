@@ -4,6 +4,15 @@ open_checkpoint 7_cts
 
 if {[file exists flow/$level/groute_before.tcl]} { source flow/$level/groute_before.tcl }
 
+# An incremental route can end in GRT-0229 (an edge's usage read as 65535),
+# as one tile build did after setup repair. The nets are then routed afresh.
+proc end_incremental_route {report} {
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "groute: incremental route failed ($message), routing every net again"
+    global_route -congestion_iterations 30 -congestion_report_file $report -verbose
+  }
+}
+
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -18,7 +27,7 @@ remove_buffer_chains
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+end_incremental_route $build/reports/congestion_repair.rpt
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 
@@ -34,7 +43,7 @@ if {[info exists late_setup_margin] || [info exists late_hold_margin]} {
   }
   if {[info exists late_hold_margin]} { repair_timing -hold -hold_margin $late_hold_margin }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_late.rpt
+  end_incremental_route $build/reports/congestion_late.rpt
   estimate_parasitics -global_routing
 }
 

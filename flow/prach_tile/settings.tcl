@@ -35,7 +35,7 @@ set scan_chains 2
 # at global route, +0.353 ns extracted after routing), so a margin of -0.15
 # stands for about +0.2 ns at sign-off, and the post-route repair on
 # extracted parasitics takes it the rest of the way
-set detail_setup_margin 0.1
+set detail_setup_margin -0.1
 set cts_setup_margin -0.15
 
 # Clock tree

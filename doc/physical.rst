@@ -734,25 +734,25 @@ first makes the tile's abstract views, from the stage named by
      - Spare-cell clusters on the grid of section Spare cells, every input on a tie of its own, gates dont_touch; at the block the clusters are then fixed in two lines on the rows at their sites
    * - ``detail``
      - ``6_detail.odb``
-     - Port buffers, electrical repair, detailed placement, setup repair
+     - Port buffers, electrical repair, detailed placement, setup repair (margin ``detail_setup_margin``: tile -0.1 ns, block 0.1 ns)
    * - ``cts``
      - ``7_cts.odb``
-     - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup and hold repair. The block replaces the stage's script with its own (Clock plan, above): the ``scan_mode`` net, which case analysis keeps from repair, is buffered first; then the trunk, the tile chains and the roots, the trees below them, and four rounds of measurement and padding. At the tile, before the tree: each clock gate is copied for every group of up to eight of its registers and its enable is buffered to the copies; after it: one buffer is kept below each gate, and early branches are padded until the registers' arrivals spread over at most ``cts_spread_target``
+     - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup repair (tile margin -0.15 ns, block 0.05 ns) and hold repair. The block replaces the stage's script with its own (Clock plan, above): the ``scan_mode`` net, which case analysis keeps from repair, is buffered first; then the trunk, the tile chains and the roots, the trees below them, and four rounds of measurement and padding. At the tile, before the tree: each clock gate is copied for every group of up to eight of its registers and its enable is buffered to the copies; after it: one buffer is kept below each gate, and early branches are padded until the registers' arrivals spread over at most ``cts_spread_target``
    * - ``groute``
      - ``8_groute.odb``
-     - At the tile, first a diode on every input port; then global routing, setup and hold repair against the routes' parasitics with the routes kept up to date, antenna diodes, and at the block hold repair once more after the diodes
+     - At the tile, first a diode on every input port; then global routing, setup and hold repair against the routes' parasitics with the routes kept up to date (setup margin -0.15 ns at the tile, 0.1 ns at the block), antenna diodes, and after the diodes' legalization setup repair by sizing at the tile (-0.15 ns) and hold repair at the block (0.1 ns). An incremental route that ends in GRT-0229 is followed by a full one
    * - ``droute``, ``antenna``
      - ``9``, ``10``
      - Detailed routing, a second antenna repair where the routed nets need it
-   * - ``postroute`` (block)
+   * - ``postroute``
      - ``10_postroute.odb``
-     - Two rounds, each in sessions of its own: extraction (``flow/extract.tcl``) with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off's max-RC and min-RC corners are; then (``flow/postroute_round.tcl``) the drivers of clock pins slower than 0.18 ns and data pins slower than 0.75 ns at the slow corner, and of outputs over their capacitance limit, sized up one drive strength; slew and capacitance repair to the kit's limits (first round only); setup repair by sizing alone (margin 0.05 ns); hold repair (0.05 ns); the changed nets routed again and up to two rounds of antenna repair. A net that a round creates has no extracted wires until the next round: a first trial that also buffered for setup went from -0.37 to -2.08 ns once its new nets were routed
+     - One round at the tile, two at the block, each in sessions of its own: extraction (``flow/extract.tcl``) with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off's max-RC and min-RC corners are; then (``flow/postroute_round.tcl``) the drivers of clock pins slower than 0.18 ns and data pins slower than 0.75 ns at the slow corner, and of outputs over their capacitance limit, sized up one drive strength; at the block, slew and capacitance repair to the kit's limits (first round only; at the tile its four fanout buffers cost 1.0 ns once their nets were routed); setup repair by sizing alone (margin 0.25 ns at the tile, 0.05 ns at the block); hold repair (0.05 ns); the changed nets routed again and up to two rounds of antenna repair. A net that a round creates has no extracted wires until the next round: a first trial that also buffered for setup went from -0.37 to -2.08 ns once its new nets were routed
    * - ``fill``
      - ``11_fill.odb``
      - Plain fill cells (no decap cells)
    * - ``final``
      - ``12_final.odb``
-     - Netlist, DEF, SPEF by the kit's extraction rules at nominal, maximum and minimum RC, GDS through KLayout with the kit's layer map
+     - Netlist, DEF, SPEF by the kit's extraction rules at nominal, maximum and minimum RC, GDS through KLayout with the kit's layer map, and the timing report in a session of its own (``flow/final_timing.tcl``) as sign-off reads the layout
    * - ``abstract``
      - ``LEVEL.lef``, ``LEVEL_CORNER.lib``
      - LEF with each signal pin's antenna areas, and Liberty written in one session per corner from the SDC without a driving cell
@@ -768,7 +768,23 @@ The copies differ from the nominal file only in the ``*C_UNIT`` line. The
 block's post-route rounds make their corner copies with the same code.
 
 Sign-off extracts the final database in the same way and scales it by the
-same factors, so the flow's corner files stand for sign-off's own. On the
+same factors, so the flow's corner files stand for sign-off's own. Up to
+release 1.2 the final stage then read the nominal file at both corners,
+which made its slow-corner setup slack 0.285 ns kinder than sign-off's on the
+tile and 0.40 ns on the block (``runs/flow_signoff_timing.rst``). It now reads
+each corner's file, in a session of its own that reads the SDC after the
+parasitics, as sign-off does, since the port budgets count from the mean
+clock arrival that the parasitics give.
+
+The stages before routing time estimated parasitics. Their per-layer
+resistance and capacitance are the kit's correlation values, with the
+capacitance scaled by the same 1.12 and 0.88 at each corner and every cut at
+the technology LEF's resistance (20 ohm on Via1 to Via4). Even so the
+estimates read the tile about 0.35 ns worse at slow than its extraction does
+(a trial: +0.003 ns at global route, +0.353 ns extracted after routing), so
+the tile's margins before routing are negative and its post-route round,
+which times extracted parasitics, holds the 0.25 ns margin
+(``runs/tile_recovery_1.3.rst``). On the
 layouts of commit 17548c7 we compared them with sign-off's parasitics of both
 levels at each corner, and they agree line for line apart from the date. For
 example, the stall net into ``u_tile0`` (``net15280``, from ``max_cap15293``)

@@ -1,0 +1,174 @@
+Tile setup recovery for release 1.3
+===================================
+
+Release 1.1 left the tile at +0.102 ns of setup slack at sign-off (slow
+corner, max RC), against +0.197 ns in release 1.0, while the flow's own final
+report read +0.387 ns. Release 1.3 builds the tile again at the same RTL,
+outline, pins, grid and clock plan, and aims at sign-off's figures of release
+1.0 for setup without giving up release 1.2's hold, cell area or power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Aim
+   * - Setup WNS at slow
+     - +0.102 ns
+     - at least +0.197 ns
+   * - Hold WNS at fast
+     - +0.030 ns
+     - at least +0.030 ns
+   * - Cell area
+     - 447,389 um2
+     - at most 447,389 um2
+   * - Power at typical on the workload
+     - 25.48 mW
+     - at most 25.48 mW
+
+Cause
+-----
+
+The flow was repairing against the wrong figures. ``runs/flow_signoff_timing.rst``
+splits the difference between the flow's final report and sign-off endpoint
+by endpoint: on the tile all of it is the RC corner, since the final stage
+read the nominal SPEF at both corners. The earlier stages estimated their
+parasitics at nominal capacitance too, with 2 ohm cuts against the LEF's 20.
+Release 1.2's tile reached +0.051 ns at global route on those estimates, which
+came to +0.102 ns at sign-off, and nothing after global route looked at setup
+again: the tile had no post-route repair, and its global-route stage repaired
+setup before the antenna diodes' legalization and not after it.
+
+Fixes, in the order they were tried
+-----------------------------------
+
+* The final stage times each corner with its own SPEF, in a session of its
+  own that reads the SDC after the parasitics (``flow/final_timing.tcl``).
+  On the release 1.2 tile this reads +0.102 ns, sign-off's figure, in place
+  of +0.387 ns.
+* The estimates scale capacitance per corner (1.12 slow, 0.88 fast) and set
+  every cut to its LEF resistance (``flow/common.tcl``).
+* At global route, setup is repaired again by sizing after the diodes'
+  legalization (``late_setup_margin``).
+* The tile gets the block's post-route round on extracted parasitics,
+  without its ``repair_design`` step, with setup repaired by sizing alone.
+* The margins before routing take the estimates' pessimism into account.
+
+Trials
+------
+
+Every trial ran the stage scripts on four threads on copies of the
+checkpoints named, read at the end by the final stage's timing (slow corner
+with the 1.12 SPEF, fast with the 0.88 SPEF, as sign-off reads them). Trials
+T1 to T3 started from release 1.2's ``6_detail.odb`` (the detail stage of
+release 1.1's flow); D1 and D2 are full builds from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route: setup WNS (estimate), area
+     - Extracted before post-route
+     - Final: setup / hold WNS, cell area
+   * - Release 1.2
+     - as released
+     - +0.051 ns (nominal estimate), 447,302 um2
+     - (no post-route round)
+     - +0.102 / +0.030 ns, 447,389 um2 (sign-off)
+   * - T1
+     - scaled estimates, margins 0.1 at global route and after the diodes, post-route round with ``repair_design``, margin 0.2
+     - +0.103 ns, 448,480 um2
+     - +0.456 / +0.049 ns
+     - -0.568 / +0.046 ns, 448,848 um2
+   * - T2
+     - as T1, margins 0.0, no ``repair_design`` after routing, margin 0.25
+     - +0.003 ns, 447,921 um2
+     - +0.353 / +0.054 ns
+     - +0.373 / +0.054 ns, 448,226 um2
+   * - T3
+     - as T2, with ``repair_timing -recover_power 100 -setup_margin 0.3`` after the post-route repair
+     - as T2
+     - as T2
+     - +0.097 / +0.044 ns, 446,972 um2
+   * - D1
+     - full build, margins 0.1 at the detail stage, -0.15 at the tree, at global route and after the diodes
+     - stopped in global route (GRT-0229)
+     -
+     -
+   * - D2
+     - as D1 with -0.1 at the detail stage
+     - -0.142 ns, 447,596 um2
+     - +0.197 / +0.054 ns
+     - FINAL_D2
+
+T1 lost 1.0 ns in its post-route round. Its ``repair_design`` step found four
+fanout violations, which the antenna diodes cause (sign-off does not count
+them), and put a buffer on each net; once those nets were routed and
+extracted, one buffer (``fanout6241``, ``sg13g2_buf_1``) drove 8 loads and
+0.183 pF with a 1.15 ns slew and cost 0.93 ns::
+
+     8    0.183    1.154    0.930    3.525 ^ fanout6241/X (sg13g2_buf_1)
+
+The tile's round now leaves ``repair_design`` out (``postroute_repair_design``).
+
+T3 tried OpenROAD's power recovery after the post-route repair. It ignored
+its margin: ``-setup_margin 0.3``, ``-setup_margin 0.5`` and
+``-slack_margin 0.3`` all took the worst slack from +0.353 to +0.176 ns
+before any rerouting (540 cells resized, -0.3% area), +0.097 ns once routed.
+At 50% of paths it saved 150 um2 and left +0.202 ns, at 20% nothing. A setup
+repair straight after it stopped in RSZ-0074 (no tree from the global routes
+of a resized driver). Power recovery is not used.
+
+Estimates against extraction
+----------------------------
+
+On T1's ``8_groute.odb``, three versions of the estimate against the
+extraction of the same routes after detailed routing (slack in ns, slow
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - WNS
+     - ``gen_lane[0].u_lane.rotation_xv_low[20]``
+     - ``gen_lane[1].u_lane.partial_d_low[19]``
+   * - Estimate, nominal capacitance, 2 ohm cuts (release 1.2)
+     - +0.390
+     - +0.390
+     - +0.438
+   * - Estimate, capacitance times 1.12, 2 ohm cuts
+     - +0.120
+     - +0.129
+     - +0.132
+   * - Estimate, capacitance times 1.12, LEF cuts (20 ohm)
+     - +0.103
+     - +0.119
+     - +0.108
+   * - Extraction after detailed routing, times 1.12
+     - +0.456
+     - +0.658
+     - +0.675
+
+The corner scaling costs 0.27 ns of estimated slack and the cut resistance
+0.02 ns; the scaled estimate then reads the tile 0.35 ns worse than its
+extraction (T2: +0.003 against +0.353 ns; D2: -0.142 against +0.197 ns). We
+do not model that difference in the estimates, which come from global-route
+guides and the kit's per-layer correlation values. It goes into the margins
+instead: -0.15 ns before routing stands for about +0.2 ns extracted, and the
+post-route round, which times extracted parasitics as sign-off does, repairs
+to 0.25 ns.
+
+Not changed
+-----------
+
+* The ties. Each of the 1,372 spare inputs keeps a tie cell of its own
+  (9,957 um2). Shared ties would save up to 784 of them, but a shared tie net
+  was read as open by sign-off's extraction in release 1.1, and the spare
+  check and the metal-only flow number the ties one per input. Not tried in
+  this release.
+* The spare grid. Lane 1's rotation cone runs through cluster 6_2; the
+  cluster stays where the grid puts it, since every register must stay within
+  100 um of a spare of each kind.
+* The RTL. No change of structure was needed for setup.

@@ -22,11 +22,9 @@ set_max_transition 10.0 [current_design]
 
 # Sizing of the drivers of nets that break a limit, with no new net: clock
 # pins slower than postroute_clock_slew at the slow corner (sign-off holds
-# 150 ps at typical), data pins slower than postroute_data_slew where the
-# settings give one, and outputs loaded past the cells' capacitance limit.
-# Each driver takes the next drive strength of its own function, as long as
-# one is left. The tile gives no data slew: release 1.1's tile passed
-# sign-off's slew limits with no post-route round at all.
+# 150 ps at typical), data pins slower than postroute_data_slew, and outputs
+# loaded past the cells' capacitance limit. Each driver takes the next drive
+# strength of its own function, as long as one is left.
 proc next_size {name} {
   if {![regexp {^(.*_)([0-9]+)$} $name -> base drive]} { return "" }
   set best ""
@@ -105,7 +103,7 @@ if {$round > 1} {
   }
 }
 puts "postroute round $round: $beside slow clock pins given a buffer beside them"
-if {[info exists postroute_data_slew]} { set_max_transition -data_path $postroute_data_slew [all_clocks] }
+set_max_transition -data_path $postroute_data_slew [all_clocks]
 foreach check {-max_slew -max_capacitance} {
   incr sized [upsize_drivers [report_violators $build/reports/postroute_${round}$check.rpt $check]]
 }

@@ -32,8 +32,8 @@ set scan_chains 2
 
 # Setup margins on estimated parasitics. At the slow corner the estimates
 # read the tile about 0.35 ns worse than its extraction (a trial: +0.003 ns
-# at global route, +0.353 ns extracted after routing), so negative margins
-# here stand for positive slack at sign-off, and the post-route repair on
+# at global route, +0.353 ns extracted after routing), so a margin of -0.15
+# stands for about +0.2 ns at sign-off, and the post-route repair on
 # extracted parasitics takes it the rest of the way
 set detail_setup_margin -0.1
 set cts_setup_margin -0.15
@@ -61,19 +61,18 @@ set cts_pad_rounds 4
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
 # Setup at global route, and again by sizing after the antenna diodes'
-# legalization. Trials at -0.15, -0.2 and -0.3 came out at +0.269, +0.265
-# and +0.150 ns and 447,906, 447,500 and 447,166 um2 after the post-route
-# round, whose sizing could not lift the last below +0.21.
-set groute_setup_margin -0.25
-set late_setup_margin -0.25
+# legalization
+set groute_setup_margin -0.15
+set late_setup_margin -0.15
 
 # Post-route repair against extracted parasitics, scaled for each corner
 # as sign-off scales them
-set postroute_setup_margin 0.22
+set postroute_setup_margin 0.25
 set postroute_repair_design 0
 set postroute_hold_margin 0.05
 set postroute_rounds 1
 set postroute_clock_slew 0.18
+set postroute_data_slew 0.75
 
 # Spare cells
 set spare_mix {sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1

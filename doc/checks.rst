@@ -125,6 +125,13 @@ setup or a hold path, on any of these slacks below the margin, and on a
 negative setup or hold WNS anywhere in the flat design. The margins are 0 by
 default (``FLAT_SETUP_MARGIN`` and ``FLAT_HOLD_MARGIN``).
 
+At the slow corner it also fails when a tile's mean offset lies more than
+150 ps from the block's mean (``OFFSET_LIMIT``), the aim of the physical
+design document for the tiles' registers. On the release 1.2 build it fails
+on that rule alone::
+
+    FAIL flat slow: u_tile2 clock offset 0.153 ns beyond 0.15; setup WNS 0.102 ns, hold WNS 0.149 ns, ...
+
 Besides the log of each corner (``flat_CORNER.log``), the rows of both corners
 go to ``$(BUILD)/checks/flat_timing.csv``, and ``flat_table.py`` turns that
 file into a table for the documents. The rows on the layouts of commit

@@ -11,6 +11,54 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
+Release 1.3 is release 1.2's function on new base layers. What the chip
+sees change is the content of the views: both GDS files, the netlists and
+SPEF, the Liberty arcs and leakage of both levels, the clock latency at the
+pins and the power. What stays is the outline and the keep-out, every pin
+with its layer, place and order, the ports and their budgets, the supplies
+and the grid's pins, the clocks, resets and scan chains' ports, the function
+and ``REVISION`` (0x0000_0102). A chip that must know which layout it holds
+reads its own mask revision. Release 1.3's headline figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Block setup at slow, hold at fast (sign-off, ``func``)
+     - +0.318 ns, +0.054 ns
+     - +0.540 ns, +0.059 ns
+   * - Tile setup at slow, hold at fast (sign-off)
+     - +0.102 ns, +0.030 ns
+     - +0.269 ns, +0.046 ns
+   * - ``clk_core`` mean arrival at the block's registers, slow / typical / fast
+     - 3.446 / 2.194 / 1.500 ns
+     - 3.697 / 2.346 / 1.600 ns
+   * - ``clk_ring`` mean arrival, slow / typical / fast
+     - 1.654 / 1.075 / 0.743 ns
+     - 1.568 / 1.016 / 0.699 ns
+   * - ``clk_core`` port registers, furthest from the mean at slow
+     - 0.177 ns
+     - 0.129 ns
+   * - Power at typical on the workload, block with its tiles (one tile)
+     - 178.2 mW (25.48 mW)
+     - 179.3 mW (25.55 mW)
+   * - Static drop of both levels together
+     - 0.149%
+     - 0.164%
+   * - Spares of the block, used and free
+     - 16 and 512
+     - 0 and 540 (45 clusters)
+
+The 1.3 figures come from the ``make signoff`` run on a clean clone of commit
+517f4eb on 27 December 2026 and its hand-off run. The port budgets count from
+the mean arrival, so the chip's timing against the block moves with it.
+
+The sections below give release 1.2's figures where they name no release;
+they were not read again on the 1.3 views, except where the table above
+gives a 1.3 figure.
+
 Unless a row says otherwise, figures come from release 1.2: the ``make
 signoff`` run on a clean clone of commit efbbcb3 on 27 December 2026, whose
 sign-off runs of both levels ended in SIGNOFF PASS on the kit's cell
@@ -372,9 +420,9 @@ clocks run at 25 MHz (40 ns) during shift. In functional mode ``scan_mode`` and
      - 261
 
 Release 1.2 put three spare flops on chains: the overrun flag and its status
-payload on chains 0 and 1 (now 1,381 and 1,382 flops) and the flag's ring
-copy on chain 12 (261, from 260). The other spare flops (section Spare cells)
-are in no chain and not counted here. The other lengths are those of the
+payload on chains 0 and 1 and the flag's ring copy on chain 12. In release
+1.3 those registers are in the logic, the chains are 1,380 to 1,382 flops
+long (chain 12: 261), and no spare flop is in a chain. The other lengths are those of the
 stitching in both levels' place stage, and ``make check-scan`` shifts a
 pattern through every chain of the final netlists (project checks document,
 section Scan shift).
@@ -406,7 +454,10 @@ enable and scan data included, and every output is open. The spare gates
 and ties are dont_touch in the databases. Free spare flops are in no scan
 chain and on no clock tree.
 
-Release 1.2 used 16 of the block's spares in four clusters near the sample
+In release 1.3 every spare of both levels is free. The block, placed anew,
+has 45 clusters with 540 spares and 1,260 ties, every register within
+134.5 um of a spare of each kind; the tile's are as above. Release 1.2 had
+used 16 of the block's spares in four clusters near the sample
 writer and the ring station (``runs/eco_1.2.rst``): three inverters, three
 OR2s, two MUX2s, one NAND2, NOR2, AND2, XOR2 and A21OI each, and three
 flops. 512 spares are left, with 39 ties that now drive nothing. Every

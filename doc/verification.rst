@@ -169,6 +169,14 @@ must read 1, 1 and 0 in turn. After the ring reset the bench waits for the
 status transfer before it reads, because the ring's copy is 0 until then. The
 workload and vectors runs read ``SEG_MAX`` with bit 16 at 0.
 
+Release 1.3 changes no RTL and no test. The testbench (``tb/``) and its
+cases (``tests/cases/``) are held as they stood at release 1.2 (commit
+00e6b34), and sign-off's ``lock`` check holds every one of their files. The
+runs in ``design.json`` and the tile's own bench keep their tests, seeds and
+time limit. On the release 1.3 layouts every run passed at both levels, at
+RTL and on the netlists (``gatesim``), with the coverage and mutant figures
+of release 1.2.
+
 Assertions
 ----------
 

@@ -35,3 +35,15 @@ release-1.1-f97003e,2026-12-27,grazer_prach,final,0.720,0,0.056,0,0,5442294,0.31
 dev-1.2-fca16fb,2026-12-27,grazer_prach,final,0.720,0,0.056,0,0,5442294,,
 release-1.2-efbbcb3,2026-12-27,prach_tile,final,0.387,0,0.041,0,0,447389,0.102,0.030
 release-1.2-efbbcb3,2026-12-27,grazer_prach,final,0.720,0,0.056,0,0,5442294,0.318,0.054
+tile-1.3-T1,2026-12-27,prach_tile,final,-0.568,-5.364,0.046,,,448848,,
+tile-1.3-T2,2026-12-27,prach_tile,final,0.373,0,0.054,,0,448226,,
+tile-1.3-T3,2026-12-27,prach_tile,final,0.097,0,0.044,,,446972,,
+block-1.3-b1,2026-12-27,grazer_prach,final,0.467,0,0.051,,,5452653,,
+tile-1.3-D1-9a1f951,2026-12-27,prach_tile,global route,,,,,,,,
+tile-1.3-D2,2026-12-27,prach_tile,final,0.269,0,0.046,,,447906,0.269,0.046
+tile-1.3-T5,2026-12-27,prach_tile,final,0.265,0,0.053,,,447500,,
+tile-1.3-T6,2026-12-27,prach_tile,final,0.150,0,0.043,,,447166,,
+tile-1.3-T7a,2026-12-27,prach_tile,final,0.242,0,0.050,,,447627,,
+tile-1.3-R3-4537304,2026-12-27,prach_tile,final,0.140,0,0.043,,,447284,,
+release-1.3-517f4eb,2026-12-27,prach_tile,final,0.269,0,0.046,0,0,447906,0.269,0.046
+release-1.3-517f4eb,2026-12-27,grazer_prach,final,0.540,0,0.059,0,0,5460511,0.540,0.059

@@ -502,3 +502,46 @@ run does not gate the release, and density was not checked. ``extra4`` reads
 only front-end layers (Activ, GatPoly, Cont, nSD, pSD, NWell, PWell_block),
 which the metal-only change left as in release 1.1 (``make check-layers``),
 so the latch-up verdict holds for the release 1.1 layout as well.
+
+Release 1.3: the block built anew on the new tile
+-------------------------------------------------
+
+Release 1.3 builds the block again from the 1.2 RTL on the release 1.3 tile's
+views, with the block's own flow (no patch). The ``[frozen]`` table of the
+metal-only change has left ``signoff/grazer_prach.toml``, so the ``frozen``
+check has nothing to judge. In the release run (commit 517f4eb, clean clone),
+``signoff run signoff/grazer_prach.toml --record`` ran from 21:32 to 21:50
+UTC on 27 December 2026::
+
+    PASS  equiv        6 of 6 items passed, 34 s
+    PASS  slack        39 of 39 items passed, 158 s
+    PASS  gatesim      12 of 12 items passed, 316 s
+    PASS  clocks       16 of 16 items passed, 331 s
+    PASS  power        4 of 4 items passed, 364 s
+    PASS  rtl          6 of 6 items passed, 511 s
+    PASS  lvs          13 of 13 items passed, 854 s
+    PASS  drc          3 of 3 items passed, 1077 s
+    figures: bench_segment_cycles=4550 synth_cells=15828 ... cell_area_um2=6.3238e+05 wire_length_um=2.4798e+06 power_mw=179.33 period_ns=8.333 setup_slack_ns=0.5399 hold_slack_ns=0.059249 timed_endpoints=24723 ...
+    SIGNOFF PASS grazer_prach: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup at slow is +0.540 ns in ``func`` and +7.025 ns in ``shift``, hold at
+fast +0.059 ns in both modes; the flow's final report read +0.540 and +0.059
+ns. The clock-pin slew is 109.4 ps at typical, the clock skew 0.450 ns, the
+port registers 0.129 ns from the mean, the static drop 0.089%. Power with the
+six tiles is 179.33 mW against release 1.2's 178.24 mW: 0.41 mW of it in the
+tiles, 0.68 mW in the block's own logic, whose cell area rose from 614,165
+to 632,382 um2. More than half of that rise comes with the estimates before
+routing now scaled to each corner: a trial of the block's stages from the
+tree on, on the release 1.2 tile's views (``block-1.3-b1`` in the run table),
+came out 10,359 um2 above release 1.2 in the flow's own area. The records
+were renewed (``runs/signoff.csv``).
+
+Extra DRC rules on the release 1.3 layout
+-----------------------------------------
+
+``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out ...`` on
+the release 1.3 layout (the release build of commit 517f4eb), started after
+``make signoff-release`` had ended and after the landing checks of the
+documents' commit, so that no other block sign-off run shares the machine
+with it. State when this was written: started, no deck finished. The record
+is brought up to date as decks finish.

@@ -308,3 +308,32 @@ tile's databases) ran from 11:36 to 12:13 UTC on 27 December 2026::
 
 Every recorded figure equals the tile's row in ``runs/signoff.csv``, which the
 run left unchanged.
+
+Release 1.3: the tile built anew
+--------------------------------
+
+Release 1.3 builds the tile again from its RTL with the flow that now times
+what sign-off times and a post-route round (``runs/tile_recovery_1.3.rst``).
+In the release run (commit 517f4eb, clean clone),
+``signoff run signoff/prach_tile.toml --record`` ran from 21:17 to 21:32 UTC
+on 27 December 2026::
+
+    PASS  parasitics   3 of 3 items passed, 55 s
+    PASS  electrical   19 of 19 items passed, 56 s
+    PASS  slack        42 of 42 items passed, 57 s
+    PASS  clocks       10 of 10 items passed, 90 s
+    PASS  lvs          9 of 9 items passed, 268 s
+    PASS  mutants      2 of 2 items passed, 606 s
+    PASS  power        3 of 3 items passed, 622 s
+    PASS  drc          3 of 3 items passed, 890 s
+    figures: bench_segment_cycles=4550 synth_cells=35624 ... cell_area_um2=4.4791e+05 wire_length_um=1.1362e+06 power_mw=25.552 period_ns=8.333 setup_slack_ns=0.26921 hold_slack_ns=0.04567 timed_endpoints=8394 ...
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Setup at slow is +0.269 ns (release 1.2: +0.102), hold at fast +0.046 ns
+(+0.030), and the flow's final report read the same two figures. Cell area
+is 447,906 um2 (447,389) and power on the workload 25.552 mW (25.484): clock
+6.573, registers 8.076 and logic 10.904 mW, against 6.553, 8.026 and 10.905.
+The clock-pin slew is 65.8 ps at typical, the skew 0.308 ns (0.202), the port
+registers 0.253 ns from the mean (0.150), the static drop 0.075%. Mutants and
+coverage are unchanged (30 of 30 and 18 of 20; 100% of lines and branches).
+The records were renewed (``runs/signoff.csv``).

@@ -61,7 +61,12 @@ Every trial ran the stage scripts on four threads on copies of the
 checkpoints named, read at the end by the final stage's timing (slow corner
 with the 1.12 SPEF, fast with the 0.88 SPEF, as sign-off reads them). Trials
 T1 to T3 started from release 1.2's ``6_detail.odb`` (the detail stage of
-release 1.1's flow); D1 and D2 are full builds from the RTL.
+release 1.1's flow); D1, D2 and R3 are full builds from the RTL, D1 and R3
+from clean clones as release runs. Power is sign-off's ``power`` check alone
+(``signoff run signoff/prach_tile.toml --only power``) on each trial's
+layout, at typical on the workload; D2's figures are those of its full
+sign-off run. All runs were made on 27 December 2026 between 18:50 and 21:48
+UTC.
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +101,31 @@ release 1.1's flow); D1 and D2 are full builds from the RTL.
      - stopped in global route (GRT-0229)
      -
      -
-   * - D2
+   * - D2 (release 1.3)
      - as D1 with -0.1 at the detail stage
      - -0.142 ns, 447,596 um2
      - +0.197 / +0.054 ns
-     - FINAL_D2
+     - +0.269 / +0.046 ns, 447,906 um2, 25.552 mW
+   * - T5
+     - from D2's ``7_cts``: -0.2 at global route and after the diodes, post-route margin 0.22, no data-slew sizing after routing
+     - -0.223 ns, 447,433 um2
+     - +0.196 / +0.050 ns
+     - +0.265 / +0.053 ns, 447,500 um2, 25.536 mW
+   * - T6
+     - as T5 with -0.3 and post-route margin 0.21
+     - -0.326 ns, 447,110 um2
+     - +0.076 / +0.051 ns
+     - +0.150 / +0.043 ns, 447,166 um2, 25.518 mW
+   * - T7a
+     - as T5 from D2's ``5_spares``, with ``sg13g2_sdfrbpq_2`` not used
+     - -0.198 ns, 447,573 um2
+     - +0.242 / +0.053 ns
+     - +0.242 / +0.050 ns, 447,627 um2, 25.553 mW
+   * - R3
+     - full build of commit 4537304: as T5 with -0.25
+     - -0.249 ns, 447,231 um2
+     - +0.048 / +0.052 ns
+     - +0.140 / +0.043 ns, 447,284 um2 (stopped after the tile)
 
 T1 lost 1.0 ns in its post-route round. Its ``repair_design`` step found four
 fanout violations, which the antenna diodes cause (sign-off does not count
@@ -159,6 +184,29 @@ guides and the kit's per-layer correlation values. It goes into the margins
 instead: -0.15 ns before routing stands for about +0.2 ns extracted, and the
 post-route round, which times extracted parasitics as sign-off does, repairs
 to 0.25 ns.
+
+Result
+------
+
+D2 is release 1.3's tile (commit 517f4eb; its clean-clone release run
+repeated D2 byte for byte). It meets the setup and hold aims, +0.269 and
++0.046 ns at sign-off, where the flow's final report reads +0.269 and +0.046
+ns. It misses the area aim by 517 um2 (0.12%) and the power aim by 0.07 mW
+(0.27%). The power is not in the logic, whose share is level with release
+1.2 (10.904 against 10.905 mW), but in the registers (8.076 against 8.026 mW)
+and the clock tree (6.573 against 6.553 mW): repair sized 65 more flops up to
+``sg13g2_sdfrbpq_2`` (77 against 12), and the tree, built on a slightly
+different placement, has eight more ``sg13g2_buf_16``. T7a kept the flops at
+drive 1, and the buffers that took their loads cost as much in the logic
+(10.963 mW).
+
+Setup against area is not smooth in the margin at global route: -0.2 gave
++0.265 ns, -0.25 gave +0.140 ns and -0.3 +0.150 ns, since the repair at
+global route stops on different paths and the post-route round, by sizing
+alone, lifts the worst by only 0.07 to 0.09 ns. No trial met all four aims.
+T5 came nearest (setup and hold met, 111 um2 and 0.056 mW over), but it was a
+trial from D2's clock tree and was not built as a release. The release keeps
+D2 and lists the area and power as missed.
 
 Not changed
 -----------

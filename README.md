@@ -21,7 +21,9 @@ between estimates and extraction (`runs/flow_signoff_timing.rst`,
 `make signoff` built both levels from the RTL to GDS, both sign-off runs
 ended in SIGNOFF PASS with records renewed by `--record`, every project check
 and the hand-off load test passed, and `make signoff-release` passed at both
-levels (`runs/release_1.3.rst`). `REVISION` still reads 0x0000_0102: it names
+levels (`runs/release_1.3.rst`). The commits after 517f4eb on `main` change
+documents alone: every file that the build reads is as in 517f4eb, so
+`make signoff` on `main` builds release 1.3. `REVISION` still reads 0x0000_0102: it names
 the function, and the chip tells the 1.3 layout from the 1.2 layout by its
 mask revision.
 

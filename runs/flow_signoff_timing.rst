@@ -360,5 +360,51 @@ Not split or not run
 * Derates, uncertainty and pessimism credit have no step of their own,
   because the flow and sign-off set them the same way. The credit changes
   only inside the RC and views steps, as the CRPR columns show.
-* The flow scripts were not changed. The corner SPEFs per corner and the
-  per-corner estimates that the flow is taking up were not timed here.
+* The flow scripts were not changed for this split. The flow that release
+  1.3 took up is judged in the next section.
+
+After the change: release 1.3
+-----------------------------
+
+The final stage now times the layout in a session of its own, with each
+corner's SPEF and the constraints read after the parasitics
+(``flow/final_timing.tcl``). On the release 1.3 layouts (release run of
+commit 517f4eb, 27 December 2026) it reads what sign-off reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flow's final report: setup at slow / hold at fast (ns)
+     - Sign-off (ns)
+   * - Tile
+     - +0.269 / +0.046
+     - +0.269208 / +0.04567
+   * - Block
+     - +0.540 / +0.059
+     - +0.539904 / +0.059249
+
+The stages before routing still time estimated parasitics, now with the
+capacitance scaled per corner and the cuts at the LEF's resistance. In the
+same run the estimates read both levels worse for setup than the extraction
+that follows, and the block better for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Global route, estimated: setup / hold (ns)
+     - Extracted after routing, before the post-route repair (ns)
+   * - Tile
+     - -0.142 / +0.054
+     - +0.197 / +0.054
+   * - Block
+     - +0.068 / +0.080
+     - +0.274 / +0.013
+
+That part is not modelled. Its size went into the margins: the tile repairs
+to -0.15 ns on the estimates at the tree and at global route
+(``runs/tile_recovery_1.3.rst``), the block keeps 0.1 ns of setup at global
+route and 0.1 ns of hold after its antenna diodes, and both levels repair on
+extracted parasitics after routing (tile 0.25 ns of setup; block 0.05 ns of
+setup and hold), where the flow's figures are sign-off's.

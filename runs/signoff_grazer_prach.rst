@@ -540,8 +540,10 @@ Extra DRC rules on the release 1.3 layout
 -----------------------------------------
 
 ``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out ...`` on
-the release 1.3 layout (the release build of commit 517f4eb), started after
-``make signoff-release`` had ended and after the landing checks of the
-documents' commit, so that no other block sign-off run shares the machine
-with it. State when this was written: started, no deck finished. The record
-is brought up to date as decks finish.
+the release 1.3 layout (the release build of commit 517f4eb), started at
+22:48:30 UTC on 27 December 2026, after ``make signoff-release`` had ended
+(22:36) and after the landing checks of the documents' commit, so that no
+other block sign-off run shares the machine with it. Available memory is
+read every minute beside it (46.6 GB at the start). State when this was
+written: started, no deck finished. The record is brought up to date as
+decks finish.

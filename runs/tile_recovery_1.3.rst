@@ -126,6 +126,16 @@ UTC.
      - -0.249 ns, 447,231 um2
      - +0.048 / +0.052 ns
      - +0.140 / +0.043 ns, 447,284 um2 (stopped after the tile)
+   * - T9 (after the release)
+     - release 1.3's settings from its ``5_place.odb``, with one tie for each spare cell instead of each input (588 ties, not 1,372)
+     - -0.154 ns, 441,632 um2
+     - +0.235 / +0.065 ns
+     - +0.286 / +0.050 ns, 441,935 um2, 25.504 mW
+   * - T10 (after the release)
+     - T9 from its ``10_antenna.odb``, with the flops that repair sized up sized down again at the post-route round where the worst slack stays at 0.25 ns
+     - as T9
+     - as T9
+     - +0.194 / +0.047 ns, 441,808 um2, 25.498 mW
 
 T1 lost 1.0 ns in its post-route round. Its ``repair_design`` step found four
 fanout violations, which the antenna diodes cause (sign-off does not count
@@ -194,11 +204,12 @@ repeated D2 byte for byte). It meets the setup and hold aims, +0.269 and
 ns. It misses the area aim by 517 um2 (0.12%) and the power aim by 0.07 mW
 (0.27%). The power is not in the logic, whose share is level with release
 1.2 (10.904 against 10.905 mW), but in the registers (8.076 against 8.026 mW)
-and the clock tree (6.573 against 6.553 mW): repair sized 65 more flops up to
+and the clock tree (6.573 against 6.553 mW). Repair sized 65 more flops up to
 ``sg13g2_sdfrbpq_2`` (77 against 12), and the tree, built on a slightly
-different placement, has eight more ``sg13g2_buf_16``. T7a kept the flops at
-drive 1, and the buffers that took their loads cost as much in the logic
-(10.963 mW).
+different placement, has eight more ``sg13g2_buf_16``. The flops are not the
+cause: T7a kept them at drive 1, and the buffers that took their loads cost
+as much in the logic (10.963 mW), and T10 (below) sized 70 of them down
+again for 0.005 mW. What raises the registers' power is not found.
 
 Setup against area is not smooth in the margin at global route: -0.2 gave
 +0.265 ns, -0.25 gave +0.140 ns and -0.3 +0.150 ns, since the repair at
@@ -208,14 +219,43 @@ T5 came nearest (setup and hold met, 111 um2 and 0.056 mW over), but it was a
 trial from D2's clock tree and was not built as a release. The release keeps
 D2 and lists the area and power as missed.
 
+After the release: shared ties
+------------------------------
+
+T9 and T10 ran after the release, on the same machine, while the extra DRC
+decks of the block ran beside them. T9 gives each spare cell one tie, which
+all of the cell's inputs share (3 to 6 pins a net), with the nets still named
+apart from the cells. Sign-off's extraction read every one of the 588 tie
+nets whole (``signoff run signoff/prach_tile.toml --only
+parasitics,power,lvs,slack,electrical``: all five passed; setup +0.2865 ns,
+hold +0.0504 ns, power 25.504 mW), and LVS passed. The 784 ties fewer took
+5,971 um2 off the tile, so its cell area came to 441,935 um2, 5,454 um2 under
+the aim, while setup rose to +0.286 ns. Power came down by 0.048 mW but stayed
+0.020 mW over the aim, all of it still in the registers (8.067 against
+8.026 mW) and the clock (6.564 against 6.553 mW). The spare check fails on
+T9, as it must: it matches the ties to the inputs one to one, and would have
+to match them by cell. A metal-only change can still cut any one input from
+its cell's shared tie by taking that pin off the net.
+
+T10 took T9's routed tile through the post-route round again with one step
+added: each ``sg13g2_sdfrbpq_2`` was set back to drive 1 and kept so where the
+worst slack at both corners stayed at the margins (0.25 and 0.05 ns). 70 of
+the 78 went back. Once their nets were routed again the tile read +0.194 ns,
+below the setup aim, and power fell by 0.005 mW only (registers 8.061 against
+8.067 mW), so the flops' drive is not what raises the registers' power.
+
+Neither trial is in the release: a release built this way would need the
+spare stage and the spare check changed and both levels built and signed
+off again, which did not fit in the session that made release 1.3.
+
 Not changed
 -----------
 
-* The ties. Each of the 1,372 spare inputs keeps a tie cell of its own
-  (9,957 um2). Shared ties would save up to 784 of them, but a shared tie net
-  was read as open by sign-off's extraction in release 1.1, and the spare
-  check and the metal-only flow number the ties one per input. Not tried in
-  this release.
+* The ties, in the release. Each of the 1,372 spare inputs keeps a tie cell
+  of its own (9,957 um2). A shared tie net was read as open by sign-off's
+  extraction in release 1.1, and the spare check and the metal-only flow
+  number the ties one per input. Ties shared within each cell were tried
+  after the release (T9 above) and read whole.
 * The spare grid. Lane 1's rotation cone runs through cluster 6_2; the
   cluster stays where the grid puts it, since every register must stay within
   100 um of a spare of each kind.

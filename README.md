@@ -35,9 +35,9 @@ mask revision.
 | Power at typical on the workload | 25.48 mW | at most 25.48 mW | 25.55 mW, missed by 0.07 (0.27%) |
 
 The tile's setup and hold aims are met and its area and power aims are
-missed. No trial met all four (`runs/tile_recovery_1.3.rst`): the extra
-setup slack came with 65 more flops sized up by repair and a slightly larger
-clock tree. The block meets setup and hold in every mode and corner (+0.540
+missed. No trial met all four (`runs/tile_recovery_1.3.rst`). The extra
+power is in the registers and the clock tree, not in the logic; its cause is
+not found (sizing the up-sized flops back down saved 0.005 mW in a trial). The block meets setup and hold in every mode and corner (+0.540
 and +0.059 ns), every spare is free and every register lies within 134.5 um
 of a free spare of each kind (R5-4), every tile's registers lie within
 +0.015 to +0.124 ns of the block's mean clock arrival at slow in flat timing
@@ -285,15 +285,21 @@ misstate the requirements.
   workload 25.55 mW against at most 25.48 (0.07 mW, 0.27%, over), while its
   setup slack (+0.269 ns against at least +0.197) and hold (+0.046 against
   at least +0.030) are met. The logic's power equals release 1.2's; the
-  excess is in 65 more flops that repair sized up to `sg13g2_sdfrbpq_2` and in
-  the clock tree. Of the trials, T5 (-0.2 ns at global route) came nearest,
-  111 um2 and 0.056 mW over with +0.265 ns, and none met all four
-  (`runs/tile_recovery_1.3.rst`).
-- The tile's ties were not touched: its 1,372 spare inputs keep one
-  `sg13g2_tielo` each (9,957 um2). Shared ties would save up to 784 cells,
-  but sign-off's extraction read a shared tie net as open in release 1.1, and
-  the spare check and the metal-only flow number the ties one per input. Nor
-  was the spare cluster 6_2 moved off lane 1's rotation cone.
+  excess is in the registers (+0.050 mW) and the clock tree (+0.020 mW), and
+  its cause is not found: 65 more flops are sized up to `sg13g2_sdfrbpq_2`,
+  but sizing 70 of them back down after the release (trial T10) saved only
+  0.005 mW. Of the trials before the release, T5 (-0.2 ns at global route)
+  came nearest, 111 um2 and 0.056 mW over with +0.265 ns. After the release,
+  one tie per spare cell instead of per input (T9) met setup, hold and area
+  (+0.286 ns, +0.050 ns, 441,935 um2), was read whole by sign-off's
+  extraction and passed LVS, and still missed power by 0.020 mW. None met all
+  four (`runs/tile_recovery_1.3.rst`).
+- The release's tile keeps one `sg13g2_tielo` for each of its 1,372 spare
+  inputs (9,957 um2). Trial T9 shows that one tie per spare cell is read
+  whole by sign-off and saves 5,971 um2, but adopting it needs the spare
+  stage and the spare check (which matches ties to inputs one to one) changed
+  and both levels built again. The spare cluster 6_2 was not moved off lane
+  1's rotation cone.
 - The stages before routing time estimated parasitics, which read the tile
   about 0.35 ns worse at slow than its extraction. The difference is not
   modelled; the tile's margins before routing are negative to allow for it,

@@ -141,7 +141,10 @@ Figures against release 1.2
    * - Tile: cells by kind
      - 34,644 placed; 12 ``sg13g2_sdfrbpq_2``, 83 ``sg13g2_buf_16``, 386 ``sg13g2_buf_8``
      - 34,642 placed; 77 ``sg13g2_sdfrbpq_2``, 91 ``sg13g2_buf_16``, 390 ``sg13g2_buf_8``
-   * - Tile: ties of the spares
+   * - Tile: cells by kind in the final netlist (flops, clock gates, buffers, inverters, delay cells, ties, antenna diodes, other logic)
+     - 1,970, 247, 2,974, 2,893, 4, 3,220, 125, 23,211
+     - 1,970, 247, 2,964, 2,893, 6, 3,220, 131, 23,211 (the same cells but 10 buffers, sized differently)
+   * - Tile: ties of the spares (of the 3,220 ties)
      - 1,372 (one per input)
      - 1,372
    * - Tile: clock latency, skew; port registers (sign-off)
@@ -162,9 +165,12 @@ Figures against release 1.2
    * - Flat timing: setup at slow, hold at fast (ns)
      - +0.102, +0.041
      - +0.269, +0.059
-   * - Tiles' registers against the block's mean at slow (ns)
-     - -0.037 to +0.153 (``u_tile2`` 3 ps over the aim)
-     - +0.015 to +0.124 (aim: within 0.150)
+   * - Tiles' registers against the block's mean at slow, ``u_tile0`` to ``u_tile5`` (ns)
+     - +0.055, +0.094, +0.153, +0.051, -0.031, -0.037 (``u_tile2`` 3 ps over the aim)
+     - +0.124, +0.068, +0.100, +0.117, +0.051, +0.015 (aim: within 0.150)
+   * - The same at fast (ns)
+     - +0.025, +0.045, +0.089, +0.027, -0.003, +0.001
+     - +0.051, +0.031, +0.065, +0.052, +0.028, +0.019
    * - Scan chains of the block (flops)
      - 0 and 1: 1,381 and 1,382 with spare flops; 12: 261
      - 0 to 11: 1,380 to 1,382; 12: 261 (the overrun flag's flops are in the logic)

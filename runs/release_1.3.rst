@@ -143,7 +143,7 @@ Figures against release 1.2
      - 34,642 placed; 77 ``sg13g2_sdfrbpq_2``, 91 ``sg13g2_buf_16``, 390 ``sg13g2_buf_8``
    * - Tile: cells by kind in the final netlist (flops, clock gates, buffers, inverters, delay cells, ties, antenna diodes, other logic)
      - 1,970, 247, 2,974, 2,893, 4, 3,220, 125, 23,211
-     - 1,970, 247, 2,964, 2,893, 6, 3,220, 131, 23,211 (the same cells but 10 buffers, sized differently)
+     - 1,970, 247, 2,964, 2,893, 6, 3,220, 131, 23,211 (10 buffers fewer, 2 delay cells and 6 diodes more; the area is in the drive strengths)
    * - Tile: ties of the spares (of the 3,220 ties)
      - 1,372 (one per input)
      - 1,372

@@ -65,8 +65,8 @@ release 1.1's flow); D1, D2 and R3 are full builds from the RTL, D1 and R3
 from clean clones as release runs. Power is sign-off's ``power`` check alone
 (``signoff run signoff/prach_tile.toml --only power``) on each trial's
 layout, at typical on the workload; D2's figures are those of its full
-sign-off run. All runs were made on 27 December 2026 between 18:50 and 21:48
-UTC.
+sign-off run. T1 to R3 ran on 27 December 2026 between 18:50 and 21:48 UTC,
+T9 and T10 after the release, up to 00:08 UTC on 28 December.
 
 .. list-table::
    :header-rows: 1

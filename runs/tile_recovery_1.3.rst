@@ -209,7 +209,11 @@ and the clock tree (6.573 against 6.553 mW). Repair sized 65 more flops up to
 different placement, has eight more ``sg13g2_buf_16``. The flops are not the
 cause: T7a kept them at drive 1, and the buffers that took their loads cost
 as much in the logic (10.963 mW), and T10 (below) sized 70 of them down
-again for 0.005 mW. What raises the registers' power is not found.
+again for 0.005 mW. Nor is it the flops' input slews: at typical, with
+sign-off's parasitics, their clock pins see 36.8 ps on average in release
+1.2 and 36.9 ps in 1.3, their data pins 138 and 134 ps (an OpenROAD session
+on each sign-off run's database and SPEF). What raises the registers' power
+is not found.
 
 Setup against area is not smooth in the margin at global route: -0.2 gave
 +0.265 ns, -0.25 gave +0.140 ns and -0.3 +0.150 ns, since the repair at

@@ -544,6 +544,32 @@ the release 1.3 layout (the release build of commit 517f4eb), started at
 22:48:30 UTC on 27 December 2026, after ``make signoff-release`` had ended
 (22:36) and after the landing checks of the documents' commit, so that no
 other block sign-off run shares the machine with it. Available memory is
-read every minute beside it (46.6 GB at the start). State when this was
-written: started, no deck finished. The record is brought up to date as
-decks finish.
+read every minute beside it (46.6 GB at the start, 34.9 GB at the lowest
+so far). The decks started at 22:53 UTC. State at 00:17 UTC on 28 December:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - State
+     - Markers
+   * - ``extra1`` (``LU.a``), ``extra2`` (``LU.d``), ``extra3`` (``LU.d1``)
+     - finished after 21.7, 13.4 and 13.4 minutes
+     - 0 each ("Rule LU.a: 0 error(s)" and so on)
+   * - ``extra5`` (metal and metal-fill rules)
+     - finished after 5.6 minutes
+     - 0
+   * - ``wells``, ``front``, ``back`` (main rules, tiled)
+     - finished after 10.1, 5.8 and 4.8 minutes
+     - none in the reports
+   * - ``extra0`` (front-end rules, flat, one thread)
+     - running since 22:53 (3.2 GB resident at 00:17)
+     -
+   * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
+     - running since 22:53 (2.0 GB resident at 00:17)
+     -
+
+On release 1.2's layout ``extra0`` took 5.6 hours and ``extra4`` 6.8 hours,
+so both may still be running when the session that started them ends, and
+with it the run. Until ``extra4`` ends clean, latch-up on the release 1.3
+front end has no verdict; ``LU.a``, ``LU.d`` and ``LU.d1`` are clean.

@@ -44,9 +44,12 @@ of a free spare of each kind (R5-4), every tile's registers lie within
 (`u_tile2` was 3 ps over the 150 ps aim before), and its power with the six
 tiles is 179.3 mW against release 1.2's 178.2 mW. The flow's final setup and
 hold at both levels equal sign-off's to the picosecond (R5-1). Latch-up on
-the new front end (R5-2): the extra DRC decks run on the 1.3 block GDS apart from sign-off, and had not
-ended when this was written (`runs/signoff_grazer_prach.rst`, section Extra
-DRC rules on the release 1.3 layout).
+the new front end (R5-2): the extra DRC decks run on the 1.3 block GDS apart
+from sign-off from 22:48 UTC; by 00:17 every deck had finished clean, `LU.a`,
+`LU.d` and `LU.d1` among them, except the front-end deck `extra0` and the
+latch-up deck `extra4` (`LU.c`, `LU.c1`), still running
+(`runs/signoff_grazer_prach.rst`, section Extra DRC rules on the release 1.3
+layout).
 
 **Release 1.2 is commit efbbcb3.** It changed the block's function in two
 small ways, in its metal layers alone, on the base layers of release 1.1: a
@@ -307,10 +310,11 @@ misstate the requirements.
   to 0.09 ns in the trials, so setup against area is not smooth in those
   margins.
 - Latch-up on the release 1.3 front end: the extra DRC run on the 1.3 block GDS
-  (`signoff/grazer_prach_extra.toml --only drc -j 3`) had not ended when this
-  was written; on the 1.2 layout its front-end and latch-up decks took 5.6 and
-  6.8 hours. Until it ends, latch-up has a verdict only for the front end of
-  releases 1.1 and 1.2. It does not gate the release.
+  (`signoff/grazer_prach_extra.toml --only drc -j 3`, from 22:48 UTC) had not
+  ended when this was written. Every deck but `extra0` and the latch-up deck
+  `extra4` had finished clean; on the 1.2 layout those two took 5.6 and 6.8
+  hours. Until `extra4` ends clean, latch-up has a verdict only for the front
+  end of releases 1.1 and 1.2. It does not gate the release.
 - Density is not checked at either level (sign-off notes "density was not
   checked"), and neither GDS holds metal fill.
 - The spares' reach has little margin: 96.8 um against 100 um in the tile,

@@ -188,9 +188,9 @@ Figures against release 1.2
      - 29 of 30, 20 of 20; 99.66% lines, 98.49% branches (the same RTL and bench)
 
 The tile's extra setup slack costs 517 um2 and 0.068 mW against release 1.2.
-The logic's power is level with release 1.2; the difference is in the
-registers and the clock tree, and its cause is not found
-(``runs/tile_recovery_1.3.rst``, sections Result and After the release). No trial met all four of the tile's aims; the area and power
+The logic's power is level with release 1.2; the difference is in the clock
+tree and in the switching of the outputs of the flops that setup repair sized
+up and loaded more (``runs/tile_recovery_1.3.rst``, section Result). No trial met all four of the tile's aims; the area and power
 aims are listed as missed in the README.
 
 Identity of the released layouts

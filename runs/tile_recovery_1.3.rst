@@ -206,14 +206,22 @@ ns. It misses the area aim by 517 um2 (0.12%) and the power aim by 0.07 mW
 1.2 (10.904 against 10.905 mW), but in the registers (8.076 against 8.026 mW)
 and the clock tree (6.573 against 6.553 mW). Repair sized 65 more flops up to
 ``sg13g2_sdfrbpq_2`` (77 against 12), and the tree, built on a slightly
-different placement, has eight more ``sg13g2_buf_16``. The flops are not the
-cause: T7a kept them at drive 1, and the buffers that took their loads cost
-as much in the logic (10.963 mW), and T10 (below) sized 70 of them down
-again for 0.005 mW. Nor is it the flops' input slews: at typical, with
+different placement, has eight more ``sg13g2_buf_16``. The flops' own drive
+is not the cost: T7a kept them at drive 1, and the buffers that took their
+loads cost as much in the logic (10.963 mW), and T10 (below) sized 70 of them
+down again for 0.005 mW. Nor is it the flops' input slews: at typical, with
 sign-off's parasitics, their clock pins see 36.8 ps on average in release
 1.2 and 36.9 ps in 1.3, their data pins 138 and 134 ps (an OpenROAD session
-on each sign-off run's database and SPEF). What raises the registers' power
-is not found.
+on each sign-off run's database and SPEF).
+
+Sign-off's own power report per instance (``power/instances.tsv`` of both
+sign-off runs) places it. Over the 1,970 flops, internal power rose by
+0.005 mW and switching power by 0.045 mW, and the flops that went from drive
+1 to drive 2 account for 0.050 mW of the 0.050 (for example
+``gen_lane[0].u_lane.operand_twiddle[15]``, +4.6 uW). A flop's switching
+power is that of its output net, so the extra power is in heavier loads on
+those outputs, which the repair that sized the flops up also put there.
+Sizing the flops back down (T10) leaves the loads, hence its 0.005 mW.
 
 Setup against area is not smooth in the margin at global route: -0.2 gave
 +0.265 ns, -0.25 gave +0.140 ns and -0.3 +0.150 ns, since the repair at
@@ -246,7 +254,8 @@ added: each ``sg13g2_sdfrbpq_2`` was set back to drive 1 and kept so where the
 worst slack at both corners stayed at the margins (0.25 and 0.05 ns). 70 of
 the 78 went back. Once their nets were routed again the tile read +0.194 ns,
 below the setup aim, and power fell by 0.005 mW only (registers 8.061 against
-8.067 mW), so the flops' drive is not what raises the registers' power.
+8.067 mW): the drive of the flops was not the cost, the loads on their
+outputs are (section Result).
 
 Neither trial is in the release: a release built this way would need the
 spare stage and the spare check changed and both levels built and signed

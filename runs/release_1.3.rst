@@ -190,7 +190,7 @@ Figures against release 1.2
 The tile's extra setup slack costs 517 um2 and 0.068 mW against release 1.2.
 The logic's power is level with release 1.2; the difference is in the clock
 tree and in the switching of the outputs of the flops that setup repair sized
-up and loaded more (``runs/tile_recovery_1.3.rst``, section Result). No trial met all four of the tile's aims; the area and power
+up, whose loads grew (``runs/tile_recovery_1.3.rst``, section Result). No trial met all four of the tile's aims; the area and power
 aims are listed as missed in the README.
 
 Identity of the released layouts

@@ -220,7 +220,8 @@ sign-off runs) places it. Over the 1,970 flops, internal power rose by
 1 to drive 2 account for 0.050 mW of the 0.050 (for example
 ``gen_lane[0].u_lane.operand_twiddle[15]``, +4.6 uW). A flop's switching
 power is that of its output net, so the extra power is in heavier loads on
-those outputs, which the repair that sized the flops up also put there.
+those outputs, at the start of the paths that setup repair worked on. Which
+loads grew was not read.
 Sizing the flops back down (T10) leaves the loads, hence its 0.005 mW.
 
 Setup against area is not smooth in the margin at global route: -0.2 gave

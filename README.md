@@ -37,8 +37,8 @@ mask revision.
 The tile's setup and hold aims are met and its area and power aims are
 missed. No trial met all four (`runs/tile_recovery_1.3.rst`). The extra
 power is not in the logic but in the clock tree (+0.020 mW) and in the
-switching of the outputs of 65 flops that setup repair sized up and loaded
-more (+0.050 mW, by sign-off's per-instance power report). The block meets setup and hold in every mode and corner (+0.540
+switching of the outputs of the 65 flops that setup repair sized up, whose
+loads grew (+0.050 mW, by sign-off's per-instance power report). The block meets setup and hold in every mode and corner (+0.540
 and +0.059 ns), every spare is free and every register lies within 134.5 um
 of a free spare of each kind (R5-4), every tile's registers lie within
 +0.015 to +0.124 ns of the block's mean clock arrival at slow in flat timing
@@ -291,9 +291,10 @@ misstate the requirements.
   at least +0.030) are met. The logic's power equals release 1.2's; the
   excess is in the clock tree (+0.020 mW) and in the registers (+0.050 mW),
   where sign-off's per-instance power report puts all of it on the output
-  nets of the 65 flops that setup repair sized up to `sg13g2_sdfrbpq_2` and
-  loaded more; sizing 70 of them back down after the release (trial T10)
-  left those loads and saved only 0.005 mW. Of the trials before the release, T5 (-0.2 ns at global route)
+  nets of the 65 flops that setup repair sized up to `sg13g2_sdfrbpq_2`,
+  whose loads grew; sizing 70 of them back down after the release (trial
+  T10) left those loads and saved only 0.005 mW. Which loads grew was not
+  read. Of the trials before the release, T5 (-0.2 ns at global route)
   came nearest, 111 um2 and 0.056 mW over with +0.265 ns. After the release,
   one tie per spare cell instead of per input (T9) met setup, hold and area
   (+0.286 ns, +0.050 ns, 441,935 um2), was read whole by sign-off's

@@ -220,8 +220,12 @@ sign-off runs) places it. Over the 1,970 flops, internal power rose by
 1 to drive 2 account for 0.050 mW of the 0.050 (for example
 ``gen_lane[0].u_lane.operand_twiddle[15]``, +4.6 uW). A flop's switching
 power is that of its output net, so the extra power is in heavier loads on
-those outputs, at the start of the paths that setup repair worked on. Which
-loads grew was not read.
+those outputs, at the start of the paths that setup repair worked on. In the
+final netlists, ``gen_lane[0].u_lane.operand_twiddle[15]`` drives one
+``sg13g2_buf_2`` in release 1.2 and an ``sg13g2_inv_8``, three
+``sg13g2_buf_1`` and an antenna diode in 1.3: repair took the buffer out and
+hung the fanout on the flop, which it then sized up. The other flops were
+not read one by one.
 Sizing the flops back down (T10) leaves the loads, hence its 0.005 mW.
 
 Setup against area is not smooth in the margin at global route: -0.2 gave

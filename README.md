@@ -293,8 +293,9 @@ misstate the requirements.
   where sign-off's per-instance power report puts all of it on the output
   nets of the 65 flops that setup repair sized up to `sg13g2_sdfrbpq_2`,
   whose loads grew; sizing 70 of them back down after the release (trial
-  T10) left those loads and saved only 0.005 mW. Which loads grew was not
-  read. Of the trials before the release, T5 (-0.2 ns at global route)
+  T10) left those loads and saved only 0.005 mW. One such flop drove one
+  `sg13g2_buf_2` in release 1.2 and drives an `sg13g2_inv_8` and three
+  `sg13g2_buf_1` in 1.3. Of the trials before the release, T5 (-0.2 ns at global route)
   came nearest, 111 um2 and 0.056 mW over with +0.265 ns. After the release,
   one tie per spare cell instead of per input (T9) met setup, hold and area
   (+0.286 ns, +0.050 ns, 441,935 um2), was read whole by sign-off's

@@ -136,6 +136,11 @@ T9 and T10 after the release, up to 00:08 UTC on 28 December.
      - as T9
      - as T9
      - +0.194 / +0.047 ns, 441,808 um2, 25.498 mW
+   * - T11 (after the release)
+     - T9 from its ``5_spares.odb``, with every setup repair told to keep buffers (``-skip_buffer_removal``)
+     - -0.150 ns, 442,888 um2
+     - +0.208 / +0.055 ns
+     - +0.256 / +0.049 ns, 443,173 um2, 25.551 mW
 
 T1 lost 1.0 ns in its post-route round. Its ``repair_design`` step found four
 fanout violations, which the antenna diodes cause (sign-off does not count
@@ -262,7 +267,14 @@ below the setup aim, and power fell by 0.005 mW only (registers 8.061 against
 8.067 mW): the drive of the flops was not the cost, the loads on their
 outputs are (section Result).
 
-Neither trial is in the release: a release built this way would need the
+T11 kept the buffers that repair had taken off the flops' outputs. The
+registers' power came back to release 1.2's (8.024 against 8.026 mW), but
+the logic's rose by as much (10.960 against 10.873 mW in T9), so the total
+(25.551 mW) was no better. On this tile the setup slack above release 1.2's
+costs power wherever repair puts it: about 0.05 to 0.07 mW for +0.15 to
++0.18 ns.
+
+None of these trials is in the release: a release built this way would need the
 spare stage and the spare check changed and both levels built and signed
 off again, which did not fit in the session that made release 1.3.
 

@@ -50,3 +50,4 @@ release-1.3-517f4eb,2026-12-27,grazer_prach,final,0.540,0,0.059,0,0,5460511,0.54
 tile-1.3-T9,2026-12-27,prach_tile,final,0.286,0,0.050,0,,441935,0.287,0.050
 tile-1.3-T10,2026-12-28,prach_tile,final,0.194,0,0.047,,,441808,0.194,0.048
 tile-1.3-T11,2026-12-28,prach_tile,final,0.256,0,0.049,,,443173,0.256,0.049
+tile-1.3-T12,2026-12-28,prach_tile,final,0.236,0,0.043,,,441761,0.237,0.043

@@ -66,7 +66,7 @@ from clean clones as release runs. Power is sign-off's ``power`` check alone
 (``signoff run signoff/prach_tile.toml --only power``) on each trial's
 layout, at typical on the workload; D2's figures are those of its full
 sign-off run. T1 to R3 ran on 27 December 2026 between 18:50 and 21:48 UTC,
-T9 and T10 after the release, up to 00:08 UTC on 28 December.
+T9 to T12 after the release, up to 01:37 UTC on 28 December.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +141,11 @@ T9 and T10 after the release, up to 00:08 UTC on 28 December.
      - -0.150 ns, 442,888 um2
      - +0.208 / +0.055 ns
      - +0.256 / +0.049 ns, 443,173 um2, 25.551 mW
+   * - T12 (after the release)
+     - T9 from its ``7_cts.odb``, with -0.2 at global route and after the diodes and a post-route margin of 0.22 ns
+     - -0.200 ns, 441,485 um2
+     - +0.161 / +0.056 ns
+     - +0.237 / +0.043 ns, 441,761 um2, 25.494 mW
 
 T1 lost 1.0 ns in its post-route round. Its ``repair_design`` step found four
 fanout violations, which the antenna diodes cause (sign-off does not count
@@ -244,7 +249,7 @@ D2 and lists the area and power as missed.
 After the release: shared ties
 ------------------------------
 
-T9 and T10 ran after the release, on the same machine, while the extra DRC
+T9 to T12 ran after the release, on the same machine, while the extra DRC
 decks of the block ran beside them. T9 gives each spare cell one tie, which
 all of the cell's inputs share (3 to 6 pins a net), with the nets still named
 apart from the cells. Sign-off's extraction read every one of the 588 tie
@@ -272,7 +277,9 @@ registers' power came back to release 1.2's (8.024 against 8.026 mW), but
 the logic's rose by as much (10.960 against 10.873 mW in T9), so the total
 (25.551 mW) was no better. On this tile the setup slack above release 1.2's
 costs power wherever repair puts it: about 0.05 to 0.07 mW for +0.15 to
-+0.18 ns.
++0.18 ns. T12 took T9 with the margins of T5, for less setup repair: +0.237
+ns, 441,761 um2 and 25.494 mW, the nearest of all to the four aims, with
+power 0.010 mW (0.04%) over.
 
 None of these trials is in the release: a release built this way would need the
 spare stage and the spare check changed and both levels built and signed

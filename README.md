@@ -301,8 +301,10 @@ misstate the requirements.
   (+0.286 ns, +0.050 ns, 441,935 um2), was read whole by sign-off's
   extraction and passed LVS, and still missed power by 0.020 mW. Keeping the
   buffers at the flops' outputs (T11) moved that power into the logic
-  (25.551 mW). None met all four (`runs/tile_recovery_1.3.rst`); on this tile
-  the setup slack above release 1.2's has cost power in every trial.
+  (25.551 mW). T9 with T5's margins (T12) came nearest: +0.237 ns, +0.043
+  ns, 441,761 um2 and 25.494 mW, power 0.010 mW over. None met all four
+  (`runs/tile_recovery_1.3.rst`); on this tile the setup slack above release
+  1.2's has cost power in every trial.
 - The release's tile keeps one `sg13g2_tielo` for each of its 1,372 spare
   inputs (9,957 um2). Trial T9 shows that one tie per spare cell is read
   whole by sign-off and saves 5,971 um2, but adopting it needs the spare

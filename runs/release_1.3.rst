@@ -224,8 +224,10 @@ The extra DRC decks, latch-up among them, run on this release's block GDS with
 ``signoff run signoff/grazer_prach_extra.toml --only drc -j 3`` and an
 ``--out`` of their own, once ``make signoff-release`` had ended, so that no
 other block sign-off run shares the machine with them, with at least 12 GB of
-memory free. On release 1.2's layout the front-end deck took 5.6 hours and
-the latch-up deck 6.8, so they may not end within the session that made this
-release. What the run reached is in the block's sign-off record
+memory free. It started at 22:48 UTC. By 01:37 every deck had finished
+clean except the front-end deck ``extra0`` and the latch-up deck ``extra4``,
+which took 5.6 and 6.8 hours on release 1.2's layout and end unfinished with
+the session, so latch-up on this front end has no verdict yet. What the run
+reached is in the block's sign-off record
 (``runs/signoff_grazer_prach.rst``, section Extra DRC rules on the release 1.3
 layout). It does not gate the release.

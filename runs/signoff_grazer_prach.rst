@@ -544,8 +544,9 @@ the release 1.3 layout (the release build of commit 517f4eb), started at
 22:48:30 UTC on 27 December 2026, after ``make signoff-release`` had ended
 (22:36) and after the landing checks of the documents' commit, so that no
 other block sign-off run shares the machine with it. Available memory is
-read every minute beside it (46.6 GB at the start, 34.9 GB at the lowest
-so far). The decks started at 22:53 UTC. State at 00:17 UTC on 28 December:
+read every minute beside it (46.6 GB at the start, 34.9 GB at the lowest,
+at 23:34). The decks started at 22:53 UTC. State at 01:37 UTC on 28 December,
+the last reading before the session that runs it ends:
 
 .. list-table::
    :header-rows: 1
@@ -563,13 +564,15 @@ so far). The decks started at 22:53 UTC. State at 00:17 UTC on 28 December:
      - finished after 10.1, 5.8 and 4.8 minutes
      - none in the reports
    * - ``extra0`` (front-end rules, flat, one thread)
-     - running since 22:53 (3.2 GB resident at 00:17)
-     -
+     - running for 2.7 hours (3.2 GB resident)
+     - none written yet
    * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
-     - running since 22:53 (2.0 GB resident at 00:17)
-     -
+     - running for 2.7 hours (2.0 GB resident)
+     - none written yet
 
 On release 1.2's layout ``extra0`` took 5.6 hours and ``extra4`` 6.8 hours,
-so both may still be running when the session that started them ends, and
-with it the run. Until ``extra4`` ends clean, latch-up on the release 1.3
-front end has no verdict; ``LU.a``, ``LU.d`` and ``LU.d1`` are clean.
+so both will still be running when the session that started them ends, and
+the run ends with it, unfinished. Latch-up on the release 1.3 front end
+therefore has no verdict: ``LU.a``, ``LU.d`` and ``LU.d1`` are clean, and
+``LU.c`` and ``LU.c1`` must be run again on the 1.3 GDS, for about seven
+hours, in a later session.

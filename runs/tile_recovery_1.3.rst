@@ -251,7 +251,7 @@ After the release: shared ties
 
 T9 to T12 ran after the release, on the same machine, while the extra DRC
 decks of the block ran beside them. T9 gives each spare cell one tie, which
-all of the cell's inputs share (3 to 6 pins a net), with the nets still named
+all of the cell's inputs share (2 to 6 pins a net), with the nets still named
 apart from the cells. Sign-off's extraction read every one of the 588 tie
 nets whole (``signoff run signoff/prach_tile.toml --only
 parasitics,power,lvs,slack,electrical``: all five passed; setup +0.2865 ns,

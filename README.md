@@ -46,9 +46,10 @@ of a free spare of each kind (R5-4), every tile's registers lie within
 tiles is 179.3 mW against release 1.2's 178.2 mW. The flow's final setup and
 hold at both levels equal sign-off's to the picosecond (R5-1). Latch-up on
 the new front end (R5-2): the extra DRC decks run on the 1.3 block GDS apart
-from sign-off from 22:48 UTC; by 00:17 every deck had finished clean, `LU.a`,
+from sign-off from 22:48 UTC; by 01:37 every deck had finished clean, `LU.a`,
 `LU.d` and `LU.d1` among them, except the front-end deck `extra0` and the
-latch-up deck `extra4` (`LU.c`, `LU.c1`), still running
+latch-up deck `extra4` (`LU.c`, `LU.c1`), still running and ending unfinished
+with the session, so latch-up on the 1.3 front end has no verdict yet
 (`runs/signoff_grazer_prach.rst`, section Extra DRC rules on the release 1.3
 layout).
 
@@ -128,8 +129,8 @@ every spare free and within reach (R5-4); every tile's clock offset within
 150 ps, now held by the flat check; what `REVISION` names, written in the
 interface document and the integration notes (R5-3). Open from release 1.3:
 the tile's cell area (517 um2 over) and power (0.07 mW over) against release
-1.2's, and latch-up on the new front end, whose run had not ended when this
-was written (R5-2). Closed in release 1.2: the `REVISION` register and the
+1.2's, and latch-up on the new front end, whose run ended unfinished with the
+session (R5-2). Closed in release 1.2: the `REVISION` register and the
 overrun flag with their bench checks and bound assertions, made then in the
 block's metal alone. Closed in release 1.1: spare cells at both levels with
 their plan and check, both layouts within their outlines, supply pins,
@@ -318,11 +319,12 @@ misstate the requirements.
   to 0.09 ns in the trials, so setup against area is not smooth in those
   margins.
 - Latch-up on the release 1.3 front end: the extra DRC run on the 1.3 block GDS
-  (`signoff/grazer_prach_extra.toml --only drc -j 3`, from 22:48 UTC) had not
-  ended when this was written. Every deck but `extra0` and the latch-up deck
-  `extra4` had finished clean; on the 1.2 layout those two took 5.6 and 6.8
-  hours. Until `extra4` ends clean, latch-up has a verdict only for the front
-  end of releases 1.1 and 1.2. It does not gate the release.
+  (`signoff/grazer_prach_extra.toml --only drc -j 3`, from 22:48 UTC) ends
+  unfinished with the session that started it. Every deck but `extra0` and
+  the latch-up deck `extra4` had finished clean by 01:37; on the 1.2 layout
+  those two took 5.6 and 6.8 hours. Latch-up has a verdict only for the front
+  end of releases 1.1 and 1.2 until `extra4` is run again on the 1.3 GDS. It
+  does not gate the release.
 - Density is not checked at either level (sign-off notes "density was not
   checked"), and neither GDS holds metal fill.
 - The spares' reach has little margin: 96.8 um against 100 um in the tile,

@@ -87,7 +87,7 @@ spares: $(B)/5_spares.odb
 endif
 $(eval $(call stage,detail,$(B)/5_spares.odb,$(B)/6_detail.odb))
 $(eval $(call stage,cts,$(B)/6_detail.odb,$(B)/7_cts.odb))
-$(eval $(call stage,groute,$(B)/7_cts.odb,$(B)/8_groute.odb))
+$(eval $(call stage,groute,$(B)/7_cts.odb,$(B)/8_groute.odb,flow/downsize.tcl))
 $(eval $(call stage,droute,$(B)/8_groute.odb,$(B)/9_droute.odb))
 $(eval $(call stage,antenna,$(B)/9_droute.odb,$(B)/10_antenna.odb))
 # Both levels repair against extracted parasitics after routing, then fill

@@ -271,7 +271,10 @@ Spare cells
 
 Both levels carry clusters of spare cells for later metal-only changes. A
 cluster holds the cells of ``spare_mix`` (12 cells), with every input tied low
-by a ``spare_tie`` cell of its own and every output left open. The clusters
+by a ``spare_tie`` cell and every output left open. ``spare_tie_per`` says
+how the ties are shared: ``pin`` gives each input a tie of its own (the block,
+and the tile up to the first 1.3 build), ``cell`` gives each spare cell one
+tie that all of its inputs share (the tile from release 1.3). The clusters
 start from a grid of ``spare_pitch`` squares, and the instances are named
 ``spare_CLUSTER_INDEX`` and ``spare_tie_CLUSTER_INDEX``, where the cluster is
 the square's ``COLUMN_ROW``, with ``_xN`` for the block's further clusters.
@@ -381,13 +384,48 @@ ECO stage clears dont_touch only while it connects them), and none of their
 inputs may be open. The items on tied inputs, open outputs, clocks and scan
 hold every other spare as before.
 
-The ECO stage leaves the net of each tie whose input it takes in place with
-no load, so the tie drives nothing. (A first version destroyed those nets,
-and sign-off's frozen check then counted the 39 ties as removed cells.) The
-spare stage numbers a cluster's ties in the order of the cluster's cells and
-their input pins, and the check pairs ties and inputs in that order. A tie
-that drives nothing passes only where the patch took the input it was made
-for. A cluster whose ties and inputs differ in number fails ``spare_ties``.
+The ECO stage leaves the net of each tie whose inputs it takes all in place
+with no load, so the tie drives nothing. (A first version destroyed those
+nets, and sign-off's frozen check then counted the 39 ties as removed cells.)
+A shared tie that still serves some of its cell's inputs is routed again to
+those alone. The spare stage numbers a cluster's ties in the order of the
+cluster's cells and their input pins (one tie a pin, or one a cell), and the
+check pairs ties with inputs, or with cells' inputs, in that order. A tie that
+drives nothing passes only where the patch took every input it was made for.
+A cluster whose ties and inputs (or cells with inputs) differ in number fails
+``spare_ties``.
+
+The sharing by cell came with release 1.3. The check then ran on the
+following databases; the edited copies were made from trial T12's final tile
+(one tie a cell) by an OpenROAD script outside the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Patch
+     - Result
+   * - Trial T12's tile, ties by cell
+     - none
+     - passes, 588 ties (at most 5 loads)
+   * - First 1.3 build's tile (commit 517f4eb), ties by pin, checked with ``spare_tie_per cell``
+     - none
+     - fails ``spare_ties``: 49 clusters with 28 ties for 12 cells
+   * - First 1.3 build's block, ties by pin (``spare_tie_per pin``)
+     - none
+     - passes, 1,260 ties
+   * - T12 with both inputs of ``spare_2_2_2`` moved to a register's output
+     - names both pins
+     - ``spare_ties`` passes with one tie driving nothing where the patch took every input
+   * - the same
+     - names pin A only
+     - fails ``spare_ties``: ``spare_tie_2_2_194`` drives nothing while the patch leaves pin B
+   * - T12 with input A of ``spare_2_2_3`` moved to the tie of ``spare_2_2_2``
+     - none
+     - fails ``spare_used_named``: ``spare_2_2_3`` used
+
+(The edited copies also fail ``spare_gates_dont_touch``, since the script
+took the dont_touch off the two spares to edit them.)
 
 The reach is held to ``spare_reach`` over all spares, used or not, so a
 patched database gives the figures of its base. Only the free spares can serve

@@ -81,15 +81,17 @@ proc connect {inst_name pin net_name} {
 source eco/$level.patch
 dict for {name inst} $untouchable { $inst setDoNotTouch 1 }
 
-# A tie whose input was taken keeps its cell and its net, now without a
-# load: with the net gone, sign-off counted the tie as a removed cell
+# A tie whose inputs were all taken keeps its cell and its net, now without
+# a load: with the net gone, sign-off counted the tie as a removed cell. A
+# tie shared by a cell's inputs (spare_tie_per cell) that still serves some
+# of them is routed again to those alone.
 set cut 0
 foreach name [lsort -unique $cut_ties] {
   set net [$block findNet $name]
-  if {[llength [$net getITerms]] != 1} { error "eco: $name still has [llength [$net getITerms]] pins" }
+  $net setDoNotTouch 1
+  if {[llength [$net getITerms]] > 1} continue
   dict unset touched $name
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  $net setDoNotTouch 1
   incr cut
 }
 
@@ -108,7 +110,7 @@ if {[cell_state] ne $before} { error "eco: the patch changed cells" }
 
 dict for {name net} $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
 puts "eco: [llength $functions] functions, [dict size $touched] nets to route, [llength $created] new,\
-  $cut spare inputs cut from their ties"
+  [llength [lsort -unique $cut_ties]] spare tie nets cut from inputs, $cut of them left without a load"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 set file [open $build/reports/eco_nets.txt w]

@@ -47,5 +47,16 @@ if {[info exists late_setup_margin] || [info exists late_hold_margin]} {
   estimate_parasitics -global_routing
 }
 
+# Cells with slack to spare are sized down for power, where the settings ask
+# for it (flow/downsize.tcl)
+if {[info exists groute_downsize_slack]} {
+  source flow/downsize.tcl
+  global_route -start_incremental
+  downsize_for_power $groute_downsize_slack $downsize_max_slew $build/reports/downsize_limits.rpt
+  detailed_placement
+  end_incremental_route $build/reports/congestion_downsize.rpt
+  estimate_parasitics -global_routing
+}
+
 report_stage groute
 save_checkpoint 8_groute

@@ -140,19 +140,37 @@ dict for {square site} $sites {
       incr spares
     }
   }
-  # One tie a pin, as the flow ties every other constant input. A tie net
-  # shared by several pins of one cell was read as open by the extraction
-  # where the router joined it at a T-junction.
-  foreach term $inputs {
+  # Ties by spare_tie_per: "pin" gives each input a tie of its own, "cell"
+  # one tie to each spare cell, shared by that cell's inputs. Release 1.1's
+  # extraction read a tie net shared by several cells as open where the
+  # router joined it at a T-junction; nets within one cell were read whole
+  # (runs/tile_recovery_1.3.rst). The ties are numbered in the order of the
+  # cluster's cells (and of their input pins, one a pin), which the spare
+  # check reads as the record of which tie serves which inputs.
+  if {$spare_tie_per eq "pin"} {
+    set groups [lmap term $inputs { list $term }]
+  } elseif {$spare_tie_per eq "cell"} {
+    set groups {}
+    set previous {}
+    foreach term $inputs {
+      set cell [[$term getInst] getName]
+      if {$cell ne $previous} { lappend groups {} }
+      lset groups end [concat [lindex $groups end] [list $term]]
+      set previous $cell
+    }
+  } else {
+    error "spares: spare_tie_per must be pin or cell, not $spare_tie_per"
+  }
+  foreach group $groups {
     set tie [odb::dbInst_create $block $tie_master spare_tie_${name}_$ties]
-    lassign [[$term getInst] getLocation] tie_x tie_y
+    lassign [[[lindex $group 0] getInst] getLocation] tie_x tie_y
     $tie setLocation $tie_x $tie_y
     $tie setPlacementStatus PLACED
     lappend untouchable $tie
     # A net named as its tie cell breaks the netlist's and the SPEF's names
     set net [odb::dbNet_create $block spare_low_${name}_$ties]
     [$tie findITerm L_LO] connect $net
-    $term connect $net
+    foreach term $group { $term connect $net }
     $net setDoNotTouch 1
     incr ties
   }

@@ -33,7 +33,7 @@ if {![info exists ::env(LEVEL)] || ![info exists ::env(DB)]} { cannot_run setup 
 if {![file exists flow/$level/settings.tcl]} { cannot_run setup "flow/$level/settings.tcl is missing" }
 source flow/kit.tcl
 source flow/$level/settings.tcl
-set needed {spare_mix spare_tie spare_reach spare_share}
+set needed {spare_mix spare_tie spare_tie_per spare_reach spare_share}
 if {$level eq "grazer_prach"} { lappend needed tile channel east_margin }
 foreach name $needed {
   if {![info exists $name]} { cannot_run settings "$name is not set in flow/$level/settings.tcl" }
@@ -41,6 +41,7 @@ foreach name $needed {
 if {[llength $spare_mix] % 2 || ![llength $spare_mix] || [llength $spare_share] != 2} {
   cannot_run settings "spare_mix must pair masters with counts, spare_share must give two bounds"
 }
+if {$spare_tie_per ni {pin cell}} { cannot_run settings "spare_tie_per must be pin or cell, not $spare_tie_per" }
 
 # Patch of a metal-only change
 if {[info exists ::env(PATCH)]} {
@@ -133,9 +134,10 @@ set cluster_count [dict size $clusters]
 set cluster_size [tcl::mathop::+ {*}[dict values $spare_mix]]
 
 # Ties to the inputs they were made for. The spare stage numbers a cluster's
-# ties in the order of its cells and their input pins, and the ECO leaves
-# the net of a tie whose input it takes without a load, so that order is the
-# record of which tie served which input.
+# ties in the order of its cells and their input pins: one tie a pin where
+# spare_tie_per is "pin", one a cell, shared by its inputs, where it is
+# "cell". The ECO leaves the net of a tie whose inputs it took all without a
+# load, so that order is the record of which tie served which inputs.
 proc pin_name {term} { return [[$term getInst] getName]/[[$term getMTerm] getName] }
 proc output_of {inst} {
   foreach term [$inst getITerms] { if {[$term isOutputSignal]} { return $term } }
@@ -145,20 +147,28 @@ set own_net [dict create]
 set tie_input [dict create]
 set unmatched {}
 dict for {cluster entries} $clusters {
-  set inputs {}
+  set groups {}
   foreach entry [lsort -integer -index 0 $entries] {
+    set inputs {}
     foreach term [[lindex $entry 1] getITerms] { if {[$term isInputSignal]} { lappend inputs $term } }
+    if {$spare_tie_per eq "cell"} {
+      if {[llength $inputs]} { lappend groups $inputs }
+    } else {
+      foreach term $inputs { lappend groups [list $term] }
+    }
   }
   set own [expr {[dict exists $cluster_ties $cluster] ? [lsort -integer -index 0 [dict get $cluster_ties $cluster]] : {}}]
-  if {[llength $own] != [llength $inputs]} {
-    lappend unmatched "$cluster\([llength $own]/[llength $inputs]\)"
+  if {[llength $own] != [llength $groups]} {
+    lappend unmatched "$cluster\([llength $own]/[llength $groups]\)"
     continue
   }
-  foreach entry $own term $inputs {
+  foreach entry $own group $groups {
     set tie [lindex $entry 1]
     set output [output_of $tie]
-    dict set own_net [pin_name $term] [expr {$output eq {} ? "NULL" : [$output getNet]}]
-    dict set tie_input [$tie getName] [pin_name $term]
+    foreach term $group {
+      dict set own_net [pin_name $term] [expr {$output eq {} ? "NULL" : [$output getNet]}]
+      dict lappend tie_input [$tie getName] [pin_name $term]
+    }
   }
 }
 foreach cluster [dict keys $cluster_ties] {
@@ -393,8 +403,9 @@ foreach tie $ties {
   if {[master_of $tie] ne $spare_tie} { lappend tie_wrong "$name [master_of $tie]" }
   set output [output_of $tie]
   if {$output eq {} || [$output getNet] eq "NULL" || ![loads_of [$output getNet]]} {
-    set input [expr {[dict exists $tie_input $name] ? [dict get $tie_input $name] : {}}]
-    if {$input ne {} && [dict exists $patched_pins $input]} { incr tie_cut } else { lappend tie_open "$name\($input\)" }
+    set served [expr {[dict exists $tie_input $name] ? [dict get $tie_input $name] : {}}]
+    set kept [lmap input $served { if {[dict exists $patched_pins $input]} continue; set input }]
+    if {[llength $served] && ![llength $kept]} { incr tie_cut } else { lappend tie_open "$name\([join $served ,]\)" }
     continue
   }
   set loads [loads_of [$output getNet]]
@@ -413,9 +424,9 @@ if {![llength $ties]} {
   verdict spare_ties 0 "no spare_tie_* cells"
 } else {
   verdict spare_ties [expr {![llength $tie_wrong] && ![llength $tie_crowded] && ![llength $tie_open] && ![llength $unmatched]}] \
-    "[llength $ties] ties, at most $most_loads loads each (8 allowed), $tie_cut driving nothing where the patch took the input;\
+    "[llength $ties] ties (one a $spare_tie_per), at most $most_loads loads each (8 allowed), $tie_cut driving nothing where the patch took every input they served;\
       over 8: [some $tie_crowded]; not $spare_tie: [some $tie_wrong]; driving nothing otherwise: [some $tie_open];\
-      clusters with ties and inputs in different numbers (ties/inputs): [some $unmatched]"
+      clusters with ties and their cells' inputs in different numbers (ties/${spare_tie_per}s): [some $unmatched]"
 }
 
 # Block only: keep-out, macros and the channels between tiles

@@ -52,6 +52,8 @@ set spare_mix {sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg
   sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
   sg13g2_sdfrbpq_1 1}
 set spare_tie sg13g2_tielo
+# One tie for each spare input, as since release 1.1
+set spare_tie_per pin
 set spare_pitch 250.0
 set spare_reach 150.0
 set spare_share {0.01 0.02}

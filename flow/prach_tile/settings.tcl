@@ -62,12 +62,12 @@ set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
 # Setup at global route, and again by sizing after the antenna diodes'
 # legalization
-set groute_setup_margin -0.15
-set late_setup_margin -0.15
+set groute_setup_margin -0.2
+set late_setup_margin -0.2
 
 # Post-route repair against extracted parasitics, scaled for each corner
 # as sign-off scales them
-set postroute_setup_margin 0.25
+set postroute_setup_margin 0.22
 set postroute_repair_design 0
 set postroute_hold_margin 0.05
 set postroute_rounds 1
@@ -79,7 +79,18 @@ set spare_mix {sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg
   sg13g2_or2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
   sg13g2_sdfrbpq_1 1}
 set spare_tie sg13g2_tielo
+# One tie for each spare cell, shared by its inputs (the tie nets were read
+# whole by sign-off in trial T9, runs/tile_recovery_1.3.rst)
+set spare_tie_per cell
 set spare_pitch 119.0
 set spare_reach 100.0
 set spare_share {0.01 0.02}
 set spare_where core
+
+# Sizing down for power at global route (flow/downsize.tcl): combinational
+# cells whose estimated setup slack is at least this much, in
+# batches whose parasitics are estimated again, with output slews kept under
+# downsize_max_slew (trials T13a to T13c, runs/tile_recovery_1.3.rst)
+set groute_downsize_slack 0.25
+set downsize_max_slew 0.4
+set downsize_batch 20

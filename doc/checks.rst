@@ -408,6 +408,12 @@ following databases; the edited copies were made from trial T12's final tile
    * - Trial T12's tile, ties by cell
      - none
      - passes, 588 ties (at most 5 loads)
+   * - Release 1.3's tile (release run of commit 0785f0c), ties by cell
+     - none
+     - passes, 588 ties (at most 5 loads), largest reach 92.2 um
+   * - Release 1.3's block, ties by pin
+     - none
+     - passes, 1,260 ties, largest reach 134.5 um
    * - First 1.3 build's tile (commit 517f4eb), ties by pin, checked with ``spare_tie_per cell``
      - none
      - fails ``spare_ties``: 49 clusters with 28 ties for 12 cells

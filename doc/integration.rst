@@ -28,22 +28,22 @@ reads its own mask revision. Release 1.3's headline figures:
      - Release 1.3
    * - Block setup at slow, hold at fast (sign-off, ``func``)
      - +0.318 ns, +0.054 ns
-     - +0.540 ns, +0.059 ns
+     - +0.431 ns, +0.055 ns
    * - Tile setup at slow, hold at fast (sign-off)
      - +0.102 ns, +0.030 ns
-     - +0.269 ns, +0.046 ns
+     - +0.257 ns, +0.043 ns
    * - ``clk_core`` mean arrival at the block's registers, slow / typical / fast
      - 3.446 / 2.194 / 1.500 ns
-     - 3.697 / 2.346 / 1.600 ns
+     - 3.703 / 2.350 / 1.603 ns
    * - ``clk_ring`` mean arrival, slow / typical / fast
      - 1.654 / 1.075 / 0.743 ns
-     - 1.568 / 1.016 / 0.699 ns
+     - 1.569 / 1.014 / 0.696 ns
    * - ``clk_core`` port registers, furthest from the mean at slow
      - 0.177 ns
-     - 0.129 ns
+     - 0.134 ns
    * - Power at typical on the workload, block with its tiles (one tile)
      - 178.2 mW (25.48 mW)
-     - 179.3 mW (25.55 mW)
+     - 178.6 mW (25.42 mW)
    * - Static drop of both levels together
      - 0.149%
      - 0.164%
@@ -52,7 +52,8 @@ reads its own mask revision. Release 1.3's headline figures:
      - 0 and 540 (45 clusters)
 
 The 1.3 figures come from the ``make signoff`` run on a clean clone of commit
-517f4eb on 27 December 2026 and its hand-off run. The port budgets count from
+0785f0c on 28 December 2026 and its hand-off run (a first build of release
+1.3, commit 517f4eb, is superseded; its views are not the release's). The port budgets count from
 the mean arrival, so the chip's timing against the block moves with it.
 
 The sections below give release 1.2's figures where they name no release;
@@ -436,8 +437,9 @@ of the kit's cells: one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``,
 ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``,
 ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and the scan flop with reset
 ``sg13g2_sdfrbpq_1``. The tile has 49 clusters on a 7 x 7 grid over its core,
-with 588 spares and 1,372 ties, and every register lies within 96.8 um of a
-spare of each kind (the aim is 100 um). The block has a cluster for its own
+with 588 spares and 1,372 ties (588 from release 1.3), and every register
+lies within 96.8 um of a spare of each kind (92.2 um from release 1.3; the
+aim is 100 um). The block has a cluster for its own
 logic's registers in every 250 um square that holds some, and more where
 registers would be over 130 um from one. That gives 44 clusters with 528
 spares and 1,232 ties, and every such register lies within 136.4 um of a
@@ -447,8 +449,11 @@ stage moved it. None is in a tile, in the keep-out or in a channel between
 tiles.
 
 The instances are named ``spare_CLUSTER_INDEX``, and their tie cells
-``spare_tie_CLUSTER_INDEX`` (``sg13g2_tielo``, one for each input, on nets
-``spare_low_CLUSTER_INDEX``).
+``spare_tie_CLUSTER_INDEX`` (``sg13g2_tielo`` on nets
+``spare_low_CLUSTER_INDEX``): one for each input at the block, and from
+release 1.3 one for each spare cell in the tile, shared by that cell's
+inputs, so a change that takes one input of a tile spare takes that pin off
+the shared net.
 Every input of a free spare is tied low, the spare flop's clock, reset, scan
 enable and scan data included, and every output is open. The spare gates
 and ties are dont_touch in the databases. Free spare flops are in no scan

@@ -580,10 +580,17 @@ The mix follows what metal-only fixes usually need: a few inverting gates
 from which any function can be built, the XOR pair and the mux that would
 otherwise cost several of them, and one register. The cells are the smallest
 drive of each kind, since a fix drives local loads. Each cluster has 12
-cells, and each of their 28 inputs has an ``sg13g2_tielo`` of its own, as the
-flow ties every other constant input. Ties shared by up to eight pins came
-first, and sign-off's extraction read one of their nets as open where the
-router had joined it at a T-junction, although LVS found it connected.
+cells with 28 inputs, tied low by ``sg13g2_tielo`` cells as ``spare_tie_per``
+says. Ties shared by up to eight pins of several cells came first, and
+sign-off's extraction read one of their nets as open where the router had
+joined it at a T-junction, although LVS found it connected. Since then the
+block gives each input a tie of its own (28 a cluster, as the flow ties every
+other constant input). From release 1.3 the tile gives each spare cell one
+tie that its inputs share (12 a cluster, 1 to 5 inputs a tie): sign-off's
+extraction read all 588 such nets whole in trial T9 and in the release, and
+the 784 ties fewer take 5,971 um2 off the tile
+(``runs/tile_recovery_1.3.rst``). A metal-only change still cuts any one
+input from its tie by taking that pin off the tie's net.
 
 .. list-table::
    :header-rows: 1
@@ -731,7 +738,7 @@ first makes the tile's abstract views, from the stage named by
      - Timing-driven global placement, scan stitching, a check that every endpoint is timed
    * - ``spares``
      - ``5_spares.odb``
-     - Spare-cell clusters on the grid of section Spare cells, every input on a tie of its own, gates dont_touch; at the block the clusters are then fixed in two lines on the rows at their sites
+     - Spare-cell clusters on the grid of section Spare cells, inputs tied as ``spare_tie_per`` says (one tie a cell at the tile, one a pin at the block), gates dont_touch; at the block the clusters are then fixed in two lines on the rows at their sites
    * - ``detail``
      - ``6_detail.odb``
      - Port buffers, electrical repair, detailed placement, setup repair (margin ``detail_setup_margin``: tile -0.1 ns, block 0.1 ns)
@@ -740,13 +747,13 @@ first makes the tile's abstract views, from the stage named by
      - Clock trees, the SDC again, electrical repair of the cells that legalizing the tree moved, setup repair (tile margin -0.15 ns, block 0.05 ns) and hold repair. The block replaces the stage's script with its own (Clock plan, above): the ``scan_mode`` net, which case analysis keeps from repair, is buffered first; then the trunk, the tile chains and the roots, the trees below them, and four rounds of measurement and padding. At the tile, before the tree: each clock gate is copied for every group of up to eight of its registers and its enable is buffered to the copies; after it: one buffer is kept below each gate, and early branches are padded until the registers' arrivals spread over at most ``cts_spread_target``
    * - ``groute``
      - ``8_groute.odb``
-     - At the tile, first a diode on every input port; then global routing, setup and hold repair against the routes' parasitics with the routes kept up to date (setup margin -0.15 ns at the tile, 0.1 ns at the block), antenna diodes, and after the diodes' legalization setup repair by sizing at the tile (-0.15 ns) and hold repair at the block (0.1 ns). An incremental route that ends in GRT-0229 is followed by a full one
+     - At the tile, first a diode on every input port; then global routing, setup and hold repair against the routes' parasitics with the routes kept up to date (setup margin -0.2 ns at the tile, 0.1 ns at the block), antenna diodes, and after the diodes' legalization setup repair by sizing at the tile (-0.2 ns) and hold repair at the block (0.1 ns). At the tile, last, combinational cells whose estimated setup slack is at least 0.25 ns are sized down one drive for power (``flow/downsize.tcl``; 498 cells in release 1.3). An incremental route that ends in GRT-0229 is followed by a full one
    * - ``droute``, ``antenna``
      - ``9``, ``10``
      - Detailed routing, a second antenna repair where the routed nets need it
    * - ``postroute``
      - ``10_postroute.odb``
-     - One round at the tile, two at the block, each in sessions of its own: extraction (``flow/extract.tcl``) with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off's max-RC and min-RC corners are; then (``flow/postroute_round.tcl``) the drivers of clock pins slower than 0.18 ns and data pins slower than 0.75 ns at the slow corner, and of outputs over their capacitance limit, sized up one drive strength; at the block, slew and capacitance repair to the kit's limits (first round only; at the tile its four fanout buffers cost 1.0 ns once their nets were routed); setup repair by sizing alone (margin 0.25 ns at the tile, 0.05 ns at the block); hold repair (0.05 ns); the changed nets routed again and up to two rounds of antenna repair. A net that a round creates has no extracted wires until the next round: a first trial that also buffered for setup went from -0.37 to -2.08 ns once its new nets were routed
+     - One round at the tile, two at the block, each in sessions of its own: extraction (``flow/extract.tcl``) with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off's max-RC and min-RC corners are; then (``flow/postroute_round.tcl``) the drivers of clock pins slower than 0.18 ns and data pins slower than 0.75 ns at the slow corner, and of outputs over their capacitance limit, sized up one drive strength; at the block, slew and capacitance repair to the kit's limits (first round only; at the tile its four fanout buffers cost 1.0 ns once their nets were routed); setup repair by sizing alone (margin 0.22 ns at the tile, 0.05 ns at the block); hold repair (0.05 ns); the changed nets routed again and up to two rounds of antenna repair. A net that a round creates has no extracted wires until the next round: a first trial that also buffered for setup went from -0.37 to -2.08 ns once its new nets were routed
    * - ``fill``
      - ``11_fill.odb``
      - Plain fill cells (no decap cells)
@@ -783,7 +790,7 @@ the technology LEF's resistance (20 ohm on Via1 to Via4). Even so the
 estimates read the tile about 0.35 ns worse at slow than its extraction does
 (a trial: +0.003 ns at global route, +0.353 ns extracted after routing), so
 the tile's margins before routing are negative and its post-route round,
-which times extracted parasitics, holds the 0.25 ns margin
+which times extracted parasitics, holds a margin of 0.22 ns
 (``runs/tile_recovery_1.3.rst``). On the
 layouts of commit 17548c7 we compared them with sign-off's parasitics of both
 levels at each corner, and they agree line for line apart from the date. For

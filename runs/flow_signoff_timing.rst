@@ -408,3 +408,28 @@ to -0.15 ns on the estimates at the tree and at global route
 route and 0.1 ns of hold after its antenna diodes, and both levels repair on
 extracted parasitics after routing (tile 0.25 ns of setup; block 0.05 ns of
 setup and hold), where the flow's figures are sign-off's.
+
+The figures above are those of the first 1.3 build (commit 517f4eb). Release
+1.3 as built again from commit 0785f0c (tile margins -0.2 ns at global route
+and 0.22 ns after routing, shared spare ties, cells sized down at global
+route) gave, in its release run of 28 December 2026:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Global route, estimated: setup / hold (ns)
+     - Extracted before the post-route repair (ns)
+     - Flow's final report (ns)
+     - Sign-off (ns)
+   * - Tile
+     - -0.200 / +0.054
+     - +0.174 / +0.058
+     - +0.257 / +0.043
+     - +0.256935 / +0.042714
+   * - Block
+     - +0.095 / +0.080
+     - +0.171 / +0.016
+     - +0.431 / +0.055
+     - +0.43137 / +0.054964
+

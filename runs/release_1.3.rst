@@ -1,33 +1,39 @@
 Release 1.3
 ===========
 
-Release 1.3 of Grazer-PRACH is commit 517f4eb on ``main``. It is release
+Release 1.3 of Grazer-PRACH is commit 0785f0c on ``main``. It is release
 1.2's function (the same RTL, ``REVISION`` 0x0000_0102) on new base layers:
 both levels are built again from the RTL with release 1.2's outlines, pins,
 ports, grid, clock plan and budgets, so the function is in the logic and
-every spare cell is free. The flow now times what sign-off times
-(``runs/flow_signoff_timing.rst``), and the tile gets a post-route repair
-with its margins set from the trials in ``runs/tile_recovery_1.3.rst``.
+every spare cell is free. The flow times what sign-off times
+(``runs/flow_signoff_timing.rst``); the tile gets a post-route repair, one
+tie for each spare cell instead of each spare input, and a step at global
+route that sizes down the combinational cells with setup slack to spare, for
+power (``runs/tile_recovery_1.3.rst``, trials T9 to T13a). A first build of
+this release, commit 517f4eb on 27 December, met the tile's setup and hold
+aims and missed its area and power aims; its record is
+``runs/release_1.3_first_build.rst``, and its layouts are not the release's.
 
-On that commit, from a clean clone with ``build/`` linked to an empty folder,
-``make signoff SIGNOFF_ARGS=--record`` built the tile and then the block from
-the RTL to GDS, passed both sign-off runs with their records renewed, every
-project check and the hand-off load test, and ended with ``pass signoff``;
-``make signoff-release`` then passed at both levels. All runs were made on
-27 December 2026 on this machine (15 cores), with the thread counts pinned
-(tile 4, block 8). Tile trials of four threads each and, from 21:15 to 21:48,
-a second release run of a later commit (R3 in the trial record) shared the
-machine, so the durations below are longer than on an idle machine.
+On commit 0785f0c, from a clean clone with ``build/`` linked to an empty
+folder, ``make signoff SIGNOFF_ARGS=--record`` built the tile and then the
+block from the RTL to GDS, passed both sign-off runs with their records
+renewed, every project check and the hand-off load test, and ended with
+``pass signoff``; ``make signoff-release`` then passed at both levels. All
+runs were made on 28 December 2026 on this machine (15 cores), with the
+thread counts pinned (tile 4, block 8). The sign-off checks of two tile
+trials (T13b and T13c, four threads each) ran beside the first seven minutes
+of ``make signoff``, up to 02:45; after that nothing else ran beside the
+release runs but the editing of documents.
 
 Commands and durations
 ----------------------
 
 ::
 
-    git clone <main> main && cd main        # commit 517f4eb, no local change
+    git clone <main> main && cd main        # commit 0785f0c, no local change
     ln -s <empty cache folder> build
-    make signoff SIGNOFF_ARGS=--record      # 20:11:31 to 22:03:57 UTC
-    make signoff-release                    # 22:04:44 to 22:36:07 UTC
+    make signoff SIGNOFF_ARGS=--record      # 02:38:44 to 04:37:58 UTC
+    make signoff-release                    # 04:39:19 to 05:10:44 UTC
 
 .. list-table::
    :header-rows: 1
@@ -37,52 +43,54 @@ Commands and durations
      - Minutes
      - Result
    * - The tile: synthesis to the final stage and its three Liberty views (4 threads)
-     - 20:11:31
-     - 32.1
-     - global route -0.142 ns (estimate), extracted +0.197 ns before the post-route round; final: setup WNS +0.269 ns, hold WNS +0.046 ns, 447,906 um2
+     - 02:38:44
+     - 36.6
+     - global route -0.200 ns (estimate) after 498 cells were sized down, extracted +0.174 ns before the post-route round; final: setup WNS +0.257 ns, hold WNS +0.043 ns, 440,075 um2
    * - The block: synthesis of the 1.2 RTL to the final stage (8 threads)
-     - 20:43:37
-     - 33.9
-     - post-route rounds to +0.540 ns; final: setup WNS +0.540 ns, hold WNS +0.059 ns
+     - 03:15:19
+     - 31.6
+     - global route +0.095 ns, post-route rounds to +0.431 ns; final: setup WNS +0.431 ns, hold WNS +0.055 ns
    * - ``signoff run signoff/prach_tile.toml --record``
-     - 21:17:33
-     - 14.9
+     - 03:46:53
+     - 13.5
      - SIGNOFF PASS, 28 checks, record written
    * - ``signoff run signoff/grazer_prach.toml --record``
-     - 21:32:25
-     - 18.0
+     - 04:00:25
+     - 22.4
      - SIGNOFF PASS, 30 checks, record written
    * - ``make checks`` (flat timing with the tiles' clock offsets, scan, four-state simulation, GDS, IR, floorplan, spares)
-     - 21:50:25
-     - 8.5
+     - 04:22:50
+     - 9.7
      - pass: every check
    * - ``make handoff handoff-check``
-     - 21:58:56
-     - 5.0
+     - 04:32:31
+     - 5.5
      - pass: 16 files a level, every load step of both folders
    * - ``make signoff-release`` (both levels, ``--release``)
-     - 22:04:44
+     - 04:39:19
      - 31.4
      - SIGNOFF PASS at both levels (tile 29 checks, block 31), records compared; pass signoff-release
 
-``make signoff`` took 112.4 minutes (1:52:26). The tile's final database is
-byte-identical to that of the development build D2 of the trial record
-(SHA-256 a9b36d9e...).
+``make signoff`` took 119.2 minutes (1:59:14). The tile's final database is
+byte-identical to that of trial T13a of the trial record (SHA-256
+583f8b46...), which ran from the same stage scripts on copies of earlier
+trials' checkpoints.
 
-Selected lines of ``make signoff``::
+Selected lines of ``make signoff`` and of the stage logs::
 
-    final: setup WNS 0.269 ns, TNS 0.000 ns, hold WNS 0.046 ns
-    final: setup WNS 0.540 ns, TNS 0.000 ns, hold WNS 0.059 ns
-    figures: ... cell_area_um2=4.4791e+05 wire_length_um=1.1362e+06 power_mw=25.552 period_ns=8.333 setup_slack_ns=0.26921 hold_slack_ns=0.04567 ...
+    downsize: 531 candidates at 0.25 ns or more, 498 sized down, 29 kept for slew over 0.4 ns, 0 restored for limits
+    final: setup WNS 0.257 ns, TNS 0.000 ns, hold WNS 0.043 ns
+    final: setup WNS 0.431 ns, TNS 0.000 ns, hold WNS 0.055 ns
+    figures: ... cell_area_um2=4.4008e+05 wire_length_um=1.1141e+06 power_mw=25.419 period_ns=8.333 setup_slack_ns=0.25694 hold_slack_ns=0.042714 ...
     SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
-    figures: ... cell_area_um2=6.3238e+05 wire_length_um=2.4798e+06 power_mw=179.33 period_ns=8.333 setup_slack_ns=0.5399 hold_slack_ns=0.059249 ...
+    figures: ... cell_area_um2=6.3163e+05 wire_length_um=2.4814e+06 power_mw=178.55 period_ns=8.333 setup_slack_ns=0.43137 hold_slack_ns=0.054964 ...
     SIGNOFF PASS grazer_prach: 30 passed; not applicable: frozen, rebuilt, faults, record
-    pass flat slow: setup WNS 0.269 ns, hold WNS 0.144 ns, lanes setup 3.715 ns, hold 0.476 ns (margins 0 and 0 ns), tile clock offsets within 0.15 ns
-    pass flat fast: setup WNS 2.903 ns, hold WNS 0.059 ns, lanes setup 6.501 ns, hold 0.097 ns (margins 0 and 0 ns)
+    pass flat slow: setup WNS 0.257 ns, hold WNS 0.142 ns, lanes setup 3.804 ns, hold 0.492 ns (margins 0 and 0 ns), tile clock offsets within 0.15 ns
+    pass flat fast: setup WNS 2.910 ns, hold WNS 0.053 ns, lanes setup 6.522 ns, hold 0.108 ns (margins 0 and 0 ns)
     pass scan: every chain shifted its pattern unchanged
     pass ir: combined drop 0.164% is within 3.0%
+    pass spares prach_tile: 588 spares in 49 clusters, 588 ties, 1.74% of the placed cells, nearest spare of each type within 92.2 um
     pass spares grazer_prach: 540 spares in 45 clusters, 1260 ties, 1.75% of the placed cells, nearest spare of each type within 134.5 um
-    pass spares prach_tile: 588 spares in 49 clusters, 1372 ties, 1.70% of the placed cells, nearest spare of each type within 96.8 um
     pass checks
     pass signoff
 
@@ -97,7 +105,7 @@ and of ``make signoff-release``::
 The flow's final report against sign-off
 ----------------------------------------
 
-The final stage now reads the layout as sign-off does, and the two agree to
+The final stage reads the layout as sign-off does, and the two agree to
 within a picosecond at both levels (the aim is 30 ps):
 
 .. list-table::
@@ -108,12 +116,12 @@ within a picosecond at both levels (the aim is 30 ps):
      - Sign-off (ns)
      - Release 1.2: flow against sign-off (ns)
    * - Tile
-     - +0.269 / +0.046
-     - +0.2692 / +0.0457
+     - +0.257 / +0.043
+     - +0.2569 / +0.0427
      - +0.387 / +0.041 against +0.102 / +0.030
    * - Block
-     - +0.540 / +0.059
-     - +0.5399 / +0.0592
+     - +0.431 / +0.055
+     - +0.4314 / +0.0550
      - +0.720 / +0.056 against +0.318 / +0.054
 
 The stages before routing still time estimates, which read the tile about
@@ -123,6 +131,9 @@ and its size goes into the tile's margins (``runs/tile_recovery_1.3.rst``).
 Figures against release 1.2
 ---------------------------
 
+Sign-off's figures of both runs; cells by kind from the final netlists. The
+first 1.3 build's figures are in its own record.
+
 .. list-table::
    :header-rows: 1
 
@@ -131,55 +142,55 @@ Figures against release 1.2
      - Release 1.3
    * - Tile: setup at slow, hold at fast (sign-off, ns)
      - +0.102, +0.030
-     - +0.269, +0.046 (aims: at least +0.197 and +0.030)
+     - +0.257, +0.043 (aims: at least +0.197 and +0.030; met)
    * - Tile: cell area (um2)
      - 447,389
-     - 447,906 (aim: at most 447,389; missed by 517)
+     - 440,075 (aim: at most 447,389; met, 7,314 under)
    * - Tile: power at typical on the workload (mW)
      - 25.484 (clock 6.553, registers 8.026, logic 10.905)
-     - 25.552 (6.573, 8.076, 10.904; aim: at most 25.484, missed by 0.068)
-   * - Tile: cells by kind
-     - 34,644 placed; 12 ``sg13g2_sdfrbpq_2``, 83 ``sg13g2_buf_16``, 386 ``sg13g2_buf_8``
-     - 34,642 placed; 77 ``sg13g2_sdfrbpq_2``, 91 ``sg13g2_buf_16``, 390 ``sg13g2_buf_8``
+     - 25.419 (6.562, 8.072, 10.786; aim: at most 25.484; met, 0.065 under)
    * - Tile: cells by kind in the final netlist (flops, clock gates, buffers, inverters, delay cells, ties, antenna diodes, other logic)
-     - 1,970, 247, 2,974, 2,893, 4, 3,220, 125, 23,211
-     - 1,970, 247, 2,964, 2,893, 6, 3,220, 131, 23,211 (10 buffers fewer, 2 delay cells and 6 diodes more; the area is in the drive strengths)
-   * - Tile: ties of the spares (of the 3,220 ties)
+     - 1,970, 247, 2,974, 2,893, 4, 3,220, 125, 23,211 (34,644 placed)
+     - 1,970, 247, 2,936, 2,893, 6, 2,436, 118, 23,211 (33,817 placed; 784 ties fewer; 498 cells sized down a drive at global route)
+   * - Tile: ties of the spares
      - 1,372 (one per input)
-     - 1,372
+     - 588 (one per cell, shared by its 1 to 5 inputs)
+   * - Tile: ``sg13g2_sdfrbpq_2``, ``sg13g2_buf_16``, ``sg13g2_buf_8``
+     - 12, 83, 386
+     - 79, 91, 387
    * - Tile: clock latency, skew; port registers (sign-off)
      - 1.684 ns, 0.202 ns; 0.150 ns
-     - 1.664 ns, 0.308 ns; 0.253 ns
+     - 1.659 ns, 0.304 ns; 0.260 ns
    * - Block: setup at slow, hold at fast (sign-off, ns)
      - +0.318, +0.054
-     - +0.540, +0.059; shift: +7.025, +0.059
+     - +0.431, +0.055; shift: +7.091, +0.055
    * - Block: power with its six tiles (mW)
-     - 178.235
-     - 179.326 (the tiles 0.41 more, the block's own logic 0.68 more)
+     - 178.235 (tiles and SRAMs 159.985, the block's own cells 18.250; clock 9.600)
+     - 178.554 (159.581, 18.972; clock 10.161)
    * - Block: cell area without macros (um2)
      - 614,165
-     - 632,382
+     - 631,631
    * - Block: wire length (um)
-     - 2,427,360
-     - 2,479,766
+     - 2,427,363
+     - 2,481,450
+   * - Block: clock skew, clock-pin slew at typical, port registers (sign-off)
+     - 0.415 ns, 107.6 ps, 0.177 ns
+     - 0.347 ns, 113.5 ps, 0.134 ns
    * - Flat timing: setup at slow, hold at fast (ns)
      - +0.102, +0.041
-     - +0.269, +0.059
+     - +0.257, +0.053
    * - Tiles' registers against the block's mean at slow, ``u_tile0`` to ``u_tile5`` (ns)
      - +0.055, +0.094, +0.153, +0.051, -0.031, -0.037 (``u_tile2`` 3 ps over the aim)
-     - +0.124, +0.068, +0.100, +0.117, +0.051, +0.015 (aim: within 0.150)
+     - +0.123, +0.047, +0.083, +0.112, +0.049, +0.012 (aim: within 0.150)
    * - The same at fast (ns)
      - +0.025, +0.045, +0.089, +0.027, -0.003, +0.001
-     - +0.051, +0.031, +0.065, +0.052, +0.028, +0.019
-   * - Scan chains of the block (flops)
-     - 0 and 1: 1,381 and 1,382 with spare flops; 12: 261
-     - 0 to 11: 1,380 to 1,382; 12: 261 (the overrun flag's flops are in the logic)
+     - +0.050, +0.024, +0.055, +0.049, +0.026, +0.018
    * - Spares of the block, used and free
      - 16 and 512; free ones within 246.0 um
      - 0 and 540 in 45 clusters; within 134.5 um of every register (aim: 150)
    * - Spares of the tile
      - 588 free, within 96.8 um
-     - 588 free, within 96.8 um
+     - 588 free, within 92.2 um
    * - Combined IR drop
      - 0.149%
      - 0.164%
@@ -187,17 +198,20 @@ Figures against release 1.2
      - 29 of 30, 20 of 20; 99.66% lines, 98.49% branches
      - 29 of 30, 20 of 20; 99.66% lines, 98.49% branches (the same RTL and bench)
 
-The tile's extra setup slack costs 517 um2 and 0.068 mW against release 1.2.
-The logic's power is level with release 1.2; the difference is in the clock
-tree and in the switching of the outputs of the flops that setup repair sized
-up, whose loads grew (``runs/tile_recovery_1.3.rst``, section Result). No trial met all four of the tile's aims; the area and power
-aims are listed as missed in the README.
+The tile's power is 0.065 mW under release 1.2's: the logic draws 0.119 mW
+less, the registers 0.046 mW and the clock tree 0.009 mW more. The block's
+power is 0.319 mW over release 1.2's: the tiles and SRAMs draw 0.404 mW
+less, the block's own cells 0.722 mW more. The block's own cell area is
+17,466 um2 over release 1.2's; in a trial of the first build (``block-1.3-b1``
+in the run table) the estimates before routing, now scaled to each corner,
+accounted for 10,359 um2 of such a rise on their own
+(``runs/signoff_grazer_prach.rst``). The power was not split further.
 
 Identity of the released layouts
 --------------------------------
 
-A later metal-only change on this release rebuilds it from commit 517f4eb
-(``make base BASE_COMMIT=517f4eb BASE_RECORD=runs/release_1.3.rst``) and
+A later metal-only change on this release rebuilds it from commit 0785f0c
+(``make base BASE_COMMIT=0785f0c BASE_RECORD=runs/release_1.3.rst``) and
 compares it with the table below (``make base-check``). The figures are the
 SHA-256 of each level's final database and GDS in the build of the release
 run above, computed by ``scripts/check_base.py --print``, the GDS with the
@@ -209,25 +223,18 @@ time stamps of its ``BGNLIB`` and ``BGNSTR`` records set to zero.
    * - File
      - SHA-256
    * - ``prach_tile/12_final.odb``
-     - ``a9b36d9efad8cfb7afefefc17d0a683e94d7354cf153f14c381093ccca668f15``
+     - ``583f8b469a2a0725abbd7d0bbf8dee495b05a3c60ed4a8656067000d8ea34ae9``
    * - ``prach_tile/12_final.gds`` (time stamps zeroed)
-     - ``d049fd31dd0c20da8474245a0b47d314f566758ffafa8f58eaf8cef1d1dce63e``
+     - ``517b376dcc0ba2ef84f8d7c4ac28afb6905b8413ae7d8d709093264d77a554c8``
    * - ``grazer_prach/12_final.odb``
-     - ``4e0f48827facf6a93d6c461e600543709bfbc4ba344b21d0056b2ea376fe04c0``
+     - ``d8a8dac0f22a7912fa1af4a9c8fc4dbc813ef26a5b28eacb6830ba27af968315``
    * - ``grazer_prach/12_final.gds`` (time stamps zeroed)
-     - ``81c27032765e92acd21baa267cd040b92c419196c0d6e01294e0d6955eac9a34``
+     - ``7560dc3cb442bba84084cea087f919427d281c9e2a7e92194169d1156b9627f8``
 
 Latch-up on the new front end
 -----------------------------
 
-The extra DRC decks, latch-up among them, run on this release's block GDS with
-``signoff run signoff/grazer_prach_extra.toml --only drc -j 3`` and an
-``--out`` of their own, once ``make signoff-release`` had ended, so that no
-other block sign-off run shares the machine with them, with at least 12 GB of
-memory free. It started at 22:48 UTC. By 01:37 every deck had finished
-clean except the front-end deck ``extra0`` and the latch-up deck ``extra4``,
-which took 5.6 and 6.8 hours on release 1.2's layout and end unfinished with
-the session, so latch-up on this front end has no verdict yet. What the run
-reached is in the block's sign-off record
-(``runs/signoff_grazer_prach.rst``, section Extra DRC rules on the release 1.3
-layout). It does not gate the release.
+The extra DRC decks, latch-up among them, have not yet run on this release's
+block GDS: they start once the release runs and the landing checks of this
+commit are over, so that no other block sign-off run shares the machine with
+them.

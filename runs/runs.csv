@@ -51,3 +51,8 @@ tile-1.3-T9,2026-12-27,prach_tile,final,0.286,0,0.050,0,,441935,0.287,0.050
 tile-1.3-T10,2026-12-28,prach_tile,final,0.194,0,0.047,,,441808,0.194,0.048
 tile-1.3-T11,2026-12-28,prach_tile,final,0.256,0,0.049,,,443173,0.256,0.049
 tile-1.3-T12,2026-12-28,prach_tile,final,0.236,0,0.043,,,441761,0.237,0.043
+tile-1.3-T13a,2026-12-28,prach_tile,final,0.257,0,0.043,,,440075,0.257,0.043
+tile-1.3-T13b,2026-12-28,prach_tile,final,0.217,0,0.043,,,438410,0.218,0.044
+tile-1.3-T13c,2026-12-28,prach_tile,final,0.246,0,0.042,,,436895,0.247,0.042
+release-1.3-0785f0c,2026-12-28,prach_tile,final,0.257,0,0.043,0,0,440075,0.257,0.043
+release-1.3-0785f0c,2026-12-28,grazer_prach,final,0.431,0,0.055,0,0,5459760,0.431,0.055

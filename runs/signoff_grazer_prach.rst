@@ -503,11 +503,12 @@ only front-end layers (Activ, GatPoly, Cont, nSD, pSD, NWell, PWell_block),
 which the metal-only change left as in release 1.1 (``make check-layers``),
 so the latch-up verdict holds for the release 1.1 layout as well.
 
-Release 1.3: the block built anew on the new tile
--------------------------------------------------
+Release 1.3, first build: the block built anew on the new tile
+--------------------------------------------------------------
 
-Release 1.3 builds the block again from the 1.2 RTL on the release 1.3 tile's
-views, with the block's own flow (no patch). The ``[frozen]`` table of the
+The first build of release 1.3 (commit 517f4eb, superseded; see the section
+Release 1.3 below) built the block again from the 1.2 RTL on that build's
+tile views, with the block's own flow (no patch). The ``[frozen]`` table of the
 metal-only change has left ``signoff/grazer_prach.toml``, so the ``frozen``
 check has nothing to judge. In the release run (commit 517f4eb, clean clone),
 ``signoff run signoff/grazer_prach.toml --record`` ran from 21:32 to 21:50
@@ -536,11 +537,11 @@ tree on, on the release 1.2 tile's views (``block-1.3-b1`` in the run table),
 came out 10,359 um2 above release 1.2 in the flow's own area. The records
 were renewed (``runs/signoff.csv``).
 
-Extra DRC rules on the release 1.3 layout
------------------------------------------
+Extra DRC rules on the first 1.3 build's layout
+-----------------------------------------------
 
 ``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out ...`` on
-the release 1.3 layout (the release build of commit 517f4eb), started at
+the first 1.3 build's layout (the release build of commit 517f4eb), started at
 22:48:30 UTC on 27 December 2026, after ``make signoff-release`` had ended
 (22:36) and after the landing checks of the documents' commit, so that no
 other block sign-off run shares the machine with it. Available memory is
@@ -572,7 +573,47 @@ the last reading before the session that runs it ends:
 
 On release 1.2's layout ``extra0`` took 5.6 hours and ``extra4`` 6.8 hours,
 so both will still be running when the session that started them ends, and
-the run ends with it, unfinished. Latch-up on the release 1.3 front end
-therefore has no verdict: ``LU.a``, ``LU.d`` and ``LU.d1`` are clean, and
-``LU.c`` and ``LU.c1`` must be run again on the 1.3 GDS, for about seven
-hours, in a later session.
+the run ends with it, unfinished. Latch-up on that front end therefore has
+no verdict: ``LU.a``, ``LU.d`` and ``LU.d1`` are clean, and ``LU.c`` and
+``LU.c1`` were not run to the end. That layout is not the release's.
+
+Release 1.3
+-----------
+
+Release 1.3 (commit 0785f0c) builds the block again from the 1.2 RTL on the
+release 1.3 tile's views (one tie for each spare cell and cells sized down
+at global route in the tile), with the block's own flow and settings as in
+the first build; the block's spares keep one tie for each input. In the
+release run (clean clone), ``signoff run signoff/grazer_prach.toml --record``
+ran from 04:00 to 04:23 UTC on 28 December 2026::
+
+    PASS  equiv        6 of 6 items passed, 32 s
+    PASS  parasitics   3 of 3 items passed, 120 s
+    PASS  slack        39 of 39 items passed, 123 s
+    PASS  clocks       16 of 16 items passed, 222 s
+    PASS  power        4 of 4 items passed, 361 s
+    PASS  gatesim      12 of 12 items passed, 407 s
+    PASS  mutants      2 of 2 items passed, 581 s
+    PASS  rtl          6 of 6 items passed, 593 s
+    PASS  ir           2 of 2 items passed, 598 s
+    PASS  lvs          13 of 13 items passed, 1033 s
+    PASS  drc          3 of 3 items passed, 1344 s
+    figures: bench_segment_cycles=4550 synth_cells=15828 die_area_um2=9.0178e+06 core_area_um2=8.9816e+06 cell_area_um2=6.3163e+05 wire_length_um=2.4814e+06 power_mw=178.55 period_ns=8.333 setup_slack_ns=0.43137 hold_slack_ns=0.054964 timed_endpoints=24714 exceptions=16 excepted_endpoints=2178 max_delays_ns=42.333
+    SIGNOFF PASS grazer_prach: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup at slow is +0.431 ns in ``func`` and +7.091 ns in ``shift``, hold at
+fast +0.055 ns in both modes; the flow's final report read +0.431 and +0.055
+ns. The clock-pin slew is 113.5 ps at typical, the clock skew 0.347 ns, the
+port registers 0.134 ns from the mean, the static drop 0.090%. Power with the
+six tiles is 178.55 mW against release 1.2's 178.24 mW: the tiles and SRAMs
+draw 0.40 mW less, the block's own cells 0.72 mW more (cell area 631,631
+against 614,165 um2; the first build's was 632,382). The records were
+renewed (``runs/signoff.csv``).
+
+Extra DRC rules on the release 1.3 layout
+-----------------------------------------
+
+The extra DRC decks, latch-up among them, have not yet run on this release's
+block GDS: they start once the release runs and the landing checks of this
+commit are over, so that no other block sign-off run shares the machine with
+them.

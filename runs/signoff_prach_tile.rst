@@ -309,12 +309,13 @@ tile's databases) ran from 11:36 to 12:13 UTC on 27 December 2026::
 Every recorded figure equals the tile's row in ``runs/signoff.csv``, which the
 run left unchanged.
 
-Release 1.3: the tile built anew
---------------------------------
+Release 1.3, first build: the tile built anew
+---------------------------------------------
 
-Release 1.3 builds the tile again from its RTL with the flow that now times
+The first build of release 1.3 (commit 517f4eb, superseded; see the next
+section) built the tile again from its RTL with the flow that now times
 what sign-off times and a post-route round (``runs/tile_recovery_1.3.rst``).
-In the release run (commit 517f4eb, clean clone),
+In its release run (commit 517f4eb, clean clone),
 ``signoff run signoff/prach_tile.toml --record`` ran from 21:17 to 21:32 UTC
 on 27 December 2026::
 
@@ -337,3 +338,40 @@ The clock-pin slew is 65.8 ps at typical, the skew 0.308 ns (0.202), the port
 registers 0.253 ns from the mean (0.150), the static drop 0.075%. Mutants and
 coverage are unchanged (30 of 30 and 18 of 20; 100% of lines and branches).
 The records were renewed (``runs/signoff.csv``).
+
+Release 1.3
+-----------
+
+Release 1.3 (commit 0785f0c) builds the tile as the first build did, with
+one tie for each spare cell in place of one for each input and with the
+combinational cells that have 0.25 ns of estimated setup slack or more
+sized down one drive at global route (trial T13a of
+``runs/tile_recovery_1.3.rst``, whose final database this build repeated
+byte for byte). In the release run (clean clone),
+``signoff run signoff/prach_tile.toml --record`` ran from 03:46 to 04:00 UTC on
+28 December 2026::
+
+    PASS  parasitics   3 of 3 items passed, 76 s
+    PASS  electrical   19 of 19 items passed, 79 s
+    PASS  slack        42 of 42 items passed, 80 s
+    PASS  rtl          6 of 6 items passed, 364 s
+    PASS  gatesim      12 of 12 items passed, 620 s
+    PASS  lvs          9 of 9 items passed, 631 s
+    PASS  drc          3 of 3 items passed, 654 s
+    PASS  mutants      2 of 2 items passed, 668 s
+    PASS  power        3 of 3 items passed, 765 s
+    PASS  ir           2 of 2 items passed, 808 s
+    figures: bench_segment_cycles=4550 synth_cells=35624 die_area_um2=6.8033e+05 core_area_um2=6.7091e+05 cell_area_um2=4.4008e+05 wire_length_um=1.1141e+06 power_mw=25.419 period_ns=8.333 setup_slack_ns=0.25694 hold_slack_ns=0.042714 timed_endpoints=8394 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Setup at slow is +0.257 ns (release 1.2: +0.102), hold at fast +0.043 ns
+(+0.030); the flow's final report read the same. Cell area is 440,075 um2
+(447,389) and power on the workload 25.419 mW (25.484): clock 6.562,
+registers 8.072 and logic 10.786 mW, against 6.553, 8.026 and 10.905. All
+four of the tile's aims are met. The extraction read every one of the 588
+shared tie nets whole (``parasitics`` passed) and LVS passed. The clock-pin
+slew is 66.8 ps at typical, the skew 0.304 ns (0.202), the port registers
+0.260 ns from the mean (0.150), the static drop 0.075%; 33,817 cells are
+placed (34,644) at 65.6% of the core. Mutants and coverage are unchanged (30
+of 30 and 18 of 20; 100% of lines and branches). The records were renewed
+(``runs/signoff.csv``).

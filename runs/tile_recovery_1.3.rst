@@ -66,7 +66,12 @@ from clean clones as release runs. Power is sign-off's ``power`` check alone
 (``signoff run signoff/prach_tile.toml --only power``) on each trial's
 layout, at typical on the workload; D2's figures are those of its full
 sign-off run. T1 to R3 ran on 27 December 2026 between 18:50 and 21:48 UTC,
-T9 to T12 after the release, up to 01:37 UTC on 28 December.
+T9 to T12 after the first 1.3 build (commit 517f4eb), up to 01:37 UTC on 28
+December, and T13a to T13c on 28 December between 01:57 and 02:45 UTC, T13's
+power from ``--only parasitics,power,lvs,slack,electrical``. The table's
+final setup and hold of T9 to T13 are sign-off's, which lay within 1 ps of
+the flow's final report on every one of them (T13b: flow +0.217, sign-off
++0.2179 ns).
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +106,7 @@ T9 to T12 after the release, up to 01:37 UTC on 28 December.
      - stopped in global route (GRT-0229)
      -
      -
-   * - D2 (release 1.3)
+   * - D2 (first 1.3 build)
      - as D1 with -0.1 at the detail stage
      - -0.142 ns, 447,596 um2
      - +0.197 / +0.054 ns
@@ -126,26 +131,41 @@ T9 to T12 after the release, up to 01:37 UTC on 28 December.
      - -0.249 ns, 447,231 um2
      - +0.048 / +0.052 ns
      - +0.140 / +0.043 ns, 447,284 um2 (stopped after the tile)
-   * - T9 (after the release)
+   * - T9 (after the first build)
      - release 1.3's settings from its ``5_place.odb``, with one tie for each spare cell instead of each input (588 ties, not 1,372)
      - -0.154 ns, 441,632 um2
      - +0.235 / +0.065 ns
      - +0.286 / +0.050 ns, 441,935 um2, 25.504 mW
-   * - T10 (after the release)
+   * - T10 (after the first build)
      - T9 from its ``10_antenna.odb``, with the flops that repair sized up sized down again at the post-route round where the worst slack stays at 0.25 ns
      - as T9
      - as T9
      - +0.194 / +0.047 ns, 441,808 um2, 25.498 mW
-   * - T11 (after the release)
+   * - T11 (after the first build)
      - T9 from its ``5_spares.odb``, with every setup repair told to keep buffers (``-skip_buffer_removal``)
      - -0.150 ns, 442,888 um2
      - +0.208 / +0.055 ns
      - +0.256 / +0.049 ns, 443,173 um2, 25.551 mW
-   * - T12 (after the release)
+   * - T12 (after the first build)
      - T9 from its ``7_cts.odb``, with -0.2 at global route and after the diodes and a post-route margin of 0.22 ns
      - -0.200 ns, 441,485 um2
      - +0.161 / +0.056 ns
      - +0.237 / +0.043 ns, 441,761 um2, 25.494 mW
+   * - T13a (release 1.3)
+     - T12 from its ``7_cts.odb``, with combinational cells sized down at global route where their estimated slack is at least 0.25 ns (``flow/downsize.tcl``)
+     - -0.200 ns, 440,075 um2 (498 cells sized down)
+     - +0.174 / +0.058 ns
+     - +0.257 / +0.043 ns, 440,075 um2, 25.419 mW
+   * - T13b
+     - as T13a at 0.1 ns
+     - -0.200 ns, 438,410 um2 (948 cells)
+     - +0.165 / +0.058 ns
+     - +0.218 / +0.044 ns, 438,410 um2, 25.339 mW
+   * - T13c
+     - as T13a at 0.0 ns
+     - -0.474 ns, 436,895 um2 (1,363 cells)
+     - +0.173 / +0.057 ns
+     - +0.247 / +0.042 ns, 436,895 um2, 25.261 mW
 
 T1 lost 1.0 ns in its post-route round. Its ``repair_design`` step found four
 fanout violations, which the antenna diodes cause (sign-off does not count
@@ -205,11 +225,11 @@ instead: -0.15 ns before routing stands for about +0.2 ns extracted, and the
 post-route round, which times extracted parasitics as sign-off does, repairs
 to 0.25 ns.
 
-Result
-------
+The first 1.3 build (D2)
+------------------------
 
-D2 is release 1.3's tile (commit 517f4eb; its clean-clone release run
-repeated D2 byte for byte). It meets the setup and hold aims, +0.269 and
+D2 is the tile of the first build of release 1.3 (commit 517f4eb; its
+clean-clone release run repeated D2 byte for byte), since superseded. It meets the setup and hold aims, +0.269 and
 +0.046 ns at sign-off, where the flow's final report reads +0.269 and +0.046
 ns. It misses the area aim by 517 um2 (0.12%) and the power aim by 0.07 mW
 (0.27%). The power is not in the logic, whose share is level with release
@@ -243,13 +263,13 @@ Setup against area is not smooth in the margin at global route: -0.2 gave
 global route stops on different paths and the post-route round, by sizing
 alone, lifts the worst by only 0.07 to 0.09 ns. No trial met all four aims.
 T5 came nearest (setup and hold met, 111 um2 and 0.056 mW over), but it was a
-trial from D2's clock tree and was not built as a release. The release keeps
-D2 and lists the area and power as missed.
+trial from D2's clock tree and was not built as a release. The first build
+kept D2 and listed the area and power as missed.
 
-After the release: shared ties
-------------------------------
+After the first build: shared ties
+----------------------------------
 
-T9 to T12 ran after the release, on the same machine, while the extra DRC
+T9 to T12 ran after the first build, on the same machine, while the extra DRC
 decks of the block ran beside them. T9 gives each spare cell one tie, which
 all of the cell's inputs share (2 to 6 pins a net), with the nets still named
 apart from the cells. Sign-off's extraction read every one of the 588 tie
@@ -270,7 +290,7 @@ worst slack at both corners stayed at the margins (0.25 and 0.05 ns). 70 of
 the 78 went back. Once their nets were routed again the tile read +0.194 ns,
 below the setup aim, and power fell by 0.005 mW only (registers 8.061 against
 8.067 mW): the drive of the flops was not the cost, the loads on their
-outputs are (section Result).
+outputs are (section The first 1.3 build).
 
 T11 kept the buffers that repair had taken off the flops' outputs. The
 registers' power came back to release 1.2's (8.024 against 8.026 mW), but
@@ -281,18 +301,92 @@ costs power wherever repair puts it: about 0.05 to 0.07 mW for +0.15 to
 ns, 441,761 um2 and 25.494 mW, the nearest of all to the four aims, with
 power 0.010 mW (0.04%) over.
 
-None of these trials is in the release: a release built this way would need the
-spare stage and the spare check changed and both levels built and signed
-off again, which did not fit in the session that made release 1.3.
+None of T9 to T12 went into a release as it stood; the shared ties and T12's
+margins went into release 1.3 with T13a's step below.
+
+Sizing down for power (T13)
+---------------------------
+
+Every trial up to T12 put the setup slack above release 1.2's where repair
+wanted it and paid for it in power, and none took any back. The logic that
+synthesis mapped at drive 2 (1,369 ``sg13g2_nand2_2``, 267 ``sg13g2_nor2_2``,
+160 ``sg13g2_a21oi_2`` and others) stays at drive 2 whatever its slack: on
+T12's final tile, with the slow SPEF, 1,642 combinational cells above drive 1
+had at least 0.5 ns of setup slack (an OpenSTA session on T12's netlist and
+SPEF). Smaller cells draw less internal power and load their drivers less.
+
+OpenROAD's own power recovery ignored its margin in T3, so the flow sizes
+down by a script of its own, ``flow/downsize.tcl``, at the end of the
+global-route stage, where every net is routed afterwards by the detailed
+router and no wire has to be taken up. It takes the combinational cells above
+the smallest drive of their function, leaving out clock network cells,
+registers, clock gates, dont_touch cells and spares, whose estimated setup
+slack is at least ``groute_downsize_slack``, most slack first. Each cell's
+slack is read again just before it is changed, and the parasitics of the
+changed nets are estimated again after every 20 cells: a first version that
+estimated only at the end read a worst slack of -5.5 ns in between, against
+-0.20 ns, the figure before, once estimated (on T12's ``8_groute.odb``). A
+cell whose output then slews past 0.4 ns goes back to its drive, as does
+one whose smaller drive breaks a slew or capacitance limit (none did).
+
+T13a to T13c ran from T12's clock tree with thresholds of 0.25, 0.1 and 0.0
+ns on the estimate (which reads the tile about 0.35 ns worse than its
+extraction) and T12's settings otherwise; each was judged by sign-off's
+parasitics, electrical, LVS, slack and power checks (all passed). Power fell
+with the threshold, by 0.075, 0.155 and 0.233 mW from T12, almost all in the
+logic (at 0.25 ns: ``nand2`` cells 0.022 mW, inverters 0.012, ``xnor2`` 0.011,
+whose drivers carry less load), while the registers and the clock tree stayed
+where T12 had them. Setup came out at +0.257, +0.218 and +0.247 ns: the
+post-route round starts from about the same extracted slack in all three
+(+0.165 to +0.174 ns), although T13c's estimate at global route fell to
+-0.474 ns. T13a keeps the most setup slack, leaves the global-route estimate
+at its repair margin, and meets all four aims, so release 1.3 takes it
+(``groute_downsize_slack`` 0.25). T13c would save 0.16 mW more and 3,180 um2
+but was not built as a release; at -0.474 ns after global route it started
+detailed routing further from met than the flow's practice allows.
+
+Result
+------
+
+Release 1.3 (commit 0785f0c) takes the shared ties of T9, the margins of T12
+and the sizing down of T13a. Its clean-clone release run repeated T13a's
+final tile byte for byte, and sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Aim
+     - Release 1.3
+   * - Setup WNS at slow
+     - +0.102 ns
+     - at least +0.197 ns
+     - +0.257 ns (flow +0.257), met
+   * - Hold WNS at fast
+     - +0.030 ns
+     - at least +0.030 ns
+     - +0.043 ns (flow +0.043), met
+   * - Cell area
+     - 447,389 um2
+     - at most 447,389 um2
+     - 440,075 um2, met
+   * - Power at typical on the workload
+     - 25.484 mW (clock 6.553, registers 8.026, logic 10.905)
+     - at most 25.484 mW
+     - 25.419 mW (6.562, 8.072, 10.786), met
+
+All four aims are met, none by losing another. The registers still draw
+0.046 mW more than in release 1.2 (79 flops at drive 2 against 12), and the
+logic 0.119 mW less. The outline, pins and pin order, ports, grid and clock
+plan are as in release 1.2, and the block was built on this tile's views
+(``runs/release_1.3.rst``).
 
 Not changed
 -----------
 
-* The ties, in the release. Each of the 1,372 spare inputs keeps a tie cell
-  of its own (9,957 um2). A shared tie net was read as open by sign-off's
-  extraction in release 1.1, and the spare check and the metal-only flow
-  number the ties one per input. Ties shared within each cell were tried
-  after the release (T9 above) and read whole.
+* The block's ties. Each of the block's 1,260 spare inputs keeps a tie of
+  its own; the block has no area or power aim of its own in this release.
 * The spare grid. Lane 1's rotation cone runs through cluster 6_2; the
   cluster stays where the grid puts it, since every register must stay within
   100 um of a spare of each kind.

@@ -9,49 +9,52 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Release 1.3 is commit 517f4eb.** It is release 1.2's function on new base
+**Release 1.3 is commit 0785f0c.** It is release 1.2's function on new base
 layers: both levels are built again from the 1.2 RTL with the same outlines,
 pins, ports, grid, clock plan and budgets, so the function is in the logic
 and every spare cell is free. The flow now times what sign-off times: its
 final stage reads each corner's own parasitics, the constraints after them,
 as sign-off does, and the tile gets a post-route repair on extracted
 parasitics, with margins before routing set from the measured difference
-between estimates and extraction (`runs/flow_signoff_timing.rst`,
-`runs/tile_recovery_1.3.rst`). From a clean clone with an empty `build/`,
-`make signoff` built both levels from the RTL to GDS, both sign-off runs
-ended in SIGNOFF PASS with records renewed by `--record`, every project check
-and the hand-off load test passed, and `make signoff-release` passed at both
-levels (`runs/release_1.3.rst`). The commits after 517f4eb on `main` change
-documents alone: every file that the build reads is as in 517f4eb, so
-`make signoff` on `main` builds release 1.3. `REVISION` still reads 0x0000_0102: it names
-the function, and the chip tells the 1.3 layout from the 1.2 layout by its
-mask revision.
+between estimates and extraction (`runs/flow_signoff_timing.rst`). The tile
+gives each spare cell one tie, which its inputs share, and sizes down the
+combinational cells that have setup slack to spare at global route, for
+power (`runs/tile_recovery_1.3.rst`). From a clean clone with an empty
+`build/`, `make signoff` built both levels from the RTL to GDS, both
+sign-off runs ended in SIGNOFF PASS with records renewed by `--record`,
+every project check and the hand-off load test passed, and `make
+signoff-release` passed at both levels (`runs/release_1.3.rst`). A first
+build of release 1.3 (commit 517f4eb, 27 December) met the tile's setup and
+hold aims but missed its area and power aims; it is superseded and kept on
+record (`runs/release_1.3_first_build.rst`). The commits after 0785f0c on
+`main` change documents alone: every file that the build reads is as in
+0785f0c, so `make signoff` on `main` builds release 1.3. `REVISION` still
+reads 0x0000_0102: it names the function, and the chip tells the 1.3 layout
+from the 1.2 layout by its mask revision.
 
 | Tile at sign-off | Release 1.2 | Aim | Release 1.3 |
 |---|---|---|---|
-| Setup WNS at slow | +0.102 ns | at least +0.197 ns | +0.269 ns, met |
-| Hold WNS at fast | +0.030 ns | at least +0.030 ns | +0.046 ns, met |
-| Cell area | 447,389 um2 | at most 447,389 um2 | 447,906 um2, missed by 517 (0.12%) |
-| Power at typical on the workload | 25.48 mW | at most 25.48 mW | 25.55 mW, missed by 0.07 (0.27%) |
+| Setup WNS at slow | +0.102 ns | at least +0.197 ns | +0.257 ns, met |
+| Hold WNS at fast | +0.030 ns | at least +0.030 ns | +0.043 ns, met |
+| Cell area | 447,389 um2 | at most 447,389 um2 | 440,075 um2, met (7,314 under) |
+| Power at typical on the workload | 25.484 mW | at most 25.48 mW | 25.419 mW, met (0.065 under) |
 
-The tile's setup and hold aims are met and its area and power aims are
-missed. No trial met all four (`runs/tile_recovery_1.3.rst`). The extra
-power is not in the logic but in the clock tree (+0.020 mW) and in the
-switching of the outputs of the 65 flops that setup repair sized up, whose
-loads grew (+0.050 mW, by sign-off's per-instance power report). The block meets setup and hold in every mode and corner (+0.540
-and +0.059 ns), every spare is free and every register lies within 134.5 um
-of a free spare of each kind (R5-4), every tile's registers lie within
-+0.015 to +0.124 ns of the block's mean clock arrival at slow in flat timing
-(`u_tile2` was 3 ps over the 150 ps aim before), and its power with the six
-tiles is 179.3 mW against release 1.2's 178.2 mW. The flow's final setup and
-hold at both levels equal sign-off's to the picosecond (R5-1). Latch-up on
-the new front end (R5-2): the extra DRC decks run on the 1.3 block GDS apart
-from sign-off from 22:48 UTC; by 01:37 every deck had finished clean, `LU.a`,
-`LU.d` and `LU.d1` among them, except the front-end deck `extra0` and the
-latch-up deck `extra4` (`LU.c`, `LU.c1`), still running and ending unfinished
-with the session, so latch-up on the 1.3 front end has no verdict yet
-(`runs/signoff_grazer_prach.rst`, section Extra DRC rules on the release 1.3
-layout).
+All four of the tile's aims are met, in sign-off's figures of the release
+run. The 784 ties fewer took 5,971 um2 off the tile (trial T9), and the 498
+cells sized down one drive at global route about 1,700 um2 and 0.075 mW
+more (trial T13a against T12, the same build without that step), almost all
+of it in the logic (clock 6.562 mW, registers 8.072, logic 10.786 in the
+release, against 6.553, 8.026 and 10.905 in release 1.2). The block meets setup and hold in
+every mode and corner (+0.431 and +0.055 ns; shift +7.091 ns), every spare is
+free and every register lies within 134.5 um of a free spare of each kind
+(R5-4), every tile's registers lie within +0.012 to +0.123 ns of the block's
+mean clock arrival at slow in flat timing (`u_tile2` was 3 ps over the 150
+ps aim before), and its power with the six tiles is 178.55 mW against release
+1.2's 178.24 mW. The flow's final setup and hold at both levels lie within a
+picosecond of sign-off's (R5-1). Latch-up on the new front end (R5-2):
+the extra DRC decks have not yet run on the release 1.3 block GDS; they
+start once the release runs and their landing checks are over, and take
+about seven hours (R5-2, open).
 
 **Release 1.2 is commit efbbcb3.** It changed the block's function in two
 small ways, in its metal layers alone, on the base layers of release 1.1: a
@@ -88,33 +91,33 @@ and `doc/images/prach_tile.png`. All three are made by `make pictures`
 ## Targets and results
 
 Figures come from release 1.3 (the `make signoff` run on a clean clone of
-commit 517f4eb, 27 December 2026) unless the last column names another run;
+commit 0785f0c, 28 December 2026) unless the last column names another run;
 `runs/` has the records and `runs/runs.csv` the run table. "Flow" figures are
 OpenROAD's own after extraction, which now read as sign-off's do; "sign-off"
 figures are from `signoff run`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.269 ns (slow, max RC), hold +0.046 ns (fast, min RC); flow +0.269 / +0.046 ns | tile sign-off |
-| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.540 ns (slow, max RC), hold +0.059 ns (fast, min RC); flow +0.540 / +0.059 ns | block sign-off |
-| Flat timing of both levels | setup and hold met | setup +0.269 ns (slow), hold +0.059 ns (fast) | `make check-flat` |
-| Clock-pin slew | at most 150 ps at typical | tile 65.8 ps, block 109.4 ps | sign-off of both levels |
-| Tile register clock spread | at most 0.3 ns at slow (clock plan) | 0.26 ns at the tree stage (1.634 to 1.898 ns); sign-off skew 0.308 ns | tile CTS log, tile sign-off |
-| Block register clock spread | at most 0.3 ns at slow (clock plan) | sign-off skew 0.450 ns (release 1.2: 0.415 ns; 0.253 ns at global route then, not measured on 1.3) | block sign-off |
-| Tiles' registers against the block's mean | within 150 ps (physical design) | +0.015 to +0.124 ns at slow, +0.019 to +0.065 ns at fast (1.2: up to +0.153 ns) | `make check-flat`, which fails beyond 150 ps at slow |
-| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.129 ns, tile 0.253 ns | sign-off of both levels |
+| `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.257 ns (slow, max RC), hold +0.043 ns (fast, min RC); flow +0.257 / +0.043 ns | tile sign-off |
+| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.431 ns (slow, max RC), hold +0.055 ns (fast, min RC); flow +0.431 / +0.055 ns | block sign-off |
+| Flat timing of both levels | setup and hold met | setup +0.257 ns (slow), hold +0.053 ns (fast) | `make check-flat` |
+| Clock-pin slew | at most 150 ps at typical | tile 66.8 ps, block 113.5 ps | sign-off of both levels |
+| Tile register clock spread | at most 0.3 ns at slow (clock plan) | 0.26 ns at the tree stage (1.634 to 1.898 ns); sign-off skew 0.304 ns | tile CTS log, tile sign-off |
+| Block register clock spread | at most 0.3 ns at slow (clock plan) | sign-off skew 0.347 ns (release 1.2: 0.415 ns; 0.253 ns at global route then, not measured on 1.3) | block sign-off |
+| Tiles' registers against the block's mean | within 150 ps (physical design) | +0.012 to +0.123 ns at slow, +0.018 to +0.055 ns at fast (1.2: up to +0.153 ns) | `make check-flat`, which fails beyond 150 ps at slow |
+| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.134 ns, tile 0.260 ns | sign-off of both levels |
 | SRAM clock pins | at most 0.5 ns before the registers | 0.35 to 0.45 ns before the registers' target at slow, at the tree stage's last round | block CTS log |
 | Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, sign-off |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
-| Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,528 without ABC buffers; 34,642 placed, spares and their ties included | specification, section Size; tile sign-off |
-| Top's own size | 12,000 cells planned (24,000 bar) | 15,828 cells synthesized from the 1.2 RTL; 30,874 placed, 540 spares and 1,260 ties among them | specification, section Size; block sign-off |
-| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a free spare of each kind | tile 588 in 49 clusters (1.70%), within 96.8 um; block 540 in 45 clusters (1.75%), within 134.5 um; all free | `make check-spares` |
+| Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,528 without ABC buffers; 33,817 placed, spares and their ties included | specification, section Size; tile sign-off |
+| Top's own size | 12,000 cells planned (24,000 bar) | 15,828 cells synthesized from the 1.2 RTL; 30,820 placed, 540 spares and 1,260 ties among them | specification, section Size; block sign-off |
+| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a free spare of each kind | tile 588 in 49 clusters (1.74%) with one tie each, within 92.2 um; block 540 in 45 clusters (1.75%) with one tie an input, within 134.5 um; all free | `make check-spares` |
 | Layout within the outline | every shape of every layer within the die | both levels (1.0: the block to (-0.24, -0.63) and (3,467.76, 2,600.86) um) | `make check-gds` |
-| Tile utilization | 58% at the outline's derivation | 66.8% routed; cell area 447,906 um2 against the aim of at most 447,389 (missed by 517) | tile sign-off |
+| Tile utilization | 58% at the outline's derivation | 65.6% routed; cell area 440,075 um2 against the aim of at most 447,389 (met) | tile sign-off |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333), core inset by 1.92 and 3.78 um | floorplan check, `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
-| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.075%, block 0.089% (fed over the TopMetal1 strap pins); together at most 0.164% | sign-off of both levels, `make check-ir` |
-| Power | tile at most 25.48 mW (release 1.2's) | tile 25.55 mW (missed by 0.07 mW), block 179.3 mW with its six tiles (1.2: 178.2 mW; clock 10.2 mW), at typical on the workload | sign-off of both levels |
+| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.075%, block 0.090% (fed over the TopMetal1 strap pins); together at most 0.164% | sign-off of both levels, `make check-ir` |
+| Power | tile at most 25.48 mW (release 1.2's) | tile 25.419 mW (met), block 178.55 mW with its six tiles (1.2: 178.24 mW; clock 10.2 mW), at typical on the workload | sign-off of both levels |
 | Antennas | none over the kit's ratio | both levels clean; the block's check covers the nets into the tiles' inputs | sign-off of both levels |
 | Testbench coverage | 90% lines and branches | block 99.66% lines, 98.49% branches; tile 100% and 100% | sign-off of both levels |
 | Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 20 of 20 (one set aside by sign-off's rule and redrawn); tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
@@ -123,14 +126,13 @@ figures are from `signoff run`.
 
 Closed in release 1.3: the split of the flow's final timing from sign-off's
 on the 1.2 layouts and a flow whose final report now equals sign-off's at
-both levels (R5-1); the tile's setup slack back above release 1.0's
-(+0.269 ns) with its hold kept; both levels built anew from the 1.2 RTL with
-every spare free and within reach (R5-4); every tile's clock offset within
-150 ps, now held by the flat check; what `REVISION` names, written in the
-interface document and the integration notes (R5-3). Open from release 1.3:
-the tile's cell area (517 um2 over) and power (0.07 mW over) against release
-1.2's, and latch-up on the new front end, whose run ended unfinished with the
-session (R5-2). Closed in release 1.2: the `REVISION` register and the
+both levels (R5-1); the tile's four aims, setup slack back above release
+1.0's (+0.257 ns) with hold, cell area and power within release 1.2's; both
+levels built anew from the 1.2 RTL with every spare free and within reach
+(R5-4); every tile's clock offset within 150 ps, now held by the flat check;
+what `REVISION` names, written in the interface document and the
+integration notes (R5-3). Open from release 1.3: latch-up on the new front
+end, whose run cannot end within the session that starts it (R5-2). Closed in release 1.2: the `REVISION` register and the
 overrun flag with their bench checks and bound assertions, made then in the
 block's metal alone. Closed in release 1.1: spare cells at both levels with
 their plan and check, both layouts within their outlines, supply pins,
@@ -145,10 +147,10 @@ last section; none of them fails a check.
 ## Flat timing of the stall and the broadcast
 
 From `make check-flat` (`scripts/flat_timing.tcl`) in release 1.3 (the
-build of commit 517f4eb), both levels' final netlists read flat with the
+build of commit 0785f0c), both levels' final netlists read flat with the
 flow's max-RC SPEF at slow and min-RC SPEF at fast, one corner a session, on
-the kit's cell Liberty. The check passes: setup WNS +0.269 ns at slow and
-+2.903 ns at fast, hold WNS +0.144 ns at slow and +0.059 ns at fast, and
+the kit's cell Liberty. The check passes: setup WNS +0.257 ns at slow and
++2.910 ns at fast, hold WNS +0.142 ns at slow and +0.053 ns at fast, and
 every tile's clock offset within 150 ps at slow. Worst slack in ns of the
 paths from the feeder's per-tile stall register and broadcast registers into
 each lane's registers, and the tile's mean `clk_core` latency at its
@@ -156,27 +158,27 @@ registers less the block's mean:
 
 | Tile | Lane | Stall setup, slow | Stall hold, fast | Broadcast setup, slow | Broadcast hold, fast | Offset, slow | Offset, fast |
 |---|---|---|---|---|---|---|---|
-| `u_tile0` | 0 | 4.000 | 0.515 | 5.119 | 0.160 | +0.124 | +0.051 |
-| `u_tile0` | 1 | 4.026 | 0.451 | 5.119 | 0.160 | +0.124 | +0.051 |
-| `u_tile1` | 0 | 3.715 | 0.610 | 5.054 | 0.136 | +0.068 | +0.031 |
-| `u_tile1` | 1 | 3.742 | 0.546 | 5.054 | 0.136 | +0.068 | +0.031 |
-| `u_tile2` | 0 | 3.978 | 0.498 | 5.109 | 0.178 | +0.100 | +0.065 |
-| `u_tile2` | 1 | 4.004 | 0.433 | 5.109 | 0.178 | +0.100 | +0.065 |
-| `u_tile3` | 0 | 4.187 | 0.444 | 5.368 | 0.097 | +0.117 | +0.052 |
-| `u_tile3` | 1 | 4.214 | 0.380 | 5.368 | 0.097 | +0.117 | +0.052 |
-| `u_tile4` | 0 | 4.105 | 0.481 | 5.265 | 0.161 | +0.051 | +0.028 |
-| `u_tile4` | 1 | 4.131 | 0.417 | 5.265 | 0.161 | +0.051 | +0.028 |
-| `u_tile5` | 0 | 4.119 | 0.465 | 5.317 | 0.148 | +0.015 | +0.019 |
-| `u_tile5` | 1 | 4.146 | 0.401 | 5.317 | 0.148 | +0.015 | +0.019 |
+| `u_tile0` | 0 | 4.110 | 0.465 | 5.178 | 0.167 | +0.123 | +0.050 |
+| `u_tile0` | 1 | 4.231 | 0.405 | 5.178 | 0.167 | +0.123 | +0.050 |
+| `u_tile1` | 0 | 3.804 | 0.569 | 5.115 | 0.155 | +0.047 | +0.024 |
+| `u_tile1` | 1 | 3.925 | 0.510 | 5.115 | 0.155 | +0.047 | +0.024 |
+| `u_tile2` | 0 | 4.050 | 0.462 | 5.125 | 0.207 | +0.083 | +0.055 |
+| `u_tile2` | 1 | 4.171 | 0.402 | 5.125 | 0.207 | +0.083 | +0.055 |
+| `u_tile3` | 0 | 4.245 | 0.413 | 5.387 | 0.108 | +0.112 | +0.049 |
+| `u_tile3` | 1 | 4.366 | 0.353 | 5.387 | 0.108 | +0.112 | +0.049 |
+| `u_tile4` | 0 | 4.168 | 0.448 | 5.284 | 0.174 | +0.049 | +0.026 |
+| `u_tile4` | 1 | 4.289 | 0.389 | 5.284 | 0.174 | +0.049 | +0.026 |
+| `u_tile5` | 0 | 4.162 | 0.435 | 5.338 | 0.172 | +0.012 | +0.018 |
+| `u_tile5` | 1 | 4.284 | 0.376 | 5.338 | 0.172 | +0.012 | +0.018 |
 
-Hold at slow is larger everywhere (stall at least +1.351 ns, broadcast at
-least +0.476 ns); `build/checks/flat_timing.csv` has both corners, and
+Hold at slow is larger everywhere (stall at least +1.280 ns, broadcast at
+least +0.492 ns); `build/checks/flat_timing.csv` has both corners, and
 `scripts/flat_table.py` prints them. The broadcast has one input register per
 tile, which both lanes read, so both lanes of a tile show the same broadcast
-slack. The block's registers see the clock between 3.078 and 4.112 ns at slow
-(mean 3.699) and 1.331 to 1.808 ns at fast, with the 5% derates. The tiles'
-registers are clocked from 0.015 to 0.124 ns after the block's mean at slow
-and within 0.065 ns at fast, inside the 150 ps aim of the physical design
+slack. The block's registers see the clock between 3.089 and 4.105 ns at slow
+(mean 3.705) and 1.336 to 1.774 ns at fast, with the 5% derates. The tiles'
+registers are clocked from 0.012 to 0.123 ns after the block's mean at slow
+and within 0.055 ns at fast, inside the 150 ps aim of the physical design
 document (release 1.2: up to +0.153 ns, `u_tile2`).
 
 ## Documents
@@ -247,7 +249,7 @@ empty `build/`:
 
 | Release | Commit | Command | What it builds |
 |---|---|---|---|
-| 1.3 | 517f4eb | `make signoff` | both levels from the 1.2 RTL |
+| 1.3 | 0785f0c | `make signoff` | both levels from the 1.2 RTL (the first build, 517f4eb, the same way) |
 | 1.2 | efbbcb3 | `make signoff` | release 1.1 from f97003e (`make base`), its check, the tile from it, the block's patch |
 | 1.1 | f97003e | `make signoff` | both levels from the RTL, with spares |
 | 1.0 | bcc8691 | `make signoff` | both levels from the RTL |
@@ -285,53 +287,42 @@ sign-off's `lock` check holds every file of them.
 The pending list is `signoff/pending`, empty. No locked limit was found to
 misstate the requirements.
 
-- The tile misses two of release 1.3's aims: its cell area is 447,906 um2
-  against at most 447,389 (517 um2, 0.12%, over) and its power on the
-  workload 25.55 mW against at most 25.48 (0.07 mW, 0.27%, over), while its
-  setup slack (+0.269 ns against at least +0.197) and hold (+0.046 against
-  at least +0.030) are met. The logic's power equals release 1.2's; the
-  excess is in the clock tree (+0.020 mW) and in the registers (+0.050 mW),
-  where sign-off's per-instance power report puts all of it on the output
-  nets of the 65 flops that setup repair sized up to `sg13g2_sdfrbpq_2`,
-  whose loads grew; sizing 70 of them back down after the release (trial
-  T10) left those loads and saved only 0.005 mW. One such flop drove one
-  `sg13g2_buf_2` in release 1.2 and drives an `sg13g2_inv_8` and three
-  `sg13g2_buf_1` in 1.3. Of the trials before the release, T5 (-0.2 ns at global route)
-  came nearest, 111 um2 and 0.056 mW over with +0.265 ns. After the release,
-  one tie per spare cell instead of per input (T9) met setup, hold and area
-  (+0.286 ns, +0.050 ns, 441,935 um2), was read whole by sign-off's
-  extraction and passed LVS, and still missed power by 0.020 mW. Keeping the
-  buffers at the flops' outputs (T11) moved that power into the logic
-  (25.551 mW). T9 with T5's margins (T12) came nearest: +0.237 ns, +0.043
-  ns, 441,761 um2 and 25.494 mW, power 0.010 mW over. None met all four
-  (`runs/tile_recovery_1.3.rst`); on this tile the setup slack above release
-  1.2's has cost power in every trial.
-- The release's tile keeps one `sg13g2_tielo` for each of its 1,372 spare
-  inputs (9,957 um2). Trial T9 shows that one tie per spare cell is read
-  whole by sign-off and saves 5,971 um2, but adopting it needs the spare
-  stage and the spare check (which matches ties to inputs one to one) changed
-  and both levels built again. The spare cluster 6_2 was not moved off lane
-  1's rotation cone.
+- The tile's aims are met with little room on power (0.065 mW, 0.26%, under
+  release 1.2's) and area (7,314 um2 under); its setup slack above release
+  1.2's has cost power in every trial, and the sizing down at global route
+  takes it back only off the paths with 0.25 ns of estimated slack to spare.
+  Trial T13c (threshold 0.0 ns) saved 0.16 mW more with +0.247 ns of setup
+  but was not built as a release (`runs/tile_recovery_1.3.rst`). Setup
+  repair still sizes flops up and hangs their loads on them (79
+  `sg13g2_sdfrbpq_2` where release 1.2 had 12); the registers draw 8.072 mW
+  against 8.026 in release 1.2.
+- The tile's spare ties are shared within each cell (1 to 5 inputs a tie).
+  Sign-off's extraction read all 588 such nets whole in the release run, as
+  in trial T9, but it read a tie net shared by several cells as open in
+  release 1.1, so a later build's `parasitics` check is what says whether
+  they are read whole. The block keeps one tie for each spare input. The
+  spare cluster 6_2 was not moved off lane 1's rotation cone.
 - The stages before routing time estimated parasitics, which read the tile
   about 0.35 ns worse at slow than its extraction. The difference is not
   modelled; the tile's margins before routing are negative to allow for it,
   and the post-route round (sizing alone) lifted the worst path by only 0.07
   to 0.09 ns in the trials, so setup against area is not smooth in those
   margins.
-- Latch-up on the release 1.3 front end: the extra DRC run on the 1.3 block GDS
-  (`signoff/grazer_prach_extra.toml --only drc -j 3`, from 22:48 UTC) ends
-  unfinished with the session that started it. Every deck but `extra0` and
-  the latch-up deck `extra4` had finished clean by 01:37; on the 1.2 layout
-  those two took 5.6 and 6.8 hours. Latch-up has a verdict only for the front
-  end of releases 1.1 and 1.2 until `extra4` is run again on the 1.3 GDS. It
-  does not gate the release.
+- Latch-up on the release 1.3 front end: no verdict. The extra DRC run
+  (`signoff/grazer_prach_extra.toml --only drc -j 3`, own `--out`, no other
+  block sign-off run beside it, at least 12 GB free) took 6.8 hours for its
+  latch-up deck `extra4` on the 1.2 layout, longer than a session leaves
+  after a release build; on the first 1.3 build it ended unfinished. Latch-up
+  has a verdict only for the front end of releases 1.1 and 1.2. It does not
+  gate the release.
 - Density is not checked at either level (sign-off notes "density was not
   checked"), and neither GDS holds metal fill.
-- The spares' reach has little margin: 96.8 um against 100 um in the tile,
-  whose clusters are legalized beside their sites. The block's clusters are
-  fixed on their rows (134.5 um against 150 um).
-- The tile's sign-off clock skew rose to 0.308 ns (release 1.2: 0.202 ns)
-  and its port registers lie 0.253 ns from the mean (0.150 ns), within
+- The spares' reach has little margin: 92.2 um against 100 um in the tile,
+  whose clusters are legalized beside their sites (96.8 um in the first 1.3
+  build). The block's clusters are fixed on their rows (134.5 um against
+  150 um).
+- The tile's sign-off clock skew rose to 0.304 ns (release 1.2: 0.202 ns)
+  and its port registers lie 0.260 ns from the mean (0.150 ns), within
   sign-off's 300 ps bound; not looked into.
 - The tile's copied clock gates cost its enable paths 0.42 ns of their worst
   slack (2.94 ns left in release 1.1; not measured again), since each enable

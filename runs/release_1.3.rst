@@ -234,7 +234,19 @@ time stamps of its ``BGNLIB`` and ``BGNSTR`` records set to zero.
 Latch-up on the new front end
 -----------------------------
 
-The extra DRC decks, latch-up among them, have not yet run on this release's
-block GDS: they start once the release runs and the landing checks of this
-commit are over, so that no other block sign-off run shares the machine with
-them.
+``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out ...``
+runs the extra DRC decks, latch-up among them, on this release's block GDS
+(the release build of commit 0785f0c). It started at 05:20:36 UTC on 28
+December 2026, after ``make signoff-release`` had ended (05:10) and after the
+landing checks of the documents' commit (``.ci/run`` on a clean clone, 05:12
+to 05:20), so that no other block sign-off run shares the machine with it,
+with 45 GB of memory available at the start; available memory is read every
+minute beside it. On release 1.2's layout the latch-up deck ``extra4`` took
+6.8 hours and the front-end deck ``extra0`` 5.6 hours, longer than the
+session that started this run has left, so the run will end with the
+session, unfinished, and latch-up on this front end will have no verdict
+from it. State at 05:51 UTC: the decks started at 05:25:45, three at a time;
+``extra1`` (``LU.a``) finished after 17.8 minutes with "Rule LU.a: 0
+error(s)", ``extra2`` (``LU.d``) was running, and ``extra0`` and ``extra4``
+(``LU.c``, ``LU.c1``) were running flat on one thread each. Available memory
+was at least 37.9 GB throughout.

@@ -624,8 +624,39 @@ minute beside it. On release 1.2's layout the latch-up deck ``extra4`` took
 6.8 hours and the front-end deck ``extra0`` 5.6 hours, longer than the
 session that started this run has left, so the run will end with the
 session, unfinished, and latch-up on this front end will have no verdict
-from it. State at 05:51 UTC: the decks started at 05:25:45, three at a time;
-``extra1`` (``LU.a``) finished after 17.8 minutes with "Rule LU.a: 0
-error(s)", ``extra2`` (``LU.d``) was running, and ``extra0`` and ``extra4``
-(``LU.c``, ``LU.c1``) were running flat on one thread each. Available memory
-was at least 37.9 GB throughout.
+from it. The decks started at 05:25:45, three at a time. State at 06:29
+UTC, the last reading before the machine that ran it was shut down, which
+ended the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - State
+     - Markers
+   * - ``extra1`` (``LU.a``)
+     - finished after 17.8 minutes
+     - 0 ("Rule LU.a: 0 error(s)")
+   * - ``extra2`` (``LU.d``), ``extra3`` (``LU.d1``)
+     - finished at 05:56:42 and 06:08:17, after 787.6 and 691.6 seconds
+     - 0 each
+   * - ``extra5`` (metal and metal-fill rules)
+     - finished at 06:14:04, after 343.1 seconds
+     - 0
+   * - ``wells`` (main rules, tiled)
+     - finished at 06:24:14
+     - not read before the run ended
+   * - ``front``, ``back`` (main rules, tiled)
+     - ``front`` running at 06:29, ``back`` not started
+     - none written
+   * - ``extra0`` (front-end rules, flat, one thread)
+     - running for 1.1 hours, not finished
+     - none written
+   * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
+     - running for 1.1 hours, not finished
+     - none written
+
+Available memory was at least 37.5 GB throughout. ``LU.a``, ``LU.d`` and
+``LU.d1`` are clean on the release layout; ``LU.c`` and ``LU.c1`` (and the
+front-end deck) were not run to the end, so latch-up on this front end has
+no verdict from this run.

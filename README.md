@@ -52,10 +52,11 @@ mean clock arrival at slow in flat timing (`u_tile2` was 3 ps over the 150
 ps aim before), and its power with the six tiles is 178.55 mW against release
 1.2's 178.24 mW. The flow's final setup and hold at both levels lie within a
 picosecond of sign-off's (R5-1). Latch-up on the new front end (R5-2):
-the extra DRC decks run on the release 1.3 block GDS from 05:20 UTC on 28
-December, after the release runs and their landing checks; the latch-up
-deck took 6.8 hours on the 1.2 layout, longer than the session has left, so
-latch-up on this front end has no verdict (R5-2, open;
+the extra DRC decks ran on the release 1.3 block GDS from 05:20 UTC on 28
+December, after the release runs and their landing checks, until the machine
+was shut down at about 06:30: `LU.a`, `LU.d`, `LU.d1` and the metal rules
+were clean, and the latch-up deck (6.8 hours on the 1.2 layout) had not
+finished, so latch-up on this front end has no verdict (R5-2, open;
 `runs/signoff_grazer_prach.rst`, section Extra DRC rules on the release 1.3
 layout).
 
@@ -315,8 +316,9 @@ misstate the requirements.
   (`signoff/grazer_prach_extra.toml --only drc -j 3`, own `--out`, no other
   block sign-off run beside it, at least 12 GB free) took 6.8 hours for its
   latch-up deck `extra4` on the 1.2 layout, longer than a session leaves
-  after a release build; on the first 1.3 build it ended unfinished, and on the release layout it
-  runs from 05:20 UTC and ends with the session. Latch-up has a verdict only
+  after a release build; on the first 1.3 build it ended unfinished, and on
+  the release layout it ran from 05:20 UTC until the machine was shut down at
+  about 06:30, with `LU.a`, `LU.d` and `LU.d1` clean. Latch-up has a verdict only
   for the front end of releases 1.1 and 1.2. It does not gate the release.
 - Density is not checked at either level (sign-off notes "density was not
   checked"), and neither GDS holds metal fill.

@@ -254,6 +254,17 @@ nothing of the power saved by gating smaller groups. Setup and hold slack are
 a little lower than with the stock tree at every stage after the tree, and
 positive throughout.
 
+The tree builder also balances the gate tree and the three registers that no
+gate drives (both lanes' ``result_load`` and ``seed_word_valid``, on a tree
+of their own) with delay buffers of the root's type, ``sg13g2_buf_16``. In
+release 1.3 there are 45 of them, a chain of 14 ahead of the three registers
+and 31 single ones on the gate tree's leaves; they draw 1.045 mW at
+sign-off, and the chain clocks the three registers 0.20 ns after every gated
+register. The tile's sign-off skew (0.304 ns) and port-register offset
+(0.260 ns) are those three registers; the 1,918 gated registers spread over
+0.098 ns (run record "Clock skew and port registers of the release 1.3
+tile", with a trial that builds the tree without them).
+
 The tile's mean clock latency falls by about 0.2 ns at the slow corner (1.65 ns
 at sign-off). The block balances its registers to the latency in the tile's
 Liberty views, so it must be built again against the new views.

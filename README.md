@@ -27,7 +27,9 @@ signoff-release` passed at both levels (`runs/release_1.3.rst`). A first
 build of release 1.3 (commit 517f4eb, 27 December) met the tile's setup and
 hold aims but missed its area and power aims; it is superseded and kept on
 record (`runs/release_1.3_first_build.rst`). The commits after 0785f0c on
-`main` change documents alone: every file that the build reads is as in
+`main` change documents and add two measurement scripts that no build
+step reads (`scripts/clock_skew_probe.tcl`, `scripts/clock_skew_summary.py`):
+every file that the build reads is as in
 0785f0c, so `make signoff` on `main` builds release 1.3. `REVISION` still
 reads 0x0000_0102: it names the function, and the chip tells the 1.3 layout
 from the 1.2 layout by its mask revision.
@@ -328,7 +330,18 @@ misstate the requirements.
   150 um).
 - The tile's sign-off clock skew rose to 0.304 ns (release 1.2: 0.202 ns)
   and its port registers lie 0.260 ns from the mean (0.150 ns), within
-  sign-off's 300 ps bound; not looked into.
+  sign-off's 300 ps bound. Both figures are three ungated registers (both
+  lanes' `result_load` and `seed_word_valid`) that a chain of 14 of the tree
+  builder's delay buffers (`sg13g2_buf_16`) clocks 0.20 ns after every gated
+  register; the 1,918 gated registers spread over 0.098 ns. The tile's 45
+  delay buffers draw 1.045 mW of its 25.419 mW. A trial without them (T14,
+  `-no_insertion_delay`) kept timing and area after routing but was not
+  finished (next item), so the saving is not measured
+  (`runs/tile_clock_skew_1.3.rst`). Release 1.2's skew was not read this way.
+- The tile's post-route round can stop in `repair_timing` with RSZ-0074 (no
+  tree from the global routes of a resized driver): trial T14 stopped there
+  after sizing 120 drivers up for slew, as trial T3 did after power
+  recovery. The release builds do not meet it, but a changed tile can.
 - The tile's copied clock gates cost its enable paths 0.42 ns of their worst
   slack (2.94 ns left in release 1.1; not measured again), since each enable
   now spreads over up to 39 copies.

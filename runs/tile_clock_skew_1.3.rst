@@ -144,6 +144,18 @@ sign-off were not measured, and the 1.045 mW of the delay buffers is an
 upper bound on what dropping them saves, before the cost of the padding and
 of the wider spread among the gated registers.
 
+Trial T15: a chain of small buffers
+-----------------------------------
+
+A second trial kept the tree builder's tree and set the 14 buffers of the
+chain ahead of ``clk_core_regs`` to ``sg13g2_buf_2`` before the padding step
+(same trial tree, from the release's ``6_detail.odb``). The chain got slower,
+not faster: the three registers came at 2.194 ns at the tree stage, after
+every other register, and the padding step padded all 247 gate branches in
+each round (1.611 to 2.194 ns, then 1.692 to 2.194 ns). The trial was stopped
+in its second padding round, since padding every branch adds latency and
+buffers instead of taking them away.
+
 Result
 ------
 
@@ -152,8 +164,9 @@ ungated registers that the tree builder's delay buffers clock 0.20 ns after
 every gated register; the gated registers themselves spread over 0.098 ns.
 The 45 delay buffers draw 1.045 mW, 4.1% of the tile's power. Nothing here
 was changed in release 1.3. A later base-layer revision could clock the
-three registers from the gate tree's leaves or pad them with small buffers
-to the gated registers' mean, and keep or replace the single delay buffers
+three registers from the gate tree's leaves, or shorten the chain until they
+meet the gated registers' mean (a chain of small buffers is slower, trial
+T15), and keep or replace the single delay buffers
 that balance the gate tree; T14 shows that taking all of them out leaves
 timing and area as they were, and its post-route round's RSZ-0074 has to be
 mended before such a tile can be finished.

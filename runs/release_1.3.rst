@@ -281,3 +281,52 @@ Available memory was at least 37.5 GB throughout. ``LU.a``, ``LU.d`` and
 ``LU.d1`` are clean on the release layout; ``LU.c`` and ``LU.c1`` (and the
 front-end deck) were not run to the end, so latch-up on this front end has
 no verdict from this run.
+
+Rebuilt on a new machine
+------------------------
+
+The session after the release ran on a new machine (Debian 13, 15 cores at
+2.0 GHz, 48 GB) with an empty ``/var/cache``. On a clean clone of commit
+e3e7414 (whose build files are those of 0785f0c), with ``build/`` linked to
+an empty folder, ``make signoff`` (without ``--record``) ran from 06:49:17 to
+10:26:51 UTC on 28 December 2026 and ended ``pass signoff``. It shared the
+machine with ``.ci/run`` on a clean clone (to 07:06), tile trials on four
+threads and a probe, so its durations are longer than the release run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - From, to (UTC)
+     - Minutes
+   * - Tile flow (four threads) and views
+     - 06:49:17, 08:10:53
+     - 81.6
+   * - Block flow (eight threads)
+     - 08:10:53, 09:12:32
+     - 61.7
+   * - Tile sign-off: SIGNOFF PASS, 29 passed, record compared
+     - 09:12:32, 09:38:00
+     - 25.5
+   * - Block sign-off: SIGNOFF PASS, 31 passed, record compared
+     - 09:38:00, 10:07:22
+     - 29.4
+   * - ``make checks`` (flat, scan, xprop, gds, ir, floorplan): all pass
+     - 10:07:22, 10:18:13
+     - 10.9
+   * - ``make handoff handoff-check``: pass
+     - 10:18:13, 10:26:51
+     - 8.6
+
+``scripts/check_base.py --base <build> --print`` on that build printed the
+four SHA-256 figures of the table above, each equal to the release run's:
+both levels' final databases and GDS (time stamps zeroed) are release 1.3's
+byte for byte. Sign-off's figures are the release's (tile +0.257/+0.043 ns,
+440,075 um2, 25.419 mW; block +0.431/+0.055 ns, 178.55 mW), and the
+``record`` check compared them with ``runs/signoff.csv`` and passed at both
+levels. Flat timing: setup +0.257 ns at slow, hold +0.053 ns at fast, tile
+clock offsets within 0.15 ns.
+
+``make signoff-release`` on the same build, 10:47:02 to 11:40:47 UTC (53.8
+minutes): ``SIGNOFF PASS prach_tile: 29 passed`` and ``SIGNOFF PASS
+grazer_prach: 31 passed``, records compared, then ``pass signoff-release``.

@@ -660,3 +660,19 @@ Available memory was at least 37.5 GB throughout. ``LU.a``, ``LU.d`` and
 ``LU.d1`` are clean on the release layout; ``LU.c`` and ``LU.c1`` (and the
 front-end deck) were not run to the end, so latch-up on this front end has
 no verdict from this run.
+
+Stricter antenna probe on the release 1.3 layout
+------------------------------------------------
+
+Sign-off's ``antenna`` check and the kit's antenna deck count a protection
+diode that only a higher metal joins. As on release 1.0 (above), the kit's
+``antenna.drc`` was run on the release 1.3 block GDS (the rebuild of 28
+December, byte-identical to the release's), made stricter in the way
+``signoff help closing`` gives, so that a diode counts only on the wire's
+own layer: a copy written at run time outside the repository by ``sed`` from
+the kit's deck, then ``klayout -b -r strict.drc -rd input=.../12_final.gds
+-rd topcell=grazer_prach -rd threads=4``, from 09:33 to 10:19 UTC (45.9
+minutes, 3.9 GB resident at most). Its report has 31 rule categories
+(Ant.a, Ant.c, Ant.b and Ant.e on Metal1 to TopMetal2, Ant.d and Ant.f on
+Via1 to TopVia2, Ant.g, Ant.h, Ant.i) and no item. As before, the probe is not part of the repository and was not
+seen to fail on a bad input, so it stands as a measurement, not as a check.

@@ -72,6 +72,12 @@ sign-off (``power/instances.tsv`` of the tile's sign-off run in that build,
 summed over the instances named ``delaybuf_*``), the chain of 14 alone
 0.306 mW.
 
+The probe as first committed took the first pin of an output path as its
+start, which is the clock port, so it marked no register as ``out``. It now
+takes the path's startpoint (the block's reading, in the record of the block's
+clock skew, found the fault). Run so on the same tile it finds 129 port
+registers in place of 127, and the figures above stay as they are.
+
 The release 1.2 tile was not read this way (its build is not on this
 machine), so why its skew was 0.202 ns is not known.
 

@@ -28,7 +28,7 @@ foreach path [find_timing_paths -from $ins -group_path_count 100000 -endpoint_pa
   dict set ports [file dirname $pin] in
 }
 foreach path [find_timing_paths -to [get_ports -filter "direction==output"] -group_path_count 100000 -endpoint_path_count 1000] {
-  set start [get_full_name [lindex [[$path path] pins] 0]]
+  set start [get_full_name [get_property $path startpoint]]
   dict set ports [file dirname $start] out
 }
 puts "port registers: [dict size $ports]"

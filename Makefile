@@ -2,13 +2,14 @@
 #   make signoff             both levels from the RTL, sign-off, checks and hand-off
 #   make tile-final          the tile through GDS
 #   make top-final           the block, against the routed tile's views
+#   make top-gdsfill         both levels' GDS with fill
 #   make LEVEL=prach_tile cts THREADS=4
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan grid place spares detail cts groute droute antenna postroute fill eco eco_route \
-        final abstract ci-flow signoff signoff-release check-floorplan clean-level pictures base base-check
+        final gdsfill abstract ci-flow signoff signoff-release check-floorplan clean-level pictures base base-check
 
 BUILD ?= build
 RTL_DIR ?= rtl
@@ -112,6 +113,23 @@ endif
 export FINAL_FROM
 $(eval $(call stage,final,$(B)/$(FINAL_FROM).odb,$(B)/12_final.odb,flow/stream.py flow/spef_corners.tcl flow/final_timing.tcl))
 
+# Fill of the streamed GDS, after the final stage: the databases and the
+# unfilled GDS stay as they are. The block takes the filled tile.
+FILL_TILE := $(if $(filter $(TILE),$(LEVEL)),,$(BUILD)/$(TILE)/13_fill.gds)
+$(B)/stamps/gdsfill: $(B)/12_final.odb $(FILL_TILE) FORCE
+	@flow/stamp.sh $@ $(B)/12_final.gds $(B)/12_final.def flow/gds_fill.py $(FILL_TILE)
+$(B)/13_fill.gds: $(B)/stamps/gdsfill
+	@mkdir -p $(B)/logs $(B)/reports
+	klayout -b -r flow/gds_fill.py -rd level=$(LEVEL) -rd gds=$(B)/12_final.gds -rd def_file=$(B)/12_final.def \
+	  -rd out=$@.tmp.gds -rd report=$(B)/reports/gds_fill.txt $(if $(FILL_TILE),-rd tile_gds=$(FILL_TILE)) \
+	  2>&1 | tee $(B)/logs/gds_fill.log > /dev/null
+	mv $@.tmp.gds $@
+gdsfill: $(B)/13_fill.gds
+ifneq ($(LEVEL),$(TILE))
+$(FILL_TILE): FORCE
+	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) gdsfill
+endif
+
 # Abstract views: the LEF, then Liberty written in one session per corner
 VIEWS := $(B)/$(LEVEL).lef $(foreach corner,slow typ fast,$(B)/$(LEVEL)_$(corner).lib)
 $(B)/stamps/abstract: $(B)/$(ABSTRACT_FROM).odb FORCE
@@ -184,7 +202,7 @@ signoff_run = signoff run signoff/$(1).toml $(2) 2>&1 | tee $(BUILD)/$(1)/logs/s
 signoff:
 	@failed=""; \
 	$(MAKE) LEVEL=$(TILE) THREADS=$(TILE_THREADS) final abstract || failed="$$failed $(TILE)-flow"; \
-	$(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final || failed="$$failed grazer_prach-flow"; \
+	$(MAKE) LEVEL=grazer_prach THREADS=$(TOP_THREADS) final gdsfill || failed="$$failed grazer_prach-flow"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  mkdir -p $(BUILD)/$$level/logs; \
 	  { $(call signoff_run,$$level,$(SIGNOFF_ARGS)); } || failed="$$failed $$level-signoff"; \
@@ -202,15 +220,17 @@ signoff-release:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff-release:$$failed"; exit 1; fi; echo "pass signoff-release"
 
-# Layout pictures of both levels, routing layers only
-PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# Layout pictures of both levels from the filled GDS, routing layers only
+# and without their fill, and one part of the block with its fill
 pictures:
-	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/$(TILE)/12_final.gds doc/images/$(TILE).png \
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/$(TILE)/13_fill.gds doc/images/$(TILE).png \
 	  --width 800 --layers "Metal2 Metal3 Metal4"
-	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/grazer_prach/12_final.gds doc/images/grazer_prach.png \
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/grazer_prach/13_fill.gds doc/images/grazer_prach.png \
 	  --width 1000 --layers "Metal2 Metal3 Metal4 Metal5"
-	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/grazer_prach/12_final.gds doc/images/grazer_prach_small.png \
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/grazer_prach/13_fill.gds doc/images/grazer_prach_small.png \
 	  --width 480 --layers "Metal2 Metal3 Metal4 Metal5"
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/grazer_prach/13_fill.gds doc/images/grazer_prach_fill.png \
+	  --width 800 --layers "Metal2 Metal3" --fill --box 790,740,930,880
 
 # Hand-off of both levels to the chip, one folder a level under
 # $(BUILD)/handoff, from the final databases. The tile's LEF and Liberty are

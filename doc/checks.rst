@@ -5,7 +5,7 @@ Sign-off judges each level on its own. A few properties of Grazer-PRACH only
 show when the two levels are taken together, or are rules of this design that
 sign-off does not know, so we check them with short scripts of our own under
 ``scripts/``. They read the final stage of both levels (``12_final.v``,
-``12_final.gds``, the SPEF and the tile's views) from ``$(BUILD)/LEVEL/``, with
+``13_fill.gds``, the SPEF and the tile's views) from ``$(BUILD)/LEVEL/``, with
 ``BUILD`` defaulting to ``build``, and write their logs to ``$(BUILD)/checks/``.
 
 .. list-table::
@@ -25,7 +25,10 @@ sign-off does not know, so we check them with short scripts of our own under
      - No X or Z on control outputs and SRAM controls after both resets
    * - ``check-gds``
      - ``check_gds.py``
-     - No TopMetal2 at either level, no TopMetal1 in the tile, an empty keep-out
+     - No TopMetal2 at either level, no TopMetal1 in the tile, an empty keep-out, both filled layouts within their dies
+   * - ``check-fill``
+     - ``gds_xor.py``
+     - Each level's filled GDS against its unfilled one: only fill and the boundary added
    * - ``check-ir``
      - ``ir_total.py``
      - Tile and block static drop added per rail, against 3%
@@ -49,7 +52,7 @@ The constraints put no limit on clock-path slew (no ``set_max_transition
 -clock_path``), so there is no own clock-slew check. The clock-pin slew limit
 of 150 ps is judged by the sign-off's ``clocks`` check at both levels.
 
-``make checks`` runs all ten (the floorplan check once per level) and names
+``make checks`` runs all eleven (the floorplan check once per level) and names
 those that failed. Every script exits non-zero both when its check fails and
 when it cannot run (a missing file, a line it cannot parse, a missing report
 section, a tool error). Each was seen to fail on a doctored copy of its input,
@@ -226,8 +229,8 @@ label, on any datatype of the layer, through the whole cell hierarchy:
 
 * none on TopMetal2 (layer 134) at either level;
 * none on TopMetal1 (layer 126) in the tile;
-* none on any metal or via layer, Metal1 to TopMetal2, inside the block's
-  keep-out.
+* none on any layer inside the block's keep-out, fill included, but the
+  boundary layer (189), whose outline of the block reaches round it.
 
 The keep-out comes from the block's floorplan settings and the tile's LEF by
 the outline rule of the physical design (x >= 2,600.48 um and
@@ -248,6 +251,28 @@ on a truncated GDS. On the release 1.0 GDS it fails the block, whose core
 had no inset: 18 layers reach past the die, TopMetal1 by 0.63 um south and
 0.22 um north, NWell by 0.24 um west and east, and the bottom row's Activ,
 Cont, pSD and Metal1 to Metal5 by 0.07 to 0.31 um south. The 1.0 tile passes.
+
+From release 1.4 the script reads the filled GDS of each level
+(``13_fill.gds``), which sign-off and the hand-off read, and the keep-out
+check covers every layer rather than the metal and via layers alone. Both
+levels of release 1.4 pass. It failed on a copy of the block's filled GDS
+with an Activ fill square and a GatPoly fill square drawn in the keep-out
+(two shapes named, on ``Activ.filler`` and ``GatPoly.filler``).
+
+Fill alone
+----------
+
+``gds_xor.py`` compares a level's filled GDS with its unfilled one cell by
+cell: each cell's own shapes, layer by layer, by XOR, and its placements of
+child cells as a set, so that equal cells give an equal layout through the
+whole hierarchy. The fill datatype (22) and the boundary (189/0) are left
+out, and any other difference, or a cell that one file has and the other
+lacks, fails. ``make check-fill`` runs it on both levels. On release 1.4 the
+tile passes over 58 cells and 23 layers and the block over 567 cells and 36
+layers (68 s). It failed on a copy of the tile's filled GDS with a 1 um
+Activ square added to its top cell. Since the unfilled GDS of each level is
+release 1.3's byte for byte (release record), this also shows that release
+1.4 adds only fill and the boundary to release 1.3.
 
 Combined drop
 -------------

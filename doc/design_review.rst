@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started.
 Each finding below came with a case that fails on the plan as first written,
 and the plan was corrected. A second reading of the corrected plan gave the
 findings R2-1 to R2-6, a reading of release 1.0 as a chip integrator would
-take it gave R3-1 to R3-4, a reading of release 1.1 gave R4-1 to R4-3, and a reading of release 1.2 gave R5-1 to R5-4. The last column
+take it gave R3-1 to R3-4, a reading of release 1.1 gave R4-1 to R4-3, a reading of release 1.2 gave R5-1 to R5-4, and a reading of release 1.3 gave R6-1 to R6-4. The last column
 names the test or run that covers each one; ``bench`` runs are in the
 verification plan, ``model`` is the reference model's own test.
 
@@ -158,4 +158,23 @@ verification plan, ``model`` is the reference model's own test.
      - low
      - Release 1.3 is built anew from the 1.2 RTL, so the function is in the logic and every spare is free again.
      - spare check (``make check-spares``), which fails a register farther than 150 um from a free spare of any kind at the block
-
+   * - R6-1
+     - The clock plan's register spread of at most 0.3 ns at slow is missed at both levels in release 1.3 (tile 0.304 ns, block 0.347 ns at sign-off), and the README gave the figures without saying so.
+     - low
+     - Written plainly in the README's targets, the physical design document (sections Tile, Clock plan and Block, Clock plan) and the integration notes, with the cause of each: at the tile three ungated registers behind a chain of 14 delay buffers, at the block the spread that the tree stage's padding leaves once routed. The fix is the next base-layer release's.
+     - ``runs/tile_clock_skew_1.3.rst``, ``runs/block_clock_skew_1.3.rst``; open for the next base-layer release
+   * - R6-2
+     - Density and fill had never been checked at either level, so the chip could not take the block as it stood.
+     - high
+     - Release 1.4 fills both GDS files after the final stage (``flow/gds_fill.py``) and the block's sign-off runs the kit's density rules (physical design document, section Fill).
+     - block sign-off with ``[decks] density``; ``runs/release_1.4.rst``
+   * - R6-3
+     - The block's own cells grew by 17,466 um2 and 0.722 mW from release 1.2 to 1.3, of which 10,359 um2 is accounted for and the power not split.
+     - low
+     - None yet.
+     - open, for the next base-layer release
+   * - R6-4
+     - The tile's post-route setup repair stops in ``repair_timing`` with RSZ-0074 on a changed clock tree (trials T3 and T14), so the flow can finish only trees that happen not to meet it.
+     - medium
+     - None yet. Trial T14 stopped at ``fanout2065/X`` on net ``net2063``, at grid point (399.6, 651.6) um; trial T3's log is no longer kept, and its record names neither place nor net.
+     - open, for the next base-layer release; ``runs/tile_clock_skew_1.3.rst``, section Trial T14

@@ -272,6 +272,17 @@ balances the block as one sink should aim at the mean arrival in the table,
 which lies between them. The ``clk_ring`` arcs were right as written and are
 unchanged.
 
+The registers of release 1.3 (and so of 1.4, which keeps its trees) spread
+over more than the clock plan's 0.3 ns at slow at both levels. The block's
+``clk_core`` registers spread over 0.347 ns at sign-off, 47 ps over, because
+the tree stage balances its groups on estimated parasitics a pad at a time
+and routing moves them apart again. The tile's spread over 0.304 ns, 4 ps
+over, because three ungated registers sit behind a chain of 14 delay
+buffers. The chip sees neither directly: the port registers lie within
+0.134 ns of the block's mean arrival, from which the port budgets count, and
+the tiles' registers within +0.012 to +0.123 ns of it in flat timing. Both
+trees are to be mended in the next release that changes the base layers.
+
 The two clocks are asynchronous, and the block crosses between them only
 through its own synchronizers. The chip needs no timing between them.
 

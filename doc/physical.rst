@@ -265,6 +265,14 @@ register. The tile's sign-off skew (0.304 ns) and port-register offset
 0.098 ns (run record "Clock skew and port registers of the release 1.3
 tile", with a trial that builds the tree without them).
 
+So the release 1.3 tile misses the clock plan's spread of 0.3 ns at slow by
+4 ps (0.304 ns at sign-off), and the miss is that chain alone: the tree
+builder balances the three registers against the gates' insertion delay and
+overshoots by 0.20 ns. Its port registers (0.260 ns) stay within sign-off's
+300 ps bound. A tree without the chain is left to the next release that
+changes the base layers, since the trial that tried it stopped in the
+post-route repair (design review, R6-4).
+
 The tile's mean clock latency falls by about 0.2 ns at the slow corner (1.65 ns
 at sign-off). The block balances its registers to the latency in the tile's
 Liberty views, so it must be built again against the new views.
@@ -516,6 +524,22 @@ session to the next, and a pad cannot be taken back. After routing, flat
 timing (max RC at slow, with the 5% derates) places the tiles' registers 0.011
 to 0.169 ns after the block's mean, so one tile misses the 0.15 ns target by
 19 ps there.
+
+The release 1.3 block misses the clock plan's spread too: its sign-off reads
+0.347 ns at slow, 47 ps over the 0.3 ns aim (release 1.2: 0.415 ns). No
+delay buffer is behind it. The stage balances the means of 79 groups on
+estimated parasitics, a pad (about 0.12 ns) at a time, and its own last round
+already spread the registers over 0.376 ns. Routing and extraction then moved
+the groups by -0.23 to +0.12 ns against each other. At sign-off the latest
+registers are the 18 ungated ones of the south band (the tiles' broadcast,
+seed and reset copies for tiles 0 to 2, behind 15 pads, 0.142 ns after the
+mean), and the earliest are the part of bank 2's operand registers north of
+the upper SRAM row (0.156 ns before it). Without those two groups and the
+feeder's broadcast gate 2 the spread is 0.284 ns (run record "Clock skew of
+the release 1.3 block"). The port registers lie within 0.134 ns of the mean.
+Balancing on extracted parasitics, or a pad less on the south band's root
+together with the north side of bank 2, is left to the next release that
+changes the base layers.
 
 The tree builder, with buffers 200 um apart, left some roots driving 16 or 32
 branches over one wire tree, above the kit's fanout limit of 8. The stage
@@ -771,6 +795,9 @@ first makes the tile's abstract views, from the stage named by
    * - ``final``
      - ``12_final.odb``
      - Netlist, DEF, SPEF by the kit's extraction rules at nominal, maximum and minimum RC, GDS through KLayout with the kit's layer map, and the timing report in a session of its own (``flow/final_timing.tcl``) as sign-off reads the layout
+   * - ``gdsfill``
+     - ``13_fill.gds``
+     - Fill of the streamed GDS by query (``flow/gds_fill.py``, section Fill below); the databases and ``12_final.gds`` stay as they are, and the block takes the tile's filled GDS
    * - ``abstract``
      - ``LEVEL.lef``, ``LEVEL_CORNER.lib``
      - LEF with each signal pin's antenna areas, and Liberty written in one session per corner from the SDC without a driving cell
@@ -809,6 +836,116 @@ example, the stall net into ``u_tile0`` (``net15280``, from ``max_cap15293``)
 has a total capacitance of 107.43 fF in the flow's max-RC file and in
 sign-off's slow-corner file (95.92 fF at nominal), a ratio of 1.000, and the
 tile's ``bc_stall`` port net has 1.263 fF in both.
+
+Fill
+^^^^
+
+Both GDS files carry floating fill from release 1.4 on. It is drawn after the
+final stage, in the GDS alone, by ``flow/gds_fill.py`` (``make tile-gdsfill``,
+``make top-gdsfill``), so the databases, their extraction and the unfilled
+``12_final.gds`` are release 1.3's. The filled file is ``13_fill.gds``, and
+sign-off, the checks and the hand-off read it. Fill shapes go straight into
+each level's top cell on the layer's fill datatype (22). The block's file
+holds the tile's filled cell, and the block draws its outline without the
+keep-out on the boundary layer (``prBoundary``, 189/0), which the kit's
+density deck takes as the chip's area in place of the bounding box.
+
+Each layer in each region is filled by the level that draws its wires there,
+so that no fill comes near a wire that its level cannot see. The tile's
+abstract obstructs Metal1 to Metal5 over the whole tile, and the block draws
+only its TopMetal1 straps and their vias over a tile. The SRAMs obstruct
+Metal1 to Metal4, and the block straps and routes Metal5 over them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Inside a tile
+     - Over an SRAM
+     - Rest of the block
+     - Keep-out
+   * - Activ, GatPoly
+     - tile, outside its cells (none fits)
+     - none (the SRAM's own)
+     - block, outside cells and macros
+     - none (the chip's)
+   * - Metal1 to Metal4
+     - tile
+     - none (the SRAM's own)
+     - block
+     - none (the chip's)
+   * - Metal5
+     - tile
+     - block
+     - block
+     - none (the chip's)
+   * - TopMetal1
+     - block
+     - block
+     - block
+     - none (the chip's)
+   * - TopMetal2
+     - the chip's
+     - the chip's
+     - the chip's
+     - the chip's
+
+The script finds the free area of a layer by query: the level's outline, less
+the macros that own the layer and, on Activ and GatPoly, less every cell
+grown by 1.5 um; then less every drawn shape and pin of the layer grown by
+its spacing, the layer's ``nofill`` shapes, ``NoMetFiller`` and ``TRANS``.
+The front end keeps the kit's spacings to Activ, Cont, GatPoly, the wells,
+the implants and ``PWell:block``, and GatPoly fill stays 0.5 um off the Activ
+fill, so that no fill forms a gate. A mesh of lines from the die's origin
+cuts the free area, and what is narrower than the minimum width is dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Mesh pitch and cut (um)
+     - Width (um)
+     - Space to the layer's shapes (um)
+   * - Activ
+     - 5.0, 1.6
+     - 1.0 to 3.4
+     - 0.42 (1.1 to Cont and GatPoly, 1.0 to the wells)
+   * - GatPoly
+     - 3.6, 1.6
+     - 0.7 to 2.0
+     - 1.1
+   * - Metal1, Metal4, Metal5
+     - 3.0, 0.6
+     - 1.0 to 2.4
+     - 0.6
+   * - Metal2, Metal3
+     - 3.0, 0.6
+     - 1.0 to 2.4
+     - 0.42
+   * - TopMetal1
+     - 9.0, 3.0
+     - 5.0 to 6.0
+     - 3.0 (4.9 to ``TRANS``)
+
+The spacing is the trade between density and the capacitance that fill adds
+to the wires. The kit's density rules ask for 35% of every metal over the
+chip, and the tile, which is more than half of the block, reaches only 26%
+on Metal2 at 0.6 um from its wires (31% at 0.42 um). So Metal2 and Metal3
+stand at the kit's minimum of 0.42 um and the other metals at 0.6 um. The
+pieces of at most 2.4 um keep the fill at about 64% where nothing else is
+drawn, under the kit's maxima (60% over the chip, 75% in any 800 um window,
+with the wires). Sign-off extracts the database, which holds no fill, so its
+effect on timing is measured apart by ``make fill-timing``, which extracts the
+final database with the fill added as grounded metal, an upper bound on the
+capacitance it adds (run record "Timing with metal fill on the release 1.3
+layouts"). On the 1.4 fill the tile keeps +0.156 ns of setup at slow and
++0.045 ns of hold at fast, and the block +0.121 ns and +0.059 ns.
+
+Activ is the one layer that fill cannot bring to the kit's global minimum of
+35%. The block's own rows hold mostly filler cells, which carry their own
+Activ and GatPoly and leave no room, and the Activ fill may go only outside
+cells and macros. The block reaches 31.9% (section Density at sign-off of the
+block's sign-off record); the chip's global figure counts its own area too.
 
 The checks in ``scripts/`` hold the placed databases to the targets above:
 ``check_floorplan.tcl`` checks utilization, the keep-out, channel widths, the

@@ -1,4 +1,4 @@
-"""Top metal layers and the keep-out in each level's final GDS (run with $PYTHON_EXE)."""
+"""Top metal layers and the keep-out in each level's filled GDS (run with $PYTHON_EXE)."""
 
 import argparse
 import math
@@ -13,6 +13,10 @@ TILE = "prach_tile"
 BLOCK = "grazer_prach"
 ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+GDS = "13_fill.gds"
+
+# The boundary layer marks the outline, which reaches round the keep-out
+BOUNDARY_LAYER = 189
 
 # Drawn metal for the spacing rule: shapes, pins and fill, not labels or boundaries
 METAL_PURPOSES = ("drawing", "pin", "filler")
@@ -199,14 +203,14 @@ def main():
         layers = kit_layers(Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
         names = {source: f"{name}.{purpose}" for name, purposes in layers.items() for purpose, source in purposes.items()}
 
-        layout, cell = load(build / TILE / "12_final.gds", TILE)
+        layout, cell = load(build / TILE / GDS, TILE)
         within_die(layout, cell, def_die(build / TILE / "12_final.def"), names, figures, failures, TILE)
         empty_layer(layout, cell, layers, "TopMetal2", figures, failures, TILE)
         empty_layer(layout, cell, layers, "TopMetal1", figures, failures, TILE)
         wide_spacing(layout, cell, layers, figures, failures, TILE)
 
         box_um = keep_out(root / "flow" / BLOCK / "settings.tcl", build / TILE / f"{TILE}.lef")
-        layout, cell = load(build / BLOCK / "12_final.gds", BLOCK)
+        layout, cell = load(build / BLOCK / GDS, BLOCK)
         block_die = def_die(build / BLOCK / "12_final.def")
         if block_die != (0.0, 0.0, box_um[2], box_um[3]):
             raise CannotRun(f"{BLOCK}: the DEF's die {block_die} is not the outline {box_um[2]} x {box_um[3]} "
@@ -220,13 +224,17 @@ def main():
         print(f"{BLOCK}: keep-out x >= {box_um[0]:.2f} um, y >= {box_um[1]:.2f} um "
               f"(die {box_um[2]:.2f} x {box_um[3]:.2f} um, layout {extent.to_dtype(layout.dbu)})")
         total = 0
-        for name in ROUTING + CUTS:
-            count, where = shapes_in(layout, cell, layer_indices(layout, layers[name]["drawing"][0]), box)
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.layer == BOUNDARY_LAYER:
+                continue
+            count, where = shapes_in(layout, cell, [index], box)
             total += count
             if count:
+                name = names.get((info.layer, info.datatype), str(info))
                 failures.append(f"{BLOCK}: {count} shapes on {name} in the keep-out, e.g. {'; '.join(where)}")
         figures.append((f"{BLOCK}_keep_out_shapes", total))
-        print(f"{BLOCK}: {total} shapes on metal and via layers in the keep-out")
+        print(f"{BLOCK}: {total} shapes on any layer but the boundary in the keep-out")
     except CannotRun as error:
         print(f"FAIL gds: cannot run, {error}")
         return 1

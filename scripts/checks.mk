@@ -3,9 +3,11 @@
 #   make check-scan BUILD=/path/to/build
 #   make check-flat FLAT_HOLD_MARGIN=0.05
 #   make check-spares
+#   make check-fill          each level's filled GDS against its unfilled one, fill alone added
 #   make check-eco           slack through the patched cells of the block
 #   make check-layers        the block's GDS against its base, routing layers only changed
 #   make timing-split LEVEL=prach_tile   the flow's final slack against sign-off's, setting by setting
+#   make fill-timing LEVEL=grazer_prach  setup and hold with the fill of the level's filled GDS
 # check-eco and check-layers judge a metal-only change (eco/LEVEL.patch on a
 # base under build/base), so they are not among the checks of a release that
 # places every cell anew.
@@ -18,7 +20,7 @@ FLAT_SETUP_MARGIN ?= 0
 FLAT_HOLD_MARGIN ?= 0
 FLOORPLAN_LEVELS := prach_tile grazer_prach
 SPARE_LEVELS := prach_tile grazer_prach
-CHECKS := flat scan xprop gds ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares
+CHECKS := flat scan xprop gds fill ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 # One sta session per corner; both corners run even if the first fails. The
@@ -50,6 +52,15 @@ check-xprop:
 check-gds:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON_EXE) scripts/check_gds.py --build $(BUILD) 2>&1 | tee $(CHECK_DIR)/check_gds.log
+
+# The tile is compared even if the block fails
+check-fill:
+	@mkdir -p $(CHECK_DIR)
+	@failed=""; for level in prach_tile grazer_prach; do \
+	  $(PYTHON_EXE) scripts/gds_xor.py $(BUILD)/$$level/12_final.gds $(BUILD)/$$level/13_fill.gds $$level \
+	    > $(CHECK_DIR)/fill_$$level.log 2>&1 || failed="$$failed $$level"; \
+	  grep -E "^(gds_xor|pass|FAIL)" $(CHECK_DIR)/fill_$$level.log || echo "FAIL gds_xor $$level: no verdict"; \
+	done; test -z "$$failed"
 
 check-ir:
 	@mkdir -p $(CHECK_DIR)
@@ -111,3 +122,33 @@ timing-split:
 	    SIDE=$$0 STEP=$$1 openroad -no_init -no_splash -exit scripts/timing_split.tcl > $(SPLIT_DIR)/$$0.$$1.log 2>&1 \
 	    || { grep -E "^(FAIL|Error)" $(SPLIT_DIR)/$$0.$$1.log || tail -3 $(SPLIT_DIR)/$$0.$$1.log; exit 255; }'
 	@LEVEL=$(LEVEL) BUILD=$(BUILD) SIGNOFF=$(SIGNOFF_RUNS)/$(LEVEL) WORK=$(SPLIT_DIR) STEP=table tclsh scripts/timing_split.tcl
+
+# Setup at slow and hold at fast with a level's metal fill, from its filled
+# GDS, extracted as grounded metal and set against the same extraction
+# without it. It is a measurement and not one of the checks, and fails only
+# when the fill cannot be read or the extraction does not see it.
+GDS ?= $(BUILD)/$(LEVEL)/13_fill.gds
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing/$(LEVEL)
+FILL_TIMING_THREADS ?= 4
+FILL_TIMING_JOBS ?= 2
+FILL_TIMING_MODES ?= func shift
+FILL_TIMING_RUN = LEVEL=$(LEVEL) BUILD=$(BUILD) WORK=$(FILL_TIMING_DIR) THREADS=$(FILL_TIMING_THREADS) \
+  MODES="$(FILL_TIMING_MODES)" RECTS=$(FILL_TIMING_DIR)/fill_rects.txt
+.PHONY: fill-timing
+fill-timing:
+	@mkdir -p $(FILL_TIMING_DIR)
+	@rm -f $(FILL_TIMING_DIR)/*.capacitance $(FILL_TIMING_DIR)/*.slack $(FILL_TIMING_DIR)/*.txt
+	$(PYTHON_EXE) scripts/fill_rects.py $(GDS) $(LEVEL) $(FILL_TIMING_DIR)/fill_rects.txt
+	@echo baseline fill | tr ' ' '\n' | xargs -P $(FILL_TIMING_JOBS) -I {} sh -c '$(FILL_TIMING_RUN) STEP=extract PARASITICS={} \
+	  openroad -no_init -no_splash -exit -threads $(FILL_TIMING_THREADS) scripts/fill_timing.tcl \
+	  > $(FILL_TIMING_DIR)/extract_{}.log 2>&1 || { grep -E "^(FAIL|Error)" $(FILL_TIMING_DIR)/extract_{}.log \
+	  || tail -3 $(FILL_TIMING_DIR)/extract_{}.log; exit 255; }'
+	@grep -h "^fill:" $(FILL_TIMING_DIR)/extract_fill.log
+	@$(FILL_TIMING_RUN) STEP=capacitance tclsh scripts/fill_timing.tcl
+	@for mode in $(FILL_TIMING_MODES); do for corner in slow fast; do for parasitics in baseline fill; do \
+	  echo $$mode $$corner $$parasitics; done; done; done | \
+	  xargs -P $(FILL_TIMING_JOBS) -n 3 sh -c '$(FILL_TIMING_RUN) STEP=time MODE=$$0 CORNER=$$1 PARASITICS=$$2 \
+	    openroad -no_init -no_splash -exit -threads $(FILL_TIMING_THREADS) scripts/fill_timing.tcl \
+	    > $(FILL_TIMING_DIR)/time_$$0.$$1.$$2.log 2>&1 || { grep -E "^(FAIL|Error)" $(FILL_TIMING_DIR)/time_$$0.$$1.$$2.log \
+	    || tail -3 $(FILL_TIMING_DIR)/time_$$0.$$1.$$2.log; exit 255; }; grep -E "worst" $(FILL_TIMING_DIR)/time_$$0.$$1.$$2.log'
+	@$(FILL_TIMING_RUN) STEP=table tclsh scripts/fill_timing.tcl

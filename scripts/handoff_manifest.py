@@ -25,25 +25,23 @@ def signoff_gds(config):
 
 
 # Each file of a level's folder: name, the command that made it, corner or mode.
-# The tile's layout and views are those of release 1.1, built by make base.
 def expected(level, build):
-    flow_views = "make base, release 1.1's make LEVEL=prach_tile abstract (flow/abstract.tcl)"
-    origin = "release 1.1's " if level == TILE else ""
+    flow_views = "make LEVEL=prach_tile abstract (flow/abstract.tcl)"
     files = [
-        (f"{level}.gds", f"copy of {signoff_gds(f'signoff/{level}.toml')} ({origin}flow/final.tcl, flow/stream.py)",
-         "layout with fill"),
+        (f"{level}.gds", f"copy of {signoff_gds(f'signoff/{level}.toml')} (flow/final.tcl, flow/stream.py, flow/gds_fill.py)",
+         "layout with fill cells and metal fill"),
         (f"{level}.lef", flow_views if level == TILE else "scripts/handoff_layout.tcl (write_abstract_lef)", "abstract"),
         (f"{level}.v", "scripts/handoff_layout.tcl (write_verilog)", "netlist"),
         (f"{level}.pg.v", "scripts/handoff_layout.tcl (write_verilog -include_pwr_gnd)", "netlist, power pins"),
     ]
     for corner, name in CORNERS.items():
         if level == TILE:
-            maker = "make base, release 1.1's make LEVEL=prach_tile abstract (flow/abstract.tcl, scripts/liberty_supply.py)"
+            maker = "make LEVEL=prach_tile abstract (flow/abstract.tcl, scripts/liberty_supply.py)"
         else:
             maker = "scripts/handoff_liberty.tcl (write_timing_model, scripts/liberty_supply.py)"
         files.append((f"{level}_{corner}.lib", maker, name))
     for corner, suffix in (("typ", ""), ("slow", ".slow"), ("fast", ".fast")):
-        files.append((f"{level}{suffix}.spef", f"copy of {build}/{level}/{level}{suffix}.spef ({origin}flow/final.tcl)",
+        files.append((f"{level}{suffix}.spef", f"copy of {build}/{level}/{level}{suffix}.spef (flow/final.tcl)",
                       CORNERS[corner]))
     for mode in MODES:
         for corner, name in CORNERS.items():

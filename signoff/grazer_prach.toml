@@ -10,11 +10,12 @@ design = "design.json"
 # what became of them.
 [decks]
 extra_rules = false
+density = true
 
 [files]
 synth = "build/grazer_prach/1_synth.v"
 odb = "build/grazer_prach/12_final.odb"
-gds = "build/grazer_prach/12_final.gds"
+gds = "build/grazer_prach/13_fill.gds"
 
 [[mode]]
 name = "func"
@@ -36,7 +37,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "prach_tile"
 lef = "build/prach_tile/prach_tile.lef"
-gds = "build/prach_tile/12_final.gds"
+gds = "build/prach_tile/13_fill.gds"
 lib = { slow = "build/prach_tile/prach_tile_slow.lib", typical = "build/prach_tile/prach_tile_typ.lib", fast = "build/prach_tile/prach_tile_fast.lib" }
 
 # In shift the functional ports keep their budgets, which the specification

@@ -1,10 +1,13 @@
 include = "signoff/prach_tile.limits.toml"
 design = "designs/prach_tile.json"
 
+# Density is judged in the block's run, whose windows cover every tile. The
+# tile alone cannot meet the TopMetal minimums, since those layers over it
+# are the block's and the chip's, so its own run leaves density off.
 [files]
 synth = "build/prach_tile/1_synth.v"
 odb = "build/prach_tile/12_final.odb"
-gds = "build/prach_tile/12_final.gds"
+gds = "build/prach_tile/13_fill.gds"
 
 [[mode]]
 name = "func"

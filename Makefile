@@ -115,14 +115,16 @@ $(eval $(call stage,final,$(B)/$(FINAL_FROM).odb,$(B)/12_final.odb,flow/stream.p
 
 # Fill of the streamed GDS, after the final stage: the databases and the
 # unfilled GDS stay as they are. The block takes the filled tile.
+# The tile fills its metals within the obstructions of its LEF.
 FILL_TILE := $(if $(filter $(TILE),$(LEVEL)),,$(BUILD)/$(TILE)/13_fill.gds)
-$(B)/stamps/gdsfill: $(B)/12_final.odb $(FILL_TILE) FORCE
-	@flow/stamp.sh $@ $(B)/12_final.gds $(B)/12_final.def flow/gds_fill.py $(FILL_TILE)
+FILL_LEF := $(if $(filter $(TILE),$(LEVEL)),$(B)/$(LEVEL).lef)
+$(B)/stamps/gdsfill: $(B)/12_final.odb $(FILL_TILE) $(FILL_LEF) FORCE
+	@flow/stamp.sh $@ $(B)/12_final.gds $(B)/12_final.def flow/gds_fill.py $(FILL_TILE) $(FILL_LEF)
 $(B)/13_fill.gds: $(B)/stamps/gdsfill
 	@mkdir -p $(B)/logs $(B)/reports
 	klayout -b -r flow/gds_fill.py -rd level=$(LEVEL) -rd gds=$(B)/12_final.gds -rd def_file=$(B)/12_final.def \
 	  -rd out=$@.tmp.gds -rd report=$(B)/reports/gds_fill.txt $(if $(FILL_TILE),-rd tile_gds=$(FILL_TILE)) \
-	  2>&1 | tee $(B)/logs/gds_fill.log > /dev/null
+	  $(if $(FILL_LEF),-rd lef=$(FILL_LEF)) 2>&1 | tee $(B)/logs/gds_fill.log > /dev/null
 	mv $@.tmp.gds $@
 gdsfill: $(B)/13_fill.gds
 ifneq ($(LEVEL),$(TILE))

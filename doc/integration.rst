@@ -11,6 +11,31 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
+Release 1.4 adds fill to both GDS files and changes nothing else that the
+chip reads. The block's GDS now holds floating fill on Activ, GatPoly,
+Metal1 to Metal5 and TopMetal1 (fill datatype 22), with the tile's fill on
+Metal1 to Metal5 inside each ``prach_tile`` cell, and the block's outline
+without the keep-out on the boundary layer (``prBoundary``, 189/0) in its top
+cell. The masks that the fill touches are thus Activ, GatPoly, Metal1 to
+Metal5 and TopMetal1. Outside the fill, both GDS files are release 1.3's
+shape for shape (``make check-fill``), and the LEF, the Liberty and SDC
+views, the netlists and SPEF, the pins, the outline and keep-out, the
+function and ``REVISION`` (0x0000_0102) are release 1.3's. The SPEF holds no
+fill, and neither do the views' arcs: the fill's effect on timing is bounded
+in the physical design document (section Fill), and both levels keep
+positive slack with it. The fill plan, by layer and region, is in the same
+section.
+
+The chip has to fill the rest itself. The block draws nothing on TopMetal2
+and nothing at all in the north-east keep-out, so the chip fills TopMetal2
+over the whole block and every layer in the keep-out, spaced from its own
+wires there. The block's own Activ reaches 31.9% of its outline without the
+keep-out, under the kit's global minimum of 35%, because its rows hold mostly
+filler cells and no Activ fill may go over a cell. The kit's global rule is
+the chip's, so the chip's other area must carry enough Activ for the chip as
+a whole (about 255,000 um2 more than 35% of the chip's area outside the
+block, for the block's share).
+
 Release 1.3 is release 1.2's function on new base layers. What the chip
 sees change is the content of the views: both GDS files, the netlists and
 SPEF, the Liberty arcs and leakage of both levels, the clock latency at the
@@ -533,7 +558,10 @@ Left unchecked
   clean on release 1.0, are unchecked on 1.1. The project README and the
   block's sign-off record give what that run reached. The tile runs and passes all of the
   extra rules.
-* Density was not checked at either level, and neither GDS holds metal fill.
+* Density was not checked at either level up to release 1.3, and neither
+  GDS held fill. Release 1.4 fills both and runs the kit's density rules in
+  the block's sign-off, where Activ's global minimum and TopMetal2's are not
+  met by the block alone (physical design document, section Fill).
 * Four mutants survive, and the verification plan gives the reason for each:
   at the block ``collector_bank.sv:373`` and ``bin_output.sv:115``, in the
   tile 92 and 97 (both ``prach_lane.sv:109``). None of them shows for any input

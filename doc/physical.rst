@@ -891,13 +891,15 @@ Metal1 to Metal4, and the block straps and routes Metal5 over them.
      - the chip's
 
 The script finds the free area of a layer by query: the level's outline, less
-the macros that own the layer and, on Activ and GatPoly, less every cell
-grown by 1.5 um; then less every drawn shape and pin of the layer grown by
+the macros that own the layer and, on Activ and GatPoly, less every cell;
+then less every drawn shape and pin of the layer grown by
 its spacing, the layer's ``nofill`` shapes, ``NoMetFiller`` and ``TRANS``.
 The front end keeps the kit's spacings to Activ, Cont, GatPoly, the wells,
 the implants and ``PWell:block``, and GatPoly fill stays 0.5 um off the Activ
 fill, so that no fill forms a gate. A mesh of lines from the die's origin
-cuts the free area, and what is narrower than the minimum width is dropped:
+cuts the free area, and what is narrower than the minimum width is dropped,
+as is any piece that the cut leaves with a diagonal neck or closer than the
+fill spacing to another (66 squares at the tile, on Metal2 and Metal3):
 
 .. list-table::
    :header-rows: 1
@@ -907,8 +909,8 @@ cuts the free area, and what is narrower than the minimum width is dropped:
      - Width (um)
      - Space to the layer's shapes (um)
    * - Activ
-     - 5.0, 1.6
-     - 1.0 to 3.4
+     - 5.0, 0.6
+     - 1.0 to 4.4
      - 0.42 (1.1 to Cont and GatPoly, 1.0 to the wells)
    * - GatPoly
      - 3.6, 1.6

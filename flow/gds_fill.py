@@ -1,7 +1,7 @@
 # Fill of a level's streamed GDS: floating squares on the fill datatype of
 # each layer that the level owns, drawn straight into its top cell.
 # klayout -b -r flow/gds_fill.py -rd level=LEVEL -rd gds=IN.gds -rd def_file=IN.def
-#   -rd out=OUT.gds -rd report=OUT.txt [-rd tile_gds=FILLED_TILE.gds]
+#   -rd out=OUT.gds -rd report=OUT.txt [-rd tile_gds=FILLED_TILE.gds] [-rd lef=LEVEL.lef]
 import time
 import pya
 
@@ -29,18 +29,19 @@ BOUNDARY = (189, 0)
 # Fill patterns, um. The free area of a layer is cut by a mesh of lines
 # (pitch, cut) from the die's origin, and what is narrower than the
 # minimum width is dropped, so that each fill shape is at most pitch - cut
-# wide and the shapes stand cut apart. space_wire is the distance to every
+# wide and the shapes stand cut apart. fill_space is the spacing between
+# fill shapes. space_wire is the distance to every
 # drawn shape and pin of the same layer (physical design document, section
 # Fill).
 PATTERNS = {
-    "Activ": {"mesh": (5.0, 1.6), "min_width": 1.0, "space_wire": 0.42},
-    "GatPoly": {"mesh": (3.6, 1.6), "min_width": 0.7, "space_wire": 1.1},
-    "Metal1": {"mesh": (3.0, 0.6), "min_width": 1.0, "space_wire": 0.6},
-    "Metal2": {"mesh": (3.0, 0.6), "min_width": 1.0, "space_wire": 0.42},
-    "Metal3": {"mesh": (3.0, 0.6), "min_width": 1.0, "space_wire": 0.42},
-    "Metal4": {"mesh": (3.0, 0.6), "min_width": 1.0, "space_wire": 0.6},
-    "Metal5": {"mesh": (3.0, 0.6), "min_width": 1.0, "space_wire": 0.6},
-    "TopMetal1": {"mesh": (9.0, 3.0), "min_width": 5.0, "space_wire": 3.0},
+    "Activ": {"mesh": (5.0, 0.6), "min_width": 1.0, "fill_space": 0.42, "space_wire": 0.42},
+    "GatPoly": {"mesh": (3.6, 1.6), "min_width": 0.7, "fill_space": 0.8, "space_wire": 1.1},
+    "Metal1": {"mesh": (3.0, 0.6), "min_width": 1.0, "fill_space": 0.42, "space_wire": 0.6},
+    "Metal2": {"mesh": (3.0, 0.6), "min_width": 1.0, "fill_space": 0.42, "space_wire": 0.42},
+    "Metal3": {"mesh": (3.0, 0.6), "min_width": 1.0, "fill_space": 0.42, "space_wire": 0.42},
+    "Metal4": {"mesh": (3.0, 0.6), "min_width": 1.0, "fill_space": 0.42, "space_wire": 0.6},
+    "Metal5": {"mesh": (3.0, 0.6), "min_width": 1.0, "fill_space": 0.42, "space_wire": 0.6},
+    "TopMetal1": {"mesh": (9.0, 3.0), "min_width": 5.0, "fill_space": 3.0, "space_wire": 3.0},
 }
 
 # Front-end fill keeps off every cell and macro, and off the wells and
@@ -54,7 +55,7 @@ FRONT_END_KEEP = {
                 ("nBuLay", 1.1), ("TRANS", 1.1), ("PWell_block", 1.5),
                 ("Activ_fill", 0.5)],
 }
-CELL_MARGIN = 1.5
+CELL_MARGIN = 0.0
 TRANS_SPACE = {"TopMetal1": 4.9}
 EDGE_MARGIN = 1.0
 
@@ -68,6 +69,7 @@ MACRO_OWNS = {
     "RM_IHPSG13_": ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4"],
 }
 
+lef = globals().get("lef", "")
 started = time.time()
 layout = pya.Layout()
 layout.read(gds)
@@ -152,6 +154,27 @@ for instance in top.each_inst():
     else:
         cells.insert(box)
 
+# The tile fills its metals only where its abstract obstructs them, so that
+# no fill stands where the block may route
+obstructed = {}
+if lef:
+    with open(lef) as handle:
+        in_obstruction = False
+        layer = None
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if words[:1] == ["OBS"]:
+                in_obstruction = True
+            elif in_obstruction and words[:1] == ["END"]:
+                break
+            elif in_obstruction and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif in_obstruction and words[:1] == ["RECT"]:
+                corners = [um(float(word)) for word in words[1:5]]
+                obstructed.setdefault(layer, pya.Region()).insert(pya.Box(*corners))
+    if not obstructed:
+        raise RuntimeError(f"{lef}: no obstruction")
+
 edge = um(EDGE_MARGIN)
 region_of_level = outline.sized(-edge)
 layers = TILE_LAYERS if level == "prach_tile" else BLOCK_LAYERS
@@ -186,7 +209,10 @@ for name in layers:
             allowed -= boxes.sized(edge)
     if name in FRONT_END_KEEP:
         allowed -= cells.sized(um(CELL_MARGIN))
+    elif lef:
+        allowed &= obstructed.get(name, pya.Region()).sized(-edge)
     fill = pya.Region()
+    dropped = 0
     if not allowed.is_empty():
 
         # Shapes that fill may not come near, each grown by its spacing;
@@ -213,13 +239,20 @@ for name in layers:
         fill = fill.sized(-half).sized(half)
         fill = fill.with_area(um(pattern["min_width"]) ** 2, None, False)
 
+        # Opening can leave a diagonal neck in a piece, or two pieces closer
+        # than the fill spacing where one split: such pieces are dropped
+        faults = fill.width_check(um(pattern["min_width"]), False, pya.Metrics.Euclidian)
+        faults += fill.space_check(um(pattern["fill_space"]), False, pya.Metrics.Euclidian)
+        dropped = fill.interacting(faults.edges()).count()
+        fill = fill.not_interacting(faults.edges())
+
     target = layout.layer(DRAWN[name][0], FILL_DATATYPE)
     count = fill.count()
     top.shapes(target).insert(fill)
     total_shapes += count
     fill_area = fill.area() * DBU * DBU
-    report_lines.append(f"fill {name} {DRAWN[name][0]}/{FILL_DATATYPE} shapes {count} area_um2 {fill_area:.3f}")
-    print(f"{name}: {count} shapes, {fill_area:.0f} um2 ({time.time() - started:.0f} s)", flush=True)
+    report_lines.append(f"fill {name} {DRAWN[name][0]}/{FILL_DATATYPE} shapes {count} area_um2 {fill_area:.3f} dropped {dropped}")
+    print(f"{name}: {count} shapes, {fill_area:.0f} um2, {dropped} dropped ({time.time() - started:.0f} s)", flush=True)
 
 # The block's outline without the keep-out, as the boundary that the kit's
 # density deck measures against

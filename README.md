@@ -9,6 +9,19 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
+**Release 1.4 is in progress on `main` and not yet declared.** It adds fill
+to both layouts, in the GDS alone, on the databases of release 1.3, and
+signs the block off with the kit's density rules (design review R6-2). A
+stage after the final GDS (`make gdsfill`, `flow/gds_fill.py`) draws
+floating fill by query on the layers that each level owns and writes
+`13_fill.gds`, which sign-off, the checks and the hand-off now read; the
+databases and the unfilled `12_final.gds` stay release 1.3's, and `make
+check-fill` shows that each filled file adds only fill and the block's
+boundary (physical design document, section Fill). {{STATUS14}} Release 1.4 is
+declared only once a clean clone has built it with `make signoff` and the
+block's extra-rules run (latch-up, R5-2) has ended on the filled block GDS;
+neither has been run yet. Until then the last release is 1.3.
+
 **Release 1.3 is commit 0785f0c.** It is release 1.2's function on new base
 layers: both levels are built again from the 1.2 RTL with the same outlines,
 pins, ports, grid, clock plan and budgets, so the function is in the logic
@@ -26,11 +39,9 @@ every project check and the hand-off load test passed, and `make
 signoff-release` passed at both levels (`runs/release_1.3.rst`). A first
 build of release 1.3 (commit 517f4eb, 27 December) met the tile's setup and
 hold aims but missed its area and power aims; it is superseded and kept on
-record (`runs/release_1.3_first_build.rst`). The commits after 0785f0c on
-`main` change documents and add two measurement scripts that no build
-step reads (`scripts/clock_skew_probe.tcl`, `scripts/clock_skew_summary.py`):
-every file that the build reads is as in
-0785f0c, so `make signoff` on `main` builds release 1.3. `REVISION` still
+record (`runs/release_1.3_first_build.rst`). Up to commit 1598a8c the commits after 0785f0c on `main` changed documents
+and measurement scripts that no build step reads, so that commit builds
+release 1.3; later commits add the fill of release 1.4. `REVISION` still
 reads 0x0000_0102: it names the function, and the chip tells the 1.3 layout
 from the 1.2 layout by its mask revision.
 
@@ -108,8 +119,8 @@ figures are from `signoff run`.
 | `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.431 ns (slow, max RC), hold +0.055 ns (fast, min RC); flow +0.431 / +0.055 ns | block sign-off |
 | Flat timing of both levels | setup and hold met | setup +0.257 ns (slow), hold +0.053 ns (fast) | `make check-flat` |
 | Clock-pin slew | at most 150 ps at typical | tile 66.8 ps, block 113.5 ps | sign-off of both levels |
-| Tile register clock spread | at most 0.3 ns at slow (clock plan) | 0.26 ns at the tree stage (1.634 to 1.898 ns); sign-off skew 0.304 ns | tile CTS log, tile sign-off |
-| Block register clock spread | at most 0.3 ns at slow (clock plan) | sign-off skew 0.347 ns (release 1.2: 0.415 ns; 0.253 ns at global route then, not measured on 1.3) | block sign-off |
+| Tile register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 4 ps**: sign-off skew 0.304 ns (0.26 ns at the tree stage). Three ungated registers sit behind a chain of 14 delay buffers from the tree builder, 0.20 ns after every gated register; the 1,918 gated registers spread over 0.098 ns (`runs/tile_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | tile CTS log, tile sign-off |
+| Block register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 47 ps**: sign-off skew 0.347 ns (release 1.2: 0.415 ns). The tree stage balances 79 groups on estimated parasitics a pad at a time, and routing moves them apart; without the south band's ungated registers, bank 2's north operand registers and broadcast gate 2 the spread is 0.284 ns (`runs/block_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | block sign-off |
 | Tiles' registers against the block's mean | within 150 ps (physical design) | +0.012 to +0.123 ns at slow, +0.018 to +0.055 ns at fast (1.2: up to +0.153 ns) | `make check-flat`, which fails beyond 150 ps at slow |
 | Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.134 ns, tile 0.260 ns | sign-off of both levels |
 | SRAM clock pins | at most 0.5 ns before the registers | 0.35 to 0.45 ns before the registers' target at slow, at the tree stage's last round | block CTS log |

@@ -224,6 +224,7 @@ signoff-release:
 
 # Layout pictures of both levels from the filled GDS, routing layers only
 # and without their fill, and one part of the block with its fill
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 pictures:
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/$(TILE)/13_fill.gds doc/images/$(TILE).png \
 	  --width 800 --layers "Metal2 Metal3 Metal4"

@@ -29,12 +29,14 @@ section.
 The chip has to fill the rest itself. The block draws nothing on TopMetal2
 and nothing at all in the north-east keep-out, so the chip fills TopMetal2
 over the whole block and every layer in the keep-out, spaced from its own
-wires there. The block's own Activ reaches 31.9% of its outline without the
-keep-out, under the kit's global minimum of 35%, because its rows hold mostly
-filler cells and no Activ fill may go over a cell. The kit's global rule is
-the chip's, so the chip's other area must carry enough Activ for the chip as
-a whole (about 255,000 um2 more than 35% of the chip's area outside the
-block, for the block's share).
+wires there. The block's own Activ reaches 33.10% of its outline without the
+keep-out, under the kit's global minimum of 35%, and six 800 um windows of
+its east pocket hold 20.9% to 24.9%, under the kit's 25%, because the rows
+there hold mostly filler cells and no Activ fill may go over a cell. The
+global rule is judged over the chip, so the chip's other area must make up
+the block's shortfall of 157,164 um2 of Activ, and the chip's fill next to
+the block's east edge helps those windows. The block's sign-off lists these
+misses as pending rows (release record of release 1.4).
 
 Release 1.3 is release 1.2's function on new base layers. What the chip
 sees change is the content of the views: both GDS files, the netlists and

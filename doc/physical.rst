@@ -941,13 +941,17 @@ effect on timing is measured apart by ``make fill-timing``, which extracts the
 final database with the fill added as grounded metal, an upper bound on the
 capacitance it adds (run record "Timing with metal fill on the release 1.3
 layouts"). On the 1.4 fill the tile keeps +0.156 ns of setup at slow and
-+0.045 ns of hold at fast, and the block +0.121 ns and +0.059 ns.
++0.045 ns of hold at fast, and the block +0.122 ns and +0.059 ns.
 
 Activ is the one layer that fill cannot bring to the kit's global minimum of
 35%. The block's own rows hold mostly filler cells, which carry their own
 Activ and GatPoly and leave no room, and the Activ fill may go only outside
-cells and macros. The block reaches 31.9% (section Density at sign-off of the
-block's sign-off record); the chip's global figure counts its own area too.
+cells and macros. The block reaches 33.10%, and six windows of its east
+pocket, whose rows hold few cells, 20.9% to 24.9% against 25% (section
+Density at sign-off of the block's sign-off record). The chip's global
+figure counts its own area too, and the windows are pending rows of the
+block's sign-off. Leaving the empty rows of the east pocket out, so that
+Activ fill can take their place, is a base-layer change for a later release.
 
 The checks in ``scripts/`` hold the placed databases to the targets above:
 ``check_floorplan.tcl`` checks utilization, the keep-out, channel widths, the

@@ -5,10 +5,10 @@ Metal fill is now drawn into each level's GDS only (``flow/gds_fill.py``).
 Sign-off extracts the routed database, which holds none of it. This record
 measures what the fill adds to the worst paths of both levels, setup at the
 slow corner and hold at the fast corner, in the functional and the shift
-mode. It is a measurement and passes no judgement of its own. The fill
-measured is the fill of the trial run of 28 December, drawn on the release
-1.3 layouts. The final fill may differ slightly in spacing, and the run is to
-be repeated on it.
+mode. It is a measurement and passes no judgement of its own. It was first
+run on the fill of a trial run of 28 December, drawn on the release 1.3
+layouts, and then repeated on the fill that sign-off judged (section On the
+final fill, at the end). The detailed figures below are the trial's.
 
 Method
 ------
@@ -227,3 +227,30 @@ and the step stopped (``build/fill_timing/empty_rects`` and
 as ``grazer_prach``, and on the unfilled ``12_final.gds``. Nothing else
 failed. Sign-off was not run, and no flow stage was rebuilt. The final fill
 has not been measured.
+
+On the final fill
+-----------------
+
+The final fill differs from the trial's in three ways: pieces with a
+diagonal neck or closer than the fill spacing to another are dropped, the
+tile's metals stay inside its LEF's obstructions (279 squares a layer fewer
+along its south edge), and the Activ fill reaches up to the cells. ``make
+fill-timing LEVEL=prach_tile`` (17:56 UTC) and ``make fill-timing
+LEVEL=grazer_prach`` (18:43 to 18:48 UTC) ran on ``build/LEVEL/13_fill.gds``
+as the fill stage wrote it from commit cf5ee55's script, the tile from
+132,934 rectangles and the block from 1,656,391. The tile's fill adds
+11,016.8 fF (+5.85%, clock nets +613.4 fF) and the block's 57,159.4 fF
+(+14.10%, clock nets +5,292.1 fF). Worst slack in ns, from
+``fill_timing.txt``::
+
+    level         mode   check  corner  without   with fill  change  largest loss
+    prach_tile    func   setup  slow     +0.257    +0.156   -0.101     -0.301
+    prach_tile    func   hold   fast     +0.043    +0.045   +0.002     -0.005
+    prach_tile    shift  setup  slow    +22.173   +22.131   -0.042     -0.301
+    grazer_prach  func   setup  slow     +0.431    +0.122   -0.310     -0.653
+    grazer_prach  func   hold   fast     +0.055    +0.059   +0.004     -0.039
+    grazer_prach  shift  setup  slow     +7.091    +7.049   -0.042     -1.345
+
+The figures equal the trial's but for the block's setup, 1 ps better. Both
+levels keep positive slack with the fill at both corners, so sign-off's
+slacks cover it, with 0.122 ns left at the block as the tightest figure.

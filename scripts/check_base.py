@@ -103,7 +103,7 @@ def main():
     if failed:
         sys.exit(1)
     if not args.print:
-        print(f"pass base {base}: final database and GDS of both levels as in release 1.1")
+        print(f"pass base {base}: final database and GDS of both levels as in {args.record}")
 
 
 if __name__ == "__main__":

@@ -21,7 +21,13 @@ class Missing(Exception):
 
 def signoff_gds(config):
     with open(config, "rb") as stream:
-        return tomllib.load(stream)["files"]["gds"]
+        settings = tomllib.load(stream)
+    path = settings["files"]["gds"]
+    for name, value in settings.get("vars", {}).items():
+        path = path.replace(f"${name}", value)
+    if "$" in path:
+        raise SystemExit(f"handoff: {config} names {path}, with a variable it does not set")
+    return path
 
 
 # Each file of a level's folder: name, the command that made it, corner or mode.

@@ -2,7 +2,13 @@
 patience = 3
 
 include = "signoff/grazer_prach.limits.toml"
+
 design = "design.json"
+
+# The layouts judged: the filled ones. A density reading of the unfilled
+# layouts takes -D fill=12_final.
+[vars]
+fill = "13_fill"
 
 # The kit's extra DRC rules are left out, as a release of this size does.
 # Two of their decks run flat on one thread and had not finished after
@@ -15,7 +21,7 @@ density = true
 [files]
 synth = "build/grazer_prach/1_synth.v"
 odb = "build/grazer_prach/12_final.odb"
-gds = "build/grazer_prach/13_fill.gds"
+gds = "build/grazer_prach/$fill.gds"
 
 [[mode]]
 name = "func"
@@ -37,7 +43,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "prach_tile"
 lef = "build/prach_tile/prach_tile.lef"
-gds = "build/prach_tile/13_fill.gds"
+gds = "build/prach_tile/$fill.gds"
 lib = { slow = "build/prach_tile/prach_tile_slow.lib", typical = "build/prach_tile/prach_tile_typ.lib", fast = "build/prach_tile/prach_tile_fast.lib" }
 
 # In shift the functional ports keep their budgets, which the specification

@@ -1,0 +1,266 @@
+Release 1.4
+===========
+
+Release 1.4 of Grazer-PRACH adds fill to both layouts, in the GDS alone, on
+the databases of release 1.3 (commit 0785f0c). The function, RTL, netlists,
+databases, outlines, pins, ports, budgets and the LEF and Liberty views are
+release 1.3's, and ``REVISION`` still reads 0x0000_0102. The fill stage
+(``make gdsfill``, ``flow/gds_fill.py``) runs after the final stage and
+writes ``13_fill.gds`` at each level, the block's with the tile's filled
+cell. Sign-off, the project's checks and the hand-off read the filled files,
+and the block's sign-off runs the kit's density rules. The fill plan is in
+the physical design document, section Fill.
+
+Release 1.4 is not declared yet. Two runs are still to come: ``make
+signoff`` on a clean clone of the release commit, which rebuilds both levels
+from the RTL to the filled GDS, and the block's extra-rules run (latch-up,
+design review R5-2) on the filled block GDS, which takes about seven hours
+and so has to start in the first minute of a session on a ``build/`` that
+already holds that GDS. This record gives what the fill runs on the release
+1.3 build have shown so far.
+
+Build
+-----
+
+The runs below used the verification build of release 1.3 (``make
+signoff`` on a clean clone of commit e3e7414 on 28 December 2026, whose
+build files are those of 0785f0c), with the fill stage added from the
+working tree of commit cf5ee55 and the sign-off configurations of this
+commit. ``scripts/check_base.py --base build --record runs/release_1.3.rst``
+passed on it after the fill: both levels' final databases and unfilled GDS
+are release 1.3's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``prach_tile/12_final.odb``
+     - ``583f8b469a2a0725abbd7d0bbf8dee495b05a3c60ed4a8656067000d8ea34ae9`` (release 1.3)
+   * - ``prach_tile/12_final.gds`` (time stamps zeroed)
+     - ``517b376dcc0ba2ef84f8d7c4ac28afb6905b8413ae7d8d709093264d77a554c8`` (release 1.3)
+   * - ``grazer_prach/12_final.odb``
+     - ``d8a8dac0f22a7912fa1af4a9c8fc4dbc813ef26a5b28eacb6830ba27af968315`` (release 1.3)
+   * - ``grazer_prach/12_final.gds`` (time stamps zeroed)
+     - ``7560dc3cb442bba84084cea087f919427d281c9e2a7e92194169d1156b9627f8`` (release 1.3)
+   * - ``prach_tile/13_fill.gds`` (written without time stamps)
+     - ``4ba82311c1a9472b9a02f59a43b8aff57e9f9120261f2787a8d7dafbcd12f81e``
+   * - ``grazer_prach/13_fill.gds`` (written without time stamps)
+     - ``6b4c1a9e80bb9c0cdfc5377e385cee6208f53e690ff9d8461112b05315681c9d``
+
+``make check-fill`` (``scripts/gds_xor.py``) then compared each filled file
+with its unfilled one cell by cell on every layer but the fill datatype and
+the boundary: the tile over 58 cells and 23 layers, the block over 567 cells
+and 36 layers, with no difference. Since the unfilled files are release
+1.3's, release 1.4 differs from release 1.3 only by fill and the block's
+boundary shape, and its front end (Activ, GatPoly, the wells, implants and
+contacts) is release 1.3's.
+
+Fill
+----
+
+``make top-gdsfill`` (the tile's fill first, then the block's) wrote both
+filled files from ``flow/gds_fill.py`` of commit cf5ee55, the tile in 78 s
+and the block in 515 s (``build/LEVEL/reports/gds_fill.txt``, with other
+runs on the machine). Shapes and area of fill, by layer, with the pieces
+dropped for a diagonal neck or a close neighbour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (datatype 22)
+     - Tile shapes
+     - Tile um2
+     - Block shapes
+     - Block um2
+   * - Activ
+     - 333 (2 dropped)
+     - 1,976
+     - 13,360 (1,023 dropped)
+     - 203,205
+   * - GatPoly
+     - 0
+     - 0
+     - 1,815 (74 dropped)
+     - 5,306
+   * - Metal1
+     - 15,518
+     - 52,795
+     - 215,191
+     - 887,750
+   * - Metal2
+     - 34,639 (49 dropped)
+     - 135,427
+     - 326,822 (141 dropped)
+     - 1,731,345
+   * - Metal3
+     - 28,131 (17 dropped)
+     - 113,938
+     - 298,402 (32 dropped)
+     - 1,548,869
+   * - Metal4
+     - 36,957
+     - 177,972
+     - 336,694 (11 dropped)
+     - 1,841,309
+   * - Metal5
+     - 279
+     - 735
+     - 348,467
+     - 1,849,565
+   * - TopMetal1
+     - none (the block's)
+     -
+     - 67,680
+     - 2,436,480
+   * - All
+     - 115,857
+     -
+     - 1,608,431
+     -
+
+The block's figures are its own fill; its file holds the tile's fill six
+times more inside the ``prach_tile`` cell. The block's boundary shape
+(189/0) covers 8,266,151.578 um2, the die without the keep-out. The filled
+GDS is 41.8 MB at the tile (34.0 MB unfilled) and 228.6 MB at the block
+(116.9 MB).
+
+Two faults of the first fill were found by the runs and mended before the
+files above were written. The tile's sign-off, whose DRC runs the kit's
+extra rules, found 50 ``M2Fil.a1``, 12 ``M2Fil.b``, 22 ``M3Fil.a1`` and 3
+``M3Fil.b`` markers: pieces that the cut left with a diagonal neck, or two
+pieces closer than 0.42 um where one had split. Such pieces are now dropped.
+The hand-off load test found 279 fill squares a layer on Metal1 to Metal5 in
+the strip along the tile's south edge that its LEF leaves unobstructed; the
+tile now fills its metals only inside its LEF's obstructions.
+
+Density
+-------
+
+From the kit's density deck in sign-off's DRC, ``drc/density.log`` and
+``drc/density.lyrdb`` of each run. Before fill: ``signoff run
+signoff/grazer_prach.toml --only drc -D fill=12_final --out
+build/signoff_before/grazer_prach`` on the unfilled block GDS of release 1.3,
+which has no boundary shape, so the deck took the bounding box (9,017,771
+um2). After fill: the block's sign-off run on ``13_fill.gds``, whose
+boundary shape gives 8,266,152 um2. Global density in percent, with the
+kit's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limits
+     - Before
+     - After
+   * - Activ
+     - 35 to 55
+     - 27.96
+     - 33.10 (AFil.g, pending)
+   * - GatPoly
+     - at least 15
+     - 17.29
+     - 18.93
+   * - Metal1
+     - 35 to 60
+     - 22.83
+     - 39.47
+   * - Metal2
+     - 35 to 60
+     - 9.37
+     - 40.99
+   * - Metal3
+     - 35 to 60
+     - 12.89
+     - 41.06
+   * - Metal4
+     - 35 to 60
+     - 9.56
+     - 45.62
+   * - Metal5
+     - 35 to 60
+     - 23.68
+     - 48.27
+   * - TopMetal1
+     - 25 to 70
+     - 5.34
+     - 35.30
+   * - TopMetal2
+     - 25 to 70
+     - 0.00
+     - 0.00 (TM2.c, pending: the chip's)
+
+Before fill the deck failed ``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c``
+and ``TM2.c`` globally, and 11 ``AFil.g2`` and 20 to 48 ``MnFil.h`` windows
+on each metal (the worst at 0%, windows wholly in the keep-out, which the
+bounding box counted). After fill it fails ``AFil.g``, 9 ``AFil.g2``
+windows, 3 or 4 ``MnFil.h`` windows on each of Metal1 to Metal5, and
+``TM2.c``. The deck reports only the windows it fails. Each marker gives
+the window, the density inside the boundary and the area short:
+
+::
+
+    rule     window (um)                          inside  short (um2)  over keep-out
+    AFil.g2  (2400.00,0.00)-(3200.00,800.00)       24.899%       648       0.0%
+    AFil.g2  (2667.52,0.00)-(3467.52,800.00)       21.603%    21,741       0.0%
+    AFil.g2  (2667.52,400.00)-(3467.52,1200.00)    22.041%    18,939       0.0%
+    AFil.g2  (2667.52,800.00)-(3467.52,1600.00)    23.316%    10,780       0.0%
+    AFil.g2  (2667.52,1200.00)-(3467.52,2000.00)   23.263%     7,415      33.3%
+    AFil.g2  (2667.52,1600.00)-(3467.52,2400.00)   20.909%     4,378      83.3%
+    AFil.g2  (2400.00,1200.00)-(3200.00,2000.00)   27.805%         0      24.9%
+    AFil.g2  (2400.00,1600.00)-(3200.00,2400.00)   29.688%         0      62.4%
+    AFil.g2  (2400.00,1800.64)-(3200.00,2600.64)   37.367%         0      74.9%
+    M1Fil.h  3 windows over the north-east corner  39.5% to 40.1%      0    62.4% to 83.3%
+    M2Fil.h  4 windows                             31.2% to 61.3%      0    24.9% to 83.3%
+    M3Fil.h  4 windows                             32.6% to 53.7%      0    24.9% to 83.3%
+    M4Fil.h  3 windows                             41.0% to 61.4%      0    62.4% to 83.3%
+    M5Fil.h  3 windows                             43.4% to 61.4%      0    62.4% to 83.3%
+
+"Inside" and "short" are the marker's own text; the share of each window
+over the keep-out is worked out from its corners.
+
+The deck measures a layout whose area is not its bounding box by its
+boundary layer (``prBoundary``, 189/0): the global figures divide by the
+boundary's area, and a window's marker text gives the density inside the
+boundary, but the windows are judged against their whole area. So a window
+that lies partly over the keep-out fails with a density inside the block
+well above the minimum. Every ``MnFil.h`` window after fill is of that kind
+(25% to 83% over the keep-out, 31.2% to 61.4% inside the boundary), as are
+three of the ``AFil.g2`` windows. The other six ``AFil.g2`` windows and the
+global ``AFil.g`` are the block's own: its east pocket's rows hold mostly
+filler cells, which carry their own Activ and leave no room, and no Activ
+fill goes over a cell. Each failing rule is a row of ``signoff/pending``
+with these figures.
+
+{{OWNWINDOWS}}
+
+Deck times: the block's DRC took 3,464 s with fill and density (the density
+deck alone 2,344 s), against 2,048 s without density on release 1.3 (the
+before run, with the density deck on the unfilled file: 3,552 s and 2,939 s,
+beside the block's full sign-off run). The tile's DRC, with the extra rules,
+took 1,199 s with fill against 1,018 s on release 1.3; its LVS 422 s
+against 636 s. The block's LVS took 1,728 s against 1,838 s.
+
+Fill and timing
+---------------
+
+``make fill-timing`` extracted each level's final database with its fill
+added as grounded metal, an upper bound on the capacitance that floating
+fill adds, and timed it against the same extraction without fill (run record
+"Timing with metal fill on the release 1.3 layouts", section On the final
+fill). With the fill the tile keeps +0.156 ns of setup at slow (sign-off
++0.257) and +0.045 ns of hold at fast (+0.043), and the block +0.122 ns
+(+0.431) and +0.059 ns (+0.055). The method leaves out coupling to the
+other level's fill (the block's TopMetal1 fill over one tile cost the tile a
+further 6 ps), any crosstalk analysis, and the Activ and GatPoly fill, which
+the extraction rules do not describe.
+
+Sign-off
+--------
+
+{{SIGNOFF}}
+
+Open before the release
+-----------------------
+
+{{OPEN}}

@@ -17,7 +17,18 @@ floating fill by query on the layers that each level owns and writes
 `13_fill.gds`, which sign-off, the checks and the hand-off now read; the
 databases and the unfilled `12_final.gds` stay release 1.3's, and `make
 check-fill` shows that each filled file adds only fill and the block's
-boundary (physical design document, section Fill). {{STATUS14}} Release 1.4 is
+boundary (physical design document, section Fill). On the release 1.3 build, with the fill of commit cf5ee55, the tile's
+sign-off ended in SIGNOFF PASS (29 checks, its DRC with the kit's extra
+rules on the filled GDS) and the block's main DRC and LVS passed on the
+filled GDS, while the kit's density rules failed on Activ (33.10% of the
+block against a global minimum of 35%, and six 800 um windows of its east
+pocket at 20.9% to 24.9% against 25%), on TopMetal2 (the chip's layer) and
+on windows that lie partly over the keep-out. Each of those is a row of
+`signoff/pending`, so the block's sign-off can end no better than SIGNOFF
+OPEN and `make signoff-release` fails at the block (`runs/release_1.4.rst`).
+With its fill extracted as grounded metal the tile keeps +0.156 ns of setup
+and +0.045 ns of hold, the block +0.122 ns and +0.059 ns
+(`runs/fill_timing_1.4.rst`). Release 1.4 is
 declared only once a clean clone has built it with `make signoff` and the
 block's extra-rules run (latch-up, R5-2) has ended on the filled block GDS;
 neither has been run yet. Until then the last release is 1.3.
@@ -100,10 +111,14 @@ same way on 26 December 2026, without spares, with the block's GDS up to
 
 ![Block layout, small: six tiles in two mirrored rows around the spine of SRAMs and logic, the north-east keep-out empty](doc/images/grazer_prach_small.png)
 
-The picture is the release's block GDS, routing layers only; the larger
-pictures of the block and the tile alone are `doc/images/grazer_prach.png`
-and `doc/images/prach_tile.png`. All three are made by `make pictures`
-(`scripts/layout_picture.py`) from the final GDS of each level.
+The picture is the block's filled GDS of release 1.4 (the build of the
+runs in `runs/release_1.4.rst`), routing layers only and without their
+fill; the larger pictures of the block and the tile alone are
+`doc/images/grazer_prach.png` and `doc/images/prach_tile.png`, and
+`doc/images/grazer_prach_fill.png` shows Metal2 and Metal3 with their fill
+around the channel between the two south-west tiles (x 790 to 930 um, y 740
+to 880 um). All four are made by `make pictures` (`scripts/layout_picture.py`)
+from the filled GDS of each level.
 
 ## Targets and results
 
@@ -129,6 +144,7 @@ figures are from `signoff run`.
 | Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,528 without ABC buffers; 33,817 placed, spares and their ties included | specification, section Size; tile sign-off |
 | Top's own size | 12,000 cells planned (24,000 bar) | 15,828 cells synthesized from the 1.2 RTL; 30,820 placed, 540 spares and 1,260 ties among them | specification, section Size; block sign-off |
 | Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a free spare of each kind | tile 588 in 49 clusters (1.74%) with one tie each, within 92.2 um; block 540 in 45 clusters (1.75%) with one tie an input, within 134.5 um; all free | `make check-spares` |
+| Density after fill (block's sign-off, the kit's density rules) | every global and 800 um window rule for Activ, GatPoly, Metal1 to Metal5 and TopMetal1 | Metal1 to Metal5 39.5% to 48.3%, TopMetal1 35.3%, GatPoly 18.9% over the block's outline without the keep-out (before fill 9.4% to 23.7%, 5.3%, 17.3%); every metal window passes inside the outline. **Missed**: Activ 33.10% (minimum 35%) and six Activ windows of the east pocket at 20.9% to 24.9% (25%), since the rows there hold mostly filler cells; TopMetal2 0% (the chip's layer); and metal windows partly over the keep-out, which the deck divides by their whole area. All are pending rows | block sign-off, release 1.4 build (`runs/release_1.4.rst`) |
 | Layout within the outline | every shape of every layer within the die | both levels (1.0: the block to (-0.24, -0.63) and (3,467.76, 2,600.86) um) | `make check-gds` |
 | Tile utilization | 58% at the outline's derivation | 65.6% routed; cell area 440,075 um2 against the aim of at most 447,389 (met) | tile sign-off |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333), core inset by 1.92 and 3.78 um | floorplan check, `doc/physical.rst` |
@@ -140,6 +156,18 @@ figures are from `signoff run`.
 | Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 20 of 20 (one set aside by sign-off's rule and redrawn); tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
 
 ## Closed and open
+
+Done so far for release 1.4, not yet declared: both layouts filled in the
+GDS alone by a stage of the flow, with the fill plan by layer and level in
+the physical design document; the block's sign-off with the kit's density
+rules, which pass on every metal inside the block's outline and leave
+eight pending rows (Activ, TopMetal2, windows over the keep-out); the
+fill's effect on timing bounded at both levels; a check that each filled
+file adds only fill (`make check-fill`); the clock-spread misses of release
+1.3 written plainly (R6-1) with the block's cause read. Open for release
+1.4: the clean-clone build, and the extra-rules run for latch-up on the
+filled block (R5-2). Open for the next base-layer release: R6-1, R6-3, R6-4
+and the Activ density.
 
 Closed in release 1.3: the split of the flow's final timing from sign-off's
 on the 1.2 layouts and a flow whose final report now equals sign-off's at
@@ -301,8 +329,12 @@ sign-off's `lock` check holds every file of them.
 
 ## Open items
 
-The pending list is `signoff/pending`, empty. No locked limit was found to
-misstate the requirements.
+The pending list is `signoff/pending`, with eight rows of the block's
+density rules from release 1.4: `AFil.g` and `AFil.g2` (Activ, the block's
+own miss), `M1Fil.h` to `M5Fil.h` (windows partly over the keep-out, which
+pass inside the block's outline) and `TM2.c` (TopMetal2, the chip's layer).
+Each row gives its figures. No locked limit was found to misstate the
+requirements.
 
 - The tile's aims are met with little room on power (0.065 mW, 0.26%, under
   release 1.2's) and area (7,314 um2 under); its setup slack above release
@@ -325,7 +357,12 @@ misstate the requirements.
   and the post-route round (sizing alone) lifted the worst path by only 0.07
   to 0.09 ns in the trials, so setup against area is not smooth in those
   margins.
-- Latch-up on the release 1.3 front end: no verdict. The extra DRC run
+- Latch-up (R5-2): no verdict yet on the release 1.3 front end, which
+  release 1.4 keeps (`make check-fill`). Release 1.4 asks for the extra-rules
+  run on the filled block GDS, started in the first minute of a session on a
+  `build/` that already holds that GDS, with nothing beside it that needs
+  more than half the memory and at least 12 GB free; its verdict then answers
+  for release 1.3 too. The extra DRC run
   (`signoff/grazer_prach_extra.toml --only drc -j 3`, own `--out`, no other
   block sign-off run beside it, at least 12 GB free) took 6.8 hours for its
   latch-up deck `extra4` on the 1.2 layout, longer than a session leaves
@@ -333,8 +370,14 @@ misstate the requirements.
   the release layout it ran from 05:20 UTC until the machine was shut down at
   about 06:30, with `LU.a`, `LU.d` and `LU.d1` clean. Latch-up has a verdict only
   for the front end of releases 1.1 and 1.2. It does not gate the release.
-- Density is not checked at either level (sign-off notes "density was not
-  checked"), and neither GDS holds metal fill.
+- Release 1.4 is not declared: `make signoff` on a clean clone of its
+  commit has not run, and neither has the block's extra-rules run on the
+  filled GDS. The block's density rules leave eight pending rows (above), so
+  its sign-off ends in SIGNOFF OPEN and `make signoff-release` fails at the
+  block. The Activ misses need a base-layer change (leaving the east
+  pocket's empty rows out and filling their area). The fill's effect on
+  timing is bounded with grounded fill in a run of our own, not by
+  sign-off, and leaves the block 0.122 ns of setup at slow.
 - The spares' reach has little margin: 92.2 um against 100 um in the tile,
   whose clusters are legalized beside their sites (96.8 um in the first 1.3
   build). The block's clusters are fixed on their rows (134.5 um against

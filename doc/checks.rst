@@ -58,7 +58,11 @@ when it cannot run (a missing file, a line it cannot parse, a missing report
 section, a tool error). Each was seen to fail on a doctored copy of its input,
 as given below.
 
-The latest ``make checks`` ran in release 1.2, within ``make signoff`` on a
+On the release 1.3 build with the fill of release 1.4 (commit cf5ee55's fill
+stage), ``make checks`` ran all eleven from 19:56 to 20:07 UTC on 28
+December 2026, and every check passed (``runs/release_1.4.rst``).
+
+The latest ``make checks`` of a release build ran in release 1.2, within ``make signoff`` on a
 clean clone of commit efbbcb3 (``runs/release_1.2.rst``), from 14:32 to
 14:45 UTC on 27 December 2026, and every check passed: flat timing (setup WNS
 +0.102 ns at slow, hold WNS +0.041 ns at fast), scan shift with the block's

@@ -147,7 +147,7 @@ verification plan, ``model`` is the reference model's own test.
      - Latch-up had a verdict only for the release 1.1 front end, and release 1.3 places every cell anew.
      - medium
      - The extra decks run on the release 1.3 layout (``signoff/grazer_prach_extra.toml --only drc``, own ``--out``) once the release's sign-off runs are over, with no other block sign-off run beside them and at least 12 GB free. They do not gate the release.
-     - the block's sign-off record, section Extra DRC rules on the release 1.3 layout
+     - the block's sign-off record, section Extra DRC rules on the release 1.3 layout; open: release 1.4 runs the extra decks on the filled block GDS, whose front end is release 1.3's (``make check-fill``), in the first minute of a session
    * - R5-3
      - What ``REVISION`` names on a release that changes the layout and not the function was not written down.
      - low

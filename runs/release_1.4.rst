@@ -232,7 +232,28 @@ filler cells, which carry their own Activ and leave no room, and no Activ
 fill goes over a cell. Each failing rule is a row of ``signoff/pending``
 with these figures.
 
-{{OWNWINDOWS}}
+The deck lists only the windows it fails. ``scripts/density_windows.py``
+(a measurement of ours, run on the block's filled GDS) reads every window of
+the deck's grid and gives the worst of each layer, over the whole window as
+the deck divides and over its part inside the boundary::
+
+    layer      whole window               inside the boundary
+    Activ       3.50% at (2667.52,1600.00)  20.91% at (2667.52,1600.00)
+    GatPoly     3.87% at (2667.52,1600.00)  16.61% at (2400.00,1800.64)
+    Metal1      6.67% at (2667.52,1600.00)  37.70% at (0.00,0.00)
+    Metal2      9.19% at (2400.00,1800.64)  30.17% at (0.00,0.00)
+    Metal3      8.98% at (2667.52,1600.00)  32.00% at (0.00,0.00)
+    Metal4     10.26% at (2400.00,1800.64)  36.16% at (0.00,0.00)
+    Metal5     10.26% at (2667.52,1600.00)  41.76% at (1200.00,1600.00)
+    TopMetal1   5.78% at (2667.52,1600.00)  33.12% at (2400.00,1800.64)
+
+Inside the boundary every metal window holds at least 30.17% (Metal2, over
+the south-west tile), above the kit's 25%. The kit has no window rule for
+GatPoly or TopMetal1. These figures come from a first copy of the script
+run from outside the repository; the committed script, which reads the
+boundary shape in place of a fixed keep-out, was run again on the same file
+(19:33 to 19:55 UTC, the same figures), and it stops on a GDS without a boundary shape (seen on the
+unfilled block GDS).
 
 Deck times: the block's DRC took 3,464 s with fill and density (the density
 deck alone 2,344 s), against 2,048 s without density on release 1.3 (the
@@ -258,9 +279,40 @@ the extraction rules do not describe.
 Sign-off
 --------
 
-{{SIGNOFF}}
+Both runs on the release 1.3 build with the final fill (the block's sign-off
+record and the tile's, sections Density at sign-off and Fill of release
+1.4)::
+
+    SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF OPEN grazer_prach (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, faults
+
+The tile's run (17:31 to 17:51 UTC) passed its DRC with the kit's extra
+rules on the filled GDS. The block's (18:57 to 19:49) passed its main DRC,
+LVS and every other check, and its density failures are the eight pending
+rows. The sign-off figures of both levels equal release 1.3's, so the
+records were not renewed. The hand-off (``make handoff handoff-check``,
+18:43 to 18:49) copied both filled GDS files and passed its load test,
+which holds the tile's GDS to its LEF and so found the first fill's squares
+outside the LEF's obstructions. ``make checks`` on the same build:
+every check passed, 19:56 to 20:07 UTC (flat timing +0.257 ns setup at slow and +0.053 ns hold at fast, scan, four-state, the GDS check on both filled files, ``check-fill`` on both levels, combined drop 0.164%, both floorplans, both spare checks). ``make signoff-release`` was not run: it allows nothing open, so
+it fails at the block while the density rows stand.
 
 Open before the release
 -----------------------
 
-{{OPEN}}
+* ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of the release
+  commit, then ``make signoff-release``. With the eight density rows pending
+  the block's run can end in SIGNOFF OPEN at best, and ``make
+  signoff-release``, which allows nothing open, fails at the block.
+* The block's extra-rules run on its filled GDS: ``signoff run
+  signoff/grazer_prach_extra.toml --only drc -j 3 --out <own folder>``,
+  started in the first minute of a session on a ``build/`` that holds
+  ``grazer_prach/13_fill.gds`` from the committed fill stage, with at least
+  12 GB free and nothing beside it that needs more than half the memory. Its
+  verdict, the time of each deck and any marker with its place go into the
+  block's sign-off record and here; a marker becomes a pending row. Since
+  ``make check-fill`` shows the front end to be release 1.3's, the verdict
+  answers latch-up for release 1.3 too (R5-2).
+* The Activ density of the block (AFil.g, AFil.g2) needs a base-layer
+  change, for example leaving the east pocket's empty rows out and filling
+  their area, so it stays pending in release 1.4.

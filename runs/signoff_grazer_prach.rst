@@ -676,3 +676,45 @@ minutes, 3.9 GB resident at most). Its report has 31 rule categories
 (Ant.a, Ant.c, Ant.b and Ant.e on Metal1 to TopMetal2, Ant.d and Ant.f on
 Via1 to TopVia2, Ant.g, Ant.h, Ant.i) and no item. As before, the probe is not part of the repository and was not
 seen to fail on a bad input, so it stands as a measurement, not as a check.
+
+Density at sign-off
+-------------------
+
+From release 1.4 the block's configuration runs the kit's density rules
+(``[decks] density = true``) on the filled GDS (``13_fill.gds``), whose
+boundary shape (189/0) is the block's outline without the keep-out. The
+first run on the final fill, on the release 1.3 build, 17:56 to 18:53 UTC on
+28 December 2026, passed every check but ``drc``::
+
+    PASS  lvs          13 of 13 items passed, 1728 s
+    FAIL  drc          3 of 11 items passed, 3464 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+            fail rule/AFil.g2: 9 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.'
+            fail rule/M1Fil.h: 3 of ... M2Fil.h: 4, M3Fil.h: 4, M4Fil.h: 3, M5Fil.h: 3
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+    SIGNOFF FAIL grazer_prach (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+The main rules (``front``, ``back``, ``wells``), the fill rules among them,
+found nothing, and LVS found no short or open from the fill. The density
+deck took 2,344 s of the DRC's 3,464 s. Its global figures, the windows it
+failed and what each failure is are in the release record of release 1.4
+(section Density). In short, the Activ misses (33.10% globally, six windows
+of the east pocket at 20.9% to 24.9%) are the block's own, since its rows
+there hold mostly filler cells; TopMetal2 is the chip's; and the metal
+windows fail only because the deck divides a window by its whole area,
+25% to 83% of which is the keep-out, while inside the outline they hold
+31.2% to 61.4%. The eight failing rules became rows of ``signoff/pending``
+with these figures, and the run was repeated with them:
+
+``signoff run signoff/grazer_prach.toml``, 18:57 to 19:49 UTC, the same
+files::
+
+    PASS  lvs          13 of 13 items passed, 1650 s
+    OPEN  drc          3 of 11 items passed, 3092 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN grazer_prach (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, faults
+
+Every failure is on the pending list, so the verdict is OPEN: the block is
+not signed off on its density. Its figures (setup +0.431 ns, hold +0.055
+ns, 178.55 mW) and the ``record`` check are release 1.3's.

@@ -375,3 +375,24 @@ slew is 66.8 ps at typical, the skew 0.304 ns (0.202), the port registers
 placed (34,644) at 65.6% of the core. Mutants and coverage are unchanged (30
 of 30 and 18 of 20; 100% of lines and branches). The records were renewed
 (``runs/signoff.csv``).
+
+Fill of release 1.4
+-------------------
+
+``signoff run signoff/prach_tile.toml`` on the tile's filled GDS
+(``build/prach_tile/13_fill.gds``, SHA-256 ``4ba82311...``), written by the
+fill stage of commit cf5ee55 on the release 1.3 build, from 17:31 to 17:51
+UTC on 28 December 2026::
+
+    PASS  lvs          9 of 9 items passed, 422 s
+    PASS  drc          3 of 3 items passed, 1199 s
+    SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Its DRC runs the kit's extra rules, the fill rules among them (``M1Fil`` to
+``M5Fil``, ``AFil``), and LVS found no short or open from the fill. The
+figures and the ``record`` check are release 1.3's, since the database is.
+The configuration leaves density off: the block's density run covers every
+tile, and the tile alone cannot meet the TopMetal minimums, which are the
+block's and the chip's. A first fill (commit a3d87fd) failed the same run on
+50 ``M2Fil.a1``, 12 ``M2Fil.b``, 22 ``M3Fil.a1`` and 3 ``M3Fil.b`` markers,
+pieces with a diagonal neck or a close neighbour, which the fill now drops.

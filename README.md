@@ -24,8 +24,10 @@ filled GDS, while the kit's density rules failed on Activ (33.10% of the
 block against a global minimum of 35%, and six 800 um windows of its east
 pocket at 20.9% to 24.9% against 25%), on TopMetal2 (the chip's layer) and
 on windows that lie partly over the keep-out. Each of those is a row of
-`signoff/pending`, so the block's sign-off can end no better than SIGNOFF
-OPEN and `make signoff-release` fails at the block (`runs/release_1.4.rst`).
+`signoff/pending`, and the block's sign-off run with them ended in `SIGNOFF
+OPEN grazer_prach (not signed off): 30 passed; open: drc`, so the block is
+not signed off on its density and `make signoff-release` would fail at the
+block (`runs/release_1.4.rst`).
 With its fill extracted as grounded metal the tile keeps +0.156 ns of setup
 and +0.045 ns of hold, the block +0.122 ns and +0.059 ns
 (`runs/fill_timing_1.4.rst`). Release 1.4 is

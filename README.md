@@ -296,6 +296,7 @@ empty `build/`:
 
 | Release | Commit | Command | What it builds |
 |---|---|---|---|
+| 1.4 (in progress) | `main` | `make signoff` | both levels from the 1.2 RTL, as release 1.3, then the fill of both GDS files |
 | 1.3 | 0785f0c | `make signoff` | both levels from the 1.2 RTL (the first build, 517f4eb, the same way) |
 | 1.2 | efbbcb3 | `make signoff` | release 1.1 from f97003e (`make base`), its check, the tile from it, the block's patch |
 | 1.1 | f97003e | `make signoff` | both levels from the RTL, with spares |

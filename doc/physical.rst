@@ -852,8 +852,10 @@ density deck takes as the chip's area in place of the bounding box.
 
 Each layer in each region is filled by the level that draws its wires there,
 so that no fill comes near a wire that its level cannot see. The tile's
-abstract obstructs Metal1 to Metal5 over the whole tile, and the block draws
-only its TopMetal1 straps and their vias over a tile. The SRAMs obstruct
+abstract obstructs Metal1 to Metal5 over the whole tile but a strip of
+2.985 um along its south edge, and the tile fills its metals only inside
+those obstructions. The block draws only its TopMetal1 straps and their
+vias over a tile. The SRAMs obstruct
 Metal1 to Metal4, and the block straps and routes Metal5 over them.
 
 .. list-table::
@@ -865,7 +867,7 @@ Metal1 to Metal4, and the block straps and routes Metal5 over them.
      - Rest of the block
      - Keep-out
    * - Activ, GatPoly
-     - tile, outside its cells (none fits)
+     - tile, outside its cells (at the core's edges only)
      - none (the SRAM's own)
      - block, outside cells and macros
      - none (the chip's)

@@ -8,6 +8,11 @@ patience = 12
 include = "signoff/grazer_prach.limits.toml"
 design = "design.json"
 
+# The filled layouts, as the sign-off configuration judges them; -D fill=12_final
+# reads the unfilled ones
+[vars]
+fill = "13_fill"
+
 # Every deck of the kit, the extra rules too
 [decks]
 extra_rules = true
@@ -15,7 +20,7 @@ extra_rules = true
 [files]
 synth = "build/grazer_prach/1_synth.v"
 odb = "build/grazer_prach/12_final.odb"
-gds = "build/grazer_prach/12_final.gds"
+gds = "build/grazer_prach/$fill.gds"
 
 [[mode]]
 name = "func"
@@ -37,7 +42,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "prach_tile"
 lef = "build/prach_tile/prach_tile.lef"
-gds = "build/prach_tile/12_final.gds"
+gds = "build/prach_tile/$fill.gds"
 lib = { slow = "build/prach_tile/prach_tile_slow.lib", typical = "build/prach_tile/prach_tile_typ.lib", fast = "build/prach_tile/prach_tile_fast.lib" }
 
 # In shift the functional ports keep their budgets, which the specification

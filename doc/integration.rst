@@ -552,14 +552,8 @@ Left unchecked
 --------------
 
 * The kit's extra DRC rules are left out of the block's sign-off, as a release
-  of this size does. On the release 1.1 layout a run with the extra rules was
-  started at 07:14 UTC on 27 December 2026, and its latch-up deck
-  (``extra4``) had not finished when the release was recorded, so latch-up
-  is unchecked at the block. Three other latch-up decks (``LU.a``, ``LU.d``,
-  ``LU.d1``) passed, and the front-end extra deck was stopped for memory, so those rules,
-  clean on release 1.0, are unchecked on 1.1. The project README and the
-  block's sign-off record give what that run reached. The tile runs and passes all of the
-  extra rules.
+  of this size does, and run apart (``signoff/grazer_prach_extra.toml``).
+  On the filled release 1.4 block their latch-up decks ``LU.a``, ``LU.d`` and ``LU.d1`` and the metal rules are clean; the latch-up deck for ``LU.c`` and ``LU.c1`` and the front-end deck had not ended when this was written, so latch-up is unchecked on the release 1.3 front end, which release 1.4 keeps (release record of release 1.4, section Latch-up on the filled block). The tile runs and passes all of the extra rules in its sign-off.
 * Density was not checked at either level up to release 1.3, and neither
   GDS held fill. Release 1.4 fills both and runs the kit's density rules in
   the block's sign-off, where Activ's global minimum and TopMetal2's are not

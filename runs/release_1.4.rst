@@ -11,22 +11,134 @@ cell. Sign-off, the project's checks and the hand-off read the filled files,
 and the block's sign-off runs the kit's density rules. The fill plan is in
 the physical design document, section Fill.
 
-Release 1.4 is not declared yet. Two runs are still to come: ``make
-signoff`` on a clean clone of the release commit, which rebuilds both levels
-from the RTL to the filled GDS, and the block's extra-rules run (latch-up,
-design review R5-2) on the filled block GDS, which takes about seven hours
-and so has to start in the first minute of a session on a ``build/`` that
-already holds that GDS. This record gives what the fill runs on the release
-1.3 build have shown so far.
+Release 1.4 is built but not declared. From a clean clone of commit
+7665b66 with an empty ``build/``, ``make signoff SIGNOFF_ARGS='--record -j
+8'`` built both levels from the RTL to the filled GDS, byte for byte the
+files of the runs below; the tile's sign-off ended in SIGNOFF PASS, the
+block's in SIGNOFF OPEN on the eight density rows of ``signoff/pending``,
+and every project check and the hand-off load test passed (section Release
+build). Two bars of the release are not met: the block is not signed off
+on its density, since its Activ misses the kit's rules (``AFil.g``, six
+``AFil.g2`` windows, the block's own miss; the other rows are the chip's
+layer or windows over the keep-out), so ``make signoff-release`` fails at
+the block; and the latch-up verdict (design review R5-2) comes from the
+block's extra-rules run on the filled block GDS, started at 20:57 UTC on 28
+December 2026 (section Latch-up on the filled block).
 
-Build
------
+Release build
+-------------
+
+Commit 7665b66 on 28 and 29 December 2026, on the machine of the runs below
+(15 cores at 2.0 GHz, 48 GB), beside the block's extra-rules run (section
+Latch-up on the filled block), which ran up to three decks at once. The
+sign-off runs were given eight cores (``-j 8``) for that reason, and the
+memory available, read every minute, stayed at 20.6 GB or more (lowest at
+00:26, during the block's sign-off run); the flow's thread counts are the Makefile's (tile 4, block 8), on
+which its results repeat::
+
+    git clone <main> main && cd main        # commit 7665b66, no local change
+    ln -s <empty cache folder> build
+    make signoff SIGNOFF_ARGS='--record -j 8'   # 20:58:52 to 01:22:22 UTC
+    make signoff-release                        # from 01:29:29 UTC, not ended when this was written
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - From, UTC
+     - Minutes
+     - Result
+   * - The tile: synthesis to the final stage, its LEF and three Liberty views (4 threads)
+     - 20:58:52
+     - 84.7
+     - final database as release 1.3's (``583f8b46...``)
+   * - The block: synthesis of the 1.2 RTL to the final stage (8 threads)
+     - 22:23:35
+     - 57.3
+     - final database as release 1.3's (``d8a8dac0...``)
+   * - ``make gdsfill``: the tile's fill, then the block's
+     - 23:20:53
+     - 11.0
+     - tile 114 s, 115,857 shapes; block 469 s, 1,608,431 shapes (``reports/gds_fill.txt``)
+   * - ``signoff run signoff/prach_tile.toml --record -j 8``
+     - 23:31:50
+     - 30.5
+     - SIGNOFF PASS, 28 checks, record written
+   * - ``signoff run signoff/grazer_prach.toml --record -j 8``
+     - 00:02:23
+     - 59.1
+     - SIGNOFF OPEN, 29 checks passed, ``drc`` open on the eight pending density rows, record written
+   * - ``make checks`` (flat timing with the tiles' clock offsets, scan, four-state simulation, GDS, fill XOR, IR, floorplan, spares)
+     - 01:01:28
+     - 12.9
+     - pass: every check
+   * - ``make handoff handoff-check``
+     - 01:14:25
+     - 7.9
+     - pass: 16 files a level, every load step of both folders
+   * - ``make signoff-release`` (both levels, ``--release``)
+     - 01:29:29
+     - not ended when this was written
+     - cannot pass at the block, which has open items
+
+``make signoff`` took 263.5 minutes and ended ``FAIL signoff:
+grazer_prach-signoff``: its verdict test passes a sign-off run only on
+SIGNOFF PASS, and the block's ended OPEN. Every other step passed. The
+records written by ``--record`` equal the committed ``runs/signoff.csv``
+(``git status`` clean after the run), so both levels' sign-off figures are
+release 1.3's. Selected lines::
+
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    OPEN  drc          3 of 11 items passed, 3538 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' ... [open: ...]
+            fail rule/AFil.g2: 9 of ... M1Fil.h: 3, M2Fil.h: 4, M3Fil.h: 4, M4Fil.h: 3, M5Fil.h: 3 ... [open: ...]
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: ...]
+    SIGNOFF OPEN grazer_prach (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
+    pass flat fast: setup WNS 2.910 ns, hold WNS 0.053 ns, lanes setup 6.522 ns, hold 0.108 ns (margins 0 and 0 ns)
+    pass gds: both layouts within their dies, no TopMetal2 at either level, no TopMetal1 in the tile, keep-out empty
+    pass gds_xor: every cell and placement the same
+    pass ir: combined drop 0.164% is within 3.0%
+    pass checks
+    pass prach_tile: GDS and LEF agree
+    pass grazer_prach: GDS and LEF agree
+    FAIL signoff: grazer_prach-signoff
+
+
+The block's run with ``--record`` counts 29 passed where the development
+run counted 30: ``record`` is not applicable when a run writes the record.
+Deck times of the release build's sign-off runs, from each deck's log: the
+tile's DRC (with the kit's extra rules) 1,167 s, its decks 245 s
+(``back``) to 962 s (``extra4``), its LVS 674 s; the block's DRC 3,538 s,
+its density deck 2,537 s, ``wells`` 1,105 s, ``front`` 769 s, ``back``
+729 s, its LVS 1,779 s, each beside the extra-rules run.
+
+After the run, ``scripts/check_base.py --base build --record
+runs/release_1.3.rst`` passed on the release build, and the filled files
+are those of the runs below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 of the release build
+   * - ``prach_tile/12_final.odb``, ``12_final.gds``
+     - ``583f8b46...``, ``517b376d...`` (time stamps zeroed), as release 1.3
+   * - ``grazer_prach/12_final.odb``, ``12_final.gds``
+     - ``d8a8dac0...``, ``7560dc3c...`` (time stamps zeroed), as release 1.3
+   * - ``prach_tile/13_fill.gds``
+     - ``4ba82311c1a9472b9a02f59a43b8aff57e9f9120261f2787a8d7dafbcd12f81e``
+   * - ``grazer_prach/13_fill.gds``
+     - ``6b4c1a9e80bb9c0cdfc5377e385cee6208f53e690ff9d8461112b05315681c9d``
+
+Build of the fill runs
+----------------------
 
 The runs below used the verification build of release 1.3 (``make
 signoff`` on a clean clone of commit e3e7414 on 28 December 2026, whose
 build files are those of 0785f0c), with the fill stage added from the
 working tree of commit cf5ee55 and the sign-off configurations of this
-commit. ``scripts/check_base.py --base build --record runs/release_1.3.rst``
+commit; the release build above gave the same files byte for byte.
+``scripts/check_base.py --base build --record runs/release_1.3.rst``
 passed on it after the fill: both levels' final databases and unfilled GDS
 are release 1.3's byte for byte.
 
@@ -276,8 +388,8 @@ other level's fill (the block's TopMetal1 fill over one tile cost the tile a
 further 6 ps), any crosstalk analysis, and the Activ and GatPoly fill, which
 the extraction rules do not describe.
 
-Sign-off
---------
+Sign-off on the build of the fill runs
+--------------------------------------
 
 Both runs on the release 1.3 build with the final fill (the block's sign-off
 record and the tile's, sections Density at sign-off and Fill of release
@@ -294,25 +406,77 @@ records were not renewed. The hand-off (``make handoff handoff-check``,
 18:43 to 18:49) copied both filled GDS files and passed its load test,
 which holds the tile's GDS to its LEF and so found the first fill's squares
 outside the LEF's obstructions. ``make checks`` on the same build:
-every check passed, 19:56 to 20:07 UTC (flat timing +0.257 ns setup at slow and +0.053 ns hold at fast, scan, four-state, the GDS check on both filled files, ``check-fill`` on both levels, combined drop 0.164%, both floorplans, both spare checks). ``make signoff-release`` was not run: it allows nothing open, so
-it fails at the block while the density rows stand.
+every check passed, 19:56 to 20:07 UTC (flat timing +0.257 ns setup at slow and +0.053 ns hold at fast, scan, four-state, the GDS check on both filled files, ``check-fill`` on both levels, combined drop 0.164%, both floorplans, both spare checks). ``make signoff-release`` was not run on that build; on the
+release build it failed at the block (section Release build).
 
-Open before the release
------------------------
+Latch-up on the filled block
+----------------------------
 
-* ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of the release
-  commit, then ``make signoff-release``. With the eight density rows pending
-  the block's run can end in SIGNOFF OPEN at best, and ``make
-  signoff-release``, which allows nothing open, fails at the block.
-* The block's extra-rules run on its filled GDS: ``signoff run
-  signoff/grazer_prach_extra.toml --only drc -j 3 --out <own folder>``,
-  started in the first minute of a session on a ``build/`` that holds
-  ``grazer_prach/13_fill.gds`` from the committed fill stage, with at least
-  12 GB free and nothing beside it that needs more than half the memory. Its
-  verdict, the time of each deck and any marker with its place go into the
-  block's sign-off record and here; a marker becomes a pending row. Since
-  ``make check-fill`` shows the front end to be release 1.3's, the verdict
-  answers latch-up for release 1.3 too (R5-2).
-* The Activ density of the block (AFil.g, AFil.g2) needs a base-layer
-  change, for example leaving the east pocket's empty rows out and filling
-  their area, so it stays pending in release 1.4.
+``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out
+build/signoff_extra14/grazer_prach`` on the filled block GDS of the build
+of the fill runs (``grazer_prach/13_fill.gds``, SHA-256 ``6b4c1a9e...``,
+the same bytes as the release build's; the configuration reads the filled
+files from commit 7665b66), started at 20:57:53 UTC on 28 December 2026, in
+the first minute of the session, with 47.6 GB available. Its decks started
+at 21:09; three run at a time. State at 01:34 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - State
+     - Markers
+   * - ``extra1`` (``LU.a``)
+     - finished at 21:45, after 2,198.8 s
+     - 0 ("Rule LU.a: 0 error(s)")
+   * - ``extra2`` (``LU.d``)
+     - finished at 22:14, after 1,748.8 s
+     - 0
+   * - ``extra3`` (``LU.d1``)
+     - finished at 22:36, after 1,262.6 s
+     - 0
+   * - ``extra5`` (metal and metal-fill rules, 93 rules)
+     - finished at 22:48, after 767.7 s
+     - 0
+   * - ``wells``, ``front``, ``back`` (main rules, tiled)
+     - finished at 23:06, 23:20 and 23:31, after 1,046.7, 808.3 and 694.6 s
+     - 0 each
+   * - ``extra0`` (front-end rules, flat, one thread)
+     - running since 21:09 (4.4 hours)
+     - none written yet
+   * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
+     - running since 21:09 (4.4 hours)
+     - none written yet
+
+The decks' peak memory by their logs was 1.2 to 2.8 GB for the finished
+ones; the two flat decks held 3.3 and 2.1 GB at 01:34. Available memory,
+read every minute beside the run, was 20.6 GB at the lowest (00:26, during
+the release build's block sign-off run). The run has no verdict yet: on release 1.2's layout ``extra0`` took 5.6 hours and ``extra4`` 6.8 hours.
+
+The XOR that ties the verdict to release 1.3 is ``make check-fill``
+(``scripts/gds_xor.py``), run on both levels by ``make checks`` of the
+release build: each filled file equals its unfilled one, cell by cell and
+placement by placement, on every layer but the fill datatype (22) and the
+block's boundary (189/0), and the unfilled files are release 1.3's by
+SHA-256 (section Release build). So the front end that the latch-up decks
+judged is release 1.3's.
+
+Pending rows
+------------
+
+``signoff/pending`` holds eight rows, all the block's density rules, each
+with its figures (section Density): ``AFil.g`` and ``AFil.g2`` (the block's
+own Activ miss; three of the nine ``AFil.g2`` windows fail only over the
+keep-out), ``M1Fil.h`` to ``M5Fil.h`` (windows partly over the keep-out,
+31.2% to 61.4% inside the outline), and ``TM2.c`` (the chip's layer).
+
+Open
+----
+
+* Release 1.4 is not declared: the block is not signed off on its density,
+  so ``make signoff-release`` fails at the block. The Activ density of the
+  block (``AFil.g``, ``AFil.g2``) needs a base-layer change, for example
+  leaving the east pocket's empty rows out and filling their area; it stays
+  pending in release 1.4. The chip fills TopMetal2 and the keep-out
+  (integration notes).
+* Latch-up (R5-2): the extra-rules run on the filled block had not ended when this was written; ``LU.a``, ``LU.d`` and ``LU.d1`` are clean, and ``LU.c`` and ``LU.c1`` (``extra4``) and the front-end deck (``extra0``) were still running.

@@ -718,3 +718,35 @@ files::
 Every failure is on the pending list, so the verdict is OPEN: the block is
 not signed off on its density. Its figures (setup +0.431 ns, hold +0.055
 ns, 178.55 mW) and the ``record`` check are release 1.3's.
+
+Release 1.4 build
+-----------------
+
+``make signoff SIGNOFF_ARGS='--record -j 8'`` on a clean clone of commit
+7665b66 with an empty ``build/`` (release record of release 1.4, section
+Release build) ran ``signoff run signoff/grazer_prach.toml --record -j 8``
+from 00:02:23 to 01:01:28 UTC on 29 December 2026, beside the extra-rules
+run below, on files byte for byte those of the runs above::
+
+    PASS  lvs          13 of 13 items passed, 1779 s
+    OPEN  drc          3 of 11 items passed, 3538 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1733.76, 1300.32) in grazer_prach [open: ...]
+            fail rule/AFil.g2: 9 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' ... [open: ...]
+            fail rule/M1Fil.h: 3, M2Fil.h: 4, M3Fil.h: 4, M4Fil.h: 3, M5Fil.h: 3 windows ... [open: ...]
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: ...]
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN grazer_prach (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
+
+The figures written by ``--record`` equal the committed ones (release 1.3's).
+The density deck took 2,537 s, ``wells`` 1,105 s, ``front`` 769 s and
+``back`` 729 s.
+
+Extra DRC rules on the release 1.4 layout
+-----------------------------------------
+
+``signoff run signoff/grazer_prach_extra.toml --only drc -j 3 --out
+build/signoff_extra14/grazer_prach`` on the filled block GDS
+(``13_fill.gds``, SHA-256 ``6b4c1a9e...``, the release build's bytes), from
+20:57:53 UTC on 28 December 2026, the first minute of its session. Its
+decks, their times and markers are in the release record of release 1.4,
+section Latch-up on the filled block. It had not ended when this was written.

@@ -396,3 +396,21 @@ tile, and the tile alone cannot meet the TopMetal minimums, which are the
 block's and the chip's. A first fill (commit a3d87fd) failed the same run on
 50 ``M2Fil.a1``, 12 ``M2Fil.b``, 22 ``M3Fil.a1`` and 3 ``M3Fil.b`` markers,
 pieces with a diagonal neck or a close neighbour, which the fill now drops.
+
+Release 1.4 build
+-----------------
+
+``make signoff SIGNOFF_ARGS='--record -j 8'`` on a clean clone of commit
+7665b66 with an empty ``build/`` (release record of release 1.4, section
+Release build) ran ``signoff run signoff/prach_tile.toml --record -j 8``
+from 23:31:50 UTC on 28 December to 00:02:23 on 29 December 2026, on the
+tile's filled GDS, byte for byte that of the run above (``4ba82311...``)::
+
+    PASS  lvs          9 of 9 items passed, 674 s
+    PASS  drc          3 of 3 items passed, 1167 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The figures written by ``--record`` equal the committed ones (release
+1.3's). Its DRC decks with the kit's extra rules took 245 s (``back``) to
+962 s (``extra4``).

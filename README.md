@@ -9,31 +9,34 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Release 1.4 is in progress on `main` and not yet declared.** It adds fill
-to both layouts, in the GDS alone, on the databases of release 1.3, and
-signs the block off with the kit's density rules (design review R6-2). A
-stage after the final GDS (`make gdsfill`, `flow/gds_fill.py`) draws
+**Release 1.4 is built from commit 7665b66 and not declared.** It adds
+fill to both layouts, in the GDS alone, on the databases of release 1.3,
+and signs the block off with the kit's density rules (design review R6-2).
+A stage after the final GDS (`make gdsfill`, `flow/gds_fill.py`) draws
 floating fill by query on the layers that each level owns and writes
-`13_fill.gds`, which sign-off, the checks and the hand-off now read; the
+`13_fill.gds`, which sign-off, the checks and the hand-off read; the
 databases and the unfilled `12_final.gds` stay release 1.3's, and `make
 check-fill` shows that each filled file adds only fill and the block's
-boundary (physical design document, section Fill). On the release 1.3 build, with the fill of commit cf5ee55, the tile's
-sign-off ended in SIGNOFF PASS (29 checks, its DRC with the kit's extra
-rules on the filled GDS) and the block's main DRC and LVS passed on the
-filled GDS, while the kit's density rules failed on Activ (33.10% of the
-block against a global minimum of 35%, and six 800 um windows of its east
-pocket at 20.9% to 24.9% against 25%), on TopMetal2 (the chip's layer) and
-on windows that lie partly over the keep-out. Each of those is a row of
-`signoff/pending`, and the block's sign-off run with them ended in `SIGNOFF
-OPEN grazer_prach (not signed off): 30 passed; open: drc`, so the block is
-not signed off on its density and `make signoff-release` would fail at the
-block (`runs/release_1.4.rst`).
-With its fill extracted as grounded metal the tile keeps +0.156 ns of setup
-and +0.045 ns of hold, the block +0.122 ns and +0.059 ns
-(`runs/fill_timing_1.4.rst`). Release 1.4 is
-declared only once a clean clone has built it with `make signoff` and the
-block's extra-rules run (latch-up, R5-2) has ended on the filled block GDS;
-neither has been run yet. Until then the last release is 1.3.
+boundary (physical design document, section Fill). From a clean clone of
+7665b66 with an empty `build/`, `make signoff SIGNOFF_ARGS='--record -j 8'`
+(28 to 29 December 2026) rebuilt both levels from the RTL, byte for byte
+release 1.3's databases and unfilled GDS, and the filled GDS of the fill
+runs; the tile's sign-off ended in SIGNOFF PASS (28 checks, its DRC with
+the kit's extra rules on the filled GDS), the block's in `SIGNOFF OPEN
+grazer_prach (not signed off): 29 passed; open: drc`, and every project
+check and the hand-off load test passed (`runs/release_1.4.rst`). The
+block's main DRC and LVS pass on the filled GDS; the kit's density rules
+fail on Activ (33.10% of the block against a global minimum of 35%, and
+six 800 um windows of its east pocket at 20.9% to 24.9% against 25%, the
+block's own miss), on TopMetal2 (the chip's layer) and on windows that lie
+partly over the keep-out. Each of those is a row of `signoff/pending`, so
+the block is not signed off on its density and `make signoff-release`
+cannot pass at the block, since it allows nothing open (its run on the release build started at 01:29 UTC on 29 December and had not ended when this was written). That is why release 1.4 is not declared;
+the Activ miss needs a base-layer change. With its fill extracted as
+grounded metal the tile keeps +0.156 ns of setup and +0.045 ns of hold,
+the block +0.122 ns and +0.059 ns (`runs/fill_timing_1.4.rst`). Latch-up
+on the filled block (R5-2): the block's extra-rules run on the filled GDS started in the first minute of its session (20:57 UTC, 28 December); at 01:34 `LU.a`, `LU.d`, `LU.d1`, the metal rules and the main rules were clean, and the latch-up deck `extra4` (`LU.c`, `LU.c1`) and the front-end deck `extra0` were still running, so latch-up has no verdict yet (`runs/release_1.4.rst`, section Latch-up on the filled block). Until a release is declared, the last
+release is 1.3.
 
 **Release 1.3 is commit 0785f0c.** It is release 1.2's function on new base
 layers: both levels are built again from the 1.2 RTL with the same outlines,
@@ -159,17 +162,18 @@ figures are from `signoff run`.
 
 ## Closed and open
 
-Done so far for release 1.4, not yet declared: both layouts filled in the
-GDS alone by a stage of the flow, with the fill plan by layer and level in
-the physical design document; the block's sign-off with the kit's density
-rules, which pass on every metal inside the block's outline and leave
-eight pending rows (Activ, TopMetal2, windows over the keep-out); the
+Done for release 1.4, which is built and not declared: both layouts filled
+in the GDS alone by a stage of the flow, with the fill plan by layer and
+level in the physical design document; the block's sign-off with the kit's
+density rules, which pass on every metal inside the block's outline and
+leave eight pending rows (Activ, TopMetal2, windows over the keep-out); the
 fill's effect on timing bounded at both levels; a check that each filled
 file adds only fill (`make check-fill`); the clock-spread misses of release
-1.3 written plainly (R6-1) with the block's cause read. Open for release
-1.4: the clean-clone build, and the extra-rules run for latch-up on the
-filled block (R5-2). Open for the next base-layer release: R6-1, R6-3, R6-4
-and the Activ density.
+1.3 written plainly (R6-1) with the block's cause read; the clean-clone
+build of commit 7665b66, byte for byte release 1.3's databases and unfilled
+GDS. Open in release 1.4: the block's Activ density (`AFil.g`, `AFil.g2`),
+so `make signoff-release` fails at the block; latch-up on the filled block (R5-2), whose run had not ended when this was written. Open for the next
+base-layer release: R6-1, R6-3, R6-4 and the Activ density.
 
 Closed in release 1.3: the split of the flow's final timing from sign-off's
 on the 1.2 layouts and a flow whose final report now equals sign-off's at
@@ -296,7 +300,7 @@ empty `build/`:
 
 | Release | Commit | Command | What it builds |
 |---|---|---|---|
-| 1.4 (in progress) | `main` | `make signoff` | both levels from the 1.2 RTL, as release 1.3, then the fill of both GDS files |
+| 1.4 (built, not declared) | 7665b66 | `make signoff` | both levels from the 1.2 RTL, as release 1.3, then the fill of both GDS files |
 | 1.3 | 0785f0c | `make signoff` | both levels from the 1.2 RTL (the first build, 517f4eb, the same way) |
 | 1.2 | efbbcb3 | `make signoff` | release 1.1 from f97003e (`make base`), its check, the tile from it, the block's patch |
 | 1.1 | f97003e | `make signoff` | both levels from the RTL, with spares |
@@ -360,27 +364,13 @@ requirements.
   and the post-route round (sizing alone) lifted the worst path by only 0.07
   to 0.09 ns in the trials, so setup against area is not smooth in those
   margins.
-- Latch-up (R5-2): no verdict yet on the release 1.3 front end, which
-  release 1.4 keeps (`make check-fill`). Release 1.4 asks for the extra-rules
-  run on the filled block GDS, started in the first minute of a session on a
-  `build/` that already holds that GDS, with nothing beside it that needs
-  more than half the memory and at least 12 GB free; its verdict then answers
-  for release 1.3 too. The extra DRC run
-  (`signoff/grazer_prach_extra.toml --only drc -j 3`, own `--out`, no other
-  block sign-off run beside it, at least 12 GB free) took 6.8 hours for its
-  latch-up deck `extra4` on the 1.2 layout, longer than a session leaves
-  after a release build; on the first 1.3 build it ended unfinished, and on
-  the release layout it ran from 05:20 UTC until the machine was shut down at
-  about 06:30, with `LU.a`, `LU.d` and `LU.d1` clean. Latch-up has a verdict only
-  for the front end of releases 1.1 and 1.2. It does not gate the release.
-- Release 1.4 is not declared: `make signoff` on a clean clone of its
-  commit has not run, and neither has the block's extra-rules run on the
-  filled GDS. The block's density rules leave eight pending rows (above), so
-  its sign-off ends in SIGNOFF OPEN and `make signoff-release` fails at the
-  block. The Activ misses need a base-layer change (leaving the east
-  pocket's empty rows out and filling their area). The fill's effect on
-  timing is bounded with grounded fill in a run of our own, not by
-  sign-off, and leaves the block 0.122 ns of setup at slow.
+- Latch-up (R5-2): no verdict yet on the release 1.3 front end, which release 1.4 keeps (`make check-fill`). The extra-rules run on the filled block GDS started at 20:57 UTC on 28 December, in the first minute of a session, with at least 20.6 GB available throughout; `LU.a`, `LU.d`, `LU.d1`, the metal rules and the main rules were clean by 23:31, and at 01:34 the latch-up deck `extra4` (6.8 hours on the 1.2 layout) and the front-end deck `extra0` were still running. Latch-up has a verdict only for the front end of releases 1.1 and 1.2. It does not gate the release.
+- Release 1.4 is not declared. The block's density rules leave eight
+  pending rows (above), so its sign-off ends in SIGNOFF OPEN and `make
+  signoff-release` fails at the block. The Activ misses need a base-layer
+  change (leaving the east pocket's empty rows out and filling their area).
+  The fill's effect on timing is bounded with grounded fill in a run of our
+  own, not by sign-off, and leaves the block 0.122 ns of setup at slow.
 - The spares' reach has little margin: 92.2 um against 100 um in the tile,
   whose clusters are legalized beside their sites (96.8 um in the first 1.3
   build). The block's clusters are fixed on their rows (134.5 um against

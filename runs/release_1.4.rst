@@ -39,7 +39,7 @@ which its results repeat::
     git clone <main> main && cd main        # commit 7665b66, no local change
     ln -s <empty cache folder> build
     make signoff SIGNOFF_ARGS='--record -j 8'   # 20:58:52 to 01:22:22 UTC
-    make signoff-release                        # from 01:29:29 UTC, not ended when this was written
+    make signoff-release                        # 01:29:29 to 02:51:45 UTC
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +78,8 @@ which its results repeat::
      - pass: 16 files a level, every load step of both folders
    * - ``make signoff-release`` (both levels, ``--release``)
      - 01:29:29
-     - not ended when this was written
-     - cannot pass at the block, which has open items
+     - 82.3
+     - tile SIGNOFF PASS (29 checks, record compared); block SIGNOFF FAIL, 30 checks passed, ``drc`` failed on the density rows, which a release run does not allow open; ``FAIL signoff-release: grazer_prach``
 
 ``make signoff`` took 263.5 minutes and ended ``FAIL signoff:
 grazer_prach-signoff``: its verdict test passes a sign-off run only on
@@ -102,6 +102,25 @@ release 1.3's. Selected lines::
     pass prach_tile: GDS and LEF agree
     pass grazer_prach: GDS and LEF agree
     FAIL signoff: grazer_prach-signoff
+
+and of ``make signoff-release`` (the tile 01:29:29 to 01:50:21, the block
+01:50:21 to 02:51:36)::
+
+    PASS  lvs          9 of 9 items passed, 994 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS prach_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    PASS  lvs          13 of 13 items passed, 1972 s
+    FAIL  drc          3 of 11 items passed, 3665 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' ... [open: ...]
+            fail rule/AFil.g2: 9, M1Fil.h: 3, M2Fil.h: 4, M3Fil.h: 4, M4Fil.h: 3, M5Fil.h: 3, TM2.c: 1 ... [open: ...]
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL grazer_prach (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+    FAIL signoff-release: grazer_prach
+
+The release bars turn every open item into a failure, so the block fails on
+the same eight rules that leave its sign-off run OPEN; every other check of
+both levels passes, and the ``record`` check finds the figures of both
+levels equal to the committed ones.
 
 
 The block's run with ``--record`` counts 29 passed where the development

@@ -31,7 +31,7 @@ six 800 um windows of its east pocket at 20.9% to 24.9% against 25%, the
 block's own miss), on TopMetal2 (the chip's layer) and on windows that lie
 partly over the keep-out. Each of those is a row of `signoff/pending`, so
 the block is not signed off on its density and `make signoff-release`
-cannot pass at the block, since it allows nothing open (its run on the release build started at 01:29 UTC on 29 December and had not ended when this was written). That is why release 1.4 is not declared;
+fails at the block, since it allows nothing open: on the release build it ended `SIGNOFF FAIL grazer_prach (not signed off): 30 passed; failed: drc` (the tile's `SIGNOFF PASS prach_tile: 29 passed`). That is why release 1.4 is not declared;
 the Activ miss needs a base-layer change. With its fill extracted as
 grounded metal the tile keeps +0.156 ns of setup and +0.045 ns of hold,
 the block +0.122 ns and +0.059 ns (`runs/fill_timing_1.4.rst`). Latch-up

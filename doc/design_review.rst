@@ -147,7 +147,7 @@ verification plan, ``model`` is the reference model's own test.
      - Latch-up had a verdict only for the release 1.1 front end, and release 1.3 places every cell anew.
      - medium
      - The extra decks run on the release 1.3 layout (``signoff/grazer_prach_extra.toml --only drc``, own ``--out``) once the release's sign-off runs are over, with no other block sign-off run beside them and at least 12 GB free. They do not gate the release.
-     - the block's sign-off record, section Extra DRC rules on the release 1.3 layout; open: release 1.4 runs the extra decks on the filled block GDS, whose front end is release 1.3's (``make check-fill``), in the first minute of a session
+     - the block's sign-off record, sections Extra DRC rules on the release 1.3 and 1.4 layouts; open: on the filled 1.4 block, whose front end is release 1.3's (``make check-fill``), the run started in the first minute of a session passed every deck but the one for ``LU.c`` and ``LU.c1``, which had not ended after 6.85 hours (release record of release 1.4, section Latch-up on the filled block)
    * - R5-3
      - What ``REVISION`` names on a release that changes the layout and not the function was not written down.
      - low

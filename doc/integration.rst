@@ -553,7 +553,7 @@ Left unchecked
 
 * The kit's extra DRC rules are left out of the block's sign-off, as a release
   of this size does, and run apart (``signoff/grazer_prach_extra.toml``).
-  On the filled release 1.4 block their latch-up decks ``LU.a``, ``LU.d`` and ``LU.d1`` and the metal rules are clean; the latch-up deck for ``LU.c`` and ``LU.c1`` and the front-end deck had not ended when this was written, so latch-up is unchecked on the release 1.3 front end, which release 1.4 keeps (release record of release 1.4, section Latch-up on the filled block). The tile runs and passes all of the extra rules in its sign-off.
+  On the filled release 1.4 block the front-end extra rules, the latch-up decks ``LU.a``, ``LU.d`` and ``LU.d1`` and the metal rules are clean; the latch-up deck for ``LU.c`` and ``LU.c1`` had not ended after 6.85 hours, so those two rules are unchecked on the release 1.3 front end, which release 1.4 keeps (release record of release 1.4, section Latch-up on the filled block). The tile runs and passes all of the extra rules in its sign-off.
 * Density was not checked at either level up to release 1.3, and neither
   GDS held fill. Release 1.4 fills both and runs the kit's density rules in
   the block's sign-off, where Activ's global minimum and TopMetal2's are not

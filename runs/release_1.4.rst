@@ -437,7 +437,7 @@ of the fill runs (``grazer_prach/13_fill.gds``, SHA-256 ``6b4c1a9e...``,
 the same bytes as the release build's; the configuration reads the filled
 files from commit 7665b66), started at 20:57:53 UTC on 28 December 2026, in
 the first minute of the session, with 47.6 GB available. Its decks started
-at 21:09; three run at a time. State at 01:34 UTC:
+at 21:09; three run at a time. State at 04:00 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -461,16 +461,16 @@ at 21:09; three run at a time. State at 01:34 UTC:
      - finished at 23:06, 23:20 and 23:31, after 1,046.7, 808.3 and 694.6 s
      - 0 each
    * - ``extra0`` (front-end rules, flat, one thread)
-     - running since 21:09 (4.4 hours)
-     - none written yet
+     - finished at 03:58:18, after 24,554 s (6.82 hours; 5.2 GB at its peak, by its log)
+     - 0 (194 rules, each "0 error(s)")
    * - ``extra4`` (latch-up ``LU.c``, ``LU.c1``, flat, one thread)
-     - running since 21:09 (4.4 hours)
-     - none written yet
+     - running since 21:09 (6.85 hours), not finished
+     - none written
 
 The decks' peak memory by their logs was 1.2 to 2.8 GB for the finished
 ones; the two flat decks held 3.3 and 2.1 GB at 01:34. Available memory,
 read every minute beside the run, was 20.6 GB at the lowest (00:26, during
-the release build's block sign-off run). The run has no verdict yet: on release 1.2's layout ``extra0`` took 5.6 hours and ``extra4`` 6.8 hours.
+the release build's block sign-off run). The run has no verdict yet: the front-end rules and every latch-up rule but ``LU.c`` and ``LU.c1`` are clean on the filled block, and the latch-up deck, which took 6.8 hours on release 1.2's layout with less beside it, had not ended at 04:00, less than an hour before the session that runs it stops.
 
 The XOR that ties the verdict to release 1.3 is ``make check-fill``
 (``scripts/gds_xor.py``), run on both levels by ``make checks`` of the
@@ -498,4 +498,4 @@ Open
   leaving the east pocket's empty rows out and filling their area; it stays
   pending in release 1.4. The chip fills TopMetal2 and the keep-out
   (integration notes).
-* Latch-up (R5-2): the extra-rules run on the filled block had not ended when this was written; ``LU.a``, ``LU.d`` and ``LU.d1`` are clean, and ``LU.c`` and ``LU.c1`` (``extra4``) and the front-end deck (``extra0``) were still running.
+* Latch-up (R5-2): the extra-rules run on the filled block had not ended at 04:00 UTC; the front-end rules (``extra0``), ``LU.a``, ``LU.d``, ``LU.d1``, the metal rules and the main rules are clean, and the latch-up deck for ``LU.c`` and ``LU.c1`` (``extra4``) was still running after 6.85 hours. It has to run again, alone, from the first minute of a session.

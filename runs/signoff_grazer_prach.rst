@@ -749,4 +749,4 @@ build/signoff_extra14/grazer_prach`` on the filled block GDS
 (``13_fill.gds``, SHA-256 ``6b4c1a9e...``, the release build's bytes), from
 20:57:53 UTC on 28 December 2026, the first minute of its session. Its
 decks, their times and markers are in the release record of release 1.4,
-section Latch-up on the filled block. It had not ended when this was written.
+section Latch-up on the filled block. Every deck but ``extra4`` (``LU.c``, ``LU.c1``) ended with no marker, ``extra0`` after 24,554 s; ``extra4`` had not ended at 04:00 UTC on 29 December, after 6.85 hours.

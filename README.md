@@ -35,7 +35,7 @@ fails at the block, since it allows nothing open: on the release build it ended 
 the Activ miss needs a base-layer change. With its fill extracted as
 grounded metal the tile keeps +0.156 ns of setup and +0.045 ns of hold,
 the block +0.122 ns and +0.059 ns (`runs/fill_timing_1.4.rst`). Latch-up
-on the filled block (R5-2): the block's extra-rules run on the filled GDS started in the first minute of its session (20:57 UTC, 28 December); at 01:34 `LU.a`, `LU.d`, `LU.d1`, the metal rules and the main rules were clean, and the latch-up deck `extra4` (`LU.c`, `LU.c1`) and the front-end deck `extra0` were still running, so latch-up has no verdict yet (`runs/release_1.4.rst`, section Latch-up on the filled block). Until a release is declared, the last
+on the filled block (R5-2): the block's extra-rules run on the filled GDS started in the first minute of its session (20:57 UTC, 28 December); by 04:00 on 29 December the front-end deck `extra0` (6.82 hours), `LU.a`, `LU.d`, `LU.d1`, the metal rules and the main rules were clean, and the latch-up deck `extra4` (`LU.c`, `LU.c1`) was still running after 6.85 hours, so latch-up has no verdict yet (`runs/release_1.4.rst`, section Latch-up on the filled block). Until a release is declared, the last
 release is 1.3.
 
 **Release 1.3 is commit 0785f0c.** It is release 1.2's function on new base
@@ -172,7 +172,7 @@ file adds only fill (`make check-fill`); the clock-spread misses of release
 1.3 written plainly (R6-1) with the block's cause read; the clean-clone
 build of commit 7665b66, byte for byte release 1.3's databases and unfilled
 GDS. Open in release 1.4: the block's Activ density (`AFil.g`, `AFil.g2`),
-so `make signoff-release` fails at the block; latch-up on the filled block (R5-2), whose run had not ended when this was written. Open for the next
+so `make signoff-release` fails at the block; latch-up on the filled block (R5-2), whose deck for `LU.c` and `LU.c1` had not ended after 6.85 hours. Open for the next
 base-layer release: R6-1, R6-3, R6-4 and the Activ density.
 
 Closed in release 1.3: the split of the flow's final timing from sign-off's
@@ -364,7 +364,7 @@ requirements.
   and the post-route round (sizing alone) lifted the worst path by only 0.07
   to 0.09 ns in the trials, so setup against area is not smooth in those
   margins.
-- Latch-up (R5-2): no verdict yet on the release 1.3 front end, which release 1.4 keeps (`make check-fill`). The extra-rules run on the filled block GDS started at 20:57 UTC on 28 December, in the first minute of a session, with at least 20.6 GB available throughout; `LU.a`, `LU.d`, `LU.d1`, the metal rules and the main rules were clean by 23:31, and at 01:34 the latch-up deck `extra4` (6.8 hours on the 1.2 layout) and the front-end deck `extra0` were still running. Latch-up has a verdict only for the front end of releases 1.1 and 1.2. It does not gate the release.
+- Latch-up (R5-2): no verdict yet on the release 1.3 front end, which release 1.4 keeps (`make check-fill`). The extra-rules run on the filled block GDS started at 20:57 UTC on 28 December, in the first minute of a session, with at least 20.6 GB available throughout; the front-end rules (`extra0`, 6.82 hours), `LU.a`, `LU.d`, `LU.d1`, the metal rules and the main rules were clean, and at 04:00 the latch-up deck `extra4` (`LU.c`, `LU.c1`; 6.8 hours on the 1.2 layout) was still running after 6.85 hours, under an hour before the session's end. It must run alone from a session's first minute. Latch-up has a verdict only for the front end of releases 1.1 and 1.2. It does not gate the release.
 - Release 1.4 is not declared. The block's density rules leave eight
   pending rows (above), so its sign-off ends in SIGNOFF OPEN and `make
   signoff-release` fails at the block. The Activ misses need a base-layer

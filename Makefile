@@ -291,6 +291,11 @@ handoff-check:
 	      > $$log/check_$$step.log 2>&1 || { tail -20 $$log/check_$$step.log; exit 1; }; \
 	    grep -E "^(liberty|note|pass|FAIL)" $$log/check_$$step.log; \
 	  done; \
+	  for corner in slow typ fast; do \
+	    LEVEL=$$level STEP=arcs CORNER=$$corner HANDOFF=$(HANDOFF_DIR) $(HANDOFF_STA) scripts/handoff_check.tcl \
+	      > $$log/check_arcs_$$corner.log 2>&1 || { grep -E "^(arcs|FAIL|Error)" $$log/check_arcs_$$corner.log; exit 1; }; \
+	    grep -E "^(arcs|pass)" $$log/check_arcs_$$corner.log; \
+	  done; \
 	  for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	    LEVEL=$$level STEP=timing MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF_DIR) $(HANDOFF_STA) \
 	      scripts/handoff_check.tcl > $$log/check_$${mode}_$$corner.log 2>&1 \

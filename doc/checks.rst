@@ -74,7 +74,10 @@ and the block's layers against its base. Release 1.0 first ran it, within
 load test (``make handoff-check``, ``runs/handoff.rst``) is kept apart from
 these; from commit 72cb4c1 it also fails a clock pin whose Liberty min clock
 tree path arc lies above its max, which it was seen to do on the earlier
-block views.
+block views, and since release 1.4 any clock tree path arc more than 1 ps
+from the earliest or latest latency at the clock's sinks, macros' own trees
+counted (``runs/handoff.rst``, section Clock tree path arcs against the
+latency at the sinks).
 
 From commit 0e03792 the load test's Liberty step also checks the supplies,
 leakage and area of each level's three views. A view fails when it lacks

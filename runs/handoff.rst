@@ -58,6 +58,57 @@ On the kit's Liberty, which sign-off now reads as well, the load test's
 worst slacks equal sign-off's: block setup +0.685 ns at slow and hold
 +0.047 ns at fast, tile +0.197 and +0.037 ns.
 
+Clock tree path arcs against the latency at the sinks
+-----------------------------------------------------
+
+Up to release 1.4 the load test checked only that each clock pin has both
+arcs and that the min lies below the max. ``make handoff-check`` now also
+runs a step ``arcs`` of ``scripts/handoff_check.tcl`` for each level at slow,
+typical and fast, each corner in a session of its own. It reads the folder's
+netlist, the corner's SPEF and the ``func`` SDC of that corner, as the view
+was written (no driving cell, no derates), takes each clock's sinks from
+``all_registers -clock_pins``, reads the arrival of each edge at each sink
+from the timing graph less the clock's own edge time, adds a hardened
+macro's tree from the min and max arcs of that macro's Liberty file in its
+own folder, and fails when the view's min or max arc, rising or falling, is
+more than 1 ps from the earliest or latest sink. The hand-off step writes the
+arcs from ``report_clock_latency``; this step does not call it.
+
+Run on the hand-off folders of the release 1.4 build (the clean clone of
+commit 7665b66 in the release record of release 1.4, section Release build),
+with ``make handoff-check HANDOFF_DIR=`` that build's folder on 29 December
+2026 (2 min 33 s for the whole load test),
+every step passed, the arcs at every corner within 0.00001 ns (one unit of
+the last digit) of the sinks::
+
+    arcs slow: clk_core min rise: Liberty 1.38082, sinks 1.38082 at gen_lane[0].u_lane.result_words[87]$_DFF_P_/CLK (1921 sinks, 0 with their own tree)
+    arcs slow: clk_core max rise: Liberty 1.70848, sinks 1.70848 at gen_lane[1].u_lane.result_load$_DFF_PN0_/CLK (1921 sinks, 0 with their own tree)
+    pass prach_tile arcs slow: 1 clocks' tree path arcs within 0.001 ns of the latency at their sinks
+    arcs slow: clk_core min rise: Liberty 3.20235, sinks 3.20235 at u_result_collector.u_bank2.u_ram/A_CLK (5056 sinks, 6 with their own tree)
+    arcs slow: clk_core max rise: Liberty 4.03255, sinks 4.03255 at u_tile0/clk_core (5056 sinks, 6 with their own tree)
+    arcs slow: clk_ring min rise: Liberty 1.15920, sinks 1.15921 at ring_out_data[0]$_DFFE_PN0P_/CLK (261 sinks, 0 with their own tree)
+    arcs fast: clk_core max rise: Liberty 1.79945, sinks 1.79945 at u_tile2/clk_core (5056 sinks, 6 with their own tree)
+    pass grazer_prach arcs fast: 2 clocks' tree path arcs within 0.001 ns of the latency at their sinks
+
+The step was seen to fail on scratch copies of those folders with one
+Liberty file changed each (every other file a link to the build's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Result
+   * - block, fast
+     - ``clk_core`` max arcs 1.79945 / 1.88565 lowered to 1.70000 / 1.78000, still above the min
+     - ``FAIL arcs grazer_prach fast: clk_core max rise: Liberty 1.70000, sinks 1.79945 at u_tile2/clk_core``, and the fall arc
+   * - tile, typical
+     - ``clk_core`` max arcs raised by 10 ps
+     - the tile's step fails on both max arcs (Liberty 1.10349, sinks 1.09349), and the block's step, which reads the tile's view for the tiles' own tree, fails on its max arcs (Liberty 2.57337, sinks 2.58337 at ``u_tile0/clk_core``)
+   * - block, slow
+     - ``clk_core`` max arcs as ``write_timing_model`` wrote them (2.32407 / 2.38932), the fault of release 1.0
+     - ``FAIL arcs grazer_prach slow: clk_core max rise: Liberty 2.32407, sinks 4.03255 at u_tile0/clk_core``, and the fall arc
+
 Run on the final layouts
 ------------------------
 
@@ -418,5 +469,5 @@ Not checked
 * At this run no step checked the Liberty's clock-tree arcs, so the
   reversed ``clk_core`` arcs of the block's Liberty passed the load test.
   From commit 72cb4c1 the load test checks their order (section Release 1.0
-  above); their agreement with the measured latency is not checked there,
-  beyond the hand-off step writing them from ``report_clock_latency``.
+  above), and since release 1.4 their figures against the latency at the
+  sinks (section Clock tree path arcs against the latency at the sinks).

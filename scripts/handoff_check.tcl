@@ -4,6 +4,9 @@
 #                 outline, with supply pins, leakage and the kit's voltages
 #   STEP=power    the netlist with power pins links
 #   STEP=timing   netlist, SPEF and SDC of one mode at one corner
+#   STEP=arcs     the clock tree path arcs of the level's Liberty at one
+#                 corner against the latency that its netlist, SPEF and
+#                 functional SDC give at each clock's sinks
 # LEVEL=grazer_prach STEP=timing MODE=func CORNER=slow HANDOFF=build/handoff sta scripts/handoff_check.tcl
 
 set level $::env(LEVEL)
@@ -221,6 +224,123 @@ if {$step eq "power"} {
   if {![link_design $top]} { error "$top.pg.v does not link" }
   set instances [llength [get_cells *]]
   puts "pass $level power netlist: $instances instances, [llength [get_ports *]] ports"
+  exit
+}
+
+# Clock tree path arcs of one corner, the only one loaded. The Liberty's
+# arcs come from report_clock_latency in the hand-off step; here each clock's
+# sinks are taken from all_registers, the arrival at each sink's clock pin is
+# read from the timing graph, and a hardened macro's own tree is added from
+# the min and max arcs of its Liberty file as read here. As the view was
+# written: functional constraints without a driving cell and no derates.
+proc tree_arcs {file clock} {
+  set channel [open [need $file]]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} { return {} }
+  set end [string length $text]
+  foreach next [list "\n    pin(" "\n    bus("] {
+    set at [string first $next $text [expr {$start + 1}]]
+    if {$at > 0 && $at < $end} { set end $at }
+  }
+  set group [string range $text $start [expr {$end - 1}]]
+  set arcs {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[^\"\]*)\"\\);\\s*\\x7d\\s*cell_fall\\(scalar\\) \\x7b\\s*values\\(\"(\[^\"\]*)\"\\);" \
+            $group -> rise fall]} {
+      error "no ${kind}_clock_tree_path arc with rise and fall on $clock in $file"
+    }
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      error "unreadable ${kind}_clock_tree_path of $clock in $file"
+    }
+    dict set arcs $kind rise $rise
+    dict set arcs $kind fall $fall
+  }
+  return $arcs
+}
+
+if {$step eq "arcs"} {
+  set corner $::env(CORNER)
+  set tolerance 0.001
+  array set spef_suffix {slow .slow typ "" fast .fast}
+  read_liberty [cell_lib $corner]
+  read_macro_views $corner
+  read_verilog [need $folder/$top.v]
+  link_design $top
+  read_spef [need $folder/$top$spef_suffix($corner).spef]
+  rename set_driving_cell set_driving_cell_skipped
+  proc set_driving_cell {args} {}
+  read_sdc [need $folder/${top}_func_$corner.sdc]
+  rename set_driving_cell {}
+  rename set_driving_cell_skipped set_driving_cell
+  unset_timing_derate
+
+  # Own tree of each hardened macro's clock pins, from its Liberty file
+  set internal {}
+  foreach macro $::macros {
+    if {[is_kit_sram $macro]} continue
+    dict set internal $macro $::handoff/$macro/${macro}_$corner.lib
+  }
+  set failed 0
+  set view $folder/${top}_$corner.lib
+  set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+  if {![llength $clocks]} { error "no clock in ${top}_func_$corner.sdc" }
+  foreach clock $clocks {
+    set sinks [all_registers -clock_pins -clock [get_clocks $clock]]
+    if {![llength $sinks]} { error "clock $clock has no sinks" }
+    # Arrivals count from the clock's edges at its source
+    set waveform [lmap time [[get_clocks $clock] waveform] { sta::time_sta_ui $time }]
+    if {[llength $waveform] != 2} { error "clock $clock has waveform {$waveform}, not one rising and one falling edge" }
+    set edge_time [dict create rise [lindex $waveform 0] fall [lindex $waveform 1]]
+    set measured {}
+    set counted 0
+    foreach pin $sinks {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      set own {min {rise 0.0 fall 0.0} max {rise 0.0 fall 0.0}}
+      if {[dict exists $internal $cell]} {
+        set own [tree_arcs [dict get $internal $cell] [get_property $pin lib_pin_name]]
+        if {![dict size $own]} { error "no clock pin [get_full_name $pin] in [dict get $internal $cell]" }
+        incr counted
+      }
+      foreach kind {min max} {
+        foreach edge {rise fall} {
+          set arrival [get_property $pin arrival_${kind}_$edge]
+          if {![string is double -strict $arrival]} {
+            error "no $kind $edge clock arrival at [get_full_name $pin]"
+          }
+          set latency [expr {$arrival - [dict get $edge_time $edge] + [dict get $own $kind $edge]}]
+          if {![dict exists $measured $kind $edge] ||
+              ($kind eq "min" && $latency < [lindex [dict get $measured $kind $edge] 0]) ||
+              ($kind eq "max" && $latency > [lindex [dict get $measured $kind $edge] 0])} {
+            dict set measured $kind $edge [list $latency [get_full_name $pin]]
+          }
+        }
+      }
+    }
+    set arcs [tree_arcs $view $clock]
+    if {![dict size $arcs]} {
+      puts "FAIL arcs $level $corner: clock $clock has no pin in ${top}_$corner.lib"
+      set failed 1
+      continue
+    }
+    foreach kind {min max} {
+      foreach edge {rise fall} {
+        lassign [dict get $measured $kind $edge] latency sink
+        set arc [dict get $arcs $kind $edge]
+        set line [format "%s %s %s: Liberty %.5f, sinks %.5f at %s (%d sinks, %d with their own tree)" \
+          $clock $kind $edge $arc $latency $sink [llength $sinks] $counted]
+        if {abs($arc - $latency) > $tolerance} {
+          puts "FAIL arcs $level $corner: $line, apart by more than $tolerance ns"
+          set failed 1
+        } else {
+          puts "arcs $corner: $line"
+        }
+      }
+    }
+  }
+  if {$failed} { exit 1 }
+  puts "pass $level arcs $corner: [llength $clocks] clocks' tree path arcs within $tolerance ns of the latency at their sinks"
   exit
 }
 

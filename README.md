@@ -171,7 +171,10 @@ fill's effect on timing bounded at both levels; a check that each filled
 file adds only fill (`make check-fill`); the clock-spread misses of release
 1.3 written plainly (R6-1) with the block's cause read; the clean-clone
 build of commit 7665b66, byte for byte release 1.3's databases and unfilled
-GDS. Open in release 1.4: the block's Activ density (`AFil.g`, `AFil.g2`),
+GDS. Closed after the release build: the hand-off load test now checks
+each clock tree path arc of every view against the latency at the clock's
+sinks, and was seen to fail on views with one arc changed (`runs/handoff.rst`,
+section Clock tree path arcs against the latency at the sinks). Open in release 1.4: the block's Activ density (`AFil.g`, `AFil.g2`),
 so `make signoff-release` fails at the block; latch-up on the filled block (R5-2), whose deck for `LU.c` and `LU.c1` had not ended after 6.85 hours. Open for the next
 base-layer release: R6-1, R6-3, R6-4 and the Activ density.
 
@@ -397,9 +400,6 @@ requirements.
   design of over 10,000 cells leaves them out; they run apart
   (`signoff/grazer_prach_extra.toml`). The tile runs all of them in its
   sign-off run and passes.
-- The hand-off load test checks the order of each clock pin's clock tree
-  path arcs, not their agreement with the measured latency; the block's arcs
-  are written from `report_clock_latency` (`runs/handoff.rst`).
 - The resets run reaches the cycle in which the feeder frees a sample slot
   only through a margin of 66 cycles measured in the RTL. If the feeder's
   timing changes, that run either fails or silently stops reaching the cycle,

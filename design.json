@@ -71,7 +71,9 @@
       "+test=ready +seed=3",
       "+test=resets +seed=4",
       "+test=table +seed=7",
-      "+test=vectors +seed=9"
+      "+test=vectors +seed=9",
+      "+test=faults +seed=19",
+      "+test=skew +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -313,6 +313,11 @@ trees are to be mended in the next release that changes the base layers.
 The two clocks are asynchronous, and the block crosses between them only
 through its own synchronizers. The chip needs no timing between them.
 
+``clk_core`` may stop outside a reset. A ring write of ``CTRL`` or
+``STALL_TEST`` or a ``TABLE_DATA`` access then waits until ``clk_core`` runs
+again, and meanwhile the station drops every frame that reaches it, including
+frames for other stations on the ring.
+
 Port budgets
 ------------
 
@@ -412,22 +417,27 @@ A ring reset clears ``CTRL.enable``, so ``CTRL`` must be written again after
 one. A core reset leaves the table and ``CTRL`` in the ring, and the core
 takes them back by itself.
 
-Software tells the functions apart by reading ``REVISION`` (0x07): releases
-1.2 and 1.3 return 0x0000_0102, with 1 in ``[15:8]`` and 2 in ``[7:0]``, and
-releases 1.0 and 1.1 return 0, as for any unlisted address. ``ID`` (0x00) is
-0x4752_5A31 in every release. Writes to ``REVISION`` are answered and ignored.
-The register names the revision of the function. Release 1.3 has release
-1.2's function on a new layout, so it reads the same value, and a chip that
-must know which layout it carries reads its own mask revision.
+Software tells the functions apart by reading ``REVISION`` (0x07): release
+1.5 returns 0x0000_0105, releases 1.2 to 1.4 return 0x0000_0102, with the
+major revision in ``[15:8]`` and the minor in ``[7:0]``, and releases 1.0 and
+1.1 return 0, as for any unlisted address. ``ID`` (0x00) is 0x4752_5A31 in
+every release. Writes to ``REVISION`` are answered and ignored. The register
+names the revision of the function. Releases 1.3 and 1.4 have release 1.2's
+function on new layouts, so they read the same value, and a chip that must
+know which layout it carries reads its own mask revision.
 
-From release 1.2, ``SEG_MAX[16]`` is 1 once a sample has been dropped for an
-overrun since the last core reset, that is, once a sample found its buffer
-slot still held by the feeder. It stays 1 until a core reset, and a ring
-reset leaves it. A misplaced start flag does not set it, although it
-discards the preamble and counts in ``STATUS.discarded`` as an overrun does.
-So when ``STATUS.discarded`` rises with the flag at 0, the decimator sent a
-start flag in the wrong place, and when the flag is 1, the block ran out of
-slots, usually because the framer held ``bin_ready`` low. Like ``STATUS[23:0]``
+``SEG_MAX[16]`` is 1 once a sample has been dropped for an overrun since the
+last core reset while both antennas were in the preamble, that is, once a
+sample found its buffer slot still held by the feeder. It stays 1 until a core
+reset, and a ring reset leaves it. A misplaced start flag does not set it,
+although it discards the preamble and counts in ``STATUS.discarded`` as an
+overrun does, and neither does the overrun of a preamble that only one antenna
+began (a start flag missing on the other). So when ``STATUS.discarded`` rises
+with the flag at 0, the decimator sent a start flag in the wrong place or left
+one out, and when the flag is 1, the block ran out of slots, usually because
+the framer held ``bin_ready`` low, or the antennas' skew was beyond the
+interface's limits. Before release 1.5 the flag was also set by the overrun of
+a preamble that one antenna ran alone. Like ``STATUS[23:0]``
 the flag is counted in the core and is at most 20 ``clk_ring`` cycles old
 when read. Right after a ring reset the ring's copies of ``STATUS[23:0]`` and
 ``SEG_MAX`` read 0 until the next transfer from the core arrives, within

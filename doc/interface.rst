@@ -117,21 +117,40 @@ Sample port
 
 The decimator sends one sample per ``smp_valid`` cycle, with no back-pressure.
 The two antennas are interleaved, each at 1.28 Msps, so a beat arrives on
-average every 46.9 ``clk_core`` cycles. Because antenna 0's passes of a segment
-run first and each antenna has two slots, antenna 1 may lead antenna 0 by at
-most 16 samples and antenna 0 may lead antenna 1 by at most 80; a larger skew
-overruns. A lead of d samples means that the leading antenna's sample n + d
-arrives before the other antenna's sample n. The flag ``smp_data[25]``
-marks sample n = 0 of an antenna's preamble. A preamble is 1,024 samples per
-antenna, n = 0 to 1023, and sample n belongs to segment s = n div 64 at
-position m = n mod 64.
+average every 46.9 ``clk_core`` cycles and each antenna's samples keep a grid
+of one every 93.75 cycles. Beats may also come on consecutive cycles, since the
+port register takes a sample in every cycle. The decimator may pause between
+the samples of a preamble, and preambles may follow one another with no gap,
+so an antenna's next start flag may come in its first beat after its sample
+1023. The flag ``smp_data[25]`` marks sample n = 0 of an antenna's preamble. A
+preamble is 1,024 samples per antenna, n = 0 to 1023, and sample n belongs to
+segment s = n div 64 at position m = n mod 64.
 
 Each antenna is in one of two states:
 
-* idle: a sample with the start flag, while ``CTRL.enable`` is 1, starts the
-  antenna's preamble at n = 0. Any other sample is dropped.
+* idle: a sample with the start flag starts the antenna's preamble at n = 0
+  when ``CTRL.enable`` is 1, or when the other antenna has already begun a
+  preamble that this antenna has not. In the second case the antenna joins
+  that preamble whatever ``CTRL.enable`` is. Any other sample is dropped.
 * active: the sample is stored as the antenna's next n. After n = 1023 the
   antenna returns to idle.
+
+A preamble is thus begun by the start flag of one antenna, while
+``CTRL.enable`` is 1, and joined by the next start flag of the other.
+``CTRL.enable`` is looked at only for the first of the two. Clearing it lets a
+preamble in progress finish and send its bins, even when the second antenna's
+start flag comes after the clear, and later start flags are dropped until it
+is 1 again.
+
+Antenna 1 may lead antenna 0 by at most 16 samples and antenna 0 may lead
+antenna 1 by at most 80. A lead of d means that the leading antenna's sample
+n + d arrives before the other antenna's sample n, counted in the order in
+which the beats arrive. The limits hold for every segment time up to 4,600
+cycles, whatever part of it the stalls of ``STALL_TEST`` and table writes take.
+At the limits a slot is free at least 3,000 cycles before the sample that
+reuses it is due on its antenna's grid, so within the limits a sample may also
+come up to 3,000 cycles ahead of its place on the grid. A larger skew
+overruns.
 
 A preamble is discarded, for both antennas at once, when
 
@@ -140,22 +159,34 @@ A preamble is discarded, for both antennas at once, when
 * misplaced start: a start flag arrives for an antenna that is active.
 
 A discarded preamble sends no bins and adds one to ``STATUS.discarded``. The
-sample that caused the discard is dropped, the antennas of the discarded
-preamble become idle, and the next start flag begins a new preamble. An
-earlier preamble that is still being received or processed is never affected:
-an antenna still receiving it keeps going. The feeder finishes the pass in
-progress and then skips the rest of the discarded preamble. The last pass of
-segment 15 of either antenna starts only once both antennas have stored
-sample 1023, so a discarded preamble never reaches its final results.
+sample that caused the discard is dropped, the antennas that are in the
+discarded preamble become idle, and the next start flag begins a new preamble.
+A discard frees the discarded preamble's slots at once, so a start flag in the
+next beat begins a new preamble that is kept. An antenna that has stored all
+of the discarded preamble and already begun the next one keeps going in the
+next one, and the other antenna joins it with its next start flag. A preamble
+that is older than the discarded one is never affected: an antenna still
+receiving it keeps going. The feeder finishes the pass in progress and then
+skips the rest of the discarded preamble. An antenna's bins are offered only
+once both antennas have stored sample 1023, so a discarded preamble never
+sends a bin.
+
+A preamble that only one antenna begins cannot finish, because the feeder lets
+neither antenna run far ahead of the other (see below). That antenna's slots
+fill, and an overrun discards the preamble at the antenna's sample 192
+(antenna 1) or 256 (antenna 0) at the latest.
 
 The sample buffer holds two slots of 64 samples per antenna. Segment s of
-antenna a is written to slot s mod 2. The slot is free again once the last pass
-of that segment and antenna has read its 64th sample. With the feeder running
-freely a segment of both antennas takes at most 4,600 cycles against 6,000
-cycles of arrival, so an overrun needs a long stop of ``bin_ready``.
-
-``CTRL.enable`` is looked at only at a start flag. Clearing it lets a preamble
-in progress finish and send its bins.
+antenna a is written to slot s mod 2. The feeder reads one segment of one
+antenna at a time, in all of its passes, and each antenna's segments in order.
+It takes the two antennas' segments in the order in which their slots fill,
+with antenna 0 at most two segments and antenna 1 at most one segment ahead of
+the other, so with antenna 0 far enough ahead it reads antenna 0's segment
+s + 1, or the next preamble's segment 0, before antenna 1's segment s. A slot
+is free again once the last pass of its segment has read its 64th sample. With
+the feeder running freely a segment of both antennas takes at most 4,600
+cycles against 6,000 cycles of arrival, so within the skew limits an overrun
+needs a long stop of ``bin_ready``.
 
 Bin port
 --------
@@ -171,7 +202,8 @@ order: for p = 0 to P-1 and global lane g = 0 to 12 x ``LANES`` / 2 - 1 with
 r = 6 x ``LANES`` x p + g, bin +r and then, for r > 0, bin -r, skipping r > 419.
 With ``LANES`` = 2 that is P = 35 and r = 12p + g. The value of each bin is given
 bit-exactly in the specification (section Arithmetic). The first bin of an
-antenna is offered once all its segment 15 results are in the banks. Antenna 1
+antenna is offered once all its segment 15 results are in the banks and both
+antennas have stored sample 1023. Antenna 1
 waits for antenna 0's last bin to be taken.
 
 With ``bin_ready`` held at 1, bins leave at one per cycle.
@@ -181,7 +213,8 @@ Ring port
 
 The ring is a daisy chain of stations, bytes moving on ``clk_ring`` with a
 valid flag and no back-pressure. Traffic is in frames of six bytes, sent in
-order with any number of idle cycles between them:
+order with any number of idle cycles between them. Idle cycles may also come
+between the bytes of a frame. A frame is laid out as follows:
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +245,11 @@ that waits for each response before sending its next frame never loses one.
 A write response echoes the data as it was sent, and a write to a read-only
 or unlisted address is answered but changes nothing. The response to a write
 of ``CTRL`` or ``STALL_TEST`` is sent once the core has taken the new value, and the response to a ``TABLE_DATA`` access once the
-table has been written or read. Each such access takes at most 40
-``clk_ring`` cycles from the last request byte to the first response byte
-while ``clk_core`` runs and is out of reset.
+table has been written or read. For every frame that the station takes, the
+first byte that it sends for the frame leaves at most 40 ``clk_ring`` cycles
+after the frame's last byte. For a write of ``CTRL`` or ``STALL_TEST`` and for a
+``TABLE_DATA`` access, this bound holds while ``clk_core`` runs and the core is
+out of reset.
 
 Registers
 ---------
@@ -267,26 +302,31 @@ Addresses not listed read as 0 and ignore writes.
    * - 0x07
      - ``REVISION``
      - RO
-     - 0x0000_0102
-     - ``[15:8]`` major and ``[7:0]`` minor revision of the block's function (1.2 from release 1.2 on). Releases 1.0 and 1.1 read 0 here
+     - 0x0000_0105
+     - ``[15:8]`` major and ``[7:0]`` minor revision of the block's function (1.5 from release 1.5 on). Releases 1.0 and 1.1 read 0 here
 
 Unused bits of writable registers read as 0. ``STATUS[23:0]`` and
 ``SEG_MAX`` are counted in the core and copied to the ring domain
 continuously, at most 20 ``clk_ring`` cycles old when read. A core reset clears
-them. ``STATUS[31:24]`` is counted in the ring domain and cleared by a ring
-reset.
+them. While the core is in reset or ``clk_core`` is stopped, ``STATUS[23:0]``
+and ``SEG_MAX`` read the last copy made before. ``STATUS[31:24]`` is counted in
+the ring domain and cleared by a ring reset.
 
-``SEG_MAX.overrun`` is set by every sample that is dropped because its buffer
-slot is still held by the feeder, whatever else that sample does, and only a
-core reset clears it. A misplaced start flag alone leaves it at 0, although it
-also discards the preamble and counts in ``STATUS.discarded``. Software can so
-tell a framer that has stopped taking bins (``bin_ready`` held low, so the
-slots fill) from a decimator that sends start flags in the wrong place.
+``SEG_MAX.overrun`` is set by a sample that is dropped because its buffer slot
+is still held by the feeder, whatever else that sample does, and only a core
+reset clears it. Such a sample leaves the flag at 0 only when the other antenna
+is idle and has not stored all of the oldest preamble in the buffer, that is,
+when its antenna runs a preamble alone. A misplaced start flag also leaves it
+at 0, although it discards the preamble and counts in ``STATUS.discarded``.
+Software can so tell a framer that has stopped taking bins (``bin_ready`` held
+low, so the slots fill) from a decimator that sends start flags in the wrong
+place or leaves one out.
+
 ``REVISION`` names the revision of the function, not of the layout. It
 changes only with a release that changes what software or the chip can see
-through the ports, so release 1.3, which implements the function of release
-1.2 on new layers, still reads 0x0000_0102. The address read 0 before
-release 1.2. Two layouts of one function are told apart by the chip's mask
+through the ports. Releases 1.2 to 1.4 read 0x0000_0102, and release 1.5,
+which changes the sample port's rules above, reads 0x0000_0105. The address
+read 0 before release 1.2. Two layouts of one function are told apart by the chip's mask
 revision, not by a register.
 
 Twiddle table entry i holds ``[12:0]`` C(i) and ``[28:16]`` S(i), both unsigned;
@@ -310,9 +350,11 @@ rounding (see the reference model document). The SRAM is not initialised: the
 table is loaded over the ring after power-up, before ``CTRL.enable`` is set.
 Neither reset changes its contents.
 
-Segment time is counted from the first sample read of segment s for antenna 0
-to the last sample read of segment s for antenna 1, both cycles included, with
-stall and wait cycles. Without stalls it is 4,480.
+Segment time is the time that the feeder spends on segment s of both
+antennas. Each antenna's part is counted from the first cycle in which the
+feeder is free and the segment's slot is full to the segment's last sample
+read, both cycles included, with stall and wait cycles. A pause of the
+decimator is not counted. Without stalls the segment time is 4,480.
 
 ``STALL_TEST`` exists to exercise the global stall. While ``enable`` is 1 the
 feeder holds the stall high for ``length`` + 1 cycles each time a pass's next
@@ -337,7 +379,7 @@ Where requests meet
    * - Next preamble against bins not yet sent
      - A pass that would write a bank word of an antenna whose earlier bins are still being sent waits, with the global stall high, until the output has sent that pass's words. The earlier preamble's bins are all sent unchanged. If the wait lasts until a sample finds no free slot, the new preamble is discarded (overrun).
    * - Ring access during traffic
-     - ``ID``, ``STATUS``, ``SEG_MAX`` and ``TABLE_ADDR`` accesses have no effect on the core. A ``CTRL`` write takes effect at the next start flag. A ``STALL_TEST`` write takes effect at the next pass. A table write is as in the first row.
+     - ``ID``, ``STATUS``, ``SEG_MAX`` and ``TABLE_ADDR`` accesses have no effect on the core. A ``CTRL`` write takes effect at the next start flag that begins a preamble. A ``STALL_TEST`` write takes effect at the next pass. A table write is as in the first row.
    * - Ring frame while the station is busy
      - Dropped whole and counted in ``STATUS.ring_drops``.
 
@@ -349,6 +391,10 @@ is synchronized to its own clock on both edges by two flip-flops, so every
 register of the domain enters and leaves reset at a clock edge. The clock must
 run during a reset.
 
+``clk_core`` may stop outside a reset. A write of ``CTRL`` or ``STALL_TEST`` or
+a ``TABLE_DATA`` access then waits until the clock runs again, and the station
+drops every frame whose first byte arrives while it waits.
+
 .. list-table::
    :header-rows: 1
 
@@ -357,10 +403,10 @@ run during a reset.
      - Effect
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
-     - Every ``clk_core`` register returns to its reset value, tiles included (their ``rst_n`` follows one cycle later). Preambles in progress and bins not yet taken are lost; ``bin_valid`` falls at a clock edge. The twiddle table keeps its contents. The core's ``CTRL`` and ``STALL_TEST`` copies read 0 until the core has asked the ring for its configuration and received it, which takes at most 20 ``clk_ring`` cycles after the release. A ring access that was waiting for the core is carried out after the release, with the address and data the ring sent.
+     - Every ``clk_core`` register returns to its reset value, tiles included (their ``rst_n`` follows one cycle later). Preambles in progress and bins not yet taken are lost, and ``bin_valid`` is 0 from the second ``clk_core`` edge after ``rst_core_n`` falls. The twiddle table keeps its contents. The core's ``CTRL`` and ``STALL_TEST`` copies read 0 until the core has asked the ring for its configuration and received it, which takes at most 20 ``clk_ring`` cycles after the release. A ring access that was waiting for the core is carried out after the release, with the address and data the ring sent.
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
-     - The station's registers and frame buffers return to reset values; a frame being received or sent is cut off, ``ring_out_valid`` falling at a clock edge. After the release the station sends its (reset) configuration to the core once, so the core's ``CTRL.enable`` becomes 0 and ``STALL_TEST`` is cleared; a preamble in progress still finishes. A table access that the core had already seen is carried out with the address and data that were sent, or not at all.
+     - The station's registers and frame buffers return to reset values. A frame being received or sent is cut off, and ``ring_out_valid`` is 0 from the second ``clk_ring`` edge after ``rst_ring_n`` falls. After the release the station sends its (reset) configuration to the core once, and the core takes it within 20 ``clk_ring`` cycles of the release, as after a core reset. The core's ``CTRL.enable`` then becomes 0 and its ``STALL_TEST`` is cleared. A preamble in progress still finishes. A table access that the core had already seen is carried out with the address and data that were sent, or not at all.
 
 Counting from the release at the port, the sample port accepts samples from the
 third ``clk_core`` edge, and a start flag begins a preamble once the core holds
@@ -371,9 +417,13 @@ edge. Earlier inputs are ignored.
 Tile ports
 ----------
 
-All tile ports sit on the tile's north edge. Every input is registered inside
-the tile except ``bc_stall``, which drives the tile's clock-gate enables
-directly, and ``rst_n``. Every output comes straight from a register.
+All tile ports sit on the tile's north edge. The broadcast and seed inputs are
+registered inside the tile. ``bc_valid`` and ``seed_valid`` also drive
+clock-gate enables in the cycle in which they arrive: ``bc_valid`` those of the
+broadcast and sample input registers, and ``seed_valid`` that of the seed input
+register. ``bc_stall`` is not registered and drives the tile's clock-gate
+enables directly, and neither is ``rst_n`` registered. Every output comes
+straight from a register.
 
 .. list-table::
    :header-rows: 1

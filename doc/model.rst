@@ -225,7 +225,7 @@ At r = 64 in segment 0 the even recursion gives -8193 for the real part of
 t(8). The model saturates it to -8192. With a 14-bit wrap instead it becomes
 +8191, every later even twiddle of the segment is wrong, and a tone at +-64
 has an error of -6.02 dB against -70.02 dB with saturation. Without saturation
-11,626 of the 860,160 twiddle components of a preamble leave -8192 .. 8191
+11,658 of the 860,160 twiddle components of a preamble leave -8192 .. 8191
 (5,960 with nearest rounding of the table, whose steps are more often short).
 
 Sending the quarter-turn lanes through the multiplier with the table step (for

@@ -40,12 +40,26 @@ works on r = L p + g, and a pass with r > 419 leaves that lane's results unused.
      - 2 x 24 x 64 = 3,072
 
 ``LANES`` is a localparam of the RTL package, set once after the first
-synthesis, and never overridden. The passes of one preamble run in this order:
-for segment s = 0 to 15, for antenna a = 0 then 1, for pass p = 0 to P-1, the
-64 samples m = 0 to 63 of (s, a) are read and broadcast, one per cycle. Passes
-run back to back, so a segment of both antennas takes 4,480 cycles plus stalls
-and the pipeline fill, against a budget of 4,600 and an arrival time of 6,000
-cycles (64 samples at 1.28 Msps and 120 MHz).
+synthesis, and never overridden. The feeder works in jobs of one segment s of
+one antenna a. A job reads and broadcasts the 64 samples m = 0 to 63 of (s, a)
+once for each pass p = 0 to P-1, one sample per cycle. Each antenna's jobs run
+in segment order, and the two antennas' jobs in the order in which their slots
+fill, with antenna 0 at most two jobs and antenna 1 at most one job ahead of
+the other. With the antennas in step the jobs go segment by segment, antenna 0
+then antenna 1. Passes and jobs run back to back,
+so a segment of both antennas takes 4,480 cycles plus stalls and the pipeline
+fill, against a budget of 4,600 and an arrival time of 6,000 cycles (64
+samples at 1.28 Msps and 120 MHz).
+
+The order of the jobs follows the deadlines of the slots. Each antenna has two
+slots, so its segment s must be read before its segment s + 2 starts to
+arrive, about 6,100 cycles after segment s is complete. When antenna 1 leads,
+its jobs go first, and when antenna 0 leads by more than a segment its job of
+segment s + 1 goes before antenna 1's job of segment s. A feeder that always
+took antenna 0 first would leave only about 66 cycles of margin at a lead of 16
+by antenna 1 or 80 by antenna 0, which one stall a pass uses up. The limits on
+how far one antenna may run ahead keep a preamble that only one antenna has
+begun from being paired with the other antenna's next one.
 
 Arithmetic
 ----------
@@ -138,13 +152,13 @@ Units and pipeline
      - Job
    * - Sample writer
      - top
-     - Registers ``smp_*``, tracks each antenna's preamble, writes the sample buffer, detects overrun and misplaced starts, and holds the overrun flag
+     - Registers ``smp_*``, tracks each antenna's preamble and which preamble each slot holds, writes the sample buffer, detects overrun and misplaced starts, and holds the overrun flag
    * - Sample buffer
      - top
      - Two-port 256 x 32 SRAM, address {antenna, slot, m}; port A writes, port B reads
    * - Feeder
      - top
-     - Sequences segments, antennas and passes, reads one sample per cycle, broadcasts it with ``bc_first`` and ``bc_last``, owns the global stall
+     - Orders the jobs of both antennas, sequences their passes, reads one sample per cycle, broadcasts it with ``bc_first`` and ``bc_last``, owns the global stall
    * - Seed generator
      - top
      - Reads the table for each lane's even seed, odd seed and step, maps the quadrant, and sends the words one pass ahead on each tile's seed bus
@@ -234,7 +248,10 @@ Result (antenna a, rotation r, mirror x) goes to bank r mod 4 at address
 address is 256 + 2 x 104 + 1 = 465 for r = 419. With 12 lanes a pass puts six
 results into each bank; with 18 lanes up to ten. In segment 0 the result is
 written, and later segments add to the word. After segment 15 of an antenna its
-words are final and the output reads them in pass order.
+words are final. The collector hands them to the output once both antennas
+have stored sample 1023 of the preamble, and drops them if the preamble is
+discarded before that. The output reads them in pass order, antenna 0's before
+antenna 1's.
 
 Clocks and modes
 ----------------

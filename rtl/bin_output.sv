@@ -12,6 +12,8 @@ module bin_output
   input  logic            rst_n,
   input  logic            test_enable,
   input  logic [1:0]      antenna_final,
+  input  logic [1:0]      final_read,
+  input  logic [1:0]      antenna_cancel,
   output logic            out_read,
   output logic [1:0]      out_bank,
   output logic [8:0]      out_address,
@@ -38,6 +40,7 @@ module bin_output
 
   // Read sequence, at the next read to request
   logic [1:0] pending;
+  logic expected_antenna;
   logic active;
   logic antenna;
   logic [8:0] rotation;
@@ -58,12 +61,13 @@ module bin_output
   assign request_load = active && request_free && (credits != '0 || push);
   assign sequence_end = rotation == 9'(ROTATIONS - 1) && mirror;
   assign pass_end = (lane == LANE_BITS'(GLOBAL_LANES - 1) || rotation == 9'(ROTATIONS - 1)) && mirror;
-  assign start = !active && pending != '0;
-  assign start_antenna = !pending[0];
+  assign start = !active && pending[expected_antenna];
+  assign start_antenna = expected_antenna;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
+      expected_antenna <= 1'b0;
       active <= 1'b0;
       antenna <= 1'b0;
       rotation <= '0;
@@ -77,6 +81,7 @@ module bin_output
         mirror <= 1'b0;
         lane <= '0;
         pending[start_antenna] <= 1'b0;
+        expected_antenna <= !expected_antenna;
       end else if (request_load) begin
         if (!mirror && rotation != '0) begin
           mirror <= 1'b1;
@@ -142,8 +147,10 @@ module bin_output
       read_pass <= {2{6'(PASSES)}};
     end else begin
       for (int index = 0; index < 2; index++) begin
-        if (antenna_final[index]) begin
+        if (final_read[index]) begin
           read_pass[index] <= '0;
+        end else if (antenna_cancel[index]) begin
+          read_pass[index] <= 6'(PASSES);
         end else if (granted && request_pass_end && request_antenna == 1'(index)) begin
           read_pass[index] <= read_pass[index] + 1'b1;
         end

@@ -1,9 +1,12 @@
-// The feeder reads the sample buffer one sample per cycle, in the order of
-// segment, antenna and pass, and broadcasts each sample to the tiles five
-// cycles ahead of the lanes' operands. It also owns the global stall. The stall
-// register and the read enable come from one decision, so the buffer is idle
-// in exactly the stalled cycles and its output keeps the word in flight. After
-// a drop it finishes the pass in progress and starts again at segment 0.
+// The feeder reads the sample buffer one sample per cycle and broadcasts each
+// sample to the tiles five cycles ahead of the lanes' operands. It works in
+// jobs of one segment of one antenna (35 passes of 64 samples), each antenna's
+// segments in order and the two antennas in the order in which their slots
+// fill, with antenna 0 at most two jobs and antenna 1 one job ahead of the
+// other. It also owns the global stall. The stall register and the read enable
+// come from one decision, so the buffer is idle in exactly the stalled cycles.
+// A drop ends the dropped antennas' pass in progress and starts them again at
+// segment 0.
 
 module feeder
   import prach_pkg::*;
@@ -13,12 +16,13 @@ module feeder
   input  logic                  test_enable,
 
   input  logic [1:0][1:0]       slot_full,
-  input  logic                  preamble_complete,
   input  logic                  drop_request,
+  input  logic                  drop_later,
   output logic                  release_valid,
   output logic                  release_antenna,
   output logic                  release_slot,
   output logic                  release_end,
+  output logic [1:0]            final_read,
 
   output logic                  read_enable,
   output logic [7:0]            read_address,
@@ -56,11 +60,13 @@ module feeder
   localparam logic [3:0] LAST_SEGMENT = 4'(SEGMENTS - 1);
   localparam logic [5:0] LAST_SAMPLE = 6'(SEGMENT_SAMPLES - 1);
 
-  // Next read
-  logic [3:0] position_segment;
+  // Read position: each antenna's next segment, and the job in progress
+  logic [1:0][3:0] segment;
+  logic [1:0] wrapped;
   logic position_antenna;
   logic [5:0] position_pass;
   logic [5:0] position_sample;
+  logic next_antenna;
 
   // Stall test settings
   logic [11:0] test_config;
@@ -75,12 +81,22 @@ module feeder
   assign test_enabled = test_config[10];
   assign test_length = test_config[9:6];
 
+  // Drop state
   logic dropping;
+  logic [1:0] drop_mask;
+  logic drop_all;
 
   // Stall and read decision, from registers only
-  logic at_pass_start;
-  logic final_pass;
+  logic [1:0][4:0] job;
+  logic [1:0] allowed;
+  logic [1:0] eligible;
+  logic job_boundary;
+  logic switch_job;
+  logic [1:0] drop_mask_now;
   logic drop_pending;
+  logic drop_current;
+  logic at_pass_start;
+  logic last_pass;
   logic pass_ready;
   logic output_wait;
   logic test_hit;
@@ -89,17 +105,34 @@ module feeder
   logic read_next;
   logic pass_begin;
   logic pass_end;
+  logic job_end;
   logic drop_now;
 
-  assign at_pass_start = position_sample == 6'd0;
-  assign final_pass = position_segment == LAST_SEGMENT && position_pass == LAST_PASS;
-  assign drop_pending = dropping || drop_request;
+  // Jobs are numbered per antenna through the oldest preamble and the next
+  for (genvar a = 0; a < 2; a++) begin : gen_job
+    assign job[a] = {wrapped[a], segment[a]};
+    assign eligible[a] = slot_full[a][segment[a][0]] && allowed[a];
+  end
 
-  // The last pass of segment 15 waits until no discard can reach its
-  // preamble, because its results release the preamble's bins.
-  assign pass_ready = slot_full[position_antenna][position_segment[0]]
+  assign allowed[0] = job[0] <= job[1] + 5'd1;
+  assign allowed[1] = job[1] <= job[0];
+
+  // Between jobs the feeder takes whichever antenna can go, oldest slot first
+  assign job_boundary = position_pass == 6'd0 && position_sample == 6'd0;
+  assign switch_job = job_boundary && !eligible[position_antenna] && eligible[!position_antenna] && !drop_pending;
+
+  // A drop of the oldest preamble ends the jobs of antennas still in it, and a
+  // drop of a later one the jobs of antennas already in that one
+  assign drop_mask_now = (drop_request ? ~wrapped : 2'b00) | (drop_later ? wrapped : 2'b00);
+  assign drop_pending = dropping || drop_mask_now != 2'b00;
+  assign drop_current = drop_mask[position_antenna] || drop_mask_now[position_antenna];
+
+  assign at_pass_start = position_sample == 6'd0;
+  assign last_pass = position_pass == LAST_PASS;
+
+  assign pass_ready = slot_full[position_antenna][segment[position_antenna][0]]
+                      && (!job_boundary || allowed[position_antenna])
                       && seeds_ready
-                      && (!final_pass || preamble_complete)
                       && !drop_pending;
 
   assign output_wait = at_pass_start && pass_ready && read_pass[position_antenna] <= position_pass;
@@ -115,6 +148,7 @@ module feeder
 
   assign pass_begin = read_next && at_pass_start;
   assign pass_end = read_next && position_sample == LAST_SAMPLE;
+  assign job_end = pass_end && last_pass;
   assign drop_now = drop_pending && at_pass_start;
 
   // Stall copies, one per tile and one for the feeder
@@ -128,30 +162,56 @@ module feeder
     end
   end
 
+  // Job order: the next job is predicted at the last pass, so that its seeds
+  // are ready, and the other antenna is taken instead if only it can go
+  logic other_ahead;
+  logic [3:0] predicted_segment;
+
+  assign other_ahead = position_antenna && job[0] == job[1] + 5'd2;
+  assign predicted_segment = other_ahead ? segment[position_antenna] + 4'd1 : segment[!position_antenna];
+
   // Read position
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      position_segment <= '0;
+      segment <= '0;
+      wrapped <= '0;
       position_antenna <= 1'b0;
       position_pass <= '0;
       position_sample <= '0;
+      next_antenna <= 1'b0;
     end else if (drop_now) begin
-      position_segment <= '0;
-      position_antenna <= 1'b0;
-      position_pass <= '0;
-      position_sample <= '0;
+      for (int a = 0; a < 2; a++) begin
+        if (drop_mask[a] || drop_mask_now[a]) begin
+          segment[a] <= '0;
+        end
+      end
+      if (drop_all || drop_request) begin
+        wrapped <= '0;
+      end
+      if (drop_current || job_boundary) begin
+        position_antenna <= !(drop_mask[0] || drop_mask_now[0]);
+        position_pass <= '0;
+      end
+    end else if (switch_job) begin
+      position_antenna <= !position_antenna;
     end else if (read_next) begin
       position_sample <= position_sample + 6'd1;
-      if (position_sample == LAST_SAMPLE) begin
-        if (position_pass == LAST_PASS) begin
-          position_pass <= '0;
-          position_antenna <= !position_antenna;
-          if (position_antenna) begin
-            position_segment <= position_segment + 4'd1;
+      if (pass_begin && last_pass) begin
+        next_antenna <= other_ahead ? position_antenna : !position_antenna;
+      end
+      if (job_end) begin
+        position_pass <= '0;
+        position_antenna <= next_antenna;
+        segment[position_antenna] <= segment[position_antenna] + 4'd1;
+        if (segment[position_antenna] == LAST_SEGMENT) begin
+          if (wrapped[!position_antenna]) begin
+            wrapped <= '0;
+          end else begin
+            wrapped[position_antenna] <= 1'b1;
           end
-        end else begin
-          position_pass <= position_pass + 6'd1;
         end
+      end else if (pass_end) begin
+        position_pass <= position_pass + 6'd1;
       end
     end
   end
@@ -160,28 +220,42 @@ module feeder
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       dropping <= 1'b0;
-    end else begin
-      dropping <= drop_pending && !at_pass_start;
+      drop_mask <= '0;
+      drop_all <= 1'b0;
+    end else if (drop_now) begin
+      dropping <= 1'b0;
+      drop_mask <= '0;
+      drop_all <= 1'b0;
+    end else if (drop_pending) begin
+      dropping <= 1'b1;
+      drop_mask <= drop_mask | drop_mask_now;
+      drop_all <= drop_all || drop_request;
     end
   end
 
-  assign seed_restart = drop_now;
-
   // Pass whose seeds the generator prepares
+  logic drop_restart;
+
+  assign drop_restart = drop_now && (drop_current || job_boundary);
+  assign seed_restart = drop_restart || (switch_job && segment[!position_antenna] != next_segment);
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       next_segment <= '0;
       next_pass <= '0;
-    end else if (drop_now) begin
+    end else if (drop_restart) begin
       next_segment <= '0;
       next_pass <= '0;
+    end else if (switch_job) begin
+      next_segment <= segment[!position_antenna];
+      next_pass <= '0;
     end else if (pass_begin) begin
-      if (position_pass == LAST_PASS) begin
+      if (last_pass) begin
         next_pass <= '0;
-        next_segment <= position_antenna ? position_segment + 4'd1 : position_segment;
+        next_segment <= predicted_segment;
       end else begin
         next_pass <= position_pass + 6'd1;
-        next_segment <= position_segment;
+        next_segment <= segment[position_antenna];
       end
     end
   end
@@ -242,7 +316,7 @@ module feeder
       read_first <= pass_begin;
       read_last <= pass_end;
       if (read_next) begin
-        read_address <= {position_antenna, position_segment[0], position_sample};
+        read_address <= {position_antenna, segment[position_antenna][0], position_sample};
       end
     end
   end
@@ -339,17 +413,20 @@ module feeder
     end else begin
       desc_push <= pass_begin;
       if (pass_begin) begin
-        desc_segment <= position_segment;
+        desc_segment <= segment[position_antenna];
         desc_antenna <= position_antenna;
         desc_pass <= position_pass;
       end
     end
   end
 
-  // Slot release after the last read of the segment's last pass
+  // Slot release after the last read of a job. A dropped job's slots were
+  // freed by the writer at the discard.
   logic segment_release;
+  logic job_segment_last;
 
-  assign segment_release = pass_end && position_pass == LAST_PASS && !drop_pending;
+  assign segment_release = job_end && !drop_current;
+  assign job_segment_last = segment[position_antenna] == LAST_SEGMENT;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,44 +434,49 @@ module feeder
       release_antenna <= 1'b0;
       release_slot <= 1'b0;
       release_end <= 1'b0;
+      final_read <= '0;
     end else begin
       release_valid <= segment_release;
       release_antenna <= position_antenna;
-      release_slot <= position_segment[0];
-      release_end <= segment_release && position_segment == LAST_SEGMENT && position_antenna;
+      release_slot <= segment[position_antenna][0];
+      release_end <= segment_release && job_segment_last && wrapped[!position_antenna];
+      final_read <= {segment_release && job_segment_last && position_antenna,
+                     segment_release && job_segment_last && !position_antenna};
     end
   end
 
-  // Segment time, first read of antenna 0 to last read of antenna 1
-  logic segment_timing;
-  logic [15:0] segment_count;
-  logic [15:0] segment_count_next;
-  logic segment_first_read;
-  logic segment_last_read;
+  // Segment time: the cycles of both antennas' jobs of one segment, each from
+  // the first cycle in which it could start to its last read
+  logic [16:0] job_cycles;
+  logic [16:0] job_total;
+  logic [1:0][15:0] first_cycles;
+  logic [16:0] segment_total;
+  logic job_second;
 
-  assign segment_count_next = segment_count == 16'hffff ? segment_count : segment_count + 16'd1;
-  assign segment_first_read = pass_begin && !position_antenna && position_pass == 6'd0;
-  assign segment_last_read = pass_end && position_antenna && position_pass == LAST_PASS;
+  assign job_total = job_cycles[16] ? job_cycles : job_cycles + 17'd1;
+  assign job_second = job[!position_antenna] > job[position_antenna];
+  assign segment_total = job_total + 17'(first_cycles[segment[position_antenna][0]]);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      segment_timing <= 1'b0;
-      segment_count <= '0;
+      job_cycles <= '0;
+      first_cycles <= '0;
       seg_done_pulse <= 1'b0;
       seg_cycles <= '0;
     end else begin
       seg_done_pulse <= 1'b0;
-      if (drop_now) begin
-        segment_timing <= 1'b0;
-      end else if (segment_first_read) begin
-        segment_timing <= 1'b1;
-        segment_count <= 16'd1;
-      end else if (segment_last_read && segment_timing) begin
-        segment_timing <= 1'b0;
-        seg_done_pulse <= !drop_pending;
-        seg_cycles <= segment_count_next;
-      end else if (segment_timing) begin
-        segment_count <= segment_count_next;
+      if (drop_now && (drop_current || job_boundary)) begin
+        job_cycles <= '0;
+      end else if (segment_release) begin
+        job_cycles <= '0;
+        if (job_second) begin
+          seg_done_pulse <= 1'b1;
+          seg_cycles <= segment_total[16] ? 16'hffff : segment_total[15:0];
+        end else begin
+          first_cycles[segment[position_antenna][0]] <= job_total[16] ? 16'hffff : job_total[15:0];
+        end
+      end else if (!job_boundary || eligible[position_antenna]) begin
+        job_cycles <= job_total;
       end
     end
   end

@@ -77,8 +77,9 @@ module grazer_prach
 
   // Writer to feeder
   logic [1:0][1:0] slot_full;
-  logic preamble_complete;
+  logic preamble_confirm;
   logic drop_request;
+  logic drop_later;
   logic release_valid;
   logic release_antenna;
   logic release_slot;
@@ -119,6 +120,8 @@ module grazer_prach
   logic queue_full;
   logic [1:0][5:0] read_pass;
   logic [1:0] antenna_final;
+  logic [1:0] antenna_cancel;
+  logic [1:0] final_read;
 
   // Bank reads for the output
   logic out_read;
@@ -140,8 +143,9 @@ module grazer_prach
     .write_address(buffer_write_address),
     .write_data(buffer_write_data),
     .slot_full(slot_full),
-    .preamble_complete(preamble_complete),
+    .preamble_confirm(preamble_confirm),
     .drop_request(drop_request),
+    .drop_later(drop_later),
     .release_valid(release_valid),
     .release_antenna(release_antenna),
     .release_slot(release_slot),
@@ -165,12 +169,13 @@ module grazer_prach
     .rst_n(core_rst_n),
     .test_enable(scan_en),
     .slot_full(slot_full),
-    .preamble_complete(preamble_complete),
     .drop_request(drop_request),
+    .drop_later(drop_later),
     .release_valid(release_valid),
     .release_antenna(release_antenna),
     .release_slot(release_slot),
     .release_end(release_end),
+    .final_read(final_read),
     .read_enable(buffer_read_enable),
     .read_address(buffer_read_address),
     .read_data(buffer_read_data),
@@ -374,7 +379,10 @@ module grazer_prach
     .desc_antenna(desc_antenna),
     .desc_pass(desc_pass),
     .queue_full(queue_full),
+    .preamble_confirm(preamble_confirm),
+    .drop_request(drop_request),
     .antenna_final(antenna_final),
+    .antenna_cancel(antenna_cancel),
     .out_read(out_read),
     .out_bank(out_bank),
     .out_address(out_address),
@@ -388,6 +396,8 @@ module grazer_prach
     .rst_n(core_rst_n),
     .test_enable(scan_en),
     .antenna_final(antenna_final),
+    .final_read(final_read),
+    .antenna_cancel(antenna_cancel),
     .read_pass(read_pass),
     .out_read(out_read),
     .out_bank(out_bank),

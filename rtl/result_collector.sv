@@ -3,7 +3,9 @@
 // kept result is queued as a {real, imaginary} word for bank r mod 4 at address
 // 256 a + 2 (r div 4) + mirror. The banks then write (segment 0) or add into
 // their words, while the output reads finished words through the same ports
-// with priority and gets each word three cycles after its grant.
+// with priority and gets each word three cycles after its grant. An antenna's
+// final results go to the output only once both antennas have stored all of
+// the preamble, and are dropped if the preamble is discarded before that.
 
 module result_collector
   import prach_pkg::*;
@@ -18,7 +20,10 @@ module result_collector
   input  logic                   desc_antenna,
   input  logic [5:0]             desc_pass,
   output logic                   queue_full,
+  input  logic                   preamble_confirm,
+  input  logic                   drop_request,
   output logic [1:0]             antenna_final,
+  output logic [1:0]             antenna_cancel,
   input  logic                   out_read,
   input  logic [1:0]             out_bank,
   input  logic [8:0]             out_address,
@@ -331,18 +336,29 @@ module result_collector
   logic final_pass;
   logic all_idle;
   logic [1:0] final_pending;
+  logic [1:0] final_allowed;
   logic [1:0] final_fire;
+  logic cancel_pending;
+  logic [1:0] cancel_pointer;
+  logic cancel_now;
 
   assign final_pass = head_segment == 4'(SEGMENTS - 1) && head_pass == 6'(PASSES - 1);
   assign all_idle = bank_busy == '0;
-  assign final_fire = all_idle ? final_pending : 2'b00;
+  assign final_fire = all_idle ? final_pending & final_allowed : 2'b00;
+
+  // A discard acts once the bursts of the passes read before it are in
+  assign cancel_now = cancel_pending && desc_read_pointer == cancel_pointer;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       since_burst <= 6'(DRAIN_LIMIT);
       queue_full <= 1'b0;
       final_pending <= '0;
+      final_allowed <= '0;
       antenna_final <= '0;
+      antenna_cancel <= '0;
+      cancel_pending <= 1'b0;
+      cancel_pointer <= '0;
     end else begin
       if (burst_first) begin
         since_burst <= '0;
@@ -350,9 +366,28 @@ module result_collector
         since_burst <= since_burst + 1'b1;
       end
       queue_full <= bank_queue_busy != '0 && since_burst == 6'(DRAIN_LIMIT);
-      final_pending <= final_pending & ~final_fire;
-      if (burst_last && final_pass) begin
-        final_pending[head_antenna] <= 1'b1;
+
+      if (drop_request) begin
+        cancel_pending <= 1'b1;
+        cancel_pointer <= desc_write_pointer + 2'(desc_push);
+      end else if (cancel_now) begin
+        cancel_pending <= 1'b0;
+      end
+
+      antenna_cancel <= cancel_now ? final_pending & ~final_allowed : 2'b00;
+      if (cancel_now) begin
+        final_pending <= final_pending & final_allowed;
+      end else begin
+        final_pending <= final_pending & ~final_fire;
+        if (burst_last && final_pass) begin
+          final_pending[head_antenna] <= 1'b1;
+        end
+      end
+
+      if (preamble_confirm) begin
+        final_allowed <= 2'b11;
+      end else begin
+        final_allowed <= final_allowed & ~final_fire;
       end
       antenna_final <= final_fire;
     end

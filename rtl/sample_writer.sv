@@ -1,10 +1,10 @@
 // The sample writer registers the sample port, follows each antenna's
 // preamble and writes the samples into the sample buffer at {antenna, slot, m}.
 // A slot is full from its 64th sample until the feeder releases it. An overrun
-// or a misplaced start discards the feeder's preamble as a whole, or only the
-// slots of a later preamble that began before the feeder finished the last one.
-// A sticky flag records that an overrun has dropped a sample since the core
-// reset (release 1.2).
+// or a misplaced start discards one preamble: the oldest in the buffer, whose
+// discard leaves an antenna that has already begun the next one running, or
+// a later one, whose discard leaves the oldest alone. The overrun flag records
+// an overrun drop while the other antenna is in the preamble too.
 
 module sample_writer
   import prach_pkg::*;
@@ -22,8 +22,9 @@ module sample_writer
   output logic [31:0]     write_data,
 
   output logic [1:0][1:0] slot_full,
-  output logic            preamble_complete,
+  output logic            preamble_confirm,
   output logic            drop_request,
+  output logic            drop_later,
   input  logic            release_valid,
   input  logic            release_antenna,
   input  logic            release_slot,
@@ -57,11 +58,14 @@ module sample_writer
   logic [1:0][1:0] later;
 
   logic antenna;
+  logic other;
   logic start_flag;
   logic [9:0] index;
   logic slot;
   logic released;
   logic slot_busy;
+  logic joinable;
+  logic lone;
   logic begin_preamble;
   logic continue_preamble;
   logic misplaced;
@@ -73,6 +77,7 @@ module sample_writer
   logic preamble_last;
 
   assign antenna = sample_data[24];
+  assign other = !antenna;
   assign start_flag = sample_data[25];
   assign index = active[antenna] ? next_index[antenna] : 10'd0;
   assign slot = index[6];
@@ -80,16 +85,23 @@ module sample_writer
   assign released = release_valid && release_antenna == antenna && release_slot == slot;
   assign slot_busy = slot_full[antenna][slot] && !released;
 
-  assign begin_preamble = sample_valid && !active[antenna] && start_flag && cfg_enable;
+  // CTRL.enable gates only the first antenna of a preamble. The second joins
+  // the preamble that the other antenna began, whatever the enable is by then.
+  assign joinable = (active[other] && (done[other] || !done[antenna])) || (done[other] && !done[antenna]);
+  assign begin_preamble = sample_valid && !active[antenna] && start_flag && (cfg_enable || joinable);
   assign continue_preamble = sample_valid && active[antenna] && !start_flag;
   assign misplaced = sample_valid && active[antenna] && start_flag;
   assign overrun = (begin_preamble || continue_preamble) && slot_busy;
   assign store = (begin_preamble || continue_preamble) && !overrun;
 
-  // An antenna that has stored all of the feeder's preamble can only be in a
-  // later one, so its discard leaves the feeder's preamble alone.
+  // An antenna that has stored all of the oldest preamble can only be in a
+  // later one, so its discard leaves the oldest alone.
   assign discard = misplaced || overrun;
   assign discard_all = discard && !done[antenna];
+
+  // An antenna whose partner never began the preamble fills its slots while
+  // the feeder waits for the partner, so its overrun says nothing of the framer
+  assign lone = !active[other] && !done[other];
 
   assign segment_full = store && index[5:0] == 6'd63;
   assign preamble_last = store && index == 10'd1023;
@@ -101,7 +113,7 @@ module sample_writer
       done <= '0;
     end else begin
       for (int a = 0; a < 2; a++) begin
-        if (discard && (discard_all || done[a])) begin
+        if (discard_all ? !done[a] : discard && done[a]) begin
           active[a] <= 1'b0;
         end else if (store && antenna == 1'(a)) begin
           active[a] <= !preamble_last;
@@ -127,14 +139,14 @@ module sample_writer
         for (int k = 0; k < 2; k++) begin
           if (segment_full && antenna == 1'(a) && slot == 1'(k)) begin
             slot_full[a][k] <= 1'b1;
-          end else if (discard_all || (discard && later[a][k])) begin
+          end else if (discard_all ? !later[a][k] : discard && later[a][k]) begin
             slot_full[a][k] <= 1'b0;
           end else if (release_valid && release_antenna == 1'(a) && release_slot == 1'(k)) begin
             slot_full[a][k] <= 1'b0;
           end
 
-          // The end of the feeder's preamble makes the later one current
-          if (release_end) begin
+          // The end of the oldest preamble makes the later one current
+          if (release_end || discard_all) begin
             later[a][k] <= 1'b0;
           end else if (segment_full && antenna == 1'(a) && slot == 1'(k)) begin
             later[a][k] <= done[a];
@@ -144,25 +156,26 @@ module sample_writer
     end
   end
 
-  assign preamble_complete = done[0] && done[1];
-
-  // Status pulses
+  // Pulses to the feeder, the collector and the status counters
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       discard_pulse <= 1'b0;
       drop_request <= 1'b0;
+      drop_later <= 1'b0;
+      preamble_confirm <= 1'b0;
     end else begin
       discard_pulse <= discard;
       drop_request <= discard_all;
+      drop_later <= discard && !discard_all;
+      preamble_confirm <= preamble_last && done[other];
     end
   end
 
-  // Overrun flag: set by any sample dropped for an overrun, whatever else it
-  // did, and cleared only by the core reset; a misplaced start leaves it
+  // Overrun flag, cleared only by the core reset
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       overrun_seen <= 1'b0;
-    end else if (overrun) begin
+    end else if (overrun && !lone) begin
       overrun_seen <= 1'b1;
     end
   end

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started.
 Each finding below came with a case that fails on the plan as first written,
 and the plan was corrected. A second reading of the corrected plan gave the
 findings R2-1 to R2-6, a reading of release 1.0 as a chip integrator would
-take it gave R3-1 to R3-4, a reading of release 1.1 gave R4-1 to R4-3, a reading of release 1.2 gave R5-1 to R5-4, and a reading of release 1.3 gave R6-1 to R6-4. The last column
+take it gave R3-1 to R3-4, a reading of release 1.1 gave R4-1 to R4-3, a reading of release 1.2 gave R5-1 to R5-4, a reading of release 1.3 gave R6-1 to R6-4, and runs of release 1.4's
+sample port at its skew limits and with start-flag faults gave R7-1 to R7-5. The last column
 names the test or run that covers each one; ``bench`` runs are in the
 verification plan, ``model`` is the reference model's own test.
 
@@ -178,3 +179,28 @@ verification plan, ``model`` is the reference model's own test.
      - medium
      - None yet. Trial T14 stopped at ``fanout2065/X`` on net ``net2063``, at grid point (399.6, 651.6) um; trial T3's log is no longer kept, and its record names neither place nor net.
      - open, for the next base-layer release; ``runs/tile_clock_skew_1.3.rst``, section Trial T14
+   * - R7-1
+     - A discard of the oldest preamble by the lagging antenna idled the leading antenna, which had already begun the next preamble, so that preamble was lost too.
+     - high
+     - Release 1.5: such a discard idles only the antennas still in the oldest preamble and keeps the next one's slots (interface document, section Sample port).
+     - bench ``test=faults``, case lagging misplaced start
+   * - R7-2
+     - Start-flag faults set ``SEG_MAX.overrun`` through the overrun of an antenna that ran a preamble alone, so software would blame the framer.
+     - high
+     - Release 1.5: such an overrun discards without setting the flag; the assertions follow the rule.
+     - bench ``test=faults``, cases restart, misplaced pair, missing start and second start; ``a_overrun_flag_rises_on_drop``, ``a_overrun_flag_set_by_drop``
+   * - R7-3
+     - ``CTRL.enable`` cleared between the two antennas' start flags lost the preamble in progress.
+     - medium
+     - Release 1.5: the enable gates only the first start flag of a preamble.
+     - bench ``test=faults``, case enable cleared
+   * - R7-4
+     - Antenna 0 ahead by 64 to 80 with preambles back to back overran, because the last pass of segment 15 waited for both antennas' sample 1023.
+     - high
+     - Release 1.5: the wait moved from the feeder to the hand-over of finished words to the output.
+     - bench ``test=skew``, case lead 80 back to back
+   * - R7-5
+     - The skew limits held only with 66 cycles of margin, which one stall a pass or a table write used up.
+     - high
+     - Release 1.5: the feeder takes the antennas' segments in the order in which their slots fill.
+     - bench ``test=skew``, case stall test; ``test=faults``, case table rewrites

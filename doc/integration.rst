@@ -11,6 +11,18 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
+Release 1.5 changes the block's function at the sample port and in
+``SEG_MAX.overrun`` (interface document, section Sample port, and the
+``REVISION`` paragraph below), so the block is laid out again from its new
+RTL with the same floorplan, outline, keep-out, pins, ports, budgets,
+supplies, grid pins, clocks, resets and scan ports. What the chip sees change
+is the content of the block's views: its GDS (filled as in release 1.4),
+netlists, SPEF, Liberty arcs and leakage, the clock latency at its pins, its
+power, and ``REVISION``, which reads 0x0000_0105. The tile's views are
+release 1.3's and 1.4's unchanged. The decimator may now send the two
+antennas' preambles back to back at either skew limit, and the framer sees
+antenna 0's bins of a preamble before antenna 1's, as before.
+
 Release 1.4 adds fill to both GDS files and changes nothing else that the
 chip reads. The block's GDS now holds floating fill on Activ, GatPoly,
 Metal1 to Metal5 and TopMetal1 (fill datatype 22), with the tile's fill on

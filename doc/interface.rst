@@ -354,7 +354,10 @@ Segment time is the time that the feeder spends on segment s of both
 antennas. Each antenna's part is counted from the first cycle in which the
 feeder is free and the segment's slot is full to the segment's last sample
 read, both cycles included, with stall and wait cycles. A pause of the
-decimator is not counted. Without stalls the segment time is 4,480.
+decimator is not counted, but a wait of a segment's first pass for the
+output is, even where the output waits for the other antenna's sample 1023
+(with antenna 0 ahead by more than 64 samples and preambles back to back).
+Without stalls the segment time is 4,480.
 
 ``STALL_TEST`` exists to exercise the global stall. While ``enable`` is 1 the
 feeder holds the stall high for ``length`` + 1 cycles each time a pass's next

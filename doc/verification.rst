@@ -72,7 +72,7 @@ Checks in every run
   discards since the last core reset and of dropped frames since the last ring
   reset.
 * A watchdog ends the run with ``BENCH FAIL`` after 400,000 ``clk_core``
-  cycles.
+  cycles (800,000 in the faults and skew runs).
 
 Reference model
 ^^^^^^^^^^^^^^^
@@ -104,19 +104,23 @@ limits. Beats without a sample at either end stay idle.
 Beats normally keep a grid of 46.875 cycles. The interface gives this rate as
 an average, and with no back-pressure a beat may come earlier or later than
 its grid point. The resets run uses this in its preamble with antenna 1
-ahead by 16 samples. There, antenna 0's sample 64s + 63 lets the feeder start
-segment s, and antenna 1's sample 64s + 128 is the first to reuse the slot of
-antenna 1's segment s. On the grid that sample comes 66 cycles after the
-feeder frees the slot. The bench brings the 97 beats between the two forward
-by up to 66 cycles (about 46.2 cycles apart) and spaces the other 31 beats of
-the segment about 49 cycles apart, so every segment still takes 6,000 cycles
-and no beat changes its order. Antenna 1's sample then arrives in the release
-cycle itself for every segment from 2 to 15. The 66 cycles were measured in
-the RTL (``RELEASE_MARGIN`` in the bench), since the interface does not give
-the release cycle at the port. If the feeder frees its slots later, the run
-fails with a discarded preamble. If it frees them earlier, the run still
-passes but no longer reaches the release cycle, so the figure must be
-measured again after any change to the feeder's timing.
+ahead by 16 samples: the bench brings the 97 beats from antenna 0's sample
+64s + 63 to antenna 1's sample 64s + 128 forward by up to 66 cycles (about
+46.2 cycles apart) and spaces the other 31 beats of the segment about 49
+cycles apart, so every segment still takes 6,000 cycles and no beat changes
+its order. The 66 cycles (``RELEASE_MARGIN`` in the bench) were the margin
+between the release of antenna 1's slot and its reuse on a feeder that read
+antenna 0's segment first, and on that feeder the run put antenna 1's sample
+in the release cycle itself. The feeder now reads antenna 1's segment first
+when antenna 1 leads, which frees that slot 3,852 cycles before its reuse
+and antenna 0's slot 0, now the tightest, 3,159 cycles before (measured with
+a monitor in a scratch build), so the run still passes but no longer reaches
+a release cycle. No run places a sample in the release cycle.
+
+The faults and skew runs drive each antenna from a schedule of its own, one
+entry per 93.75-cycle pair slot, with each antenna's beat at its own offset
+within the slot, so the two antennas can sit at any lead and phase against
+each other while both keep the real rate.
 
 .. list-table::
    :header-rows: 1
@@ -138,16 +142,24 @@ measured again after any change to the feeder's timing.
      - The overrun preamble gives no bins and is counted, the held preambles' bins are exact, the held-back preamble is not discarded, and a later start flag is dropped. With ``bin_ready`` high, each antenna's 839 bins leave in 839 consecutive cycles. ``SEG_MAX[16]`` reads 0 after the misplaced start, and 1 after the overrun and at the end
      - DR-3
    * - ``+test=resets +seed=4``
-     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one ``CTRL`` write. Then ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after that one write, and again after a second write while antenna 1 bins are leaving, with a start flag on the port in the first cycle after each release and at the third edge. The preamble after the first of these has antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases, and the one after the second has antenna 0 ahead by 80 samples. Last, antenna 0 alone sends 129 samples in back-to-back beats, then a start flag and a misplaced start, a ring reset and a core reset
+     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one ``CTRL`` write. Then ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after that one write, and again after a second write while antenna 1 bins are leaving, with a start flag on the port in the first cycle after each release and at the third edge. The preamble after the first of these has antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases, and the one after the second has antenna 0 ahead by 80 samples. Last, antenna 1 sends its start flag and antenna 0 then sends 129 samples in back-to-back beats, then a start flag and a misplaced start, a ring reset and a core reset
      - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, and the table write waiting for the core is carried out. No discard and no preamble come from the start flags after a release, ``STATUS`` is cleared, and the next preamble after each reset is exact. Neither skewed preamble is discarded. ``SEG_MAX[16]`` is 1 after the overrun and the misplaced start and after the ring reset, and 0 after the core reset
      - DR-7, DR-8
    * - ``+test=table +seed=7``
      - Table with random data in the unused bits, register rules, frames for other stations, a frame dropped behind a waiting one, 16 pairs of a ``CTRL`` write and an ``ID`` read with 0 to 15 idle cycles between them, ring resets at three points of a ``TABLE_DATA`` write, full readback. Then a preamble with a stall sweep, ``rst_ring_n`` alone for 8 ring cycles in segment 4 to 6, a table write between segments 7 and 8, and ``rst_ring_n`` again while the bins leave
-     - ``REVISION`` reads 0x0000_0102 before and after writes of all ones and all zeros. Reads of unused bits and unlisted addresses give 0 (0x08, 0xFF, and 0x0F, 0x17, 0x27, 0x47 and 0x87, one bit away from 0x07), read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
+     - ``REVISION`` reads 0x0000_0105 before and after writes of all ones and all zeros. Reads of unused bits and unlisted addresses give 0 (0x08, 0xFF, and 0x0F, 0x17, 0x27, 0x47 and 0x87, one bit away from 0x07), read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
      - DR-7
    * - ``+test=vectors +seed=9``
      - The case files of the reference model (``tests/cases``): their table, their 2,048 sample words in file order, ``bin_ready`` high
      - Every bin against the files, the bench model against the files, 839 consecutive cycles per antenna, and ``SEG_MAX`` exactly 4,480 since nothing stalls, with bit 16 at 0 since nothing overruns
+     -
+   * - ``+test=faults +seed=19``
+     - Seven cases in turn, ``bin_ready`` high: a decimator restart in mid-preamble (both antennas' new sample 0 at n = 100 to 120, and 200 samples of the new preamble); a misplaced start on antenna 1 and a second start flag 1 to 100 samples later on the same antenna; a preamble whose antenna 0 sample 0 lacks its flag; ``CTRL.enable`` cleared after antenna 0's start flag and before antenna 1's, antenna 0 ahead by 40; a preamble with antenna 1 ahead by 16 (its sample n + 16 60 to 90 cycles before antenna 0's sample n) while table entries are rewritten with their own words every 5,000 to 7,000 cycles; antenna 1's second start flag at sample 2 to 13 of the next preamble, whose antenna 0 part then runs alone for 264 samples; preambles back to back with antenna 0 ahead by 20 to 60 and a start flag on antenna 1 at sample 1026 - lead to 1021 of the first
+     - After each case ``STATUS`` and ``SEG_MAX`` against the counts: the restart and the misplaced pair discard two preambles, the missing flag one, the second start flag two (the lone part of the next preamble too), the lagging misplaced start one, and ``SEG_MAX[16]`` stays 0 throughout. The preamble with ``CTRL.enable`` cleared, the one with table writes and the second of the back-to-back pair give all their bins exactly, and a start flag after the clear is dropped
+     -
+   * - ``+test=skew +seed=12``
+     - Two preambles back to back with antenna 0 ahead by 80 (antenna 1's sample n 92 cycles after antenna 0's sample n + 80). Then ``STALL_TEST`` with one stall cycle a pass at a random position (1 to 62), sweep on or off, and a preamble with antenna 1 ahead by 16 (its sample n + 16 60 to 90 cycles before antenna 0's sample n), and 132 samples later one with antenna 0 ahead by 80 the same way
+     - Every preamble gives all its bins exactly, nothing is discarded, and ``SEG_MAX[16]`` stays 0
      -
 
 Release 1.2 checks
@@ -161,13 +173,25 @@ the core and reaches the ring with the ``STATUS`` fields, so the bench reads it
 24 ring cycles after the event, as it does ``STATUS``.
 
 In the ready run the flag must still be 0 after the misplaced start and 1 after
-the overrun. The resets run had no overrun, so it now ends with one. Antenna 0
-sends its samples 0 to 128 alone in back-to-back beats. The feeder is then
-still reading antenna 0's segment 0, so sample 128 finds slot 0 held and is
-dropped. A misplaced start, a ring reset and a core reset follow, and the flag
+the overrun. The resets run ends with an overrun. Antenna 1 sends its start
+flag, and antenna 0 then sends its samples 0 to 128 in back-to-back beats. The
+feeder is then still reading antenna 0's segment 0, so sample 128 finds slot
+0 held and is dropped while antenna 1 is in the preamble. A misplaced start, a ring reset and a core reset follow, and the flag
 must read 1, 1 and 0 in turn. After the ring reset the bench waits for the
 status transfer before it reads, because the ring's copy is 0 until then. The
 workload and vectors runs read ``SEG_MAX`` with bit 16 at 0.
+
+Release 1.5 checks
+^^^^^^^^^^^^^^^^^^
+
+Release 1.5 changes the sample writer and the feeder (interface document,
+section Sample port) and adds the faults and skew runs above. Each of their
+cases failed on the RTL of release 1.4 with the bench of release 1.5 and the
+overrun assertions of release 1.4 (the release record of release 1.5 has the
+lines), and passes on the release 1.5 RTL. The resets run's last overrun now
+has antenna 1 in the preamble, since an overrun of an antenna that runs a
+preamble alone no longer sets the flag. The table run reads ``REVISION`` as
+0x0000_0105.
 
 Release 1.3 changes no RTL and no test. The testbench (``tb/``) and its
 cases (``tests/cases/``) are held as they stood at release 1.2 (commit
@@ -232,11 +256,11 @@ in that term still shows.
      - ``overrun_seen`` in ``sample_writer`` never falls while ``rst_n`` is high
      - Flag cleared by a misplaced start (fired in the resets run)
    * - ``a_overrun_flag_rises_on_drop``
-     - The flag rises only in the cycle after an overrun drop, a registered sample that begins or continues a preamble while its slot is full and not released in that cycle
-     - Flag also set by a misplaced start (fired in the ready, resets and table runs)
+     - The flag rises only in the cycle after a flagged overrun drop: a registered sample that begins or continues a preamble (with ``CTRL.enable`` at 1, or joining a preamble that the other antenna began) while its slot is full and not released in that cycle, with the other antenna active or past sample 1023 of the oldest preamble
+     - Flag also set by a misplaced start (release 1.2); flag set by every overrun drop, as before release 1.5 (fired in the faults run)
    * - ``a_overrun_flag_set_by_drop``
-     - Every overrun drop sets the flag
-     - Flag never set, and flag set one cycle late (both fired in the ready and resets runs)
+     - Every flagged overrun drop sets the flag
+     - Flag never set, and flag set one cycle late (release 1.2); flag never set (fired in the resets run). Flag set only with the other antenna active, not past sample 1023 and idle, did not fire: no run overruns beside an idle antenna that has finished the oldest preamble
 
 The scoreboard itself failed on a bin with bit 0 flipped and on a bin hidden
 from the bench (``bin_valid`` forced low in a transfer cycle), and the ring
@@ -263,8 +287,8 @@ assertion stops the run before the bench reads ``SEG_MAX``.
      - A skew one sample beyond each limit (81 and 17), which discards the preamble as the interface says
    * - Samples in the release cycle
      - ``resets``
-     - ``!released`` stuck at 1 in ``slot_busy`` (``sample_writer.sv:78``), which discarded the preamble (1,678 bins missing, ``STATUS.discarded`` 1). With the squeeze one cycle larger (67) the real RTL discards the same way, so the run sits exactly on the release cycle
-   * - ``REVISION`` reads 0x0000_0102 after writes
+     - ``!released`` stuck at 1 in ``slot_busy``, which discarded the preamble (1,678 bins missing, ``STATUS.discarded`` 1), on the RTL of releases 1.2 to 1.4, on which the run sat exactly on the release cycle. Not run again on release 1.5, whose feeder frees the slots thousands of cycles earlier
+   * - ``REVISION`` reads its value after writes
      - ``table``
      - ``REVISION`` held in a register that writes load (read back 0xFFFF_FFFF)
    * - Addresses one bit away from 0x07 read 0

@@ -9,6 +9,24 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
+**Release 1.5 is built from commit @@COMMIT@@ and not declared.** It mends
+the sample writer and the feeder: a discard of a preamble no longer loses the
+next one that an antenna has already begun, `CTRL.enable` gates only the
+first start flag of a preamble, `SEG_MAX.overrun` is no longer set by a
+preamble that one antenna runs alone, and the skew limits (antenna 1 ahead by
+16, antenna 0 by 80) hold with preambles back to back and for any segment
+time up to 4,600 cycles, since the feeder now takes each antenna's segments
+in the order in which their slots fill (interface document, section Sample
+port; `runs/release_1.5.rst`). `REVISION` reads 0x0000_0105. Two new bench
+runs hold the five kinds of input that failed, and each fails on the RTL of
+release 1.4. The block is laid out again from the new RTL with release
+1.4's scripts; the tile is release 1.3's byte for byte. @@SIGNOFF@@ As in
+release 1.4, the block's Activ density misses the kit's rules, so the
+block's sign-off ends in SIGNOFF OPEN on the density rows of
+`signoff/pending` and `make signoff-release` would fail at the block; that is
+why release 1.5 is not declared either. Latch-up has not been run on the
+release 1.5 layout (R5-2).
+
 **Release 1.4 is built from commit 7665b66 and not declared.** It adds
 fill to both layouts, in the GDS alone, on the databases of release 1.3,
 and signs the block off with the kit's density rules (design review R6-2).
@@ -36,7 +54,7 @@ the Activ miss needs a base-layer change. With its fill extracted as
 grounded metal the tile keeps +0.156 ns of setup and +0.045 ns of hold,
 the block +0.122 ns and +0.059 ns (`runs/fill_timing_1.4.rst`). Latch-up
 on the filled block (R5-2): the block's extra-rules run on the filled GDS started in the first minute of its session (20:57 UTC, 28 December); by 04:00 on 29 December the front-end deck `extra0` (6.82 hours), `LU.a`, `LU.d`, `LU.d1`, the metal rules and the main rules were clean, and the latch-up deck `extra4` (`LU.c`, `LU.c1`) was still running after 6.85 hours, so latch-up has no verdict yet (`runs/release_1.4.rst`, section Latch-up on the filled block). Until a release is declared, the last
-release is 1.3.
+declared release is 1.3.
 
 **Release 1.3 is commit 0785f0c.** It is release 1.2's function on new base
 layers: both levels are built again from the 1.2 RTL with the same outlines,
@@ -295,14 +313,16 @@ A metal-only change on a released layout uses the stages `eco` and
 `eco/LEVEL.patch` exists, on a base built by that release's own commit
 (`make base BASE_COMMIT=... BASE_RECORD=runs/release_X.rst`, then `make
 base-check`), and the checks `make check-eco` and `make check-layers`, which
-judge such a change and are not part of `make checks` otherwise. Release 1.3
-has no patch.
+judge such a change and are not part of `make checks` otherwise. Releases
+1.3 to 1.5 have no patch. Release 1.2's patch and its record stay in
+`eco/release_1.2/`, outside the build and CI, and run at commit efbbcb3.
 
 Each release is rebuilt from its own commit, from a clean clone with an
 empty `build/`:
 
 | Release | Commit | Command | What it builds |
 |---|---|---|---|
+| 1.5 (built, not declared) | @@COMMIT@@ | `make signoff` | the tile as release 1.3, the block from the 1.5 RTL, then the fill of both GDS files |
 | 1.4 (built, not declared) | 7665b66 | `make signoff` | both levels from the 1.2 RTL, as release 1.3, then the fill of both GDS files |
 | 1.3 | 0785f0c | `make signoff` | both levels from the 1.2 RTL (the first build, 517f4eb, the same way) |
 | 1.2 | efbbcb3 | `make signoff` | release 1.1 from f97003e (`make base`), its check, the tile from it, the block's patch |
@@ -333,9 +353,16 @@ and the change is made in the block's metal layers alone on the base layers
 of release 1.1 (`runs/eco_1.2.rst`).
 
 Release 1.3 keeps the RTL of release 1.2 unchanged; its recovery of the
-tile's setup slack is physical alone. The testbench (`tb/`) and its cases
-(`tests/cases/`) are held as they stood at release 1.2 (commit 00e6b34), and
-sign-off's `lock` check holds every file of them.
+tile's setup slack is physical alone.
+
+Release 1.5 changes the block's RTL in the sample writer, the feeder, the
+result collector and the output (commit 3e9afcf), for five kinds of input
+that lost whole preambles or set the overrun flag with `bin_ready` held high,
+each shown by a bench case that fails on the RTL of release 1.4
+(`runs/release_1.5.rst`, design review R7-1 to R7-5). The tile's RTL is
+unchanged. Sign-off's `lock` check holds the testbench files and cases other
+than `tb/grazer_prach_tb.sv`, `tb/sample_writer_assertions.sv` and
+`tb/sample_path_assertions.sv`, which release 1.5 may change.
 
 ## Open items
 
@@ -346,6 +373,38 @@ pass inside the block's outline) and `TM2.c` (TopMetal2, the chip's layer).
 Each row gives its figures. No locked limit was found to misstate the
 requirements.
 
+- Release 1.5's bench comes close to its time budget: its eight runs took
+  37.5 s in the block's sign-off (the six older runs 21.2 s, faults 8.8 s,
+  skew 7.6 s) against 40 s for all runs together, and up to 58 s beside
+  other jobs.
+- `SEG_MAX` can read more than 4,600 without any loss of throughput. A job
+  counts from the first cycle in which its slot is full and the feeder is
+  free, so it includes a wait at its first pass for the output. With antenna
+  0 ahead by more than 64 samples and preambles back to back, antenna 0's
+  first job of the next preamble waits there until antenna 1 has stored
+  sample 1023 and the output has read the words it overwrites: the skew
+  run's case with antenna 0 ahead by 80 reads 6,098 (one job of 3,857
+  cycles). The interface document gives this rule; the figure is not a
+  segment of free-running work.
+- The resets run's squeeze of 66 cycles was measured on the feeder of
+  releases 1.2 to 1.4. On the release 1.5 feeder, with antenna 1 ahead by 16
+  on the nominal grid, the tightest slot (antenna 0's slot 0) is free 3,159
+  cycles before its reuse and antenna 1's 3,852 (measured in a scratch build
+  with a monitor, the same way as the 66), so no run places a sample in the
+  release cycle any more.
+- The overrun-flag assertions were seen to fail on a flag set by every
+  overrun drop and on a flag never set. A flag that ignored a drop beside an
+  idle antenna that has finished the oldest preamble went unseen: no run
+  overruns in that state.
+- Two paths of the release 1.5 RTL are reached by no run of the bench, and
+  sign-off's coverage lists them as not reached: the collector's cancel of
+  an antenna's finished words when the preamble is discarded before both
+  antennas have stored sample 1023 (`antenna_cancel` in `bin_output.sv`),
+  and the feeder's drop that leaves one antenna's jobs running (an antenna
+  already reading the next preamble). A scratch variant of the faults run's
+  last case, with antenna 0 ahead by 50 to 60 and the misplaced start at
+  antenna 1's sample 1015 to 1021, reached both, and that case passed; it is
+  not in the bench, whose time budget is nearly spent.
 - The tile's aims are met with little room on power (0.065 mW, 0.26%, under
   release 1.2's) and area (7,314 um2 under); its setup slack above release
   1.2's has cost power in every trial, and the sizing down at global route

@@ -55,6 +55,8 @@ def main():
     # RTL goes through Yosys's SystemVerilog front end and proc, with no
     # optimization, into a word-level model. Its muxes merge X where the RTL's
     # if statements would pick a branch, so it is the more pessimistic of the two.
+    # Writes to a bit picked by a signal become $bwmux cells, which Icarus does
+    # not know, so they are mapped to gates first.
     stubs = work / "macro_stubs.v"
     headers = []
     for path in models[:len(macros)]:
@@ -67,7 +69,7 @@ def main():
     stubs.write_text("\n".join(headers))
     model = work / "rtl_model.v"
     script = f"read_verilog -sv {stubs}; read_slang {' '.join(files)} --top {design['top']}; " \
-             f"hierarchy -top {design['top']}; proc; write_verilog -noattr {model}"
+             f"hierarchy -top {design['top']}; proc; bwmuxmap; write_verilog -noattr {model}"
     result = subprocess.run(["yosys", "-q", "-l", str(work / "yosys.log"), "-p", script],
                             capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
     if result.returncode != 0:

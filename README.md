@@ -134,8 +134,8 @@ same way on 26 December 2026, without spares, with the block's GDS up to
 
 ![Block layout, small: six tiles in two mirrored rows around the spine of SRAMs and logic, the north-east keep-out empty](doc/images/grazer_prach_small.png)
 
-The picture is the block's filled GDS of release 1.4 (the build of the
-runs in `runs/release_1.4.rst`), routing layers only and without their
+The picture is the block's filled GDS of release 1.5 (the build of the
+runs in `runs/release_1.5.rst`), routing layers only and without their
 fill; the larger pictures of the block and the tile alone are
 `doc/images/grazer_prach.png` and `doc/images/prach_tile.png`, and
 `doc/images/grazer_prach_fill.png` shows Metal2 and Metal3 with their fill

@@ -136,3 +136,100 @@ cancel of finished words (``antenna_cancel``) and the feeder's drop that
 leaves one antenna's jobs running. A scratch variant of the faults run's
 last case (antenna 0 ahead by 50 to 60, the misplaced start at antenna 1's
 sample 1015 to 1021) reached both and passed; it is not in the bench.
+
+Build and sign-off
+------------------
+
+The build ran in ``build/`` (a link to an empty cache folder) from a work
+tree whose RTL, scripts and constraints are those of commit 3e9afcf; it was
+not repeated from a clean clone. Commands and times (UTC, 29 to 30 December
+2026):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - From
+     - Minutes
+     - Result
+   * - ``make LEVEL=prach_tile THREADS=4 final abstract``
+     - 21:47
+     - 35
+     - ``12_final.odb`` SHA-256 ``583f8b46...``, release 1.3's
+   * - ``make LEVEL=grazer_prach THREADS=8 final``
+     - 22:22
+     - 27
+     - final: setup WNS 0.625 ns, hold WNS 0.051 ns (global route -0.476 ns estimated)
+   * - ``make LEVEL=grazer_prach THREADS=8 gdsfill`` (the tile's fill first)
+     - 01:05
+     - 5
+     - tile ``13_fill.gds`` ``4ba82311...`` (release 1.4's), block ``06f9f3dd...``
+   * - ``signoff run signoff/prach_tile.toml -j 6``
+     - 01:10
+     - 23
+     - ``SIGNOFF PASS prach_tile: 29 passed``
+   * - ``signoff run signoff/grazer_prach.toml --record -j 8``
+     - 01:35
+     - 35
+     - ``SIGNOFF OPEN grazer_prach (not signed off): 29 passed; open: drc``
+   * - ``make check-flat check-scan check-xprop check-gds check-fill check-spares check-ir``, ``check-floorplan`` of both levels on ``5_place``
+     - 01:35
+     - 10
+     - pass, the four-state check after commit 9743168
+   * - ``make handoff handoff-check``
+     - 01:46
+     - 5
+     - pass
+
+The block's ``12_final.odb`` has SHA-256 ``05a8c3c5...``. Its sign-off
+figures against release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.5
+   * - Setup at slow, hold at fast (``func``)
+     - +0.431 ns, +0.055 ns
+     - +0.625 ns, +0.051 ns
+   * - Register clock spread, port registers
+     - 0.347 ns, 0.134 ns
+     - 0.405 ns, 0.241 ns
+   * - Placed cells, spares, ties
+     - 30,820, 540, 1,260
+     - 31,375, 564, 1,316
+   * - Power at typical (clock)
+     - 178.55 mW
+     - 178.45 mW (9.78 mW)
+   * - Static IR drop, block alone and with the tile
+     - 0.090%, 0.164%
+     - 0.082%, 0.156%
+   * - Coverage, lines and branches
+     - 99.66%, 98.49%
+     - 99.51%, 97.37%
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - Activ density over the outline without the keep-out
+     - 33.10%
+     - 33.13% (``scripts/density_global.py``)
+
+Lines of the block's sign-off::
+
+    PASS  bench        12 of 12 items passed, 119 s
+    PASS  coverage     3 of 3 items passed, 213 s
+    PASS  gatesim      16 of 16 items passed, 1082 s
+    PASS  lvs          13 of 13 items passed, 1264 s
+    PASS  mutants      2 of 2 items passed, 1327 s
+            note: survivor 1 (all): rtl/collector_bank.sv:373: 'out_hit || write_pending' stuck at 1
+            note: survivor 8 (all): rtl/sample_writer.sv:86: '!released' stuck at 1
+    OPEN  drc          3 of 11 items passed, 2127 s
+    SIGNOFF OPEN grazer_prach (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
+
+The density rows fail the same rules and windows as in release 1.4. The
+block's clock spread grew from 0.347 to 0.405 ns and its port registers
+from 0.134 to 0.241 ns against the mean; neither was looked into. The
+survivor at ``sample_writer.sv:86`` needs a run that puts a sample into a
+slot in its release cycle, which no run does on this feeder. Latch-up
+(R5-2) was not run on this layout.

@@ -62,3 +62,5 @@ tile-1.4-fill,2026-12-28,prach_tile,GDS fill,0.257,0,0.043,,0,440075,0.257,0.043
 block-1.4-fill,2026-12-28,grazer_prach,GDS fill,0.431,0,0.055,,28,,0.431,0.055
 release-1.4-7665b66,2026-12-29,prach_tile,GDS fill,0.257,0,0.043,0,0,440075,0.257,0.043
 release-1.4-7665b66,2026-12-29,grazer_prach,GDS fill,0.431,0,0.055,0,28,5459760,0.431,0.055
+release-1.5-3e9afcf,2026-12-30,prach_tile,GDS fill,0.257,0,0.043,0,0,440075,0.257,0.043
+release-1.5-3e9afcf,2026-12-30,grazer_prach,GDS fill,0.625,0,0.051,0,28,,0.625,0.051

@@ -9,7 +9,7 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
-**Release 1.5 is built from commit @@COMMIT@@ and not declared.** It mends
+**Release 1.5 is built from commit 3e9afcf and not declared.** It mends
 the sample writer and the feeder: a discard of a preamble no longer loses the
 next one that an antenna has already begun, `CTRL.enable` gates only the
 first start flag of a preamble, `SEG_MAX.overrun` is no longer set by a
@@ -20,7 +20,16 @@ in the order in which their slots fill (interface document, section Sample
 port; `runs/release_1.5.rst`). `REVISION` reads 0x0000_0105. Two new bench
 runs hold the five kinds of input that failed, and each fails on the RTL of
 release 1.4. The block is laid out again from the new RTL with release
-1.4's scripts; the tile is release 1.3's byte for byte. @@SIGNOFF@@ As in
+1.4's scripts; the tile is release 1.3's byte for byte. The build's files were made from a
+work tree whose RTL, scripts and constraints are those of commit 3e9afcf,
+and were not rebuilt from a clean clone. The tile's sign-off ended in
+`SIGNOFF PASS prach_tile: 29 passed`, the block's in `SIGNOFF OPEN
+grazer_prach (not signed off): 29 passed; open: drc` (the eight density
+rows), with setup +0.625 ns and hold +0.051 ns at sign-off, power 178.45 mW,
+coverage 99.51% of lines and 97.37% of branches and 28 of 30 mutants caught
+(20 of 20 in control). Flat timing, scan, the four-state simulation, the GDS,
+fill, IR and spare checks, the floorplan check on the placed databases and
+the hand-off with its load test passed, each run on its own. As in
 release 1.4, the block's Activ density misses the kit's rules, so the
 block's sign-off ends in SIGNOFF OPEN on the density rows of
 `signoff/pending` and `make signoff-release` would fail at the block; that is
@@ -154,31 +163,44 @@ figures are from `signoff run`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.257 ns (slow, max RC), hold +0.043 ns (fast, min RC); flow +0.257 / +0.043 ns | tile sign-off |
-| `clk_core` 8.333 ns at slow, block | setup and hold met | setup +0.431 ns (slow, max RC), hold +0.055 ns (fast, min RC); flow +0.431 / +0.055 ns | block sign-off |
-| Flat timing of both levels | setup and hold met | setup +0.257 ns (slow), hold +0.053 ns (fast) | `make check-flat` |
+| `clk_core` 8.333 ns at slow, block | setup and hold met | release 1.5: setup +0.625 ns (slow, max RC), hold +0.051 ns (fast, min RC); flow +0.625 / +0.051 ns (1.3: +0.431 / +0.055 ns) | block sign-off, release 1.5 |
+| Flat timing of both levels | setup and hold met | release 1.5: setup +0.257 ns (slow), hold +0.051 ns (fast) | `make check-flat`, release 1.5 |
 | Clock-pin slew | at most 150 ps at typical | tile 66.8 ps, block 113.5 ps | sign-off of both levels |
 | Tile register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 4 ps**: sign-off skew 0.304 ns (0.26 ns at the tree stage). Three ungated registers sit behind a chain of 14 delay buffers from the tree builder, 0.20 ns after every gated register; the 1,918 gated registers spread over 0.098 ns (`runs/tile_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | tile CTS log, tile sign-off |
-| Block register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 47 ps**: sign-off skew 0.347 ns (release 1.2: 0.415 ns). The tree stage balances 79 groups on estimated parasitics a pad at a time, and routing moves them apart; without the south band's ungated registers, bank 2's north operand registers and broadcast gate 2 the spread is 0.284 ns (`runs/block_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | block sign-off |
-| Tiles' registers against the block's mean | within 150 ps (physical design) | +0.012 to +0.123 ns at slow, +0.018 to +0.055 ns at fast (1.2: up to +0.153 ns) | `make check-flat`, which fails beyond 150 ps at slow |
-| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.134 ns, tile 0.260 ns | sign-off of both levels |
+| Block register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 105 ps in release 1.5**: sign-off skew 0.405 ns, not looked into (release 1.3: 0.347 ns, release 1.2: 0.415 ns). For release 1.3: The tree stage balances 79 groups on estimated parasitics a pad at a time, and routing moves them apart; without the south band's ungated registers, bank 2's north operand registers and broadcast gate 2 the spread is 0.284 ns (`runs/block_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | block sign-off |
+| Tiles' registers against the block's mean | within 150 ps (physical design) | release 1.5: -0.007 to +0.111 ns at slow (1.3: +0.012 to +0.123 ns) | `make check-flat`, which fails beyond 150 ps at slow |
+| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.241 ns (release 1.5; 1.3: 0.134 ns), tile 0.260 ns | sign-off of both levels |
 | SRAM clock pins | at most 0.5 ns before the registers | 0.35 to 0.45 ns before the registers' target at slow, at the tree stage's last round | block CTS log |
 | Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`) | bench `test=workload`, sign-off |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
 | Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,528 without ABC buffers; 33,817 placed, spares and their ties included | specification, section Size; tile sign-off |
-| Top's own size | 12,000 cells planned (24,000 bar) | 15,828 cells synthesized from the 1.2 RTL; 30,820 placed, 540 spares and 1,260 ties among them | specification, section Size; block sign-off |
-| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a free spare of each kind | tile 588 in 49 clusters (1.74%) with one tie each, within 92.2 um; block 540 in 45 clusters (1.75%) with one tie an input, within 134.5 um; all free | `make check-spares` |
+| Top's own size | 12,000 cells planned (24,000 bar) | release 1.5: 16,412 cells synthesized (sign-off's count); 31,375 placed, 564 spares and 1,316 ties among them (1.3: 15,828 and 30,820) | specification, section Size; block sign-off |
+| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a free spare of each kind | tile 588 in 49 clusters (1.74%) with one tie each, within 92.2 um; block (release 1.5) 564 in 47 clusters (1.80%) with one tie an input, within 137.8 um; all free | `make check-spares` |
 | Density after fill (block's sign-off, the kit's density rules) | every global and 800 um window rule for Activ, GatPoly, Metal1 to Metal5 and TopMetal1 | Metal1 to Metal5 39.5% to 48.3%, TopMetal1 35.3%, GatPoly 18.9% over the block's outline without the keep-out (before fill 9.4% to 23.7%, 5.3%, 17.3%); every metal window passes inside the outline. **Missed**: Activ 33.10% (minimum 35%) and six Activ windows of the east pocket at 20.9% to 24.9% (25%), since the rows there hold mostly filler cells; TopMetal2 0% (the chip's layer); and metal windows partly over the keep-out, which the deck divides by their whole area. All are pending rows | block sign-off, release 1.4 build (`runs/release_1.4.rst`) |
 | Layout within the outline | every shape of every layer within the die | both levels (1.0: the block to (-0.24, -0.63) and (3,467.76, 2,600.86) um) | `make check-gds` |
 | Tile utilization | 58% at the outline's derivation | 65.6% routed; cell area 440,075 um2 against the aim of at most 447,389 (met) | tile sign-off |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333), core inset by 1.92 and 3.78 um | floorplan check, `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
-| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.075%, block 0.090% (fed over the TopMetal1 strap pins); together at most 0.164% | sign-off of both levels, `make check-ir` |
-| Power | tile at most 25.48 mW (release 1.2's) | tile 25.419 mW (met), block 178.55 mW with its six tiles (1.2: 178.24 mW; clock 10.2 mW), at typical on the workload | sign-off of both levels |
+| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.075%, block 0.082% in release 1.5 (fed over the TopMetal1 strap pins); together at most 0.156% | sign-off of both levels, `make check-ir` |
+| Power | tile at most 25.48 mW (release 1.2's) | tile 25.419 mW (met), block 178.45 mW with its six tiles in release 1.5 (1.3: 178.55 mW; 1.2: 178.24 mW; clock 9.8 mW), at typical on the workload | sign-off of both levels |
 | Antennas | none over the kit's ratio | both levels clean; the block's check covers the nets into the tiles' inputs | sign-off of both levels |
-| Testbench coverage | 90% lines and branches | block 99.66% lines, 98.49% branches; tile 100% and 100% | sign-off of both levels |
-| Mutants | 26 of 30, 14 of 20 in control | block 29 of 30, 20 of 20 (one set aside by sign-off's rule and redrawn); tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
+| Testbench coverage | 90% lines and branches | block 99.51% lines, 97.37% branches (release 1.5); tile 100% and 100% | sign-off of both levels |
+| Mutants | 26 of 30, 14 of 20 in control | block 28 of 30, 20 of 20 in release 1.5 (survivors `collector_bank.sv:373` and `sample_writer.sv:86`, the second since no run now puts a sample in a slot's release cycle); tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
 
 ## Closed and open
+
+Done for release 1.5, which is built and not declared: the sample writer
+and feeder mended for the five kinds of input that lost preambles or set
+the overrun flag with `bin_ready` high (design review R7-1 to R7-5), each
+held by a bench case that fails on the release 1.4 RTL; the documents
+brought in line, with twelve gaps of the interface and model documents
+closed; the block laid out again and signed off (SIGNOFF OPEN on the
+density rows only), every project check and the hand-off passed. Open in
+release 1.5: the block's Activ density, as in release 1.4; latch-up on its
+layout (R5-2, not run); the survivor at `sample_writer.sv:86`; the two RTL
+paths that no run reaches and the other weaknesses listed under Open items;
+R6-1 (block spread now 0.405 ns), R6-3 and R6-4, which release 1.5 does not
+take up.
 
 Done for release 1.4, which is built and not declared: both layouts filled
 in the GDS alone by a stage of the flow, with the fill plan by layer and
@@ -322,7 +344,7 @@ empty `build/`:
 
 | Release | Commit | Command | What it builds |
 |---|---|---|---|
-| 1.5 (built, not declared) | @@COMMIT@@ | `make signoff` | the tile as release 1.3, the block from the 1.5 RTL, then the fill of both GDS files |
+| 1.5 (built, not declared) | 3e9afcf | `make signoff` | the tile as release 1.3, the block from the 1.5 RTL, then the fill of both GDS files |
 | 1.4 (built, not declared) | 7665b66 | `make signoff` | both levels from the 1.2 RTL, as release 1.3, then the fill of both GDS files |
 | 1.3 | 0785f0c | `make signoff` | both levels from the 1.2 RTL (the first build, 517f4eb, the same way) |
 | 1.2 | efbbcb3 | `make signoff` | release 1.1 from f97003e (`make base`), its check, the tile from it, the block's patch |

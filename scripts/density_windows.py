@@ -1,7 +1,8 @@
 """Worst 800 um window of each density layer in a filled block GDS, on the
 window grid of the kit's density deck, both over the whole window (as the
 deck judges it) and over the window's part inside the boundary shape
-(189/0). A measurement beside sign-off, which reports only failing windows.
+(189/0), and the highest window over its whole area (against the maxima).
+A measurement beside sign-off, which reports only failing windows.
 
     $PYTHON_EXE scripts/density_windows.py FILLED.gds
 """
@@ -42,7 +43,7 @@ def main():
             if index is not None:
                 shapes += db.Region(top.begin_shapes_rec(index))
         shapes.merge()
-        worst_whole = worst_inside = None
+        worst_whole = worst_inside = highest = None
         for each in windows:
             area = (shapes & db.Region(each)).area()
             part = (inside & db.Region(each)).area()
@@ -52,12 +53,13 @@ def main():
             within = (area / part, each)
             worst_whole = min(worst_whole or whole, whole, key=lambda item: item[0])
             worst_inside = min(worst_inside or within, within, key=lambda item: item[0])
+            highest = max(highest or whole, whole, key=lambda item: item[0])
 
         def where(item):
             corner = item[1].to_dtype(layout.dbu)
             return f"{item[0] * 100:.2f}% at ({corner.left:.2f}, {corner.bottom:.2f})"
         print(f"{name}: worst window {where(worst_whole)} over the whole window, "
-              f"{where(worst_inside)} inside the boundary", flush=True)
+              f"{where(worst_inside)} inside the boundary; highest {where(highest)}", flush=True)
     return 0
 
 

@@ -73,7 +73,8 @@
       "+test=table +seed=7",
       "+test=vectors +seed=9",
       "+test=faults +seed=19",
-      "+test=skew +seed=12"
+      "+test=skew +seed=12",
+      "+test=order +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,7 @@ Checks in every run
   discards since the last core reset and of dropped frames since the last ring
   reset.
 * A watchdog ends the run with ``BENCH FAIL`` after 400,000 ``clk_core``
-  cycles (800,000 in the faults and skew runs).
+  cycles (800,000 in the faults, skew and order runs).
 
 Reference model
 ^^^^^^^^^^^^^^^
@@ -117,10 +117,19 @@ and antenna 0's slot 0, now the tightest, 3,159 cycles before (measured with
 a monitor in a scratch build), so the run still passes but no longer reaches
 a release cycle. No run places a sample in the release cycle.
 
-The faults and skew runs drive each antenna from a schedule of its own, one
-entry per 93.75-cycle pair slot, with each antenna's beat at its own offset
-within the slot, so the two antennas can sit at any lead and phase against
-each other while both keep the real rate.
+The faults, skew and order runs drive each antenna from a schedule of its
+own, one entry per 93.75-cycle pair slot, with each antenna's beat at its own
+offset within the slot, so the two antennas can sit at any lead and phase
+against each other while both keep the real rate.
+
+The order run also brings beats ahead of the grid, as far as the interface
+allows with antenna 1 ahead by 16. Every beat of either antenna whose grid
+time lies in the 3,000 cycles up to a chosen beat comes instead on
+consecutive cycles from the start of that window, in the same order, so the
+chosen beat arrives about 2,940 cycles early and the lead, counted in arrival
+order, is unchanged. Where the window is followed by a pause, the next beat
+comes that many cycles after the window's last one, and the grid goes on from
+there.
 
 .. list-table::
    :header-rows: 1
@@ -143,11 +152,11 @@ each other while both keep the real rate.
      - DR-3
    * - ``+test=resets +seed=4``
      - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one ``CTRL`` write. Then ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after that one write, and again after a second write while antenna 1 bins are leaving, with a start flag on the port in the first cycle after each release and at the third edge. The preamble after the first of these has antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases, and the one after the second has antenna 0 ahead by 80 samples. Last, antenna 1 sends its start flag and antenna 0 then sends 129 samples in back-to-back beats, then a start flag and a misplaced start, a ring reset and a core reset
-     - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, and the table write waiting for the core is carried out. No discard and no preamble come from the start flags after a release, ``STATUS`` is cleared, and the next preamble after each reset is exact. Neither skewed preamble is discarded. ``SEG_MAX[16]`` is 1 after the overrun and the misplaced start and after the ring reset, and 0 after the core reset
+     - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, and the table write waiting for the core is carried out. No discard and no preamble come from the start flags after a release, ``STATUS`` is cleared, and the next preamble after each reset is exact. Neither skewed preamble is discarded, and ``SEG_MAX`` reads exactly 4,480 after the one with antenna 0 ahead by 80. ``SEG_MAX[16]`` is 1 after the overrun and the misplaced start and after the ring reset, and 0 after the core reset
      - DR-7, DR-8
    * - ``+test=table +seed=7``
      - Table with random data in the unused bits, register rules, frames for other stations, a frame dropped behind a waiting one, 16 pairs of a ``CTRL`` write and an ``ID`` read with 0 to 15 idle cycles between them, ring resets at three points of a ``TABLE_DATA`` write, full readback. Then a preamble with a stall sweep, ``rst_ring_n`` alone for 8 ring cycles in segment 4 to 6, a table write between segments 7 and 8, and ``rst_ring_n`` again while the bins leave
-     - ``REVISION`` reads 0x0000_0105 before and after writes of all ones and all zeros. Reads of unused bits and unlisted addresses give 0 (0x08, 0xFF, and 0x0F, 0x17, 0x27, 0x47 and 0x87, one bit away from 0x07), read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
+     - ``REVISION`` reads 0x0000_0106 before and after writes of all ones and all zeros. Reads of unused bits and unlisted addresses give 0 (0x08, 0xFF, and 0x0F, 0x17, 0x27, 0x47 and 0x87, one bit away from 0x07), read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
      - DR-7
    * - ``+test=vectors +seed=9``
      - The case files of the reference model (``tests/cases``): their table, their 2,048 sample words in file order, ``bin_ready`` high
@@ -159,7 +168,11 @@ each other while both keep the real rate.
      -
    * - ``+test=skew +seed=12``
      - Two preambles back to back with antenna 0 ahead by 80 (antenna 1's sample n 92 cycles after antenna 0's sample n + 80). Then ``STALL_TEST`` with one stall cycle a pass at a random position (1 to 62), sweep on or off, and a preamble with antenna 1 ahead by 16 (its sample n + 16 60 to 90 cycles before antenna 0's sample n), and 132 samples later one with antenna 0 ahead by 80 the same way
-     - Every preamble gives all its bins exactly, nothing is discarded, and ``SEG_MAX[16]`` stays 0
+     - Every preamble gives all its bins exactly, nothing is discarded, and ``SEG_MAX[16]`` stays 0. ``SEG_MAX`` reads exactly 4,480 once the first preamble's bins have left, which is before the second preamble's segment 0 is done, and 4,550 at the end
+     -
+   * - ``+test=order +seed=5``
+     - Three cases in turn, ``bin_ready`` high. Antenna 0 ahead by 39 (antenna 1's sample n 92 cycles after antenna 0's sample n + 39) sends the start flag of the next preamble and a second start flag at that preamble's sample 26 to 36. By then the feeder has read antenna 0's segment 15 and waits for antenna 1's sample 1023. Then three preambles back to back with antenna 1 ahead by 16 (antenna 0's sample n 80 to 92 cycles after antenna 1's sample n + 16). The beats of the 3,000 cycles up to antenna 1's sample 64 of the second preamble come early, as do those up to its sample 64 of the third, and after that second window the decimator pauses for 40,000 cycles
+     - The misplaced start discards the next preamble, the earlier one gives all its bins and ``SEG_MAX`` reads exactly 4,480. In the back-to-back preambles the first bin of the first and of the second preamble is offered within 4,900 cycles of the preamble's last sample (4,600 for segment 15 of both antennas and 300 of output pipeline), and the second preamble's bins have all left before the traffic resumes. Every preamble gives all its bins, nothing is discarded and ``SEG_MAX[16]`` stays 0
      -
 
 Release 1.2 checks
@@ -190,8 +203,17 @@ cases failed on the RTL of release 1.4 with the bench of release 1.5 and the
 overrun assertions of release 1.4 (the release record of release 1.5 has the
 lines), and passes on the release 1.5 RTL. The resets run's last overrun now
 has antenna 1 in the preamble, since an overrun of an antenna that runs a
-preamble alone no longer sets the flag. The table run reads ``REVISION`` as
-0x0000_0105.
+preamble alone no longer sets the flag.
+
+Release 1.6 checks
+^^^^^^^^^^^^^^^^^^
+
+Release 1.6 mends the feeder's wait for the output and its choice of the next
+job (specification, sections Work schedule and Global stall) and adds the
+order run above, with ``SEG_MAX`` checks in the resets and skew runs. Each
+new check failed on the RTL of release 1.5 (the release record of release
+1.6 has the lines) and passes on the release 1.6 RTL. The table run reads
+``REVISION`` as 0x0000_0106.
 
 Release 1.3 changes no RTL and no test. The testbench (``tb/``) and its
 cases (``tests/cases/``) are held as they stood at release 1.2 (commit
@@ -266,7 +288,8 @@ The scoreboard itself failed on a bin with bit 0 flipped and on a bin hidden
 from the bench (``bin_valid`` forced low in a transfer cycle), and the ring
 monitor failed on the cut frame. The checks below were added against
 surviving mutants or for release 1.2, and were each run once on a scratch copy
-of the RTL with that fault written in. The overrun flag faults were run with
+of the RTL with that fault written in. The last four were seen failing on the
+RTL of release 1.5. The overrun flag faults were run with
 ``tb/sample_writer_assertions.sv`` left out of the build, because a failed
 assertion stops the run before the bench reads ``SEG_MAX``.
 
@@ -309,6 +332,18 @@ assertion stops the run before the bench reads ``SEG_MAX``.
    * - ``SEG_MAX[16]`` cleared by a core reset
      - ``resets``
      - Flag without its reset
+   * - ``SEG_MAX`` is 4,480 with antenna 0 ahead by 80, and 4,550 with one stall a pass
+     - ``resets``, ``skew``
+     - Feeder of release 1.5 (4,522, and 4,592 with the stall)
+   * - ``SEG_MAX`` is 4,480 after a misplaced start on the leading antenna
+     - ``order``
+     - Feeder of release 1.5 (4,522 in segment 15)
+   * - First bin within 4,900 cycles of the last sample
+     - ``order``
+     - Feeder of release 1.5. The first preamble's bins came only after antenna 1's sample 128 of the second overran and discarded the second preamble (``STATUS.discarded`` and ``SEG_MAX[16]`` at 1)
+   * - Bins of the preamble before the pause leave during the pause
+     - ``order``
+     - Feeder of release 1.5, with no bin for the whole pause. On that RTL the first window already discards the preamble before the pause, so the check was seen failing on its own in a scratch copy of the run without the first window
 
 Tile testbench
 --------------

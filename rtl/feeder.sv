@@ -6,7 +6,9 @@
 // other. It also owns the global stall. The stall register and the read enable
 // come from one decision, so the buffer is idle in exactly the stalled cycles.
 // A drop ends the dropped antennas' pass in progress and starts them again at
-// segment 0.
+// segment 0. The next job is chosen at the last pass of a job, so that its
+// seeds are ready, from the slots' fill, and chosen again while the feeder
+// waits for a slot.
 
 module feeder
   import prach_pkg::*;
@@ -18,6 +20,9 @@ module feeder
   input  logic [1:0][1:0]       slot_full,
   input  logic                  drop_request,
   input  logic                  drop_later,
+  input  logic [1:0]            writing,
+  input  logic [1:0][6:0]       write_position,
+  input  logic                  last_writer,
   output logic                  release_valid,
   output logic                  release_antenna,
   output logic                  release_slot,
@@ -93,12 +98,14 @@ module feeder
   logic job_boundary;
   logic switch_job;
   logic [1:0] drop_mask_now;
+  logic [1:0] dropped;
   logic drop_pending;
   logic drop_current;
   logic at_pass_start;
   logic last_pass;
   logic pass_ready;
   logic output_wait;
+  logic drained;
   logic test_hit;
   logic test_wait;
   logic stall_next;
@@ -107,6 +114,7 @@ module feeder
   logic pass_end;
   logic job_end;
   logic drop_now;
+  logic choice;
 
   // Jobs are numbered per antenna through the oldest preamble and the next
   for (genvar a = 0; a < 2; a++) begin : gen_job
@@ -117,15 +125,20 @@ module feeder
   assign allowed[0] = job[0] <= job[1] + 5'd1;
   assign allowed[1] = job[1] <= job[0];
 
-  // Between jobs the feeder takes whichever antenna can go, oldest slot first
+  // Between jobs the feeder takes whichever antenna can go, and while neither
+  // can, the one whose slot is expected to fill first
   assign job_boundary = position_pass == 6'd0 && position_sample == 6'd0;
-  assign switch_job = job_boundary && !eligible[position_antenna] && eligible[!position_antenna] && !drop_pending;
+  assign switch_job = job_boundary
+                      && !eligible[position_antenna]
+                      && (eligible[!position_antenna] || choice != position_antenna)
+                      && !drop_pending;
 
   // A drop of the oldest preamble ends the jobs of antennas still in it, and a
   // drop of a later one the jobs of antennas already in that one
   assign drop_mask_now = (drop_request ? ~wrapped : 2'b00) | (drop_later ? wrapped : 2'b00);
+  assign dropped = drop_mask | drop_mask_now;
   assign drop_pending = dropping || drop_mask_now != 2'b00;
-  assign drop_current = drop_mask[position_antenna] || drop_mask_now[position_antenna];
+  assign drop_current = dropped[position_antenna];
 
   assign at_pass_start = position_sample == 6'd0;
   assign last_pass = position_pass == LAST_PASS;
@@ -143,13 +156,35 @@ module feeder
                     && (!at_pass_start || pass_ready);
   assign test_wait = test_remaining != 4'd0 || test_hit;
 
-  assign stall_next = queue_full || output_wait || test_wait;
-  assign read_next = (!at_pass_start || pass_ready) && !stall_next;
+  // A pass that waits for the output is not read, but its stall is raised
+  // only once the last read sample has been summed in the lanes. Raised
+  // earlier, it would hold the results of the pass before, and the output
+  // may be waiting for those.
+  assign stall_next = queue_full || (output_wait && drained) || test_wait;
+  assign read_next = (!at_pass_start || pass_ready) && !output_wait && !stall_next;
 
   assign pass_begin = read_next && at_pass_start;
   assign pass_end = read_next && position_sample == LAST_SAMPLE;
   assign job_end = pass_end && last_pass;
   assign drop_now = drop_pending && at_pass_start;
+
+  // Unstalled cycles since the last read. The last sample reaches the result
+  // shadows after nine unstalled edges from the read edge.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+
+  logic [3:0] drain_count;
+
+  assign drained = drain_count == DRAIN_CYCLES;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_count <= DRAIN_CYCLES;
+    end else if (read_next) begin
+      drain_count <= '0;
+    end else if (!stall_next && !drained) begin
+      drain_count <= drain_count + 4'd1;
+    end
+  end
 
   // Stall copies, one per tile and one for the feeder
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -162,13 +197,62 @@ module feeder
     end
   end
 
-  // Job order: the next job is predicted at the last pass, so that its seeds
-  // are ready, and the other antenna is taken instead if only it can go
+  // Job choice. At the last pass of a job the candidates are the other
+  // antenna's next segment and this antenna's segment after the running one.
+  // The slot that holds more samples fills first, and with equal counts the
+  // antenna that stored the last sample is behind on its grid. With both
+  // slots full or both empty, antenna 0 goes after antenna 1 unless it is two
+  // jobs ahead, and between jobs the feeder stays.
+  logic [1:0] ending;
+  logic [1:0][3:0] candidate_segment;
+  logic [1:0][4:0] candidate_job;
+  logic [1:0] candidate_allowed;
+  logic [1:0][6:0] candidate_fill;
   logic other_ahead;
-  logic [3:0] predicted_segment;
+  logic tie_choice;
+
+  for (genvar a = 0; a < 2; a++) begin : gen_candidate
+    logic candidate_slot;
+
+    assign ending[a] = last_pass && position_antenna == 1'(a);
+    assign candidate_segment[a] = segment[a] + 4'(ending[a]);
+    assign candidate_job[a] = job[a] + 5'(ending[a]);
+    assign candidate_slot = candidate_segment[a][0];
+    assign candidate_fill[a] = slot_full[a][candidate_slot] ? 7'd64
+                               : writing[a] && write_position[a][6] == candidate_slot ? {1'b0, write_position[a][5:0]}
+                               : 7'd0;
+  end
+
+  assign candidate_allowed[0] = candidate_job[0] <= candidate_job[1] + 5'd1;
+  assign candidate_allowed[1] = candidate_job[1] <= candidate_job[0];
 
   assign other_ahead = position_antenna && job[0] == job[1] + 5'd2;
-  assign predicted_segment = other_ahead ? segment[position_antenna] + 4'd1 : segment[!position_antenna];
+  assign tie_choice = !last_pass ? position_antenna
+                      : other_ahead ? position_antenna
+                      : !position_antenna;
+
+  always_comb begin
+    if (!candidate_allowed[1]) begin
+      choice = 1'b0;
+    end else if (!candidate_allowed[0]) begin
+      choice = 1'b1;
+    end else if (candidate_fill[0] != candidate_fill[1]) begin
+      choice = candidate_fill[1] > candidate_fill[0];
+    end else if (candidate_fill[0] == 7'd0 || candidate_fill[0] == 7'd64) begin
+      choice = tie_choice;
+    end else begin
+      choice = !last_writer;
+    end
+  end
+
+  // Job after a drop of the running antenna, or after a switch
+  logic drop_reposition;
+  logic new_antenna;
+  logic [3:0] new_segment;
+
+  assign drop_reposition = drop_now && drop_current;
+  assign new_antenna = drop_reposition && dropped[!position_antenna] ? 1'b0 : !position_antenna;
+  assign new_segment = dropped[!position_antenna] ? 4'd0 : segment[!position_antenna];
 
   // Read position
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -181,15 +265,15 @@ module feeder
       next_antenna <= 1'b0;
     end else if (drop_now) begin
       for (int a = 0; a < 2; a++) begin
-        if (drop_mask[a] || drop_mask_now[a]) begin
+        if (dropped[a]) begin
           segment[a] <= '0;
         end
       end
       if (drop_all || drop_request) begin
         wrapped <= '0;
       end
-      if (drop_current || job_boundary) begin
-        position_antenna <= !(drop_mask[0] || drop_mask_now[0]);
+      if (drop_current) begin
+        position_antenna <= new_antenna;
         position_pass <= '0;
       end
     end else if (switch_job) begin
@@ -197,7 +281,7 @@ module feeder
     end else if (read_next) begin
       position_sample <= position_sample + 6'd1;
       if (pass_begin && last_pass) begin
-        next_antenna <= other_ahead ? position_antenna : !position_antenna;
+        next_antenna <= choice;
       end
       if (job_end) begin
         position_pass <= '0;
@@ -228,31 +312,29 @@ module feeder
       drop_all <= 1'b0;
     end else if (drop_pending) begin
       dropping <= 1'b1;
-      drop_mask <= drop_mask | drop_mask_now;
+      drop_mask <= dropped;
       drop_all <= drop_all || drop_request;
     end
   end
 
-  // Pass whose seeds the generator prepares
-  logic drop_restart;
+  // Pass whose seeds the generator prepares. They are made again only when
+  // a drop or a switch leads to another segment than the one prepared.
+  logic reposition;
 
-  assign drop_restart = drop_now && (drop_current || job_boundary);
-  assign seed_restart = drop_restart || (switch_job && segment[!position_antenna] != next_segment);
+  assign reposition = drop_reposition || switch_job;
+  assign seed_restart = reposition && (new_segment != next_segment || next_pass != 6'd0);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       next_segment <= '0;
       next_pass <= '0;
-    end else if (drop_restart) begin
-      next_segment <= '0;
-      next_pass <= '0;
-    end else if (switch_job) begin
-      next_segment <= segment[!position_antenna];
+    end else if (reposition) begin
+      next_segment <= new_segment;
       next_pass <= '0;
     end else if (pass_begin) begin
       if (last_pass) begin
         next_pass <= '0;
-        next_segment <= predicted_segment;
+        next_segment <= candidate_segment[choice];
       end else begin
         next_pass <= position_pass + 6'd1;
         next_segment <= segment[position_antenna];
@@ -465,7 +547,7 @@ module feeder
       seg_cycles <= '0;
     end else begin
       seg_done_pulse <= 1'b0;
-      if (drop_now && (drop_current || job_boundary)) begin
+      if (drop_reposition) begin
         job_cycles <= '0;
       end else if (segment_release) begin
         job_cycles <= '0;

@@ -77,6 +77,9 @@ module grazer_prach
 
   // Writer to feeder
   logic [1:0][1:0] slot_full;
+  logic [1:0] writing;
+  logic [1:0][6:0] write_position;
+  logic last_writer;
   logic preamble_confirm;
   logic drop_request;
   logic drop_later;
@@ -143,6 +146,9 @@ module grazer_prach
     .write_address(buffer_write_address),
     .write_data(buffer_write_data),
     .slot_full(slot_full),
+    .writing(writing),
+    .write_position(write_position),
+    .last_writer(last_writer),
     .preamble_confirm(preamble_confirm),
     .drop_request(drop_request),
     .drop_later(drop_later),
@@ -171,6 +177,9 @@ module grazer_prach
     .slot_full(slot_full),
     .drop_request(drop_request),
     .drop_later(drop_later),
+    .writing(writing),
+    .write_position(write_position),
+    .last_writer(last_writer),
     .release_valid(release_valid),
     .release_antenna(release_antenna),
     .release_slot(release_slot),

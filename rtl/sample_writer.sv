@@ -22,6 +22,9 @@ module sample_writer
   output logic [31:0]     write_data,
 
   output logic [1:0][1:0] slot_full,
+  output logic [1:0]      writing,
+  output logic [1:0][6:0] write_position,
+  output logic            last_writer,
   output logic            preamble_confirm,
   output logic            drop_request,
   output logic            drop_later,
@@ -154,6 +157,20 @@ module sample_writer
         end
       end
     end
+  end
+
+  // Fill state for the feeder's choice of the next job
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      last_writer <= 1'b0;
+    end else if (store) begin
+      last_writer <= antenna;
+    end
+  end
+
+  for (genvar a = 0; a < 2; a++) begin : gen_fill
+    assign writing[a] = active[a];
+    assign write_position[a] = next_index[a][6:0];
   end
 
   // Pulses to the feeder, the collector and the status counters

@@ -11,6 +11,18 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
+Release 1.6 mends the feeder (specification, sections Work schedule and
+Global stall): a pass that waits for the output no longer holds the results
+that the output waits for, so the two antennas' preambles may follow each
+other with the early samples that the interface document allows without a
+hang or a discard, and the feeder no longer makes the seeds of the next job
+again after choosing the wrong one, so the segment time without stalls is
+4,480 at every lead. It is laid out again from the new RTL with the same
+floorplan, outline, keep-out, pins, ports, budgets, supplies, grid pins,
+clocks, resets and scan ports, as release 1.5 was. What the chip sees change
+is the content of the block's views and ``REVISION``, which reads
+0x0000_0106. The tile's views are unchanged since release 1.3.
+
 Release 1.5 changes the block's function at the sample port and in
 ``SEG_MAX.overrun`` (interface document, section Sample port, and the
 ``REVISION`` paragraph below), so the block is laid out again from its new
@@ -18,7 +30,7 @@ RTL with the same floorplan, outline, keep-out, pins, ports, budgets,
 supplies, grid pins, clocks, resets and scan ports. What the chip sees change
 is the content of the block's views: its GDS (filled as in release 1.4),
 netlists, SPEF, Liberty arcs and leakage, the clock latency at its pins, its
-power, and ``REVISION``, which reads 0x0000_0105. The tile's views are
+power, and ``REVISION``, which read 0x0000_0105. The tile's views were
 release 1.3's and 1.4's unchanged. The decimator may now send the two
 antennas' preambles back to back at either skew limit, and the framer sees
 antenna 0's bins of a preamble before antenna 1's, as before.
@@ -430,7 +442,8 @@ one. A core reset leaves the table and ``CTRL`` in the ring, and the core
 takes them back by itself.
 
 Software tells the functions apart by reading ``REVISION`` (0x07): release
-1.5 returns 0x0000_0105, releases 1.2 to 1.4 return 0x0000_0102, with the
+1.6 returns 0x0000_0106, release 1.5 0x0000_0105, releases 1.2 to 1.4
+0x0000_0102, with the
 major revision in ``[15:8]`` and the minor in ``[7:0]``, and releases 1.0 and
 1.1 return 0, as for any unlisted address. ``ID`` (0x00) is 0x4752_5A31 in
 every release. Writes to ``REVISION`` are answered and ignored. The register

@@ -147,10 +147,16 @@ antenna 1 by at most 80. A lead of d means that the leading antenna's sample
 n + d arrives before the other antenna's sample n, counted in the order in
 which the beats arrive. The limits hold for every segment time up to 4,600
 cycles, whatever part of it the stalls of ``STALL_TEST`` and table writes take.
-At the limits a slot is free at least 3,000 cycles before the sample that
-reuses it is due on its antenna's grid, so within the limits a sample may also
-come up to 3,000 cycles ahead of its place on the grid. A larger skew
-overruns.
+With preambles back to back and stalls that make a segment take up to 4,600
+cycles, a slot is free at least 2,990 cycles before the sample that reuses it
+is due on its antenna's grid at the limit where antenna 1 leads by 16, and at
+least 1,340 cycles at the limit where antenna 0 leads by 80. At that limit
+antenna 0's first job of a preamble waits for the output, and antenna 1's last
+job of the preamble before comes after it. Inside the limits the figure is
+never below the second one (it is about 1,490 cycles with the antennas in
+step), so within the limits a sample may also come up to 1,340 cycles ahead
+of its place on the grid, and up to 2,990 cycles with antenna 1 leading by
+16. A larger skew, or a sample earlier than that, overruns.
 
 A preamble is discarded, for both antennas at once, when
 
@@ -302,8 +308,8 @@ Addresses not listed read as 0 and ignore writes.
    * - 0x07
      - ``REVISION``
      - RO
-     - 0x0000_0105
-     - ``[15:8]`` major and ``[7:0]`` minor revision of the block's function (1.5 from release 1.5 on). Releases 1.0 and 1.1 read 0 here
+     - 0x0000_0106
+     - ``[15:8]`` major and ``[7:0]`` minor revision of the block's function (1.6 from release 1.6 on). Releases 1.0 and 1.1 read 0 here
 
 Unused bits of writable registers read as 0. ``STATUS[23:0]`` and
 ``SEG_MAX`` are counted in the core and copied to the ring domain
@@ -324,8 +330,10 @@ place or leaves one out.
 
 ``REVISION`` names the revision of the function, not of the layout. It
 changes only with a release that changes what software or the chip can see
-through the ports. Releases 1.2 to 1.4 read 0x0000_0102, and release 1.5,
-which changes the sample port's rules above, reads 0x0000_0105. The address
+through the ports. Releases 1.2 to 1.4 read 0x0000_0102, release 1.5 reads
+0x0000_0105, and release 1.6, in which a wait for the output no longer holds
+the results that the output waits for and the feeder no longer makes seeds
+again after choosing the wrong job, reads 0x0000_0106. The address
 read 0 before release 1.2. Two layouts of one function are told apart by the chip's mask
 revision, not by a register.
 

@@ -46,7 +46,20 @@ once for each pass p = 0 to P-1, one sample per cycle. Each antenna's jobs run
 in segment order, and the two antennas' jobs in the order in which their slots
 fill, with antenna 0 at most two jobs and antenna 1 at most one job ahead of
 the other. With the antennas in step the jobs go segment by segment, antenna 0
-then antenna 1. Passes and jobs run back to back,
+then antenna 1.
+
+The seed generator prepares a pass's seeds during the pass before, so the
+feeder chooses the next job at the last pass of the running one. A job whose
+slot is full goes first. Otherwise the slot that holds more samples fills
+first, and of two slots with equal counts the one whose antenna did not store
+the last sample, since that antenna is the further ahead on its grid. With
+both slots full, or both empty, antenna 0 goes after antenna 1 unless it is
+two jobs ahead. While the feeder waits between jobs for a slot to fill, it
+makes the same choice again as samples arrive, and a drop that ends the
+running job moves it to the other antenna. The seeds are made again (42
+cycles) only when a job of another segment goes than the one prepared, which
+on the grid happens only when both slots fill within a sample of each other.
+Passes and jobs run back to back,
 so a segment of both antennas takes 4,480 cycles plus stalls and the pipeline
 fill, against a budget of 4,600 and an arrival time of 6,000 cycles (64
 samples at 1.28 Msps and 120 MHz).
@@ -213,7 +226,12 @@ all with the same input). It is set when
   In normal traffic a queue drains in about 30 cycles, so this never fires
   unless the output keeps a bank port busy,
 * the pass whose first sample would be read next would write a bank word of an
-  antenna whose earlier bins the output has not yet sent, or
+  antenna whose earlier bins the output has not yet sent. The feeder does not
+  start that pass, and raises the stall only after eight more unstalled
+  cycles, once the last sample read has been summed in the lanes. The output
+  may be waiting for the results of the pass before (the last segment of the
+  other antenna, which it must send first), and an earlier stall would hold
+  them in the lanes for good, or
 * ``STALL_TEST`` asks for it.
 
 The registered stall acts in the following cycle on every lane register, the
@@ -223,7 +241,11 @@ is a few dozen gates per tile. While the stall is high the feeder holds its read
 address and drives the sample buffer's ``B_REN`` low, so that ``B_DOUT`` keeps
 the word in flight. Reading the held address again would return the next word
 and lose one sample. The read enable register is loaded from the same decision
-as the stall register, so that it is low in exactly the stall cycles.
+as the stall register, so that within a pass it is low in exactly the stall
+cycles. None of the three waits on results that the stall holds. A queue
+drains into its bank, whose port the output takes only for words that are
+final, the output's wait is raised only with no pass in the lanes, and a
+``STALL_TEST`` stall ends by itself.
 
 The seed generator, the seed buses, the lanes' seed and result shadows, the
 result serializer, the collector, the banks and the output are never stalled.

@@ -8,7 +8,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan scan grid place spares detail cts groute droute antenna postroute fill eco eco_route \
+.PHONY: FORCE synth floorplan scan grid place spares detail cts groute droute antenna postroute fill cap_eco eco eco_route \
         final gdsfill abstract ci-flow signoff signoff-release check-floorplan clean-level pictures base base-check
 
 BUILD ?= build
@@ -109,6 +109,13 @@ $(eval $(call stage,eco_route,$(B)/11_eco.odb,$(B)/11_eco_route.odb))
 FINAL_FROM := 11_eco_route
 else
 FINAL_FROM := 11_fill
+endif
+# The block's outputs still past their capacitance limit after the
+# post-route rounds, with no larger size left, are buffered on the filled
+# database (flow/cap_eco.tcl)
+ifeq ($(LEVEL)$(ECO_PATCH),grazer_prach)
+$(eval $(call stage,cap_eco,$(B)/11_fill.odb,$(B)/11_cap_eco.odb,$(B)/postroute_final.slow.spef $(B)/postroute_final.fast.spef))
+FINAL_FROM := 11_cap_eco
 endif
 export FINAL_FROM
 $(eval $(call stage,final,$(B)/$(FINAL_FROM).odb,$(B)/12_final.odb,flow/stream.py flow/spef_corners.tcl flow/final_timing.tcl))

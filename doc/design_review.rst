@@ -6,7 +6,8 @@ Each finding below came with a case that fails on the plan as first written,
 and the plan was corrected. A second reading of the corrected plan gave the
 findings R2-1 to R2-6, a reading of release 1.0 as a chip integrator would
 take it gave R3-1 to R3-4, a reading of release 1.1 gave R4-1 to R4-3, a reading of release 1.2 gave R5-1 to R5-4, a reading of release 1.3 gave R6-1 to R6-4, and runs of release 1.4's
-sample port at its skew limits and with start-flag faults gave R7-1 to R7-5. The last column
+sample port at its skew limits and with start-flag faults gave R7-1 to R7-5, and runs of release
+1.5's feeder with early samples and a misplaced start gave R8-1 to R8-3. The last column
 names the test or run that covers each one; ``bench`` runs are in the
 verification plan, ``model`` is the reference model's own test.
 
@@ -204,3 +205,18 @@ verification plan, ``model`` is the reference model's own test.
      - high
      - Release 1.5: the feeder takes the antennas' segments in the order in which their slots fill.
      - bench ``test=skew``, case stall test; ``test=faults``, case table rewrites
+   * - R8-1
+     - Antenna 1 ahead by 16, preambles back to back, the beats before antenna 1's sample 64 of the next preamble up to 2,940 cycles early: the feeder started antenna 1's segment 0 job right after antenna 0's segment 15 and its wait for the output raised the stall at once. The stall held the end of segment 15 in the lanes, so the output never got the results it waited for, and the block hung until an overrun discarded the next preamble.
+     - high
+     - Release 1.6: the output wait does not start the pass at once and raises the stall only after eight more unstalled cycles, once the last sample read has been summed.
+     - bench ``test=order``, cases early beats and pause
+   * - R8-2
+     - Antenna 0 ahead by 64 to 80: the feeder prepared the seeds of antenna 1's next job, but antenna 0's slot filled first, so the seeds were made again and every segment took 4,522 cycles (4,592 with one stall a pass). A misplaced start of the leading antenna did the same to the earlier preamble's segment 15.
+     - medium
+     - Release 1.6: the next job is chosen from the slots' fill and chosen again while the feeder waits, and a drop keeps the running antenna's prepared job.
+     - bench ``test=resets`` and ``test=skew`` (``SEG_MAX`` with antenna 0 ahead by 80), ``test=order``, case leading misplaced start
+   * - R8-3
+     - The interface allowed samples up to 3,000 cycles early at both skew limits. With antenna 0 ahead by 80 and preambles back to back, antenna 1's last slot of a preamble is free only about 1,500 cycles before its reuse, since antenna 0's first job of the next preamble waits for the output and goes first.
+     - medium
+     - Release 1.6 documents: 2,990 cycles with antenna 1 ahead by 16 and 1,340 with antenna 0 ahead by 80 (interface document, section Sample port).
+     - scratch measurement of every slot's margin at both limits and inside them, recorded in the release record of release 1.6; the order run's windows stay within 2,990

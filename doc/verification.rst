@@ -32,7 +32,7 @@ Testbench
    * - ``tb/prach_tile_assertions.sv``
      - Broadcast and stall rules, bound into ``prach_tile``
    * - ``tb/sample_path_assertions.sv``
-     - Sample buffer read to the broadcast registers in two unstalled cycles, bound into ``feeder``
+     - Sample buffer read to the broadcast registers in two unstalled cycles, and the output wait's stall against the path to the lane accumulators, bound into ``feeder``
    * - ``tb/sample_writer_assertions.sv``
      - Overrun flag rules, bound into ``sample_writer``
    * - ``tb/prach_tile_tb.sv``
@@ -271,6 +271,9 @@ in that term still shows.
    * - ``a_no_read_in_stall``
      - The sample buffer is not read in a stall cycle
      - ``read_enable`` forced high in a stall cycle
+   * - ``a_output_wait_after_summing``
+     - A stall that only the output wait raised finds no read sample on its way to the lane accumulators. Each read is shifted through one bit per stage (buffer output, capture, broadcast, tile input, operand, partial products, products, sums and differences) at unstalled edges only, so a sample counts as summed at the ninth unstalled edge after its read edge. The stall's reason is the feeder's ``output_wait`` in the cycle before, with neither ``queue_full`` nor ``test_wait``
+     - The RTL of release 1.5, which raised the stall as soon as the next pass waited for the output (fired in the order run, with all eight stages full behind the last pass of antenna 0's segment 15); the feeder's drain count ending at 7 instead of 8 (fired in the same run)
    * - ``a_stall_copies_agree``
      - Every tile's ``bc_stall`` equals the feeder's own stall copy
      - ``bc_stall`` of tile 3 forced high for one cycle

@@ -21,7 +21,12 @@ again after choosing the wrong one, so the segment time without stalls is
 floorplan, outline, keep-out, pins, ports, budgets, supplies, grid pins,
 clocks, resets and scan ports, as release 1.5 was. What the chip sees change
 is the content of the block's views and ``REVISION``, which reads
-0x0000_0106. The tile's views are unchanged since release 1.3.
+0x0000_0106. The tile's views are unchanged since release 1.3. From the
+block's sign-off of release 1.6, ``clk_core`` reaches the block's registers
+at a mean of 3.779, 2.398 and 1.634 ns at slow, typical and fast, and
+``clk_ring`` at 1.717, 1.116 and 0.770 ns. The port budgets count from these
+arrivals. The block with its tiles draws 179.06 mW at typical on the
+workload, and its static drop is 0.082% of the supply.
 
 Release 1.5 changes the block's function at the sample port and in
 ``SEG_MAX.overrun`` (interface document, section Sample port, and the

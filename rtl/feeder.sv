@@ -7,8 +7,9 @@
 // come from one decision, so the buffer is idle in exactly the stalled cycles.
 // A drop ends the dropped antennas' pass in progress and starts them again at
 // segment 0. The next job is chosen at the last pass of a job, so that its
-// seeds are ready, from the slots' fill, and chosen again while the feeder
-// waits for a slot.
+// seeds are ready, from the slots' fill. The seed generator keeps the other
+// candidate's first seeds on standby, so whichever slot fills first goes at
+// once.
 
 module feeder
   import prach_pkg::*;
@@ -44,6 +45,11 @@ module feeder
   output logic                  seed_restart,
   output logic [3:0]            next_segment,
   output logic [5:0]            next_pass,
+  output logic                  standby_wanted,
+  output logic [3:0]            standby_segment,
+  input  logic                  standby_ready,
+  input  logic [3:0]            standby_held,
+  output logic                  seed_swap,
 
   output logic                  desc_push,
   output logic [3:0]            desc_segment,
@@ -125,12 +131,12 @@ module feeder
   assign allowed[0] = job[0] <= job[1] + 5'd1;
   assign allowed[1] = job[1] <= job[0];
 
-  // Between jobs the feeder takes whichever antenna can go, and while neither
-  // can, the one whose slot is expected to fill first
+  // Between jobs the feeder stays with the chosen job until the other one can
+  // go and this one cannot
   assign job_boundary = position_pass == 6'd0 && position_sample == 6'd0;
   assign switch_job = job_boundary
                       && !eligible[position_antenna]
-                      && (eligible[!position_antenna] || choice != position_antenna)
+                      && eligible[!position_antenna]
                       && !drop_pending;
 
   // A drop of the oldest preamble ends the jobs of antennas still in it, and a
@@ -202,7 +208,7 @@ module feeder
   // The slot that holds more samples fills first, and with equal counts the
   // antenna that stored the last sample is behind on its grid. With both
   // slots full or both empty, antenna 0 goes after antenna 1 unless it is two
-  // jobs ahead, and between jobs the feeder stays.
+  // jobs ahead.
   logic [1:0] ending;
   logic [1:0][3:0] candidate_segment;
   logic [1:0][4:0] candidate_job;
@@ -227,9 +233,7 @@ module feeder
   assign candidate_allowed[1] = candidate_job[1] <= candidate_job[0];
 
   assign other_ahead = position_antenna && job[0] == job[1] + 5'd2;
-  assign tie_choice = !last_pass ? position_antenna
-                      : other_ahead ? position_antenna
-                      : !position_antenna;
+  assign tie_choice = other_ahead ? position_antenna : !position_antenna;
 
   always_comb begin
     if (!candidate_allowed[1]) begin
@@ -317,12 +321,21 @@ module feeder
     end
   end
 
-  // Pass whose seeds the generator prepares. They are made again only when
-  // a drop or a switch leads to another segment than the one prepared.
+  // Pass whose seeds the generator prepares. A drop or a switch to another
+  // segment than the one prepared takes the standby seeds when they are of
+  // that segment, and otherwise has them made again.
   logic reposition;
+  logic new_seeds;
 
   assign reposition = drop_reposition || switch_job;
-  assign seed_restart = reposition && (new_segment != next_segment || next_pass != 6'd0);
+  assign new_seeds = reposition && (new_segment != next_segment || next_pass != 6'd0);
+  assign seed_swap = new_seeds && next_pass == 6'd0 && standby_ready && standby_held == new_segment;
+  assign seed_restart = new_seeds && !seed_swap;
+
+  // Standby: the other candidate's first pass, from the choice at the last
+  // pass until the next job starts
+  assign standby_segment = last_pass ? candidate_segment[!next_antenna] : new_segment;
+  assign standby_wanted = next_pass == 6'd0 && standby_segment != next_segment && !drop_pending;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -547,18 +560,19 @@ module feeder
       seg_cycles <= '0;
     end else begin
       seg_done_pulse <= 1'b0;
-      if (drop_reposition) begin
+      if (drop_reposition || job_end) begin
         job_cycles <= '0;
-      end else if (segment_release) begin
-        job_cycles <= '0;
+      end else if (!job_boundary || eligible[position_antenna]) begin
+        job_cycles <= job_total;
+      end
+
+      if (segment_release) begin
         if (job_second) begin
           seg_done_pulse <= 1'b1;
           seg_cycles <= segment_total[16] ? 16'hffff : segment_total[15:0];
         end else begin
           first_cycles[segment[position_antenna][0]] <= job_total[16] ? 16'hffff : job_total[15:0];
         end
-      end else if (!job_boundary || eligible[position_antenna]) begin
-        job_cycles <= job_total;
       end
     end
   end

@@ -101,6 +101,11 @@ module grazer_prach
   logic seed_restart;
   logic [3:0] next_segment;
   logic [5:0] next_pass;
+  logic standby_wanted;
+  logic [3:0] standby_segment;
+  logic standby_ready;
+  logic [3:0] standby_held;
+  logic seed_swap;
   logic [TILES-1:0] seed_valid;
   logic [TILES-1:0][1:0] seed_lane;
   logic [TILES-1:0][1:0] seed_kind;
@@ -198,6 +203,11 @@ module grazer_prach
     .seed_restart(seed_restart),
     .next_segment(next_segment),
     .next_pass(next_pass),
+    .standby_wanted(standby_wanted),
+    .standby_segment(standby_segment),
+    .standby_ready(standby_ready),
+    .standby_held(standby_held),
+    .seed_swap(seed_swap),
     .desc_push(desc_push),
     .desc_segment(desc_segment),
     .desc_antenna(desc_antenna),
@@ -222,6 +232,11 @@ module grazer_prach
     .next_segment(next_segment),
     .next_pass(next_pass),
     .seeds_ready(seeds_ready),
+    .standby_wanted(standby_wanted),
+    .standby_segment(standby_segment),
+    .standby_ready(standby_ready),
+    .standby_held(standby_held),
+    .swap(seed_swap),
     .seed_valid(seed_valid),
     .seed_lane(seed_lane),
     .seed_kind(seed_kind),

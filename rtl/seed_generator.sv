@@ -3,8 +3,10 @@
 // the odd seed and the step, maps the quadrant and sends the word on the
 // lane's tile seed bus. It starts once the current pass's first sample has
 // been loaded into the lanes, and tells the feeder when the last word has
-// reached the seed shadows. It also owns the table port, where the ring gets
-// the cycles that the seed reads leave free.
+// reached the seed shadows. Between jobs it also reads the first even and odd
+// seeds of the job that the feeder may take instead into a standby store, and
+// sends them to all tiles at once when the feeder swaps. It also owns the
+// table port, where the ring gets the cycles that the seed reads leave free.
 
 module seed_generator
   import prach_pkg::*;
@@ -19,6 +21,11 @@ module seed_generator
   input  logic [3:0]            next_segment,
   input  logic [5:0]            next_pass,
   output logic                  seeds_ready,
+  input  logic                  standby_wanted,
+  input  logic [3:0]            standby_segment,
+  output logic                  standby_ready,
+  output logic [3:0]            standby_held,
+  input  logic                  swap,
 
   output logic [TILES-1:0]      seed_valid,
   output logic [TILES-1:0][1:0] seed_lane,
@@ -42,6 +49,11 @@ module seed_generator
   localparam int TILE_BITS = $clog2(TILES);
   localparam logic [TILE_BITS-1:0] LAST_TILE = TILE_BITS'(TILES - 1);
   localparam logic [1:0] LAST_LANE = 2'(LANES - 1);
+  localparam int TILE_LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
+
+  // A swap's words reach the shadows before the lanes take them only with up
+  // to two lanes a tile, so with more lanes there is no standby
+  localparam bit STANDBY_IN_TIME = LANES <= 2;
 
   // The first sample reaches the operand registers four unstalled edges after
   // its read edge, and the lanes take their seeds within two more unstalled
@@ -92,12 +104,25 @@ module seed_generator
 
   logic settling;
   logic start;
+  logic start_standby;
+  logic standby_run;
+  logic standby_abort;
+  logic standby_valid;
+  logic sending;
   logic yield;
   logic issue;
   logic last_issue;
 
   assign settling = settle != 3'd0;
-  assign start = !running && !settling && !seeds_ready && lanes_loaded && !pass_start;
+  assign start = !running && !settling && !seeds_ready && lanes_loaded && !pass_start && !sending;
+
+  // Standby reads run only while the next pass's seeds are ready, and give
+  // way at once when those are needed again
+  assign start_standby = !running && !settling && seeds_ready && !pass_start && !sending
+                         && STANDBY_IN_TIME && standby_wanted
+                         && !(standby_valid && standby_held == standby_segment)
+                         && !restart && !swap && !table_update;
+  assign standby_abort = standby_run && (pass_start || restart || table_update);
 
   // A waiting ring access gets the cycle before each tile's words
   assign yield = ring_waiting && work_lane == 2'd0 && work_kind == SEED_EVEN;
@@ -108,21 +133,31 @@ module seed_generator
     if (!rst_n) begin
       running <= 1'b0;
       settle <= '0;
+      standby_run <= 1'b0;
       work_segment <= '0;
       work_rotation <= '0;
       work_tile <= '0;
       work_lane <= '0;
       work_kind <= '0;
-    end else if (start) begin
+    end else if (start || start_standby) begin
       running <= 1'b1;
-      work_segment <= next_segment;
-      work_rotation <= 9'(GLOBAL_LANES) * 9'(next_pass);
+      standby_run <= start_standby;
+      work_segment <= start ? next_segment : standby_segment;
+      work_rotation <= start ? 9'(GLOBAL_LANES) * 9'(next_pass) : 9'd0;
       work_tile <= '0;
       work_lane <= '0;
       work_kind <= '0;
+    end else if (standby_abort) begin
+      running <= 1'b0;
+      settle <= '0;
+      standby_run <= 1'b0;
     end else begin
       if (settling) begin
         settle <= settle - 3'd1;
+      end
+
+      if (settle == 3'd1) begin
+        standby_run <= 1'b0;
       end
 
       if (issue) begin
@@ -160,13 +195,30 @@ module seed_generator
         stale <= stale || restart || table_update;
       end
 
-      if (settle == 3'd1 && !stale && !restart && !table_update) begin
+      if (settle == 3'd1 && !standby_run && !stale && !restart && !table_update) begin
         seeds_ready <= 1'b1;
       end else if (pass_start || restart || table_update) begin
         seeds_ready <= 1'b0;
       end
     end
   end
+
+  // Standby state. The store holds a segment's first even and odd seeds, and
+  // the step seeds of a first pass do not depend on the segment, so a swap
+  // keeps the steps already in the shadows.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      standby_valid <= 1'b0;
+      standby_held <= '0;
+    end else if (start_standby || swap || table_update) begin
+      standby_valid <= 1'b0;
+    end else if (settle == 3'd1 && standby_run && !standby_abort) begin
+      standby_valid <= 1'b1;
+      standby_held <= work_segment;
+    end
+  end
+
+  assign standby_ready = standby_valid && seeds_ready && !sending;
 
   // Table index of the word being issued
   logic [3:0] even_turns;
@@ -227,6 +279,7 @@ module seed_generator
 
   // Access tags, from the pins to the capture register
   logic access_seed;
+  logic access_standby;
   logic access_ring;
   logic access_read;
   logic [TILE_BITS-1:0] access_tile;
@@ -235,6 +288,7 @@ module seed_generator
   logic [1:0] access_quadrant;
 
   logic output_seed;
+  logic output_standby;
   logic output_ring;
   logic output_read;
   logic [TILE_BITS-1:0] output_tile;
@@ -243,6 +297,7 @@ module seed_generator
   logic [1:0] output_quadrant;
 
   logic capture_seed;
+  logic capture_standby;
   logic capture_ring;
   logic [TILE_BITS-1:0] capture_tile;
   logic [1:0] capture_lane;
@@ -252,6 +307,7 @@ module seed_generator
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       access_seed <= 1'b0;
+      access_standby <= 1'b0;
       access_ring <= 1'b0;
       access_read <= 1'b0;
       access_tile <= '0;
@@ -259,6 +315,7 @@ module seed_generator
       access_kind <= '0;
       access_quadrant <= '0;
       output_seed <= 1'b0;
+      output_standby <= 1'b0;
       output_ring <= 1'b0;
       output_read <= 1'b0;
       output_tile <= '0;
@@ -266,6 +323,7 @@ module seed_generator
       output_kind <= '0;
       output_quadrant <= '0;
       capture_seed <= 1'b0;
+      capture_standby <= 1'b0;
       capture_ring <= 1'b0;
       capture_tile <= '0;
       capture_lane <= '0;
@@ -273,6 +331,7 @@ module seed_generator
       capture_quadrant <= '0;
     end else begin
       access_seed <= issue;
+      access_standby <= standby_run;
       access_ring <= ring_grant;
       access_read <= issue || (ring_grant && !tbl_write);
       access_tile <= work_tile;
@@ -281,6 +340,7 @@ module seed_generator
       access_quadrant <= issue_quadrant;
 
       output_seed <= access_seed;
+      output_standby <= access_standby;
       output_ring <= access_ring;
       output_read <= access_read;
       output_tile <= access_tile;
@@ -289,6 +349,7 @@ module seed_generator
       output_quadrant <= access_quadrant;
 
       capture_seed <= output_seed;
+      capture_standby <= output_standby;
       capture_ring <= output_ring;
       capture_tile <= output_tile;
       capture_lane <= output_lane;
@@ -362,12 +423,59 @@ module seed_generator
 
   assign seed_word = capture_kind == SEED_QUARTER ? {26'd0, capture_quadrant} : {seed_real, seed_imag};
 
-  // Seed bus registers beside the tiles
+  // Swap: each tile's even seeds, then its odd seeds, one word a cycle
+  logic [1:0] send_lane;
+  logic send_odd;
+  logic send_last;
+
+  assign send_last = send_odd && send_lane == LAST_LANE;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      send_lane <= '0;
+      send_odd <= 1'b0;
+    end else if (swap) begin
+      sending <= 1'b1;
+      send_lane <= '0;
+      send_odd <= 1'b0;
+    end else if (sending) begin
+      sending <= !send_last;
+      send_lane <= send_lane == LAST_LANE ? 2'd0 : send_lane + 2'd1;
+      send_odd <= send_odd || send_lane == LAST_LANE;
+    end
+  end
+
+  // Seed bus registers beside the tiles, with the standby store
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_bus
     logic load;
     logic bus_clk;
+    logic [LANES-1:0][1:0][27:0] standby_word;
 
-    assign load = capture_seed && capture_tile == TILE_BITS'(tile);
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_standby
+      for (genvar kind = 0; kind < 2; kind++) begin : gen_kind
+        logic standby_load;
+        logic standby_clk;
+
+        assign standby_load = capture_seed && capture_standby
+                              && capture_tile == TILE_BITS'(tile)
+                              && capture_lane == 2'(lane)
+                              && capture_kind == 2'(kind);
+
+        clock_gate u_standby_gate (
+          .clk(clk_core),
+          .enable(standby_load),
+          .test_enable(test_enable),
+          .gated_clk(standby_clk)
+        );
+
+        always_ff @(posedge standby_clk) begin
+          standby_word[lane][kind] <= seed_word;
+        end
+      end
+    end
+
+    assign load = capture_seed && !capture_standby && capture_tile == TILE_BITS'(tile) || sending;
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
@@ -392,6 +500,9 @@ module seed_generator
       if (!rst_n) begin
         lane <= '0;
         kind <= '0;
+      end else if (sending) begin
+        lane <= send_lane;
+        kind <= send_odd ? SEED_ODD : SEED_EVEN;
       end else begin
         lane <= capture_lane;
         kind <= capture_kind;
@@ -399,7 +510,7 @@ module seed_generator
     end
 
     always_ff @(posedge bus_clk) begin
-      word <= seed_word;
+      word <= sending ? standby_word[send_lane[TILE_LANE_BITS-1:0]][send_odd] : seed_word;
     end
 
     assign seed_lane[tile] = lane;

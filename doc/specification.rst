@@ -49,22 +49,22 @@ the other. With the antennas in step the jobs go segment by segment, antenna 0
 then antenna 1.
 
 The seed generator prepares a pass's seeds during the pass before, so the
-feeder chooses the next job at the last pass of the running one. A job whose
-slot is full goes first. Otherwise the slot that holds more samples is expected
-to fill first, and of two slots with equal counts the one whose antenna did not
-store the last sample, since that antenna is the further ahead on its grid.
-With both slots full, or both empty, antenna 0 goes after antenna 1 unless it
-is two jobs ahead. Once the chosen job's seeds are ready, the generator also
-reads the other candidate's first seeds into a standby store (see Seeds). The
-feeder then waits for the chosen job and switches to the other one only when
-that one's slot is full and the chosen one's is not, so whichever slot fills
-first goes at once with its seeds in place, even where both fill within a
-sample of each other and the beats of the two antennas swap order. A drop that
-ends the running job moves the feeder to the other antenna. The seeds are made
-again (42 cycles) only after a table write, or when a drop or a switch leads to
-a segment that neither the prepared nor the standby seeds are for. On the grid
-the latter happens only when the other slot fills in the first 25 or so cycles
-after the running job ends, before the standby store is complete.
+feeder chooses the next job at the first read of the second-to-last pass of
+the running one. A job whose slot is full goes first. Otherwise the slot that
+holds more samples is expected to fill first, and of two slots with equal
+counts the one whose antenna did not store the last sample, since that antenna
+is the further ahead on its grid. With both slots full, or both empty, antenna
+0 goes after antenna 1 unless it is two jobs ahead. Once the last pass's seeds
+are ready, the generator reads the other candidate's first seeds into a
+standby store (see Seeds), and then the chosen job's first seeds during the
+last pass. Both are in place about six cycles before the running job ends.
+The feeder then waits for the chosen job and switches to the other one only
+when that one's slot is full and the chosen one's is not, so whichever slot
+fills first goes at once with its seeds in place, even where both fill within
+a sample of each other and the beats of the two antennas swap order. A drop
+that ends the running job moves the feeder to the other antenna. The seeds
+are made again (42 cycles) only after a table write, or when a drop leads to
+a segment that neither the prepared nor the standby seeds are for.
 Passes and jobs run back to back,
 so a segment of both antennas takes 4,480 cycles plus stalls and the pipeline
 fill, against a budget of 4,600 and an arrival time of 6,000 cycles (64
@@ -268,15 +268,17 @@ registers for two unstalled cycles, and the feeder starts a pass only once its
 seeds have reached the lanes. A stall therefore can neither drop a seed nor
 overwrite one still needed.
 
-Between jobs, once the next job's first seeds are in the shadows, the generator
-reads the other candidate job's first E and O words into a standby store beside
-each tile's seed bus (24 words). K does not depend on the segment in a first
+In the second-to-last pass of a job, once the last pass's seeds are in the
+shadows, the generator reads the other candidate job's first E and O words
+into a standby store beside each tile's seed bus (24 words, 29 cycles). The
+reads may run on into the last pass, whose seeds for the next job then wait
+for them. K does not depend on the segment in a first
 pass, so the shadows already hold the right steps. When the feeder switches to
 that job, the generator sends each tile its standby words in four cycles, E of
 both lanes and then O, and the feeder reads the pass's first sample in the
 cycle after the switch. E reaches the shadows two cycles and O one cycle before
-the lanes take it. A pass start, a table write or a restart ends the standby
-reads at once, and a table write or a swap empties the store.
+the lanes take it. A table write or a restart ends the standby reads at once,
+and a table write or a swap empties the store.
 
 Bank map
 ^^^^^^^^

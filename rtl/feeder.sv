@@ -6,10 +6,10 @@
 // other. It also owns the global stall. The stall register and the read enable
 // come from one decision, so the buffer is idle in exactly the stalled cycles.
 // A drop ends the dropped antennas' pass in progress and starts them again at
-// segment 0. The next job is chosen at the last pass of a job, so that its
-// seeds are ready, from the slots' fill. The seed generator keeps the other
-// candidate's first seeds on standby, so whichever slot fills first goes at
-// once.
+// segment 0. The next job is chosen from the slots' fill two passes before
+// the end of a job, so that its seeds and the other candidate's first seeds,
+// which the seed generator keeps on standby, are both ready when the job ends.
+// Whichever slot fills first then goes at once.
 
 module feeder
   import prach_pkg::*;
@@ -109,6 +109,7 @@ module feeder
   logic drop_current;
   logic at_pass_start;
   logic last_pass;
+  logic closing;
   logic pass_ready;
   logic output_wait;
   logic drained;
@@ -148,6 +149,7 @@ module feeder
 
   assign at_pass_start = position_sample == 6'd0;
   assign last_pass = position_pass == LAST_PASS;
+  assign closing = last_pass || position_pass == LAST_PASS - 6'd1;
 
   assign pass_ready = slot_full[position_antenna][segment[position_antenna][0]]
                       && (!job_boundary || allowed[position_antenna])
@@ -203,7 +205,7 @@ module feeder
     end
   end
 
-  // Job choice. At the last pass of a job the candidates are the other
+  // Job choice. In the last two passes of a job the candidates are the other
   // antenna's next segment and this antenna's segment after the running one.
   // The slot that holds more samples fills first, and with equal counts the
   // antenna that stored the last sample is behind on its grid. With both
@@ -220,7 +222,7 @@ module feeder
   for (genvar a = 0; a < 2; a++) begin : gen_candidate
     logic candidate_slot;
 
-    assign ending[a] = last_pass && position_antenna == 1'(a);
+    assign ending[a] = closing && position_antenna == 1'(a);
     assign candidate_segment[a] = segment[a] + 4'(ending[a]);
     assign candidate_job[a] = job[a] + 5'(ending[a]);
     assign candidate_slot = candidate_segment[a][0];
@@ -284,7 +286,7 @@ module feeder
       position_antenna <= !position_antenna;
     end else if (read_next) begin
       position_sample <= position_sample + 6'd1;
-      if (pass_begin && last_pass) begin
+      if (pass_begin && closing && !last_pass) begin
         next_antenna <= choice;
       end
       if (job_end) begin
@@ -332,10 +334,15 @@ module feeder
   assign seed_swap = new_seeds && next_pass == 6'd0 && standby_ready && standby_held == new_segment;
   assign seed_restart = new_seeds && !seed_swap;
 
-  // Standby: the other candidate's first pass, from the choice at the last
-  // pass until the next job starts
-  assign standby_segment = last_pass ? candidate_segment[!next_antenna] : new_segment;
-  assign standby_wanted = next_pass == 6'd0 && standby_segment != next_segment && !drop_pending;
+  // Standby: the other candidate's first pass, from the choice until the
+  // next job starts. In the cycle of a pass's first read the choice is not
+  // yet taken and the seeds ready are that pass's own.
+  logic [3:0] chosen_segment;
+
+  assign chosen_segment = closing ? candidate_segment[next_antenna] : next_segment;
+  assign standby_segment = closing ? candidate_segment[!next_antenna] : new_segment;
+  assign standby_wanted = (closing || next_pass == 6'd0) && standby_segment != chosen_segment
+                          && !pass_begin && !drop_pending;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,7 +354,7 @@ module feeder
     end else if (pass_begin) begin
       if (last_pass) begin
         next_pass <= '0;
-        next_segment <= candidate_segment[choice];
+        next_segment <= candidate_segment[next_antenna];
       end else begin
         next_pass <= position_pass + 6'd1;
         next_segment <= segment[position_antenna];

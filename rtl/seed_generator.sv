@@ -3,9 +3,9 @@
 // the odd seed and the step, maps the quadrant and sends the word on the
 // lane's tile seed bus. It starts once the current pass's first sample has
 // been loaded into the lanes, and tells the feeder when the last word has
-// reached the seed shadows. Between jobs it also reads the first even and odd
-// seeds of the job that the feeder may take instead into a standby store, and
-// sends them to all tiles at once when the feeder swaps. It also owns the
+// reached the seed shadows. Near the end of a job it also reads the first even
+// and odd seeds of the job that the feeder may take instead into a standby
+// store, and sends them to all tiles at once when the feeder swaps. It also owns the
 // table port, where the ring gets the cycles that the seed reads leave free.
 
 module seed_generator
@@ -116,18 +116,23 @@ module seed_generator
   assign settling = settle != 3'd0;
   assign start = !running && !settling && !seeds_ready && lanes_loaded && !pass_start && !sending;
 
-  // Standby reads run only while the next pass's seeds are ready, and give
-  // way at once when those are needed again
+  // Standby reads run only while the next pass's seeds are ready. They begin
+  // in the second-to-last pass of a job and may run on into the last, where
+  // the next job's seeds wait for them.
   assign start_standby = !running && !settling && seeds_ready && !pass_start && !sending
                          && STANDBY_IN_TIME && standby_wanted
                          && !(standby_valid && standby_held == standby_segment)
                          && !restart && !swap && !table_update;
-  assign standby_abort = standby_run && (pass_start || restart || table_update);
+  assign standby_abort = standby_run && (restart || table_update);
 
   // A waiting ring access gets the cycle before each tile's words
   assign yield = ring_waiting && work_lane == 2'd0 && work_kind == SEED_EVEN;
   assign issue = running && !yield;
-  assign last_issue = issue && work_tile == LAST_TILE && work_lane == LAST_LANE && work_kind == SEED_STEP;
+  // Standby reads skip the steps, which a first pass shares with every segment
+  logic [1:0] last_kind;
+
+  assign last_kind = standby_run ? SEED_ODD : SEED_STEP;
+  assign last_issue = issue && work_tile == LAST_TILE && work_lane == LAST_LANE && work_kind == last_kind;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,7 +166,7 @@ module seed_generator
       end
 
       if (issue) begin
-        if (work_kind == SEED_STEP) begin
+        if (work_kind == last_kind) begin
           work_kind <= SEED_EVEN;
           work_rotation <= work_rotation + 9'd1;
           if (work_lane == LAST_LANE) begin

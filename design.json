@@ -74,7 +74,8 @@
       "+test=vectors +seed=9",
       "+test=faults +seed=19",
       "+test=skew +seed=12",
-      "+test=order +seed=5"
+      "+test=order +seed=5",
+      "+test=jitter +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,7 @@ Checks in every run
   discards since the last core reset and of dropped frames since the last ring
   reset.
 * A watchdog ends the run with ``BENCH FAIL`` after 400,000 ``clk_core``
-  cycles (800,000 in the faults, skew and order runs).
+  cycles (800,000 in the faults, skew, order and jitter runs).
 
 Reference model
 ^^^^^^^^^^^^^^^
@@ -117,9 +117,9 @@ and antenna 0's slot 0, now the tightest, 3,159 cycles before (measured with
 a monitor in a scratch build), so the run still passes but no longer reaches
 a release cycle. No run places a sample in the release cycle.
 
-The faults, skew and order runs drive each antenna from a schedule of its
-own, one entry per 93.75-cycle pair slot, with each antenna's beat at its own
-offset within the slot, so the two antennas can sit at any lead and phase
+The faults, skew, order and jitter runs drive each antenna from a schedule of
+its own, one entry per 93.75-cycle pair slot, with each antenna's beat at its
+own offset within the slot, so the two antennas can sit at any lead and phase
 against each other while both keep the real rate.
 
 The order run also brings beats ahead of the grid, as far as the interface
@@ -130,6 +130,13 @@ chosen beat arrives about 2,940 cycles early and the lead, counted in arrival
 order, is unchanged. Where the window is followed by a pause, the next beat
 comes that many cycles after the window's last one, and the grid goes on from
 there.
+
+The jitter run moves every beat of its schedules a random whole number of
+cycles, up to 35 either way, off its grid point, and sends the beats of both
+antennas in the order of their times, so that the two antennas' beats may
+swap. Two beats that fall in one cycle go out on consecutive cycles. An
+antenna may also pause for part of a pair slot, which moves all its later
+beats against the other antenna's.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +180,10 @@ there.
    * - ``+test=order +seed=5``
      - Three cases in turn, ``bin_ready`` high. Antenna 0 ahead by 39 (antenna 1's sample n 92 cycles after antenna 0's sample n + 39) sends the start flag of the next preamble and a second start flag at that preamble's sample 26 to 36. By then the feeder has read antenna 0's segment 15 and waits for antenna 1's sample 1023. Then three preambles back to back with antenna 1 ahead by 16 (antenna 0's sample n 80 to 92 cycles after antenna 1's sample n + 16). The beats of the 3,000 cycles up to antenna 1's sample 64 of the second preamble come early, as do those up to its sample 64 of the third, and after that second window the decimator pauses for 40,000 cycles
      - The misplaced start discards the next preamble, the earlier one gives all its bins and ``SEG_MAX`` reads exactly 4,480. In the back-to-back preambles the first bin of the first and of the second preamble is offered within 4,900 cycles of the preamble's last sample (4,600 for segment 15 of both antennas and 300 of output pipeline), and the second preamble's bins have all left before the traffic resumes. Every preamble gives all its bins, nothing is discarded and ``SEG_MAX[16]`` stays 0
+     -
+   * - ``+test=jitter +seed=8``
+     - Three cases in turn, each after a core reset, ``bin_ready`` high. A preamble with antenna 0 ahead by 63 (antenna 1's sample n 60 to 92 cycles after antenna 0's sample n + 63 on the grid), and from antenna 1's segment 8 on ahead by 64 (its sample n 1 to 33 cycles after antenna 0's sample n + 64), with every beat up to 35 cycles off its grid point, so that antenna 0's slot of segment s + 1 and antenna 1's of segment s fill in either order. Then the same with ``STALL_TEST`` at one stall cycle a pass at a random position (1 to 62), sweep on or off. Then three preambles back to back with antenna 0 ahead by 64 (antenna 1's sample n 20 to 70 cycles after antenna 0's sample n + 64) and a start flag on antenna 1 at its sample 1006 of the first, while the feeder reads the last pass of antenna 1's segment 14
+     - The jittered preambles give all their bins exactly, and ``SEG_MAX`` reads exactly 4,480 without stalls and 4,550 with them, after segment 7 and at the end. The misplaced start discards the first of the back-to-back preambles, and the other two give all their bins. ``SEG_MAX`` reads exactly 4,480 once the second preamble's bins have left. After the third it reads 4,480 plus the wait of antenna 0's first pass for the output, counted from antenna 0's sample 63 of the third preamble. The wait must outlast antenna 1's sample 1023 of the second and end by the time antenna 0's first 23 bins of the second have left the port. ``SEG_MAX[16]`` stays 0
      -
 
 Release 1.2 checks
@@ -291,8 +302,9 @@ The scoreboard itself failed on a bin with bit 0 flipped and on a bin hidden
 from the bench (``bin_valid`` forced low in a transfer cycle), and the ring
 monitor failed on the cut frame. The checks below were added against
 surviving mutants or for release 1.2, and were each run once on a scratch copy
-of the RTL with that fault written in. The last four were seen failing on the
-RTL of release 1.5. The overrun flag faults were run with
+of the RTL with that fault written in. The four before the last two were seen
+failing on the RTL of release 1.5, and the last two on the RTL of release 1.6.
+The overrun flag faults were run with
 ``tb/sample_writer_assertions.sv`` left out of the build, because a failed
 assertion stops the run before the bench reads ``SEG_MAX``.
 
@@ -347,6 +359,12 @@ assertion stops the run before the bench reads ``SEG_MAX``.
    * - Bins of the preamble before the pause leave during the pause
      - ``order``
      - Feeder of release 1.5, with no bin for the whole pause. On that RTL the first window already discards the preamble before the pause, so the check was seen failing on its own in a scratch copy of the run without the first window
+   * - ``SEG_MAX`` is 4,480, and 4,550 with one stall a pass, while the two antennas' slots fill in either order
+     - ``jitter``
+     - Feeder of release 1.6, which makes a job's seeds again when the other slot fills first (4,522, and 4,592 with the stall)
+   * - ``SEG_MAX`` is 4,480 after a misplaced start on the lagging antenna in its last pass of segment 14
+     - ``jitter``
+     - Feeder of release 1.6, whose count of the ended job runs on into antenna 0's next job (6,720 after the second preamble and after the third)
 
 Tile testbench
 --------------

@@ -308,8 +308,8 @@ Addresses not listed read as 0 and ignore writes.
    * - 0x07
      - ``REVISION``
      - RO
-     - 0x0000_0106
-     - ``[15:8]`` major and ``[7:0]`` minor revision of the block's function (1.6 from release 1.6 on). Releases 1.0 and 1.1 read 0 here
+     - 0x0000_0107
+     - ``[15:8]`` major and ``[7:0]`` minor revision of the block's function (1.7 from release 1.7 on). Releases 1.0 and 1.1 read 0 here
 
 Unused bits of writable registers read as 0. ``STATUS[23:0]`` and
 ``SEG_MAX`` are counted in the core and copied to the ring domain
@@ -331,9 +331,10 @@ place or leaves one out.
 ``REVISION`` names the revision of the function, not of the layout. It
 changes only with a release that changes what software or the chip can see
 through the ports. Releases 1.2 to 1.4 read 0x0000_0102, release 1.5 reads
-0x0000_0105, and release 1.6, in which a wait for the output no longer holds
-the results that the output waits for and the feeder no longer makes seeds
-again after choosing the wrong job, reads 0x0000_0106. The address
+0x0000_0105, release 1.6, in which a wait for the output no longer holds the
+results that the output waits for, reads 0x0000_0106, and release 1.7, in
+which the segment time no longer grows while the feeder waits between jobs
+or after a dropped job, reads 0x0000_0107. The address
 read 0 before release 1.2. Two layouts of one function are told apart by the chip's mask
 revision, not by a register.
 
@@ -364,8 +365,11 @@ feeder is free and the segment's slot is full to the segment's last sample
 read, both cycles included, with stall and wait cycles. A pause of the
 decimator is not counted, but a wait of a segment's first pass for the
 output is, even where the output waits for the other antenna's sample 1023
-(with antenna 0 ahead by more than 64 samples and preambles back to back).
-Without stalls the segment time is 4,480.
+(with antenna 0 ahead by 64 samples or more and preambles back to back).
+Without stalls the segment time is 4,480. The feeder prepares the job whose
+slot it expects to fill first, and where the other antenna's slot fills
+first it takes that job instead, one cycle later. That cycle counts, so a
+segment may take up to 4,482 cycles without stalls.
 
 ``STALL_TEST`` exists to exercise the global stall. While ``enable`` is 1 the
 feeder holds the stall high for ``length`` + 1 cycles each time a pass's next
@@ -388,7 +392,7 @@ Where requests meet
    * - Bank read-add-write and the output's read of a bank
      - They never address the same word: the output reads only final words of a finished antenna, and the next preamble's results for that antenna wait for them (next row). The output's read has priority at a bank port, and the collector's reads and writes take the other cycles. The output reads a bank at most two cycles in eight, so a pass's results still drain within about 30 cycles.
    * - Next preamble against bins not yet sent
-     - A pass that would write a bank word of an antenna whose earlier bins are still being sent waits, with the global stall high, until the output has sent that pass's words. The earlier preamble's bins are all sent unchanged. If the wait lasts until a sample finds no free slot, the new preamble is discarded (overrun).
+     - A pass that would write a bank word of an antenna whose earlier bins are still being sent waits, with the global stall high, until the output has read from the bank the words that the pass would overwrite. The earlier preamble's bins are all sent unchanged. If the wait lasts until a sample finds no free slot, the new preamble is discarded (overrun).
    * - Ring access during traffic
      - ``ID``, ``STATUS``, ``SEG_MAX`` and ``TABLE_ADDR`` accesses have no effect on the core. A ``CTRL`` write takes effect at the next start flag that begins a preamble. A ``STALL_TEST`` write takes effect at the next pass. A table write is as in the first row.
    * - Ring frame while the station is busy

@@ -66,8 +66,8 @@ that ends the running job moves the feeder to the other antenna. The seeds
 are made again (42 cycles) only after a table write, or when a drop leads to
 a segment that neither the prepared nor the standby seeds are for.
 Passes and jobs run back to back,
-so a segment of both antennas takes 4,480 cycles plus stalls and the pipeline
-fill, against a budget of 4,600 and an arrival time of 6,000 cycles (64
+so a segment of both antennas takes 4,480 cycles plus stalls, a cycle for
+each job that the feeder switches to, and the pipeline fill, against a budget of 4,600 and an arrival time of 6,000 cycles (64
 samples at 1.28 Msps and 120 MHz).
 
 The order of the jobs follows the deadlines of the slots. Each antenna has two

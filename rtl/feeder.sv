@@ -548,7 +548,8 @@ module feeder
   end
 
   // Segment time: the cycles of both antennas' jobs of one segment, each from
-  // the first cycle in which it could start to its last read
+  // the first cycle in which it could start to its last read. A switch's own
+  // cycle counts in the job switched to.
   logic [16:0] job_cycles;
   logic [16:0] job_total;
   logic [1:0][15:0] first_cycles;
@@ -569,7 +570,7 @@ module feeder
       seg_done_pulse <= 1'b0;
       if (drop_reposition || job_end) begin
         job_cycles <= '0;
-      end else if (!job_boundary || eligible[position_antenna]) begin
+      end else if (!job_boundary || eligible[position_antenna] || switch_job) begin
         job_cycles <= job_total;
       end
 

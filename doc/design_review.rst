@@ -7,7 +7,8 @@ and the plan was corrected. A second reading of the corrected plan gave the
 findings R2-1 to R2-6, a reading of release 1.0 as a chip integrator would
 take it gave R3-1 to R3-4, a reading of release 1.1 gave R4-1 to R4-3, a reading of release 1.2 gave R5-1 to R5-4, a reading of release 1.3 gave R6-1 to R6-4, and runs of release 1.4's
 sample port at its skew limits and with start-flag faults gave R7-1 to R7-5, and runs of release
-1.5's feeder with early samples and a misplaced start gave R8-1 to R8-3. The last column
+1.5's feeder with early samples and a misplaced start gave R8-1 to R8-3, and runs of release
+1.6's feeder with beats off their grid and a dropped job gave R9-1 and R9-2. The last column
 names the test or run that covers each one; ``bench`` runs are in the
 verification plan, ``model`` is the reference model's own test.
 
@@ -220,3 +221,13 @@ verification plan, ``model`` is the reference model's own test.
      - medium
      - Release 1.6 documents: 2,990 cycles with antenna 1 ahead by 16 and 1,340 with antenna 0 ahead by 80 (interface document, section Sample port).
      - scratch measurement of every slot's margin at both limits and inside them, recorded in the release record of release 1.6; the order run's windows stay within 2,990
+   * - R9-1
+     - Antenna 0 ahead by 63 or 64, each beat up to 35 cycles off its grid: the two candidate slots fill less than a sample apart and their counts swap lead with nearly every beat. The feeder followed the choice while it waited between jobs and made the seeds again at each flip, so a segment took up to 4,566 cycles (4,634 with one stall a pass, over the 4,600 of the requirements).
+     - high
+     - Release 1.7: the feeder keeps the chosen job until the other one can go and the chosen one cannot, the other candidate's first seeds wait in a standby store and are swapped in, and the choice moves to the second-to-last pass so that both are ready when the job ends.
+     - bench ``test=jitter``, cases jitter and jitter with stalls
+   * - R9-2
+     - A misplaced start of antenna 1 while the feeder reads the last pass of its segment 14 job: the drop waits for that pass, and the dropped job's count stayed in the job counter, so the next job of antenna 0 read 6,720.
+     - medium
+     - Release 1.7: the job counter is cleared at the end of every job, a dropped one included.
+     - bench ``test=jitter``, case misplaced start, 64 ahead

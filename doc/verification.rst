@@ -163,7 +163,7 @@ beats against the other antenna's.
      - DR-7, DR-8
    * - ``+test=table +seed=7``
      - Table with random data in the unused bits, register rules, frames for other stations, a frame dropped behind a waiting one, 16 pairs of a ``CTRL`` write and an ``ID`` read with 0 to 15 idle cycles between them, ring resets at three points of a ``TABLE_DATA`` write, full readback. Then a preamble with a stall sweep, ``rst_ring_n`` alone for 8 ring cycles in segment 4 to 6, a table write between segments 7 and 8, and ``rst_ring_n`` again while the bins leave
-     - ``REVISION`` reads 0x0000_0106 before and after writes of all ones and all zeros. Reads of unused bits and unlisted addresses give 0 (0x08, 0xFF, and 0x0F, 0x17, 0x27, 0x47 and 0x87, one bit away from 0x07), read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
+     - ``REVISION`` reads 0x0000_0107 before and after writes of all ones and all zeros. Reads of unused bits and unlisted addresses give 0 (0x08, 0xFF, and 0x0F, 0x17, 0x27, 0x47 and 0x87, one bit away from 0x07), read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
      - DR-7
    * - ``+test=vectors +seed=9``
      - The case files of the reference model (``tests/cases``): their table, their 2,048 sample words in file order, ``bin_ready`` high
@@ -175,7 +175,7 @@ beats against the other antenna's.
      -
    * - ``+test=skew +seed=12``
      - Two preambles back to back with antenna 0 ahead by 80 (antenna 1's sample n 92 cycles after antenna 0's sample n + 80). Then ``STALL_TEST`` with one stall cycle a pass at a random position (1 to 62), sweep on or off, and a preamble with antenna 1 ahead by 16 (its sample n + 16 60 to 90 cycles before antenna 0's sample n), and 132 samples later one with antenna 0 ahead by 80 the same way
-     - Every preamble gives all its bins exactly, nothing is discarded, and ``SEG_MAX[16]`` stays 0. ``SEG_MAX`` reads exactly 4,480 once the first preamble's bins have left, which is before the second preamble's segment 0 is done, and 4,550 at the end
+     - Every preamble gives all its bins exactly, nothing is discarded, and ``SEG_MAX[16]`` stays 0. ``SEG_MAX`` reads exactly 4,480 once the first preamble's bins have left, which is before the second preamble's segment 0 is done, and 4,550 to 4,552 at the end, since the change of lead makes the feeder switch to the other antenna's job, which counts one cycle a job
      -
    * - ``+test=order +seed=5``
      - Three cases in turn, ``bin_ready`` high. Antenna 0 ahead by 39 (antenna 1's sample n 92 cycles after antenna 0's sample n + 39) sends the start flag of the next preamble and a second start flag at that preamble's sample 26 to 36. By then the feeder has read antenna 0's segment 15 and waits for antenna 1's sample 1023. Then three preambles back to back with antenna 1 ahead by 16 (antenna 0's sample n 80 to 92 cycles after antenna 1's sample n + 16). The beats of the 3,000 cycles up to antenna 1's sample 64 of the second preamble come early, as do those up to its sample 64 of the third, and after that second window the decimator pauses for 40,000 cycles
@@ -183,7 +183,7 @@ beats against the other antenna's.
      -
    * - ``+test=jitter +seed=8``
      - Three cases in turn, each after a core reset, ``bin_ready`` high. A preamble with antenna 0 ahead by 63 (antenna 1's sample n 60 to 92 cycles after antenna 0's sample n + 63 on the grid), and from antenna 1's segment 8 on ahead by 64 (its sample n 1 to 33 cycles after antenna 0's sample n + 64), with every beat up to 35 cycles off its grid point, so that antenna 0's slot of segment s + 1 and antenna 1's of segment s fill in either order. Then the same with ``STALL_TEST`` at one stall cycle a pass at a random position (1 to 62), sweep on or off. Then three preambles back to back with antenna 0 ahead by 64 (antenna 1's sample n 20 to 70 cycles after antenna 0's sample n + 64) and a start flag on antenna 1 at its sample 1006 of the first, while the feeder reads the last pass of antenna 1's segment 14
-     - The jittered preambles give all their bins exactly, and ``SEG_MAX`` reads exactly 4,480 without stalls and 4,550 with them, after segment 7 and at the end. The misplaced start discards the first of the back-to-back preambles, and the other two give all their bins. ``SEG_MAX`` reads exactly 4,480 once the second preamble's bins have left. After the third it reads 4,480 plus the wait of antenna 0's first pass for the output, counted from antenna 0's sample 63 of the third preamble. The wait must outlast antenna 1's sample 1023 of the second and end by the time antenna 0's first 23 bins of the second have left the port. ``SEG_MAX[16]`` stays 0
+     - The jittered preambles give all their bins exactly, and ``SEG_MAX`` reads 4,480 to 4,482 without stalls and 4,550 to 4,552 with them, after segment 7 and at the end (a switch to the other antenna's job counts one cycle). The misplaced start discards the first of the back-to-back preambles, and the other two give all their bins. ``SEG_MAX`` reads exactly 4,480 once the second preamble's bins have left. After the third it reads 4,480 plus the wait of antenna 0's first pass for the output, counted from antenna 0's sample 63 of the third preamble. The wait must outlast antenna 1's sample 1023 of the second and end by the time antenna 0's first 23 bins of the second have left the port. ``SEG_MAX[16]`` stays 0
      -
 
 Release 1.2 checks
@@ -216,6 +216,15 @@ lines), and passes on the release 1.5 RTL. The resets run's last overrun now
 has antenna 1 in the preamble, since an overrun of an antenna that runs a
 preamble alone no longer sets the flag.
 
+Release 1.7 checks
+^^^^^^^^^^^^^^^^^^
+
+Release 1.7 mends the feeder's wait between jobs and its count of a dropped
+job (specification, sections Work schedule and Seeds) and adds the jitter
+run above. Each of its checks of ``SEG_MAX`` failed on the RTL of release 1.6
+(the release record of release 1.7 has the lines) and passes on the release
+1.7 RTL. The table run reads ``REVISION`` as 0x0000_0107.
+
 Release 1.6 checks
 ^^^^^^^^^^^^^^^^^^
 
@@ -223,7 +232,7 @@ Release 1.6 mends the feeder's wait for the output and its choice of the next
 job (specification, sections Work schedule and Global stall) and adds the
 order run above, with ``SEG_MAX`` checks in the resets and skew runs. Each
 new check failed on the RTL of release 1.5 (the release record of release
-1.6 has the lines) and passes on the release 1.6 RTL. The table run reads
+1.6 has the lines) and passed on the release 1.6 RTL, whose table run read
 ``REVISION`` as 0x0000_0106.
 
 Release 1.3 changes no RTL and no test. The testbench (``tb/``) and its
@@ -347,7 +356,7 @@ assertion stops the run before the bench reads ``SEG_MAX``.
    * - ``SEG_MAX[16]`` cleared by a core reset
      - ``resets``
      - Flag without its reset
-   * - ``SEG_MAX`` is 4,480 with antenna 0 ahead by 80, and 4,550 with one stall a pass
+   * - ``SEG_MAX`` is 4,480 with antenna 0 ahead by 80, and 4,550 to 4,552 with one stall a pass
      - ``resets``, ``skew``
      - Feeder of release 1.5 (4,522, and 4,592 with the stall)
    * - ``SEG_MAX`` is 4,480 after a misplaced start on the leading antenna
@@ -359,7 +368,7 @@ assertion stops the run before the bench reads ``SEG_MAX``.
    * - Bins of the preamble before the pause leave during the pause
      - ``order``
      - Feeder of release 1.5, with no bin for the whole pause. On that RTL the first window already discards the preamble before the pause, so the check was seen failing on its own in a scratch copy of the run without the first window
-   * - ``SEG_MAX`` is 4,480, and 4,550 with one stall a pass, while the two antennas' slots fill in either order
+   * - ``SEG_MAX`` is 4,480 to 4,482, and 4,550 to 4,552 with one stall a pass, while the two antennas' slots fill in either order
      - ``jitter``
      - Feeder of release 1.6, which makes a job's seeds again when the other slot fills first (4,522, and 4,592 with the stall)
    * - ``SEG_MAX`` is 4,480 after a misplaced start on the lagging antenna in its last pass of segment 14

@@ -464,7 +464,7 @@ requirements.
 - `SEG_MAX` can read more than 4,600 without any loss of throughput. A job
   counts from the first cycle in which its slot is full and the feeder is
   free, so it includes a wait at its first pass for the output. With antenna
-  0 ahead by more than 64 samples and preambles back to back, antenna 0's
+  0 ahead by 64 samples or more and preambles back to back, antenna 0's
   first job of the next preamble waits there until antenna 1 has stored
   sample 1023 and the output has read the words it overwrites: the skew
   run's case with antenna 0 ahead by 80 reads 6,099, and the order run's

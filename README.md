@@ -21,7 +21,7 @@ remain in release 1.6: with antenna 0 ahead by 63 or 64 and the beats off
 their grid, the feeder still makes seeds again while it waits between jobs
 (`SEG_MAX` up to 4,566, and 4,634 with one stall a pass), and a dropped
 job's cycles count in the next job (`SEG_MAX` 6,720). Both are mended in the
-RTL of release 1.7 (commit 721ba26), which is not yet laid out. The interface now gives how early a sample may come at each skew limit
+RTL of release 1.7 (commits 721ba26 to fecca8a, with the jitter run of the bench), which is not yet laid out. The interface now gives how early a sample may come at each skew limit
 (2,990 cycles with antenna 1 ahead by 16, 1,340 with antenna 0 ahead by 80;
 the old 3,000 held only at the first). `REVISION` reads 0x0000_0106. A new
 bench run (`order`), `SEG_MAX` checks in the resets and skew runs and the

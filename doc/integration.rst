@@ -11,22 +11,24 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
-Release 1.6 mends the feeder (specification, sections Work schedule and
-Global stall): a pass that waits for the output no longer holds the results
-that the output waits for, so the two antennas' preambles may follow each
-other with the early samples that the interface document allows without a
-hang or a discard, and the feeder no longer makes the seeds of the next job
-again after choosing the wrong one, so the segment time without stalls is
-4,480 at every lead. It is laid out again from the new RTL with the same
-floorplan, outline, keep-out, pins, ports, budgets, supplies, grid pins,
-clocks, resets and scan ports, as release 1.5 was. What the chip sees change
-is the content of the block's views and ``REVISION``, which reads
-0x0000_0106. The tile's views are unchanged since release 1.3. From the
-block's sign-off of release 1.6, ``clk_core`` reaches the block's registers
-at a mean of 3.779, 2.398 and 1.634 ns at slow, typical and fast, and
-``clk_ring`` at 1.717, 1.116 and 0.770 ns. The port budgets count from these
-arrivals. The block with its tiles draws 179.06 mW at typical on the
-workload, and its static drop is 0.082% of the supply.
+Release 1.7 mends the feeder and the seed generator (specification,
+sections Work schedule and Seeds). Release 1.6 made the seeds of the next
+job again while it waited between jobs of both antennas with the beats off
+their grid, and counted a dropped job's cycles in the next job, so
+``SEG_MAX`` read more than the interface document gives. Release 1.7 keeps
+release 1.6's mends: a pass that waits for the output no longer holds the
+results that the output waits for, so the two antennas' preambles may follow
+each other with the early samples that the interface document allows
+without a hang or a discard. The block is laid out again from the new RTL
+with the same floorplan, outline, keep-out, pins, ports, budgets, supplies,
+grid pins, clocks, resets and scan ports, as releases 1.5 and 1.6 were. What
+the chip sees change is the content of the block's views and ``REVISION``,
+which reads 0x0000_0107. The tile's views are unchanged since release 1.3.
+From the block's sign-off of release 1.7, ``clk_core`` reaches the block's
+registers at a mean of 3.767, 2.389 and 1.626 ns at slow, typical and fast,
+and ``clk_ring`` at 1.627, 1.061 and 0.737 ns. The port budgets count from
+these arrivals. The block with its tiles draws 179.50 mW at typical on the
+workload, and its static drop is 0.066% of the supply.
 
 Release 1.5 changes the block's function at the sample port and in
 ``SEG_MAX.overrun`` (interface document, section Sample port, and the
@@ -447,7 +449,7 @@ one. A core reset leaves the table and ``CTRL`` in the ring, and the core
 takes them back by itself.
 
 Software tells the functions apart by reading ``REVISION`` (0x07): release
-1.6 returns 0x0000_0106, release 1.5 0x0000_0105, releases 1.2 to 1.4
+1.7 returns 0x0000_0107, release 1.6 0x0000_0106, release 1.5 0x0000_0105, releases 1.2 to 1.4
 0x0000_0102, with the
 major revision in ``[15:8]`` and the minor in ``[7:0]``, and releases 1.0 and
 1.1 return 0, as for any unlisted address. ``ID`` (0x00) is 0x4752_5A31 in

@@ -9,6 +9,35 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
+**Release 1.7 is built from commit af76b50 and not declared.** It mends
+the feeder and the seed generator. With antenna 0 ahead by 63 or 64 and the
+beats off their grid, release 1.6 made the seeds of the next job again each
+time its choice flipped while it waited between jobs (`SEG_MAX` up to
+4,566, and 4,634 with one stall a pass, over the requirements' 4,600), and
+it counted a dropped job's cycles in the next job (`SEG_MAX` 6,720). The
+feeder now keeps the chosen job until the other one can go and the chosen
+one cannot, the seed generator keeps the other candidate's first seeds in
+a standby store and swaps them in at such a switch, the choice is taken
+two passes before a job ends so that both sets of seeds are ready, and the
+job counter is cleared at every job end. The switch's own cycle counts, so
+a segment reads up to 4,482 cycles without stalls and 4,552 with one stall
+a pass (interface document, section Registers). `REVISION` reads
+0x0000_0107. The new bench run `jitter` fails on the release 1.6 RTL in all
+three of its cases and passes now (`runs/release_1.7.rst`). The block was
+laid out again from a clean `build/` with release 1.6's scripts, and the
+tile rebuilt with release 1.3's, whose sign-off gave release 1.3's figures
+to the last digit. The block's sign-off ended in `SIGNOFF OPEN grazer_prach
+(not signed off): 29 passed; open: drc` (the eight density rows), the
+tile's in `SIGNOFF PASS prach_tile: 28 passed`, with the block's setup
++0.063 ns and hold +0.052 ns, power 179.50 mW, coverage 99.38% of lines and
+98.16% of branches, and 28 of 30 mutants (19 of 20 in control) caught.
+Flat timing, scan, the four-state simulation, the GDS, fill, IR, floorplan
+and spare checks and the hand-off with its load test passed, each run on
+its own. The build was made in the development tree, not from a clean clone.
+The block's Activ density (33.33%) misses the kit's rules, as in releases
+1.4 to 1.6, so release 1.7 is not declared either. Latch-up has not been
+run on its layout (R5-2).
+
 **Release 1.6 is built from commit 5b34888 and not declared.** It
 mends the feeder. A pass that waits for the output no longer raises the
 stall while the lanes still hold the results of the pass before, which the
@@ -20,8 +49,8 @@ time without stalls was 4,522 with antenna 0 ahead by 64 to 80). Two faults
 remain in release 1.6: with antenna 0 ahead by 63 or 64 and the beats off
 their grid, the feeder still makes seeds again while it waits between jobs
 (`SEG_MAX` up to 4,566, and 4,634 with one stall a pass), and a dropped
-job's cycles count in the next job (`SEG_MAX` 6,720). Both are mended in the
-RTL of release 1.7 (commits 721ba26 to fecca8a, with the jitter run of the bench), which is not yet laid out. The interface now gives how early a sample may come at each skew limit
+job's cycles count in the next job (`SEG_MAX` 6,720). Both are mended in
+release 1.7. The interface now gives how early a sample may come at each skew limit
 (2,990 cycles with antenna 1 ahead by 16, 1,340 with antenna 0 ahead by 80;
 the old 3,000 held only at the first). `REVISION` reads 0x0000_0106. A new
 bench run (`order`), `SEG_MAX` checks in the resets and skew runs and the
@@ -175,8 +204,8 @@ same way on 26 December 2026, without spares, with the block's GDS up to
 
 ![Block layout, small: six tiles in two mirrored rows around the spine of SRAMs and logic, the north-east keep-out empty](doc/images/grazer_prach_small.png)
 
-The picture is the block's filled GDS of release 1.6 (the build of the
-runs in `runs/release_1.6.rst`), routing layers only and without their
+The picture is the block's filled GDS of release 1.7 (the build of the
+runs in `runs/release_1.7.rst`), routing layers only and without their
 fill; the larger pictures of the block and the tile alone are
 `doc/images/grazer_prach.png` and `doc/images/prach_tile.png`, and
 `doc/images/grazer_prach_fill.png` shows Metal2 and Metal3 with their fill
@@ -195,31 +224,45 @@ figures are from `signoff run`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.257 ns (slow, max RC), hold +0.043 ns (fast, min RC); flow +0.257 / +0.043 ns | tile sign-off |
-| `clk_core` 8.333 ns at slow, block | setup and hold met | release 1.6: setup +0.216 ns (slow, max RC), hold +0.051 ns (fast, min RC); flow +0.216 / +0.051 ns (1.5: +0.625 / +0.051 ns; 1.3: +0.431 / +0.055 ns) | block sign-off, release 1.6 |
-| Flat timing of both levels | setup and hold met | release 1.6: setup +0.181 ns (slow), hold +0.051 ns (fast) | `make check-flat`, release 1.6 |
-| Clock-pin slew | at most 150 ps at typical | tile 66.8 ps, block 113.5 ps | sign-off of both levels |
+| `clk_core` 8.333 ns at slow, block | setup and hold met | release 1.7: setup +0.063 ns (slow, max RC), hold +0.052 ns (fast, min RC); flow +0.063 / +0.052 ns (1.6: +0.216 / +0.051 ns; 1.5: +0.625 / +0.051 ns; 1.3: +0.431 / +0.055 ns) | block sign-off, release 1.7 |
+| Flat timing of both levels | setup and hold met | release 1.7: setup +0.063 ns (slow), hold +0.052 ns (fast) | `make check-flat`, release 1.7 |
+| Clock-pin slew | at most 150 ps at typical | tile 66.8 ps, block 79.5 ps (release 1.7; 1.6: 113.5 ps) | sign-off of both levels |
 | Tile register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 4 ps**: sign-off skew 0.304 ns (0.26 ns at the tree stage). Three ungated registers sit behind a chain of 14 delay buffers from the tree builder, 0.20 ns after every gated register; the 1,918 gated registers spread over 0.098 ns (`runs/tile_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | tile CTS log, tile sign-off |
-| Block register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 115 ps in release 1.6**: sign-off skew 0.415 ns, not looked into (release 1.5: 0.405 ns, 1.3: 0.347 ns, release 1.2: 0.415 ns). For release 1.3: The tree stage balances 79 groups on estimated parasitics a pad at a time, and routing moves them apart; without the south band's ungated registers, bank 2's north operand registers and broadcast gate 2 the spread is 0.284 ns (`runs/block_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | block sign-off |
-| Tiles' registers against the block's mean | within 150 ps (physical design) | release 1.6: -0.007 to +0.108 ns at slow (1.3: +0.012 to +0.123 ns) | `make check-flat`, which fails beyond 150 ps at slow |
-| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.153 ns (release 1.6; 1.5: 0.241 ns; 1.3: 0.134 ns), tile 0.260 ns | sign-off of both levels |
+| Block register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 26 ps in release 1.7**: sign-off skew 0.326 ns, not looked into (release 1.6: 0.415 ns, 1.5: 0.405 ns, 1.3: 0.347 ns, release 1.2: 0.415 ns). For release 1.3: The tree stage balances 79 groups on estimated parasitics a pad at a time, and routing moves them apart; without the south band's ungated registers, bank 2's north operand registers and broadcast gate 2 the spread is 0.284 ns (`runs/block_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | block sign-off |
+| Tiles' registers against the block's mean | within 150 ps (physical design) | release 1.7: -0.017 to +0.147 ns at slow, 3 ps inside the bound (`u_tile4`; 1.6: -0.007 to +0.108 ns; 1.3: +0.012 to +0.123 ns) | `make check-flat`, which fails beyond 150 ps at slow |
+| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.109 ns (release 1.7; 1.6: 0.153 ns; 1.5: 0.241 ns; 1.3: 0.134 ns), tile 0.260 ns | sign-off of both levels |
 | SRAM clock pins | at most 0.5 ns before the registers | 0.35 to 0.45 ns before the registers' target at slow, at the tree stage's last round | block CTS log |
-| Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`, release 1.6) | bench `test=workload`, sign-off |
+| Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`, release 1.7) | bench `test=workload`, sign-off |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
 | Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,528 without ABC buffers; 33,817 placed, spares and their ties included | specification, section Size; tile sign-off |
-| Top's own size | 12,000 cells planned (24,000 bar) | release 1.6: 16,423 cells synthesized (sign-off's count); 31,591 placed, spares and ties among them (1.3: 15,828 and 30,820) | specification, section Size; block sign-off |
-| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a free spare of each kind | tile 588 in 49 clusters (1.74%) with one tie each, within 92.2 um; block (release 1.6) 588 (1.86% of placed cells) with one tie an input, within 138.0 um; all free | `make check-spares` |
-| Density after fill (block's sign-off, the kit's density rules) | every global and 800 um window rule for Activ, GatPoly, Metal1 to Metal5 and TopMetal1 | Metal1 to Metal5 39.5% to 48.3%, TopMetal1 35.3%, GatPoly 18.9% over the block's outline without the keep-out (before fill 9.4% to 23.7%, 5.3%, 17.3%); every metal window passes inside the outline. **Missed**: Activ 33.10% (minimum 35%) and six Activ windows of the east pocket at 20.9% to 24.9% (25%), since the rows there hold mostly filler cells; TopMetal2 0% (the chip's layer); and metal windows partly over the keep-out, which the deck divides by their whole area. All are pending rows | block sign-off, release 1.4 build (`runs/release_1.4.rst`) |
+| Top's own size | 12,000 cells planned (24,000 bar) | release 1.7: 19,091 cells synthesized (sign-off's count), the standby store of the seed generator among them; 36,458 placed, spares and ties among them (1.6: 16,423 and 31,591; 1.3: 15,828 and 30,820) | specification, section Size; block sign-off |
+| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a free spare of each kind | tile 588 in 49 clusters (1.74%) with one tie each, within 92.2 um; block (release 1.7) 696 in 58 clusters (1.91% of placed cells) with one tie an input, within 135.2 um; all free | `make check-spares` |
+| Density after fill (block's sign-off, the kit's density rules) | every global and 800 um window rule for Activ, GatPoly, Metal1 to Metal5 and TopMetal1 | Metal1 to Metal5 39.5% to 48.3%, TopMetal1 35.3%, GatPoly 18.9% over the block's outline without the keep-out (before fill 9.4% to 23.7%, 5.3%, 17.3%); every metal window passes inside the outline. **Missed**: Activ 33.10% (minimum 35%; 33.33% in release 1.7 by `scripts/density_global.py`) and six Activ windows of the east pocket at 20.9% to 24.9% (25%), since the rows there hold mostly filler cells; TopMetal2 0% (the chip's layer); and metal windows partly over the keep-out, which the deck divides by their whole area. All are pending rows | block sign-off, release 1.4 build (`runs/release_1.4.rst`) |
 | Layout within the outline | every shape of every layer within the die | both levels (1.0: the block to (-0.24, -0.63) and (3,467.76, 2,600.86) um) | `make check-gds` |
 | Tile utilization | 58% at the outline's derivation | 65.6% routed; cell area 440,075 um2 against the aim of at most 447,389 (met) | tile sign-off |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333), core inset by 1.92 and 3.78 um | floorplan check, `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
-| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.075%, block 0.082% in release 1.6 (fed over the TopMetal1 strap pins); together at most 0.156% | sign-off of both levels, `make check-ir` |
-| Power | tile at most 25.48 mW (release 1.2's) | tile 25.419 mW (met), block 179.06 mW with its six tiles in release 1.6 (1.5: 178.45 mW; 1.3: 178.55 mW; 1.2: 178.24 mW; clock 10.4 mW in 1.6), at typical on the workload | sign-off of both levels |
+| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.075%, block 0.066% in release 1.7 (fed over the TopMetal1 strap pins); together at most 0.140% | sign-off of both levels, `make check-ir` |
+| Power | tile at most 25.48 mW (release 1.2's) | tile 25.419 mW (met), block 179.50 mW with its six tiles in release 1.7 (1.6: 179.06 mW; 1.5: 178.45 mW; 1.3: 178.55 mW; 1.2: 178.24 mW; clock 10.4 mW in 1.6), at typical on the workload | sign-off of both levels |
 | Antennas | none over the kit's ratio | both levels clean; the block's check covers the nets into the tiles' inputs | sign-off of both levels |
-| Testbench coverage | 90% lines and branches | block 99.52% lines, 98.05% branches (release 1.6); tile 100% and 100% | sign-off of both levels |
-| Mutants | 26 of 30, 14 of 20 in control | block 28 of 30, 19 of 20 in release 1.6 (survivors `collector_bank.sv:373`, `sample_writer.sv:89`, which no run reaches since no sample comes in a slot's release cycle, and in control `bin_output.sv:120`, `request_load` stuck at 1 for `request_last`); tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
+| Testbench coverage | 90% lines and branches | block 99.38% lines, 98.16% branches (release 1.7); tile 100% and 100% | sign-off of both levels |
+| Mutants | 26 of 30, 14 of 20 in control | block 28 of 30, 19 of 20 in release 1.7, the same survivors as in 1.6 (survivors `collector_bank.sv:373`, `sample_writer.sv:89`, which no run reaches since no sample comes in a slot's release cycle, and in control `bin_output.sv:120`, `request_load` stuck at 1 for `request_last`); tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
 
 ## Closed and open
+
+Done for release 1.7, which is built and not declared: the feeder no
+longer makes seeds again while it waits between jobs, whatever order the
+two slots fill in, and a dropped job's cycles no longer count in the next
+job (design review R9-1, R9-2), each held by a case of the new jitter run
+that fails on the release 1.6 RTL; the documents brought in line, with the
+segment time's switch cycle (up to 4,482 without stalls, 4,552 with one
+stall a pass); the tile rebuilt and the block laid out again from a clean
+`build/` and signed off (SIGNOFF OPEN on the density rows only); every
+project check and the hand-off passed. Open in release 1.7: the block's
+Activ density; latch-up (R5-2, not run); the bench's time (135 s beside
+other jobs against the 40 s that sign-off asks of all runs together); three
+surviving mutants and the other items under Open items; R6-1 (block spread
+0.326 ns), R6-3 and R6-4.
 
 Done for release 1.6, which is built and not declared: the feeder's wait
 for the output no longer holds the results it waits for, and the next job
@@ -231,8 +274,8 @@ out again, with a capacitance ECO stage for the one output left over its
 limit, and signed off (SIGNOFF OPEN on the density rows only); every project
 check and the hand-off passed. Open in release 1.6: the seeds made again
 while the feeder waits between jobs with the beats off their grid, and a
-dropped job's cycles in the next job's count (mended in the release 1.7
-RTL, not yet laid out); the block's Activ density; latch-up (R5-2, not run); the bench's time (about 45 s against the
+dropped job's cycles in the next job's count (both mended in release
+1.7); the block's Activ density; latch-up (R5-2, not run); the bench's time (about 45 s against the
 40 s that sign-off asks of all runs together); three surviving mutants and
 the other items under Open items; R6-1 (block spread 0.415 ns), R6-3 and
 R6-4.
@@ -384,7 +427,7 @@ A metal-only change on a released layout uses the stages `eco` and
 (`make base BASE_COMMIT=... BASE_RECORD=runs/release_X.rst`, then `make
 base-check`), and the checks `make check-eco` and `make check-layers`, which
 judge such a change and are not part of `make checks` otherwise. Releases
-1.3 to 1.6 have no patch. The block's capacitance ECO (`cap_eco`,
+1.3 to 1.7 have no patch. The block's capacitance ECO (`cap_eco`,
 `flow/cap_eco.tcl`) is a stage of every build of the block from release 1.6
 on, after the fill, and buffers any output still over its capacitance limit. Release 1.2's patch and its record stay in
 `eco/release_1.2/`, outside the build and CI, and run at commit efbbcb3.
@@ -394,6 +437,7 @@ empty `build/`:
 
 | Release | Commit | Command | What it builds |
 |---|---|---|---|
+| 1.7 (built, not declared) | af76b50 | `make signoff` | the tile as release 1.3, the block from the 1.7 RTL with the capacitance ECO stage (which buffers nothing in this build), then the fill of both GDS files |
 | 1.6 (built, not declared) | 5b34888 | `make signoff` | the tile as release 1.3, the block from the 1.6 RTL with the capacitance ECO, then the fill of both GDS files |
 | 1.5 (built, not declared) | 3e9afcf | `make signoff` | the tile as release 1.3, the block from the 1.5 RTL, then the fill of both GDS files |
 | 1.4 (built, not declared) | 7665b66 | `make signoff` | both levels from the 1.2 RTL, as release 1.3, then the fill of both GDS files |
@@ -437,6 +481,14 @@ unchanged. Sign-off's `lock` check holds the testbench files and cases other
 than `tb/grazer_prach_tb.sv`, `tb/sample_writer_assertions.sv` and
 `tb/sample_path_assertions.sv`, which release 1.5 may change.
 
+Release 1.7 changes the feeder, the seed generator, their connections in
+`grazer_prach.sv` and `REVISION` (commits 721ba26, f504230 and fecca8a),
+for the two faults of design review R9-1 and R9-2, each shown by a case of
+the new jitter run that fails on the RTL of release 1.6
+(`runs/release_1.7.rst`). The tile's RTL is unchanged. Only
+`tb/grazer_prach_tb.sv` and `design.json` changed in the bench, and the skew
+run's stall case now takes up to two switch cycles.
+
 Release 1.6 changes the feeder, the sample writer's outputs to it and
 `REVISION` (commit b9da150), for the two faults of design review R8-1 and
 R8-2, each shown by bench checks that fail on the RTL of release 1.5
@@ -454,13 +506,23 @@ pass inside the block's outline) and `TM2.c` (TopMetal2, the chip's layer).
 Each row gives its figures. No locked limit was found to misstate the
 requirements.
 
-- The bench is over its time budget: its nine runs took 55 s in the
-  release 1.6 block's sign-off, beside other jobs, against 40 s for all
+- The bench is over its time budget: its ten runs took 135 s in the
+  release 1.7 block's sign-off, beside other jobs, against 40 s for all
   runs together (sign-off notes that this slows gatesim and mutants). On an
-  idle machine the eight older runs took 37.5 s in release 1.5 and the new
-  order run adds about 8 s (455,350 cycles: three preambles back to back,
-  a 40,000-cycle pause and a misplaced-start case). No stretch of the runs
-  longer than 2,000 cycles was found in which nothing is driven or checked.
+  idle machine the eight older runs took 37.5 s in release 1.5, the order
+  run adds about 8 s (455,350 cycles) and the jitter run of release 1.7
+  about 20 s (530,726 cycles). No stretch of the runs longer than 2,000
+  cycles was found in which nothing is driven or checked.
+- The seed generator's end of a standby read by a table write or a restart
+  (`standby_abort`, `seed_generator.sv:155`) is reached by no run, and
+  sign-off's coverage lists it. The table run writes the table between
+  preambles only, and no run restarts the seeds while a standby read runs.
+- A switch to the other antenna's job counts one cycle in the segment time,
+  so `SEG_MAX` reads 4,481 or 4,482 where the slots fill in the other order
+  than expected (the jitter run, and the skew run's stall case at 4,551).
+- The tiles' clock offsets against the block's mean reach +0.147 ns at slow
+  (`u_tile4`) in release 1.7, 3 ps inside the 150 ps bound that
+  `make check-flat` holds.
 - `SEG_MAX` can read more than 4,600 without any loss of throughput. A job
   counts from the first cycle in which its slot is full and the feeder is
   free, so it includes a wait at its first pass for the output. With antenna
@@ -489,15 +551,12 @@ requirements.
   overrun drop and on a flag never set. A flag that ignored a drop beside an
   idle antenna that has finished the oldest preamble went unseen: no run
   overruns in that state.
-- One path of the RTL is reached by no run of the bench, and sign-off's
-  coverage lists it as not reached: the collector's cancel of an antenna's
-  finished words when the preamble is discarded before both antennas have
-  stored sample 1023 (`antenna_cancel` in `bin_output.sv`). A scratch
-  variant of the faults run's last case, with antenna 0 ahead by 50 to 60
-  and the misplaced start at antenna 1's sample 1015 to 1021, reached it on
-  the release 1.5 RTL, and that case passed; it is not in the bench, which
-  is already over its time budget. The feeder's drop that leaves one
-  antenna's jobs running is now reached (the order run).
+- The collector's cancel of an antenna's finished words when the
+  preamble is discarded before both antennas have stored sample 1023
+  (`antenna_cancel` in `bin_output.sv`) is reached in release 1.7, where
+  sign-off's coverage no longer lists it; the jitter run's misplaced start
+  at antenna 1's sample 1006 is the only new input, so it is taken to be
+  the run that reaches it (not traced).
 - The tile's aims are met with little room on power (0.065 mW, 0.26%, under
   release 1.2's) and area (7,314 um2 under); its setup slack above release
   1.2's has cost power in every trial, and the sizing down at global route

@@ -72,7 +72,7 @@ Checks in every run
   discards since the last core reset and of dropped frames since the last ring
   reset.
 * A watchdog ends the run with ``BENCH FAIL`` after 400,000 ``clk_core``
-  cycles (800,000 in the faults, skew, order and jitter runs).
+  cycles (800,000 in the resets, faults, skew, order and jitter runs).
 
 Reference model
 ^^^^^^^^^^^^^^^
@@ -158,7 +158,7 @@ beats against the other antenna's.
      - The overrun preamble gives no bins and is counted, the held preambles' bins are exact, the held-back preamble is not discarded, and a later start flag is dropped. With ``bin_ready`` high, each antenna's 839 bins leave in 839 consecutive cycles. ``SEG_MAX[16]`` reads 0 after the misplaced start, and 1 after the overrun and at the end
      - DR-3
    * - ``+test=resets +seed=4``
-     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one ``CTRL`` write. Then ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after that one write, and again after a second write while antenna 1 bins are leaving, with a start flag on the port in the first cycle after each release and at the third edge. The preamble after the first of these has antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases, and the one after the second has antenna 0 ahead by 80 samples. Last, antenna 1 sends its start flag and antenna 0 then sends 129 samples in back-to-back beats, then a start flag and a misplaced start, a ring reset and a core reset
+     - A core reset released in each of 48 consecutive core cycles from the last byte of a ``CTRL`` write, a ring reset started in each of 16 ring cycles across a ``CTRL`` write, a core reset across 8 points of a ``TABLE_DATA`` write, then both resets together in mid-traffic and one ``CTRL`` write. Then ``rst_core_n`` alone for exactly 8 cycles in mid-traffic after that one write, and again after a second write while antenna 1 bins are leaving, with a start flag on the port in the first cycle after each release and at the third edge. The preamble after the first of these has antenna 1 ahead by 16 samples and its beats squeezed onto the slot releases, and the one after the second has antenna 0 ahead by 80 samples. Last, antenna 1 sends its start flag and antenna 0 then sends 129 samples in back-to-back beats, then a start flag and a misplaced start, a ring reset and a core reset. After one more ``CTRL`` write, ``rst_core_n`` falls in the middle of antenna 0's first job of a preamble (12 pairs past its segment 0, near pass 18 of 35), and a whole preamble follows in the default order, whose first job is antenna 0's and takes no switch, so its first pass runs on the seeds made after the reset
      - After each core reset the core's enable equals the ring's ``CTRL`` (seen by a start flag and a misplaced start), after each ring reset it is 0 and a new ``CTRL`` write still works, and the table write waiting for the core is carried out. No discard and no preamble come from the start flags after a release, ``STATUS`` is cleared, and the next preamble after each reset is exact. Neither skewed preamble is discarded, and ``SEG_MAX`` reads exactly 4,480 after the one with antenna 0 ahead by 80. ``SEG_MAX[16]`` is 1 after the overrun and the misplaced start and after the ring reset, and 0 after the core reset
      - DR-7, DR-8
    * - ``+test=table +seed=7``
@@ -224,6 +224,17 @@ job (specification, sections Work schedule and Seeds) and adds the jitter
 run above. Each of its checks of ``SEG_MAX`` failed on the RTL of release 1.6
 (the release record of release 1.7 has the lines) and passes on the release
 1.7 RTL. The table run reads ``REVISION`` as 0x0000_0107.
+
+Checks added after release 1.7
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The resets run ends with a core reset in the middle of a job and a preamble
+after it that needs no switch of antenna. Every earlier core reset came between
+jobs, or before a preamble whose first job is the other antenna's, and a
+switch makes the seeds again. The step failed on a copy of the feeder whose
+``next_pass`` had no reset value, with the three seeds above, and passes on
+the release 1.7 RTL. The run takes about 402,000 cycles with seed 4 (293,000
+before), so it now has the long watchdog.
 
 Release 1.6 checks
 ^^^^^^^^^^^^^^^^^^
@@ -356,6 +367,9 @@ assertion stops the run before the bench reads ``SEG_MAX``.
    * - ``SEG_MAX[16]`` cleared by a core reset
      - ``resets``
      - Flag without its reset
+   * - All bins of a preamble whose first job needs no switch, after a core reset in the middle of a job
+     - ``resets``
+     - The feeder's ``next_pass`` without its reset value. Its first seeds after the reset are then those of the pass that was next before it, and bins 0 to 22 of antenna 0 came out wrong (23 errors with seeds 4, 11 and 23)
    * - ``SEG_MAX`` is 4,480 with antenna 0 ahead by 80, and 4,550 to 4,552 with one stall a pass
      - ``resets``, ``skew``
      - Feeder of release 1.5 (4,522, and 4,592 with the stall)

@@ -29,6 +29,9 @@ sign-off does not know, so we check them with short scripts of our own under
    * - ``check-fill``
      - ``gds_xor.py``
      - Each level's filled GDS against its unfilled one: only fill and the boundary added
+   * - ``check-wide-space``
+     - ``wide_space.py``
+     - Spaces beside wide lines on Metal1 to Metal5 of both filled layouts (the kit's rules M1.e, M1.f, Mn.e and Mn.f), which the kit's deck measures only in part
    * - ``check-ir``
      - ``ir_total.py``
      - Tile and block static drop added per rail, against 3%
@@ -280,6 +283,37 @@ layers (68 s). It failed on a copy of the tile's filled GDS with a 1 um
 Activ square added to its top cell. Since the unfilled GDS of each level is
 release 1.3's byte for byte (release record), this also shows that release
 1.4 adds only fill and the boundary to release 1.3.
+
+Spaces beside wide lines
+------------------------
+
+The kit's rules M1.e and Mn.e ask for 0.22 um (Metal1) or 0.24 um (Metal2 to
+Metal5) beside a line wider than 0.3 um or 0.39 um where the two run side by
+side over more than 1 um, and M1.f and Mn.f for 0.6 um beside a line wider
+than 10 um over more than 10 um. The kit's deck measures each as a separation
+between the metal and its own wide part. KLayout's separation check skips
+shapes that both of its layers hold, so a space between two wide shapes, or
+between a wide line and a notch of its own polygon, is never measured there,
+and sign-off's ``drc`` passes with such spaces in the layout.
+``wide_space.py`` merges each metal layer through the hierarchy, takes the
+edges of its parts wider than the rule's width, and holds each against every
+facing metal edge with the rule's space and run. It reports each rule with a
+count and the first five places, and fails on any marker, on a layout that
+can't be read and on one with no metal.
+
+``make check-wide-space`` runs it on both filled layouts after its own case
+(``--self-test``): a 1.6 um strap with a pad 0.23 um from it, a narrow line
+0.23 um from it and a notch of its own polygon 0.23 um from it must give
+exactly those three markers, and a narrow line 0.24 um from a strap and two
+narrow lines 0.21 um apart none. ``make test`` runs the case alone.
+
+On the block's grid of release 1.7 (Metal5 straps centred 10 um above the
+core's corner, so 2.44 um above a rail) it found 1,064 M5.e markers, each
+0.23 um between a Metal5 strap and the pad of the via stack from the next
+rail, of the other net, to a TopMetal1 strap, at y from 10.92 to 1,749.72
+um, (90.60, 880.32) um among them. This was measured on the grid stage's
+database of the block, streamed with the cells' and macros' LEF shapes.
+With the straps centred midway between two rails the same stage is clean.
 
 Combined drop
 -------------

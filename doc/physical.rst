@@ -381,7 +381,10 @@ straps of 2.2 um running north-south every 37.8 um (alternating VDD and VSS)
 across the whole block outside the keep-out, and Metal5 straps of 1.6 um
 running east-west every 37.8 um over the standard-cell areas. The TopMetal1
 straps reach the rails through via stacks and cross the tiles' Metal5 straps,
-which they join with TopVia1. Over each SRAM a macro grid of Metal5 straps
+which they join with TopVia1. Each Metal5 strap is centred midway between two
+rails (9.45 um above the die's corner, then every 37.8 um), 0.78 um from the
+Metal5 pads of both rails' via stacks, since the kit asks 0.24 um beside a
+line wider than 0.39 um (M5.e) and the pads are wide lines too. Over each SRAM a macro grid of Metal5 straps
 (1.6 um every 10.08 um) crosses the SRAM's upright Metal4 pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) and joins the TopMetal1 straps. Nothing is drawn on
 TopMetal2 at either level. The TopMetal1 straps start 15 um from the west edge

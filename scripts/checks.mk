@@ -4,6 +4,7 @@
 #   make check-flat FLAT_HOLD_MARGIN=0.05
 #   make check-spares
 #   make check-fill          each level's filled GDS against its unfilled one, fill alone added
+#   make check-wide-space    spaces beside wide metal lines in both levels' filled GDS
 #   make check-eco           slack through the patched cells of the block
 #   make check-layers        the block's GDS against its base, routing layers only changed
 #   make timing-split LEVEL=prach_tile   the flow's final slack against sign-off's, setting by setting
@@ -20,7 +21,7 @@ FLAT_SETUP_MARGIN ?= 0
 FLAT_HOLD_MARGIN ?= 0
 FLOORPLAN_LEVELS := prach_tile grazer_prach
 SPARE_LEVELS := prach_tile grazer_prach
-CHECKS := flat scan xprop gds fill ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares
+CHECKS := flat scan xprop gds fill wide-space ir $(addprefix floorplan-,$(FLOORPLAN_LEVELS)) spares
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 # One sta session per corner; both corners run even if the first fails. The
@@ -61,6 +62,13 @@ check-fill:
 	    > $(CHECK_DIR)/fill_$$level.log 2>&1 || failed="$$failed $$level"; \
 	  grep -E "^(gds_xor|pass|FAIL)" $(CHECK_DIR)/fill_$$level.log || echo "FAIL gds_xor $$level: no verdict"; \
 	done; test -z "$$failed"
+
+# The kit's deck leaves out a space between two wide shapes (M5.e and the
+# like), so both levels are measured here as well
+check-wide-space:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/wide_space.py --self-test $(BUILD)/$(TILE)/13_fill.gds $(BUILD)/grazer_prach/13_fill.gds \
+	  2>&1 | tee $(CHECK_DIR)/wide_space.log
 
 check-ir:
 	@mkdir -p $(CHECK_DIR)

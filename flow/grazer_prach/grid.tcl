@@ -11,7 +11,7 @@ global_connect
 lassign $core_inset core_x core_y
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $macro_strap_width -pitch $rail_strap_pitch -offset [expr {10.0 - $core_y}] \
+add_pdn_stripe -grid core -layer Metal5 -width $macro_strap_width -pitch $rail_strap_pitch -offset [expr {$rail_strap_offset - $core_y}] \
   -spacing [expr {$rail_strap_pitch / 2 - $macro_strap_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_offset - $core_x}] \
   -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]

@@ -37,6 +37,10 @@ set route_layers Metal2-Metal5
 
 # Power grid
 set rail_strap_pitch 75.6
+# Metal5 straps centred midway between two rails, 0.78 um from the Metal5
+# pads of both rails' via stacks. Nearer than 0.24 um they break M5.e, which
+# the kit's deck does not measure between two wide shapes.
+set rail_strap_offset 9.45
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 15.0

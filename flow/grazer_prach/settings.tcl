@@ -98,6 +98,12 @@ set groute_setup_margin 0.1
 set postroute_setup_margin 0.05
 set postroute_hold_margin 0.05
 set postroute_rounds 2
-set postroute_repair_design 1
+# No buffering after routing, as in the tile. repair_design counts the
+# antenna diodes against the kit's default fanout limit of 8, which sign-off
+# does not, so nearly all of its buffers there served no limit. One of them,
+# a sg13g2_buf_1 beside its driver with 0.37 pF of new wire to loads 800 um
+# away, took the seed bus to -1.53 ns. Slew and capacitance are left to the
+# sizing of each round and the capacitance ECO.
+set postroute_repair_design 0
 set postroute_clock_slew 0.18
 set postroute_data_slew 0.75

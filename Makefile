@@ -111,8 +111,8 @@ else
 FINAL_FROM := 11_fill
 endif
 # The block's outputs still past their capacitance limit after the
-# post-route rounds, with no larger size left, are buffered on the filled
-# database (flow/cap_eco.tcl)
+# post-route rounds, with no larger size left, and tile outputs with a load
+# past its slew limit are buffered on the filled database (flow/cap_eco.tcl)
 ifeq ($(LEVEL)$(ECO_PATCH),grazer_prach)
 $(eval $(call stage,cap_eco,$(B)/11_fill.odb,$(B)/11_cap_eco.odb,$(B)/postroute_final.slow.spef $(B)/postroute_final.fast.spef))
 FINAL_FROM := 11_cap_eco

@@ -9,6 +9,28 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
+**Release 1.8 is built from commit a0599ca and not declared.** It mends
+the block's power grid. Its Metal5 straps lay 0.23 um from the Metal5 pads
+of the via stacks of the rail beside each of them, of the other net,
+where the kit's M5.e asks 0.24 um beside a line wider than 0.39 um
+(`grazer_prach:drc:rule/M5.e`, 1,064 places). The kit's deck does not
+measure a space between two wide shapes, so sign-off's `drc` passed it.
+The straps are now centred midway between two rails, and a project check
+of our own, `make check-wide-space` (`scripts/wide_space.py`), measures
+these rules on Metal1 to Metal5 of both layouts. It found the 1,064
+places on the old grid and finds none on either level of release 1.8. The
+block's post-route rounds no longer buffer, since their fanout repair
+counted antenna diodes and one new buffer took the seed bus to -1.53 ns.
+The RTL is release 1.7's (`REVISION` 0x0000_0107) and the tile is release
+1.3's. The resets run gains a core reset in the middle of a job, followed
+by a preamble whose first job takes no switch, which fails on a feeder
+whose `next_pass` has no reset value (`runs/release_1.8.rst`).
+The flow ends with setup +0.610 ns and hold +0.056 ns. A first sign-off
+run of this build before the slew ECO passed 27 checks and failed
+`electrical` on those two loads (2.80 ns against 2.51 ns at slow); its
+`drc` was stopped unfinished when the ECO was ready. The sign-off of the
+release 1.8 layout is not yet recorded here.
+
 **Release 1.7 is built from commit af76b50 and not declared.** It mends
 the feeder and the seed generator. With antenna 0 ahead by 63 or 64 and the
 beats off their grid, release 1.6 made the seeds of the next job again each
@@ -250,6 +272,15 @@ figures are from `signoff run`.
 
 ## Closed and open
 
+Done for release 1.8, which is built and not declared:
+`grazer_prach:drc:rule/M5.e` (1,064 places where a Metal5 strap of the
+block lay 0.23 um from a rail's via-stack pad of the other net) is mended
+in the grid and held by `make check-wide-space`, which found those places
+on the old grid and none on either level of release 1.8; the resets run's
+new step holds the feeder's `next_pass` reset, which no run checked before.
+Open in release 1.8: as in release 1.7 (below), and sign-off's `drc` still
+does not measure a space between two wide shapes (Open items).
+
 Done for release 1.7, which is built and not declared: the feeder no
 longer makes seeds again while it waits between jobs, whatever order the
 two slots fill in, and a dropped job's cycles no longer count in the next
@@ -391,7 +422,7 @@ The test command, which CI runs from a clean clone (`.ci/run`):
 
     make test
 
-It runs the reference model's test, `signoff run --only
+It runs the reference model's test, the case of `scripts/wide_space.py`, `signoff run --only
 lock,design,bench,coverage` at both levels (the tile's coverage runs its own
 testbench too) and mutants at the top, the tile's flow through
 global placement with the floorplan check, and `signoff run --early` on both
@@ -415,7 +446,8 @@ check passes. Each step runs even when an earlier one has failed, and the
 failed steps are named at the end. `make checks` runs flat timing (with each
 tile's clock offset held to 150 ps at slow), scan shift, the four-state
 simulation, the GDS check (layers, keep-out, every shape within the die), the
-combined IR drop, the floorplan check and the spare-cell check. The combined
+fill check, the spaces beside wide metal lines (`check-wide-space`, which the
+kit's deck measures only in part), the combined IR drop, the floorplan check and the spare-cell check. The combined
 drop reads sign-off's reports (`build/signoff/LEVEL/report.json`), so it needs
 a sign-off run of both levels first. After the checks, `make signoff` builds
 the hand-off views and loads them (`make handoff handoff-check`). The release
@@ -427,9 +459,10 @@ A metal-only change on a released layout uses the stages `eco` and
 (`make base BASE_COMMIT=... BASE_RECORD=runs/release_X.rst`, then `make
 base-check`), and the checks `make check-eco` and `make check-layers`, which
 judge such a change and are not part of `make checks` otherwise. Releases
-1.3 to 1.7 have no patch. The block's capacitance ECO (`cap_eco`,
+1.3 to 1.8 have no patch. The block's capacitance ECO (`cap_eco`,
 `flow/cap_eco.tcl`) is a stage of every build of the block from release 1.6
-on, after the fill, and buffers any output still over its capacitance limit. Release 1.2's patch and its record stay in
+on, after the fill, and buffers any output still over its capacitance limit
+and, from release 1.8, any tile output with a load past its slew limit. Release 1.2's patch and its record stay in
 `eco/release_1.2/`, outside the build and CI, and run at commit efbbcb3.
 
 Each release is rebuilt from its own commit, from a clean clone with an
@@ -437,6 +470,7 @@ empty `build/`:
 
 | Release | Commit | Command | What it builds |
 |---|---|---|---|
+| 1.8 (built, not declared) | a0599ca | `make signoff` | the tile as release 1.3, the block from the 1.7 RTL with the Metal5 straps between the rails, no buffering after routing and the slew ECO of one tile output, then the fill of both GDS files |
 | 1.7 (built, not declared) | af76b50 | `make signoff` | the tile as release 1.3, the block from the 1.7 RTL with the capacitance ECO stage (which buffers nothing in this build), then the fill of both GDS files |
 | 1.6 (built, not declared) | 5b34888 | `make signoff` | the tile as release 1.3, the block from the 1.6 RTL with the capacitance ECO, then the fill of both GDS files |
 | 1.5 (built, not declared) | 3e9afcf | `make signoff` | the tile as release 1.3, the block from the 1.5 RTL, then the fill of both GDS files |
@@ -505,6 +539,12 @@ own miss), `M1Fil.h` to `M5Fil.h` (windows partly over the keep-out, which
 pass inside the block's outline) and `TM2.c` (TopMetal2, the chip's layer).
 Each row gives its figures. No locked limit was found to misstate the
 requirements.
+
+- Sign-off's `drc` runs the kit's deck, whose rules M1.e, M1.f, Mn.e and
+  Mn.f skip a space between two wide shapes and between a wide line and a
+  notch of its own polygon, so it passed release 1.7's 1,064 M5.e places.
+  Our `make check-wide-space` measures those rules in full on both filled
+  layouts and stands in for that part of `drc`. It passes on release 1.8.
 
 - The bench is over its time budget: its ten runs took 135 s in the
   release 1.7 block's sign-off, beside other jobs, against 40 s for all

@@ -168,3 +168,66 @@ With the new step, ``signoff run signoff/grazer_prach.toml --only
 lock,design,bench,coverage -j 6`` passed (coverage 99.38% of lines and
 98.16% of branches, as before), and ``--only mutants -j 3`` passed with 28
 of 30 and 19 of 20 in control, release 1.7's survivors.
+
+Sign-off
+--------
+
+The block's sign-off (``signoff run signoff/grazer_prach.toml --record -j
+12``) on the ECO'd build ended in::
+
+    SIGNOFF OPEN grazer_prach (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
+
+and the tile's (``-j 6``, on the tile rebuilt from a clean ``build/``) in::
+
+    SIGNOFF PASS prach_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+with release 1.3's tile figures (setup +0.257 ns, hold +0.043 ns, 25.419
+mW). The block's ``drc`` is open on the eight density rows of
+``signoff/pending`` only, as in releases 1.4 to 1.7, and ``electrical``
+passes with the slew ECO. The block's figures, recorded in
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.8
+   * - Setup, slow, max RC
+     - +0.063 ns
+     - +0.610 ns
+   * - Hold, fast, min RC
+     - +0.052 ns
+     - +0.056 ns
+   * - Power at typical, workload
+     - 179.50 mW
+     - 179.45 mW
+   * - Cell area
+     - 725,978 um2
+     - 724,428 um2
+   * - Wire
+     - 2.796 m
+     - 2.780 m
+   * - Static drop, VDD and VSS
+     - 0.066%
+     - 0.066% and 0.066%
+   * - Port registers against the mean, slow
+     - 0.109 ns
+     - 0.140 ns
+   * - Coverage, lines and branches
+     - 99.38% and 98.16%
+     - 99.38% and 98.16%
+   * - Mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+The project's checks, each run on its own on the release 1.8 layouts:
+``make check-wide-space`` (no marker on either level), ``check-flat``
+(setup +0.257 ns at slow, where the tile's own paths lead, hold +0.056 ns
+at fast, tile clock offsets -0.053 to +0.131 ns), scan, gds, fill, both
+floorplan checks, spares (696 in 58 clusters, 1.91% of the placed cells,
+within 135.2 um) and ``check-ir`` (0.140% together) passed, and ``make
+handoff handoff-check`` passed. The four-state simulation reads only the
+RTL and passed on this build before the ECO. The register clock spread was
+not read for this build. A clean ``make signoff`` of commit a0599ca has not
+been run.

@@ -68,3 +68,5 @@ release-1.6-5b34888,2026-12-30,prach_tile,GDS fill,0.257,0,0.043,0,0,440075,0.25
 release-1.6-5b34888,2026-12-30,grazer_prach,GDS fill,0.216,0,0.051,0,28,,0.216,0.051
 release-1.7-af76b50,2026-12-31,prach_tile,GDS fill,0.257,0,0.043,0,0,440075,0.257,0.043
 release-1.7-af76b50,2026-12-31,grazer_prach,GDS fill,0.063,0,0.052,0,28,725980,0.063,0.052
+release-1.8-a0599ca,2026-12-31,prach_tile,GDS fill,0.257,0,0.043,0,0,440075,0.257,0.043
+release-1.8-a0599ca,2026-12-31,grazer_prach,GDS fill,0.610,0,0.056,0,28,724428,0.610,0.056

@@ -313,7 +313,9 @@ core's corner, so 2.44 um above a rail) it found 1,064 M5.e markers, each
 rail, of the other net, to a TopMetal1 strap, at y from 10.92 to 1,749.72
 um, (90.60, 880.32) um among them. This was measured on the grid stage's
 database of the block, streamed with the cells' and macros' LEF shapes.
-With the straps centred midway between two rails the same stage is clean.
+With the straps centred midway between two rails the same stage is clean,
+and so are both filled layouts of release 1.8 (every rule of Metal1 to
+Metal5 at both levels).
 
 Combined drop
 -------------

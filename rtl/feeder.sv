@@ -335,13 +335,18 @@ module feeder
   assign seed_restart = new_seeds && !seed_swap;
 
   // Standby: the other candidate's first pass, from the choice until the
-  // next job starts. In the cycle of a pass's first read the choice is not
-  // yet taken and the seeds ready are that pass's own.
+  // next job starts. The choice is taken at the second-to-last pass's first
+  // read, and until that read is made the seeds ready are that pass's own,
+  // so in that pass the window opens only after its first read, however
+  // long the read is held. In the cycle of any pass's first read the seeds
+  // ready are that pass's own.
   logic [3:0] chosen_segment;
+  logic standby_window;
 
   assign chosen_segment = closing ? candidate_segment[next_antenna] : next_segment;
   assign standby_segment = closing ? candidate_segment[!next_antenna] : new_segment;
-  assign standby_wanted = (closing || next_pass == 6'd0) && standby_segment != chosen_segment
+  assign standby_window = last_pass || (closing && !at_pass_start) || next_pass == 6'd0;
+  assign standby_wanted = standby_window && standby_segment != chosen_segment
                           && !pass_begin && !drop_pending;
 
   always_ff @(posedge clk_core or negedge rst_n) begin

@@ -35,7 +35,7 @@ module ring_station (
   localparam logic [7:0] ADDRESS_REVISION = 8'h07;
   localparam logic [31:0] BLOCK_ID = 32'h4752_5A31;
   // Release 1.2: [15:8] 1, [7:0] 2
-  localparam logic [31:0] REVISION = 32'h0000_0107;
+  localparam logic [31:0] REVISION = 32'h0000_0109;
 
   typedef enum logic [1:0] {
     WAIT_FRAME,

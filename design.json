@@ -75,7 +75,8 @@
       "+test=faults +seed=19",
       "+test=skew +seed=12",
       "+test=order +seed=5",
-      "+test=jitter +seed=8"
+      "+test=jitter +seed=8",
+      "+test=standby +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

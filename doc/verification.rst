@@ -72,7 +72,7 @@ Checks in every run
   discards since the last core reset and of dropped frames since the last ring
   reset.
 * A watchdog ends the run with ``BENCH FAIL`` after 400,000 ``clk_core``
-  cycles (800,000 in the resets, faults, skew, order and jitter runs).
+  cycles (800,000 in the resets, faults, skew, order, jitter and standby runs).
 
 Reference model
 ^^^^^^^^^^^^^^^
@@ -163,7 +163,7 @@ beats against the other antenna's.
      - DR-7, DR-8
    * - ``+test=table +seed=7``
      - Table with random data in the unused bits, register rules, frames for other stations, a frame dropped behind a waiting one, 16 pairs of a ``CTRL`` write and an ``ID`` read with 0 to 15 idle cycles between them, ring resets at three points of a ``TABLE_DATA`` write, full readback. Then a preamble with a stall sweep, ``rst_ring_n`` alone for 8 ring cycles in segment 4 to 6, a table write between segments 7 and 8, and ``rst_ring_n`` again while the bins leave
-     - ``REVISION`` reads 0x0000_0107 before and after writes of all ones and all zeros. Reads of unused bits and unlisted addresses give 0 (0x08, 0xFF, and 0x0F, 0x17, 0x27, 0x47 and 0x87, one bit away from 0x07), read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
+     - ``REVISION`` reads 0x0000_0109 before and after writes of all ones and all zeros. Reads of unused bits and unlisted addresses give 0 (0x08, 0xFF, and 0x0F, 0x17, 0x27, 0x47 and 0x87, one bit away from 0x07), read-only registers ignore writes, ``TABLE_ADDR`` steps and wraps, forwarded frames leave with the hop count less one and responses unchanged, ``STATUS.ring_drops`` counts the drops, each reset entry holds the old or the new word and the rest is intact. In the pairs the write is always answered, and the read is dropped whole when the write's response starts more than one ring cycle after the read's first byte and answered when it starts earlier (either is accepted at exactly one cycle). Some reads must be dropped and some answered. After the ring reset ``CTRL``, ``STALL_TEST`` and ``TABLE_ADDR`` read 0, the preamble in progress finishes exactly, later start flags are dropped until ``CTRL`` is written again, and ``STATUS.discarded`` is kept. The preamble's bins use the old entry up to segment 7 and the new one from segment 8, and entries 99 to 101 read back as written
      - DR-7
    * - ``+test=vectors +seed=9``
      - The case files of the reference model (``tests/cases``): their table, their 2,048 sample words in file order, ``bin_ready`` high
@@ -184,6 +184,10 @@ beats against the other antenna's.
    * - ``+test=jitter +seed=8``
      - Three cases in turn, each after a core reset, ``bin_ready`` high. A preamble with antenna 0 ahead by 63 (antenna 1's sample n 60 to 92 cycles after antenna 0's sample n + 63 on the grid), and from antenna 1's segment 8 on ahead by 64 (its sample n 1 to 33 cycles after antenna 0's sample n + 64), with every beat up to 35 cycles off its grid point, so that antenna 0's slot of segment s + 1 and antenna 1's of segment s fill in either order. Then the same with ``STALL_TEST`` at one stall cycle a pass at a random position (1 to 62), sweep on or off. Then three preambles back to back with antenna 0 ahead by 64 (antenna 1's sample n 20 to 70 cycles after antenna 0's sample n + 64) and a start flag on antenna 1 at its sample 1006 of the first, while the feeder reads the last pass of antenna 1's segment 14
      - The jittered preambles give all their bins exactly, and ``SEG_MAX`` reads 4,480 to 4,482 without stalls and 4,550 to 4,552 with them, after segment 7 and at the end (a switch to the other antenna's job counts one cycle). The misplaced start discards the first of the back-to-back preambles, and the other two give all their bins. ``SEG_MAX`` reads exactly 4,480 once the second preamble's bins have left. After the third it reads 4,480 plus the wait of antenna 0's first pass for the output, counted from antenna 0's sample 63 of the third preamble. The wait must outlast antenna 1's sample 1023 of the second and end by the time antenna 0's first 23 bins of the second have left the port. ``SEG_MAX[16]`` stays 0
+     -
+   * - ``+test=standby +seed=6``
+     - Four cases in turn, each after a core reset, ``bin_ready`` high. ``STALL_TEST`` with position 0, sweep off and the length field at 0, 1, 2 and then 3, so that every pass's first read waits 1 to 4 cycles, and one preamble with the antennas in step on their grid
+     - Each preamble gives all its bins exactly. ``SEG_MAX`` reads 4,480 plus 70 times the stall cycles of a pass, up to 2 more for switches of job, so 4,550 to 4,552 with the field at 0 and 4,760 to 4,762 with it at 3. ``SEG_MAX[16]`` stays 0
      -
 
 Release 1.2 checks
@@ -223,7 +227,7 @@ Release 1.7 mends the feeder's wait between jobs and its count of a dropped
 job (specification, sections Work schedule and Seeds) and adds the jitter
 run above. Each of its checks of ``SEG_MAX`` failed on the RTL of release 1.6
 (the release record of release 1.7 has the lines) and passes on the release
-1.7 RTL. The table run reads ``REVISION`` as 0x0000_0107.
+1.7 RTL, whose table run read ``REVISION`` as 0x0000_0107.
 
 Checks added after release 1.7
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -235,6 +239,22 @@ switch makes the seeds again. The step failed on a copy of the feeder whose
 ``next_pass`` had no reset value, with the three seeds above, and passes on
 the release 1.7 RTL. The run takes about 402,000 cycles with seed 4 (293,000
 before), so it now has the long watchdog.
+
+The standby run checks the timing of the standby seeds when a pass's first
+read is held (specification, sections Work schedule and Seeds). The feeder chooses the next job at the first read of a job's
+second-to-last pass, and the generator may read the other candidate's first
+seeds only once that choice is taken. ``STALL_TEST`` at position 0 holds
+exactly that read. After a core reset the run sends one preamble with the
+antennas in step for each length field from 0 to 3, checks every bin, and
+expects ``SEG_MAX`` to be the reads and the stalls of 70 passes, up to 2
+cycles more. On the release 1.7 feeder ``SEG_MAX`` read 4,564, 4,632, 4,700
+and 4,768, which is 14, 12, 10 and 8 cycles over the reads and the stalls. A
+monitor in a scratch build put the excess in segment 0 alone, and all four
+checks failed with each of seeds 6, 10, 11 and 13. On the mended feeder the run reads
+4,550, 4,620, 4,690 and 4,760 with the same seeds and passes. It takes about
+430,000 cycles, so it has the long watchdog. The ring station that goes with
+the mended feeder reads ``REVISION`` as 0x0000_0109, which the table run now
+checks.
 
 Release 1.6 checks
 ^^^^^^^^^^^^^^^^^^
@@ -322,8 +342,9 @@ The scoreboard itself failed on a bin with bit 0 flipped and on a bin hidden
 from the bench (``bin_valid`` forced low in a transfer cycle), and the ring
 monitor failed on the cut frame. The checks below were added against
 surviving mutants or for release 1.2, and were each run once on a scratch copy
-of the RTL with that fault written in. The four before the last two were seen
-failing on the RTL of release 1.5, and the last two on the RTL of release 1.6.
+of the RTL with that fault written in. The four before the last three were
+seen failing on the RTL of release 1.5, the two after them on the RTL of
+release 1.6, and the last on the RTL of release 1.7.
 The overrun flag faults were run with
 ``tb/sample_writer_assertions.sv`` left out of the build, because a failed
 assertion stops the run before the bench reads ``SEG_MAX``.
@@ -388,6 +409,9 @@ assertion stops the run before the bench reads ``SEG_MAX``.
    * - ``SEG_MAX`` is 4,480 after a misplaced start on the lagging antenna in its last pass of segment 14
      - ``jitter``
      - Feeder of release 1.6, whose count of the ended job runs on into antenna 0's next job (6,720 after the second preamble and after the third)
+   * - ``SEG_MAX`` is the reads and the stalls of 70 passes, up to 2 cycles more, with a stall of 1 to 4 cycles at every pass's first read
+     - ``standby``
+     - Feeder of release 1.7, which lets the standby reads start while the first read of a job's second-to-last pass is held, before the choice of the next job is taken (4,564, 4,632, 4,700 and 4,768 against 4,550, 4,620, 4,690 and 4,760, each in segment 0 after the core reset)
 
 Tile testbench
 --------------

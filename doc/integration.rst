@@ -449,7 +449,7 @@ one. A core reset leaves the table and ``CTRL`` in the ring, and the core
 takes them back by itself.
 
 Software tells the functions apart by reading ``REVISION`` (0x07): release
-1.7 returns 0x0000_0107, release 1.6 0x0000_0106, release 1.5 0x0000_0105, releases 1.2 to 1.4
+1.9 returns 0x0000_0109, releases 1.7 and 1.8 0x0000_0107, release 1.6 0x0000_0106, release 1.5 0x0000_0105, releases 1.2 to 1.4
 0x0000_0102, with the
 major revision in ``[15:8]`` and the minor in ``[7:0]``, and releases 1.0 and
 1.1 return 0, as for any unlisted address. ``ID`` (0x00) is 0x4752_5A31 in

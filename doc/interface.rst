@@ -308,8 +308,8 @@ Addresses not listed read as 0 and ignore writes.
    * - 0x07
      - ``REVISION``
      - RO
-     - 0x0000_0107
-     - ``[15:8]`` major and ``[7:0]`` minor revision of the block's function (1.7 from release 1.7 on). Releases 1.0 and 1.1 read 0 here
+     - 0x0000_0109
+     - ``[15:8]`` major and ``[7:0]`` minor revision of the block's function (1.9 from release 1.9 on). Releases 1.0 and 1.1 read 0 here
 
 Unused bits of writable registers read as 0. ``STATUS[23:0]`` and
 ``SEG_MAX`` are counted in the core and copied to the ring domain
@@ -332,9 +332,12 @@ place or leaves one out.
 changes only with a release that changes what software or the chip can see
 through the ports. Releases 1.2 to 1.4 read 0x0000_0102, release 1.5 reads
 0x0000_0105, release 1.6, in which a wait for the output no longer holds the
-results that the output waits for, reads 0x0000_0106, and release 1.7, in
+results that the output waits for, reads 0x0000_0106, release 1.7, in
 which the segment time no longer grows while the feeder waits between jobs
-or after a dropped job, reads 0x0000_0107. The address
+or after a dropped job, reads 0x0000_0107, as does release 1.8, which has
+release 1.7's function on a new layout, and release 1.9, in which a held
+first read of a job's second-to-last pass no longer delays the seeds of the
+passes after it, reads 0x0000_0109. The address
 read 0 before release 1.2. Two layouts of one function are told apart by the chip's mask
 revision, not by a register.
 
@@ -377,7 +380,10 @@ read would be of sample ``position`` (0 is the pass's first sample). With
 ``sweep`` set, the core's copy of ``position`` goes up by one (mod 64) after
 every pass. The core takes a new register value at the next pass boundary;
 writing the value it already holds does not restart a sweep. Bins are
-unchanged by these stalls, and only the timing moves.
+unchanged by these stalls, and only the timing moves. Each hit adds
+``length`` + 1 cycles to its pass, so with one hit a pass a segment takes
+4,480 + 70 × (``length`` + 1) cycles, and up to two more with switches
+(4,550 to 4,552 with ``length`` 0).
 
 Where requests meet
 -------------------

@@ -268,8 +268,8 @@ registers for two unstalled cycles, and the feeder starts a pass only once its
 seeds have reached the lanes. A stall therefore can neither drop a seed nor
 overwrite one still needed.
 
-In the second-to-last pass of a job, once the last pass's seeds are in the
-shadows, the generator reads the other candidate job's first E and O words
+In the second-to-last pass of a job, once that pass's first read is made
+and the last pass's seeds are in the shadows, the generator reads the other candidate job's first E and O words
 into a standby store beside each tile's seed bus (24 words, 29 cycles). The
 reads may run on into the last pass, whose seeds for the next job then wait
 for them. K does not depend on the segment in a first

@@ -314,7 +314,7 @@ rail, of the other net, to a TopMetal1 strap, at y from 10.92 to 1,749.72
 um, (90.60, 880.32) um among them. This was measured on the grid stage's
 database of the block, streamed with the cells' and macros' LEF shapes.
 With the straps centred midway between two rails the same stage is clean,
-and so are both filled layouts of release 1.8 (every rule of Metal1 to
+and so are both filled layouts of releases 1.8 and 1.9 (every rule of Metal1 to
 Metal5 at both levels).
 
 Combined drop

@@ -11,6 +11,21 @@ in each folder gives every file's maker and sha256. ``make handoff-check``
 loads them as the chip would, and its record is the run record of the
 hand-off.
 
+Release 1.9 mends the feeder (specification, section Seeds). In
+releases 1.7 and 1.8 a held first read of a job's second-to-last pass let the
+standby seed read start before the next job was chosen, so with
+``STALL_TEST`` hitting that read a segment took up to 14 cycles more than
+the interface document gives. The block is laid out again from the new RTL
+with release 1.8's floorplan, outline, keep-out, pins, ports, budgets,
+supplies, grid, clocks, resets and scan ports. What the chip sees change
+is the content of the block's views and ``REVISION``, which reads
+0x0000_0109. The tile's views are unchanged since release 1.3. From the
+block's sign-off of release 1.9, ``clk_core`` reaches the block's
+registers at a mean of 3.784, 2.398 and 1.633 ns at slow, typical and
+fast, and ``clk_ring`` at 1.732, 1.132 and 0.785 ns. The port budgets
+count from these arrivals. The block with its tiles draws 179.49 mW at
+typical on the workload, and its static drop is 0.072% of the supply.
+
 Release 1.7 mends the feeder and the seed generator (specification,
 sections Work schedule and Seeds). Release 1.6 made the seeds of the next
 job again while it waited between jobs of both antennas with the beats off

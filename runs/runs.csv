@@ -70,3 +70,5 @@ release-1.7-af76b50,2026-12-31,prach_tile,GDS fill,0.257,0,0.043,0,0,440075,0.25
 release-1.7-af76b50,2026-12-31,grazer_prach,GDS fill,0.063,0,0.052,0,28,725980,0.063,0.052
 release-1.8-a0599ca,2026-12-31,prach_tile,GDS fill,0.257,0,0.043,0,0,440075,0.257,0.043
 release-1.8-a0599ca,2026-12-31,grazer_prach,GDS fill,0.610,0,0.056,0,28,724428,0.610,0.056
+release-1.9-5793c75,2026-12-31,prach_tile,GDS fill,0.257,0,0.043,0,0,440075,0.257,0.043
+release-1.9-5793c75,2026-12-31,grazer_prach,GDS fill,0.417,0,0.028,0,28,719923,0.417,0.029

@@ -1,18 +1,18 @@
 name,figure,value
 grazer_prach,bench_segment_cycles,4550
-grazer_prach,cell_area_um2,724428
+grazer_prach,cell_area_um2,719923
 grazer_prach,core_area_um2,8.9816e+06
 grazer_prach,die_area_um2,9.01777e+06
-grazer_prach,excepted_endpoints,2338
+grazer_prach,excepted_endpoints,2342
 grazer_prach,exceptions,16
-grazer_prach,hold_slack_ns,0.05551
+grazer_prach,hold_slack_ns,0.029291
 grazer_prach,max_delays_ns,42.333
 grazer_prach,period_ns,8.333
-grazer_prach,power_mw,179.451
-grazer_prach,setup_slack_ns,0.610487
-grazer_prach,synth_cells,19091
-grazer_prach,timed_endpoints,27890
-grazer_prach,wire_length_um,2.78005e+06
+grazer_prach,power_mw,179.488
+grazer_prach,setup_slack_ns,0.416718
+grazer_prach,synth_cells,19039
+grazer_prach,timed_endpoints,27892
+grazer_prach,wire_length_um,2.76672e+06
 prach_tile,bench_segment_cycles,4550
 prach_tile,cell_area_um2,440075
 prach_tile,core_area_um2,670907

@@ -9,6 +9,29 @@ once, and the top (`grazer_prach`) holds the sample buffer, the twiddle table,
 four partial-sum banks, the feeder with the global stall, the bin output and
 the control ring.
 
+**Release 1.9 is built from commit 5793c75 and not declared.** It mends
+the feeder, which began the standby seed read too early when the first
+read of a job's second-to-last pass was held: with `STALL_TEST` at
+position 0 after a core reset, `SEG_MAX` read 4,564 where the interface
+document gives 4,550 to 4,552. The standby read now waits for that first
+read (specification, section Seeds), and `REVISION` reads 0x0000_0109. The
+new bench run `standby` fails on the release 1.7 feeder with each length
+field from 0 to 3 and passes now (`runs/release_1.9.rst`). The tile is
+release 1.3's, and the block is laid out again with release 1.8's
+settings and stages. In a clean clone of 5793c75, `make signoff
+SIGNOFF_ARGS='--record -j 14'` found the tile and the block up to date,
+since the same clone at b9c1fc3, whose RTL and flow files are those of
+5793c75, had built them by `make` from the tile of release 1.8; it then
+signed off both levels and ran every check and the hand-off. The block's
+sign-off ended in `SIGNOFF OPEN grazer_prach (not signed off): 28 passed;
+open: drc` (the eight density rows only), with setup +0.417 ns and hold
++0.029 ns, power 179.49 mW and IR drop 0.072%; the tile's ended in
+`SIGNOFF PASS prach_tile: 27 passed` with release 1.3's figures. In the
+clone `lock` was not applicable at either level, since the specification's
+lock is not beside it; it passed at both levels in the development tree
+with the same files. The Activ density misses as before, so release 1.9
+is not declared either.
+
 **Release 1.8 is built from commit a0599ca and not declared.** It mends
 the block's power grid. Its Metal5 straps lay 0.23 um from the Metal5 pads
 of the via stacks of the rail beside each of them, of the other net,
@@ -234,8 +257,8 @@ same way on 26 December 2026, without spares, with the block's GDS up to
 
 ![Block layout, small: six tiles in two mirrored rows around the spine of SRAMs and logic, the north-east keep-out empty](doc/images/grazer_prach_small.png)
 
-The picture is the block's filled GDS of release 1.7 (the build of the
-runs in `runs/release_1.7.rst`), routing layers only and without their
+The picture is the block's filled GDS of release 1.9 (the build of the
+runs in `runs/release_1.9.rst`), routing layers only and without their
 fill; the larger pictures of the block and the tile alone are
 `doc/images/grazer_prach.png` and `doc/images/prach_tile.png`, and
 `doc/images/grazer_prach_fill.png` shows Metal2 and Metal3 with their fill
@@ -254,32 +277,42 @@ figures are from `signoff run`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | `clk_core` 8.333 ns at slow (1.08 V, 125 C), tile | setup and hold met in every mode and corner | setup +0.257 ns (slow, max RC), hold +0.043 ns (fast, min RC); flow +0.257 / +0.043 ns | tile sign-off |
-| `clk_core` 8.333 ns at slow, block | setup and hold met | release 1.8: setup +0.610 ns (slow, max RC), hold +0.056 ns (fast, min RC); flow +0.610 / +0.056 ns (1.7: +0.063 / +0.052 ns; 1.6: +0.216 / +0.051 ns; 1.5: +0.625 / +0.051 ns; 1.3: +0.431 / +0.055 ns) | block sign-off, release 1.8 |
-| Flat timing of both levels | setup and hold met | release 1.8: setup +0.257 ns (slow, the tile's own paths), hold +0.056 ns (fast) | `make check-flat`, release 1.8 |
-| Clock-pin slew | at most 150 ps at typical | tile 66.8 ps, block 79.5 ps (release 1.7; 1.6: 113.5 ps) | sign-off of both levels |
+| `clk_core` 8.333 ns at slow, block | setup and hold met | release 1.9: setup +0.417 ns (slow, max RC), hold +0.029 ns (fast, min RC, from `smp_data[25]` into the sample writer); flow +0.417 / +0.028 ns (1.8: +0.610 / +0.056 ns; 1.7: +0.063 / +0.052 ns; 1.6: +0.216 / +0.051 ns; 1.5: +0.625 / +0.051 ns; 1.3: +0.431 / +0.055 ns) | block sign-off, release 1.9 |
+| Flat timing of both levels | setup and hold met | release 1.9: setup +0.257 ns (slow, the tile's own paths), hold +0.048 ns (fast) | `make check-flat`, release 1.9 |
+| Clock-pin slew | at most 150 ps at typical | tile 66.8 ps, block 80.7 ps (release 1.9; 1.7: 79.5 ps; 1.6: 113.5 ps) | sign-off of both levels |
 | Tile register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 4 ps**: sign-off skew 0.304 ns (0.26 ns at the tree stage). Three ungated registers sit behind a chain of 14 delay buffers from the tree builder, 0.20 ns after every gated register; the 1,918 gated registers spread over 0.098 ns (`runs/tile_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | tile CTS log, tile sign-off |
-| Block register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 26 ps in release 1.7**: sign-off skew 0.326 ns, not looked into; not read for release 1.8 (release 1.6: 0.415 ns, 1.5: 0.405 ns, 1.3: 0.347 ns, release 1.2: 0.415 ns). For release 1.3: The tree stage balances 79 groups on estimated parasitics a pad at a time, and routing moves them apart; without the south band's ungated registers, bank 2's north operand registers and broadcast gate 2 the spread is 0.284 ns (`runs/block_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | block sign-off |
-| Tiles' registers against the block's mean | within 150 ps (physical design) | release 1.8: -0.053 to +0.131 ns at slow (`u_tile4`; 1.7: -0.017 to +0.147 ns; 1.6: -0.007 to +0.108 ns; 1.3: +0.012 to +0.123 ns) | `make check-flat`, which fails beyond 150 ps at slow |
-| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.140 ns (release 1.8; 1.7: 0.109 ns; 1.6: 0.153 ns; 1.5: 0.241 ns; 1.3: 0.134 ns), tile 0.260 ns | sign-off of both levels |
+| Block register clock spread | at most 0.3 ns at slow (clock plan) | **missed by 7 ps in release 1.9**: sign-off skew 0.307 ns, not looked into (release 1.7: 0.326 ns; not read for release 1.8; release 1.6: 0.415 ns, 1.5: 0.405 ns, 1.3: 0.347 ns, release 1.2: 0.415 ns). For release 1.3: The tree stage balances 79 groups on estimated parasitics a pad at a time, and routing moves them apart; without the south band's ungated registers, bank 2's north operand registers and broadcast gate 2 the spread is 0.284 ns (`runs/block_clock_skew_1.3.rst`). To be mended in the next base-layer release (R6-1) | block sign-off |
+| Tiles' registers against the block's mean | within 150 ps (physical design) | release 1.9: -0.015 to +0.092 ns at slow (1.8: -0.053 to +0.131 ns; 1.7: -0.017 to +0.147 ns; 1.6: -0.007 to +0.108 ns; 1.3: +0.012 to +0.123 ns) | `make check-flat`, which fails beyond 150 ps at slow |
+| Port registers | within sign-off's bound of the mean (300 ps, 500 ps with macros) | block 0.149 ns (release 1.9; 1.8: 0.140 ns; 1.7: 0.109 ns; 1.6: 0.153 ns; 1.5: 0.241 ns; 1.3: 0.134 ns), tile 0.260 ns | sign-off of both levels |
 | SRAM clock pins | at most 0.5 ns before the registers | 0.35 to 0.45 ns before the registers' target at slow, at the tree stage's last round | block CTS log |
-| Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`, release 1.7) | bench `test=workload`, sign-off |
+| Segment of both antennas, sustained, stalls present | at most 4,600 cycles | 4,550 cycles (`bench_segment_cycles`, release 1.9) | bench `test=workload`, sign-off |
 | Accuracy of the bit-exact model | -55 dB of a full-scale bin | -56.22 dB worst over 2,962 inputs | `python3 model/test_model.py` |
 | Tile size | 19,000 cells planned (38,000 bar) | 35,624 cells, 27,528 without ABC buffers; 33,817 placed, spares and their ties included | specification, section Size; tile sign-off |
-| Top's own size | 12,000 cells planned (24,000 bar) | release 1.7: 19,091 cells synthesized (sign-off's count), the standby store of the seed generator among them; 36,458 placed, spares and ties among them (1.6: 16,423 and 31,591; 1.3: 15,828 and 30,820) | specification, section Size; block sign-off |
-| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a free spare of each kind | tile 588 in 49 clusters (1.74%) with one tie each, within 92.2 um; block (release 1.7) 696 in 58 clusters (1.91% of placed cells) with one tie an input, within 135.2 um; all free | `make check-spares` |
+| Top's own size | 12,000 cells planned (24,000 bar) | release 1.9: 19,039 cells synthesized (sign-off's count), the standby store of the seed generator among them; 35,870 placed, spares and ties among them (1.7: 19,091 and 36,458; 1.6: 16,423 and 31,591; 1.3: 15,828 and 30,820) | specification, section Size; block sign-off |
+| Spare cells | about 1 to 2% of placed cells; every register within about 100 um (tile) and 150 um (block) of a free spare of each kind | tile 588 in 49 clusters (1.74%) with one tie each, within 92.2 um; block (release 1.9) 660 in 55 clusters (1.84% of placed cells) with one tie an input, within 137.9 um (1.8: 696 in 58, 135.2 um); all free | `make check-spares` |
 | Density after fill (block's sign-off, the kit's density rules) | every global and 800 um window rule for Activ, GatPoly, Metal1 to Metal5 and TopMetal1 | Metal1 to Metal5 39.5% to 48.3%, TopMetal1 35.3%, GatPoly 18.9% over the block's outline without the keep-out (before fill 9.4% to 23.7%, 5.3%, 17.3%); every metal window passes inside the outline. **Missed**: Activ 33.10% (minimum 35%; 33.33% in release 1.7 by `scripts/density_global.py`) and six Activ windows of the east pocket at 20.9% to 24.9% (25%), since the rows there hold mostly filler cells; TopMetal2 0% (the chip's layer); and metal windows partly over the keep-out, which the deck divides by their whole area. All are pending rows | block sign-off, release 1.4 build (`runs/release_1.4.rst`) |
-| Spaces beside wide metal lines (the kit's M1.e, M1.f, Mn.e, Mn.f) | none under the rule's space | none on either level of release 1.8; 1,064 M5.e places on the release 1.7 grid, which sign-off's `drc` does not measure | `make check-wide-space`, release 1.8 |
+| Spaces beside wide metal lines (the kit's M1.e, M1.f, Mn.e, Mn.f) | none under the rule's space | none on either level of releases 1.8 and 1.9; 1,064 M5.e places on the release 1.7 grid, which sign-off's `drc` does not measure | `make check-wide-space`, release 1.9 |
 | Layout within the outline | every shape of every layer within the die | both levels (1.0: the block to (-0.24, -0.63) and (3,467.76, 2,600.86) um) | `make check-gds` |
 | Tile utilization | 58% at the outline's derivation | 65.6% routed; cell area 440,075 um2 against the aim of at most 447,389 (met) | tile sign-off |
 | Tile aspect, block outline | tile at most 1.5; block about 4:3 | tile 837.12 x 812.70 um (1.03); block 3,467.52 x 2,600.64 um (1.333), core inset by 1.92 and 3.78 um | floorplan check, `doc/physical.rst` |
 | Channels between tiles | at most 35 um | 34.56 um (site grid) | floorplan check |
-| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.075%, block 0.066% in release 1.8 (as in 1.7) (fed over the TopMetal1 strap pins); together at most 0.140% | sign-off of both levels, `make check-ir` |
-| Power | tile at most 25.48 mW (release 1.2's) | tile 25.419 mW (met), block 179.45 mW with its six tiles in release 1.8 (1.7: 179.50 mW; 1.6: 179.06 mW; 1.5: 178.45 mW; 1.3: 178.55 mW; 1.2: 178.24 mW; clock 10.4 mW in 1.6), at typical on the workload | sign-off of both levels |
+| Static IR drop | 1.5% per rail at each level, 3% together | tile 0.075%, block 0.072% in release 1.9 (0.066% in 1.7 and 1.8) (fed over the TopMetal1 strap pins); together at most 0.147% | sign-off of both levels, `make check-ir` |
+| Power | tile at most 25.48 mW (release 1.2's) | tile 25.419 mW (met), block 179.49 mW with its six tiles in release 1.9 (1.8: 179.45 mW; 1.7: 179.50 mW; 1.6: 179.06 mW; 1.5: 178.45 mW; 1.3: 178.55 mW; 1.2: 178.24 mW; clock 10.4 mW in 1.6), at typical on the workload | sign-off of both levels |
 | Antennas | none over the kit's ratio | both levels clean; the block's check covers the nets into the tiles' inputs | sign-off of both levels |
-| Testbench coverage | 90% lines and branches | block 99.38% lines, 98.16% branches (releases 1.7 and 1.8); tile 100% and 100% | sign-off of both levels |
-| Mutants | 26 of 30, 14 of 20 in control | block 28 of 30, 19 of 20 in releases 1.7 and 1.8, the same survivors as in 1.6 (survivors `collector_bank.sv:373`, `sample_writer.sv:89`, which no run reaches since no sample comes in a slot's release cycle, and in control `bin_output.sv:120`, `request_load` stuck at 1 for `request_last`); tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
+| Testbench coverage | 90% lines and branches | block 99.38% lines, 98.16% branches (releases 1.7 to 1.9); tile 100% and 100% | sign-off of both levels |
+| Mutants | 26 of 30, 14 of 20 in control | block 28 of 30, 19 of 20 in releases 1.7 to 1.9, the same survivors as in 1.6 (survivors `collector_bank.sv:373`, `sample_writer.sv:89`, which no run reaches since no sample comes in a slot's release cycle, and in control `bin_output.sv:120`, `request_load` stuck at 1 for `request_last`); tile 30 of 30, 18 of 20 with its own testbench | sign-off of both levels |
 
 ## Closed and open
+
+Done for release 1.9, which is built and not declared: the feeder no
+longer starts a standby read while the first read of a job's
+second-to-last pass is held, so `SEG_MAX` reads 4,480 + 70 × (`length` +
+1) with one `STALL_TEST` hit a pass at position 0, held by the new
+standby run, which fails on the release 1.7 feeder; the block laid out
+again by `make` in a clean clone and signed off there by `make signoff`
+(SIGNOFF OPEN on the density rows only), every project check and the
+hand-off passed. Open in release 1.9: as in release 1.8, and the sweep
+case of the same fault has no run (Open items).
 
 Done for release 1.8, which is built and not declared:
 `grazer_prach:drc:rule/M5.e` (1,064 places where a Metal5 strap of the
@@ -468,7 +501,7 @@ A metal-only change on a released layout uses the stages `eco` and
 (`make base BASE_COMMIT=... BASE_RECORD=runs/release_X.rst`, then `make
 base-check`), and the checks `make check-eco` and `make check-layers`, which
 judge such a change and are not part of `make checks` otherwise. Releases
-1.3 to 1.8 have no patch. The block's capacitance ECO (`cap_eco`,
+1.3 to 1.9 have no patch. The block's capacitance ECO (`cap_eco`,
 `flow/cap_eco.tcl`) is a stage of every build of the block from release 1.6
 on, after the fill, and buffers any output still over its capacitance limit
 and, from release 1.8, any tile output with a load past its slew limit. Release 1.2's patch and its record stay in
@@ -479,6 +512,7 @@ empty `build/`:
 
 | Release | Commit | Command | What it builds |
 |---|---|---|---|
+| 1.9 (built, not declared) | 5793c75 | `make signoff` | the tile as release 1.3, the block from the 1.9 RTL with release 1.8's settings and stages, then the fill of both GDS files |
 | 1.8 (built, not declared) | a0599ca | `make signoff` | the tile as release 1.3, the block from the 1.7 RTL with the Metal5 straps between the rails, no buffering after routing and the slew ECO of one tile output, then the fill of both GDS files |
 | 1.7 (built, not declared) | af76b50 | `make signoff` | the tile as release 1.3, the block from the 1.7 RTL with the capacitance ECO stage (which buffers nothing in this build), then the fill of both GDS files |
 | 1.6 (built, not declared) | 5b34888 | `make signoff` | the tile as release 1.3, the block from the 1.6 RTL with the capacitance ECO, then the fill of both GDS files |
@@ -555,14 +589,21 @@ requirements.
   Our `make check-wide-space` measures those rules in full on both filled
   layouts and stands in for that part of `drc`. It passes on release 1.8.
 
-- The bench is over its time budget: its ten runs took 135 s in the
-  release 1.8 block's sign-off (as in 1.7), beside other jobs, with the
-  resets run's new step (about 110,000 cycles more), against 40 s for all
+- The bench is over its time budget: its eleven runs took 186 s in the
+  release 1.9 block's sign-off, beside other jobs (135 s for ten runs in
+  1.8), with the resets run's step of release 1.8 (about 110,000 cycles)
+  and the standby run (430,011 cycles, about 20 s), against 40 s for all
   runs together (sign-off notes that this slows gatesim and mutants). On an
   idle machine the eight older runs took 37.5 s in release 1.5, the order
   run adds about 8 s (455,350 cycles) and the jitter run of release 1.7
   about 20 s (530,726 cycles). No stretch of the runs longer than 2,000
   cycles was found in which nothing is driven or checked.
+- The standby run holds the first read of every pass at position 0 without
+  sweep. The same fault also showed with `sweep` set, where the position
+  reaches 0 in a second-to-last pass after a swap (antenna 0 ahead by 63 or
+  64, beats up to 35 cycles off their grid, `SEG_MAX` 4,558 on the release
+  1.7 RTL). No run holds that input: the jitter run's stall case, at a
+  random position, passed on the release 1.7 RTL with its seed.
 - The seed generator's end of a standby read by a table write or a restart
   (`standby_abort`, `seed_generator.sv:155`) is reached by no run, and
   sign-off's coverage lists it. The table run writes the table between

@@ -8,7 +8,8 @@ findings R2-1 to R2-6, a reading of release 1.0 as a chip integrator would
 take it gave R3-1 to R3-4, a reading of release 1.1 gave R4-1 to R4-3, a reading of release 1.2 gave R5-1 to R5-4, a reading of release 1.3 gave R6-1 to R6-4, and runs of release 1.4's
 sample port at its skew limits and with start-flag faults gave R7-1 to R7-5, and runs of release
 1.5's feeder with early samples and a misplaced start gave R8-1 to R8-3, and runs of release
-1.6's feeder with beats off their grid and a dropped job gave R9-1 and R9-2. The last column
+1.6's feeder with beats off their grid and a dropped job gave R9-1 and R9-2, and runs of
+release 1.7's feeder with a stall at every pass's first read gave R10-1. The last column
 names the test or run that covers each one; ``bench`` runs are in the
 verification plan, ``model`` is the reference model's own test.
 
@@ -231,3 +232,8 @@ verification plan, ``model`` is the reference model's own test.
      - medium
      - Release 1.7: the job counter is cleared at the end of every job, a dropped one included.
      - bench ``test=jitter``, case misplaced start, 64 ahead
+   * - R10-1
+     - ``STALL_TEST`` at position 0 (one to four stall cycles at every pass's first read) after a core reset, one preamble in step on the grid: the feeder asked for the standby read while the second-to-last pass's first read was held, before the next job was chosen, so the last pass and the next job's first pass each waited about 7 cycles for seeds. ``SEG_MAX`` read 4,564 against 4,550 to 4,552.
+     - medium
+     - Release 1.9: in the second-to-last pass the standby read waits for that pass's first read.
+     - bench ``test=standby``

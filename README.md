@@ -307,7 +307,7 @@ figures are from `signoff run`.
 Done for release 1.9, which is built and not declared: the feeder no
 longer starts a standby read while the first read of a job's
 second-to-last pass is held, so `SEG_MAX` reads 4,480 + 70 × (`length` +
-1) with one `STALL_TEST` hit a pass at position 0, held by the new
+1) with one `STALL_TEST` hit a pass at position 0 (design review R10-1), held by the new
 standby run, which fails on the release 1.7 feeder; the block laid out
 again by `make` in a clean clone and signed off there by `make signoff`
 (SIGNOFF OPEN on the density rows only), every project check and the

@@ -22,8 +22,10 @@ settings and stages. In a clean clone of 5793c75, `make signoff
 SIGNOFF_ARGS='--record -j 14'` found the tile and the block up to date,
 since the same clone at b9c1fc3, whose RTL and flow files are those of
 5793c75, had built them by `make` from the tile of release 1.8; it then
-signed off both levels and ran every check and the hand-off. The block's
-sign-off ended in `SIGNOFF OPEN grazer_prach (not signed off): 28 passed;
+signed off both levels and ran every check and the hand-off. Every
+project check and the hand-off with its load test passed, and `make
+signoff` ended in `FAIL signoff: grazer_prach-signoff` on the block's
+verdict. The block's sign-off ended in `SIGNOFF OPEN grazer_prach (not signed off): 28 passed;
 open: drc` (the eight density rows only), with setup +0.417 ns and hold
 +0.029 ns, power 179.49 mW and IR drop 0.072%; the tile's ended in
 `SIGNOFF PASS prach_tile: 27 passed` with release 1.3's figures. In the
@@ -504,7 +506,8 @@ judge such a change and are not part of `make checks` otherwise. Releases
 1.3 to 1.9 have no patch. The block's capacitance ECO (`cap_eco`,
 `flow/cap_eco.tcl`) is a stage of every build of the block from release 1.6
 on, after the fill, and buffers any output still over its capacitance limit
-and, from release 1.8, any tile output with a load past its slew limit. Release 1.2's patch and its record stay in
+and, from release 1.8, any tile output with a load past its slew limit;
+in release 1.9 it buffers nothing. Release 1.2's patch and its record stay in
 `eco/release_1.2/`, outside the build and CI, and run at commit efbbcb3.
 
 Each release is rebuilt from its own commit, from a clean clone with an

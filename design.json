@@ -76,6 +76,7 @@
       "+test=skew +seed=12",
       "+test=order +seed=5",
       "+test=jitter +seed=8",
+      "+test=jitter +seed=9",
       "+test=standby +seed=6"
     ]
   },

@@ -181,7 +181,7 @@ beats against the other antenna's.
      - Three cases in turn, ``bin_ready`` high. Antenna 0 ahead by 39 (antenna 1's sample n 92 cycles after antenna 0's sample n + 39) sends the start flag of the next preamble and a second start flag at that preamble's sample 26 to 36. By then the feeder has read antenna 0's segment 15 and waits for antenna 1's sample 1023. Then three preambles back to back with antenna 1 ahead by 16 (antenna 0's sample n 80 to 92 cycles after antenna 1's sample n + 16). The beats of the 3,000 cycles up to antenna 1's sample 64 of the second preamble come early, as do those up to its sample 64 of the third, and after that second window the decimator pauses for 40,000 cycles
      - The misplaced start discards the next preamble, the earlier one gives all its bins and ``SEG_MAX`` reads exactly 4,480. In the back-to-back preambles the first bin of the first and of the second preamble is offered within 4,900 cycles of the preamble's last sample (4,600 for segment 15 of both antennas and 300 of output pipeline), and the second preamble's bins have all left before the traffic resumes. Every preamble gives all its bins, nothing is discarded and ``SEG_MAX[16]`` stays 0
      -
-   * - ``+test=jitter +seed=8``
+   * - ``+test=jitter +seed=8``, ``+test=jitter +seed=9``
      - Three cases in turn, each after a core reset, ``bin_ready`` high. A preamble with antenna 0 ahead by 63 (antenna 1's sample n 60 to 92 cycles after antenna 0's sample n + 63 on the grid), and from antenna 1's segment 8 on ahead by 64 (its sample n 1 to 33 cycles after antenna 0's sample n + 64), with every beat up to 35 cycles off its grid point, so that antenna 0's slot of segment s + 1 and antenna 1's of segment s fill in either order. Then the same with ``STALL_TEST`` at one stall cycle a pass at a random position (1 to 62), sweep on or off. Then three preambles back to back with antenna 0 ahead by 64 (antenna 1's sample n 20 to 70 cycles after antenna 0's sample n + 64) and a start flag on antenna 1 at its sample 1006 of the first, while the feeder reads the last pass of antenna 1's segment 14
      - The jittered preambles give all their bins exactly, and ``SEG_MAX`` reads 4,480 to 4,482 without stalls and 4,550 to 4,552 with them, after segment 7 and at the end (a switch to the other antenna's job counts one cycle). The misplaced start discards the first of the back-to-back preambles, and the other two give all their bins. ``SEG_MAX`` reads exactly 4,480 once the second preamble's bins have left. After the third it reads 4,480 plus the wait of antenna 0's first pass for the output, counted from antenna 0's sample 63 of the third preamble. The wait must outlast antenna 1's sample 1023 of the second and end by the time antenna 0's first 23 bins of the second have left the port. ``SEG_MAX[16]`` stays 0
      -
@@ -255,6 +255,13 @@ checks failed with each of seeds 6, 10, 11 and 13. On the mended feeder the run 
 430,000 cycles, so it has the long watchdog. The ring station that goes with
 the mended feeder reads ``REVISION`` as 0x0000_0109, which the table run now
 checks.
+
+The same hold shows with ``sweep`` set, where the stall position reaches 0
+in a second-to-last pass after a swap. The jitter run with seed 9 draws
+position 1 with sweep on for its stall case, and on the release 1.7 feeder
+that case read 4,558 after segment 7 and at the end and failed, while seed
+8 passes there. The bench therefore runs the jitter run with seed 9 as well.
+On the mended feeder the case reads 4,552 and the run passes.
 
 Release 1.6 checks
 ^^^^^^^^^^^^^^^^^^

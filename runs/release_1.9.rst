@@ -75,11 +75,22 @@ cases failed, and seeds 10, 11 and 13 gave the same values::
 A monitor in that scratch build put all of the excess in segment 0, the
 first after the reset. The run takes 430,011 cycles, so it has the long
 watchdog, and about 20 s inside sign-off at ``-j 8``. Every other run of
-the bench is unchanged and passes on the new RTL. The sweep case of the
-same fault (antenna 0 ahead by 63 or 64, beats up to 35 cycles off their
-grid, ``SEG_MAX`` 4,558 on the release 1.7 RTL) has no run of its own: the
-jitter run's stall case, at a random position with sweep on or off,
-passed on the release 1.7 RTL with seed 8 and passes now.
+the bench is unchanged and passes on the new RTL.
+
+The same fault shows with ``sweep`` set, where the position reaches 0 in a
+second-to-last pass after a swap (antenna 0 ahead by 63 or 64, beats up to
+35 cycles off their grid). The jitter run's stall case draws its position
+and sweep from the seed, and seed 8 passed on the release 1.7 RTL. After
+the release build, the jitter run was run with seeds 1 to 12 on scratch
+builds of both feeders. Only seed 9 (position 1, sweep on) failed on the
+release 1.7 feeder::
+
+    BENCH FAIL 1554662000 jitter with stalls: SEG_MAX 000011ce with antenna 0 ahead by 63, expected 4550 to 4552 and no overrun
+    BENCH FAIL 1933622000 jitter with stalls: SEG_MAX 000011ce with antenna 0 ahead by 63 and then 64, expected 4550 to 4552 and no overrun
+
+and on the release 1.9 feeder it read 4,552 (0x11c8) and passed, as did
+every other seed on both. The bench now runs ``+test=jitter +seed=9`` too
+(commit after 5793c75). The sign-off runs above ran the bench without it.
 
 Build
 -----

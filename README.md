@@ -313,8 +313,10 @@ second-to-last pass is held, so `SEG_MAX` reads 4,480 + 70 × (`length` +
 standby run, which fails on the release 1.7 feeder; the block laid out
 again by `make` in a clean clone and signed off there by `make signoff`
 (SIGNOFF OPEN on the density rows only), every project check and the
-hand-off passed. Open in release 1.9: as in release 1.8, and the sweep
-case of the same fault has no run (Open items).
+hand-off passed. After the release build, the bench also runs the jitter
+run with seed 9, whose stall case holds the same fault with `sweep` set
+(4,558 on the release 1.7 feeder); the release's own sign-off ran the
+bench without it. Open in release 1.9: as in release 1.8.
 
 Done for release 1.8, which is built and not declared:
 `grazer_prach:drc:rule/M5.e` (1,064 places where a Metal5 strap of the
@@ -596,17 +598,13 @@ requirements.
   release 1.9 block's sign-off, beside other jobs (135 s for ten runs in
   1.8), with the resets run's step of release 1.8 (about 110,000 cycles)
   and the standby run (430,011 cycles, about 20 s), against 40 s for all
-  runs together (sign-off notes that this slows gatesim and mutants). On an
+  runs together (sign-off notes that this slows gatesim and mutants). The
+  second jitter run (seed 9), added after the release build, takes about
+  20 s more. On an
   idle machine the eight older runs took 37.5 s in release 1.5, the order
   run adds about 8 s (455,350 cycles) and the jitter run of release 1.7
   about 20 s (530,726 cycles). No stretch of the runs longer than 2,000
   cycles was found in which nothing is driven or checked.
-- The standby run holds the first read of every pass at position 0 without
-  sweep. The same fault also showed with `sweep` set, where the position
-  reaches 0 in a second-to-last pass after a swap (antenna 0 ahead by 63 or
-  64, beats up to 35 cycles off their grid, `SEG_MAX` 4,558 on the release
-  1.7 RTL). No run holds that input: the jitter run's stall case, at a
-  random position, passed on the release 1.7 RTL with its seed.
 - The seed generator's end of a standby read by a table write or a restart
   (`standby_abort`, `seed_generator.sv:155`) is reached by no run, and
   sign-off's coverage lists it. The table run writes the table between
